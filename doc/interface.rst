@@ -1,0 +1,450 @@
+Nyons-OBR interface
+===================
+
+Nyons-OBR rebuilds the order books of eight venues and reports the queue
+position of our own resting orders. This note gives what is seen at the ports
+and registers of the two levels, ``obr_top`` and ``obr_part``, fully enough to
+verify from. The internal structure is in the plan.
+
+Conventions
+-----------
+
+- Every clk_core port is sampled and driven on the rising edge of clk_core.
+- Bit 0 is the least significant bit. Reserved fields are driven 0 and ignored
+  on input.
+- A transfer on a valid/ready pair happens in a cycle in which both are 1. A
+  transfer on a valid/credit pair happens in every cycle in which valid is 1.
+- No ready, credit or acknowledge is 1 while the logic behind it is in reset.
+
+Message formats
+---------------
+
+Feed event, 128 bits
+~~~~~~~~~~~~~~~~~~~~
+
+======== ======== ==================================================
+bits     field    meaning
+======== ======== ==================================================
+1:0      type     0 add, 1 delete, 2 execute, 3 replace
+2        pair     0 for venue 2k, 1 for venue 2k+1 on stream k
+5:3      symbol   0 to 7
+6        side     0 bid, 1 ask
+7        reserved
+55:8     id       order ID
+87:56    price    price in ticks, unsigned
+119:88   quantity unsigned
+127:120  reserved
+======== ======== ==================================================
+
+A replace keeps the order ID and carries the order's new symbol, side, price
+and quantity.
+
+Own order, 64 bits
+~~~~~~~~~~~~~~~~~~
+
+======== ======== ==================================================
+bits     field    meaning
+======== ======== ==================================================
+1:0      op       0 new, 1 modify, 2 cancel, 3 reserved
+4:2      venue    0 to 7
+9:5      slot     own-table slot, 0 to OWN_SLOTS-1
+12:10    symbol   0 to 7
+13       side     0 bid, 1 ask
+18:14    offset   tick offset in the symbol's window, 0 to 31
+50:19    quantity unsigned
+63:51    reserved
+======== ======== ==================================================
+
+Position update, 64 bits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+======== ======== ==================================================
+bits     field    meaning
+======== ======== ==================================================
+2:0      venue    0 from the partition, filled in by the top's merge
+7:3      slot     own-table slot
+10:8     reason   see below
+18:11    level    {symbol, offset} of the slot's order
+50:19    ahead    quantity ahead, saturated at 2^32-1
+63:51    tag      low 13 bits of the operation number of the change
+======== ======== ==================================================
+
+====== ========= =========================================================
+reason name      sent when
+====== ========= =========================================================
+0      NEW       a new own order loaded the slot
+1      RESIZE    a modify kept the order's place (same level and side,
+                 quantity not larger)
+2      REQUEUE   a modify moved the order to the tail (larger quantity,
+                 or another level or side)
+3      CANCEL    a cancel, or a modify to quantity 0, emptied the slot
+4      AHEAD     a feed event lowered the quantity ahead
+5      REJECT    the own order was refused (see below)
+6, 7   reserved
+====== ========= =========================================================
+
+A CANCEL update carries the level that the slot held and ``ahead`` = 0. A
+REJECT carries the order's own slot field, its level field and ``ahead`` = 0.
+
+Book rules
+----------
+
+A partition keeps the book of one venue. The partition numbers every event and
+own order that it takes, from 0 after reset, in the order in which it takes
+them; this is the operation number. An event and an own order that arrive at
+the partition's ports in the same cycle are taken event first. Otherwise the
+partition takes both streams in order of arrival.
+
+Levels
+~~~~~~
+
+A level is {symbol, offset}, 8 bits, with offset = price - BASE[symbol]. A
+price is in the window if 0 <= offset <= 31, computed without overflow. A level
+holds a first-in first-out list of orders of either side and a total of their
+quantities (41 bits). In a book that is not crossed, a level holds one side
+only.
+
+Every order has an arrival sequence, a 48-bit number taken from a counter that
+starts at 0 after reset and advances by one at each add and each re-queue. An
+order X is older than an own order S if (S.seq - X.seq) mod 2^48 lies in 1 to
+2^47-1.
+
+Events
+~~~~~~
+
+=================================== ===================================================
+case                                effect
+=================================== ===================================================
+add, ID not live, price in window   new order at the tail of its level, new sequence;
+                                    total += quantity
+add, price outside the window       dropped, DROP_WINDOW counted
+add, ID live                        dropped, DROP_DUPLICATE counted
+add, no free node or no hash place  dropped, DROP_FULL counted, STATUS sticky bit set
+delete, ID live                     order removed; total -= its quantity
+execute e, ID live                  r = min(e, quantity); quantity -= r; total -= r;
+                                    the order is removed when its quantity is 0
+replace, ID live, new level in      same level and side with new quantity > 0 and not
+window                              larger: a size cut, which keeps the place and the
+                                    sequence; total -= old - new.
+                                    Otherwise the order is removed from its old level
+                                    and added at the tail of the new level with a new
+                                    sequence (a re-queue)
+replace, ID live, new price outside acts as a delete
+the window, or new quantity 0
+replace, ID not live, in window     acts as an add
+delete, execute or replace, ID not  dropped, DROP_UNKNOWN counted
+live (other cases)
+=================================== ===================================================
+
+The partition holds 512 live orders. An add finds a hash place for at least 512
+live orders in all but rare cases (the plan gives the measured rate).
+
+Own orders
+~~~~~~~~~~
+
+An own order tracks one of our resting orders in a slot. It is not an order of
+the book. Its quantity ahead is the total quantity of the book's orders on its
+level that are older than it.
+
+================================== ======================================================
+case                               effect and update
+================================== ======================================================
+new                                slot loaded: level, side, quantity; ahead = level
+                                   total now; seq = the sequence counter's current value
+                                   (not advanced). NEW. A live slot is overwritten.
+modify, live slot, quantity 0      slot emptied, CANCEL
+modify, same level and side,       quantity set, ahead and seq kept, RESIZE
+quantity not larger
+modify, other cases on a live slot level, side and quantity set; ahead = level total
+                                   now; seq = current value. REQUEUE
+cancel, live slot                  slot emptied, CANCEL
+modify or cancel of an empty slot, refused: REJECT, OWN_REJECTS counted
+slot >= OWN_SLOTS, or op 3
+================================== ======================================================
+
+Each feed event that removes r > 0 from an order that is older than a live
+slot's order, on the slot's level, lowers that slot's ``ahead`` by r (never
+below 0) and sends one AHEAD update with the new value. Removal means the
+quantity that leaves the level at that order's place: a delete's whole
+quantity, an execution's r, a size cut's old minus new quantity, and the whole
+old quantity of a re-queued or deleted-by-replace order. An event that changes
+several slots sends one update for each.
+
+Every change of a slot sends exactly one update, in the order of the changes
+for that slot. Updates of different slots may leave in any order. The update
+carries the slot's state after the change and the operation number of the
+operation that made it.
+
+Partition ``obr_part``
+----------------------
+
+Ports
+~~~~~
+
+================= ==== ====== ======================================================
+port              dir  width  function
+================= ==== ====== ======================================================
+clk_core          in   1      core clock, 1.111 ns
+rst_n             in   1      reset, active low, synchronous to clk_core
+ev_valid          in   1      feed event transfer
+ev_data           in   128    feed event
+ev_credit         out  1      one pulse for each freed event FIFO entry
+own_valid         in   1      own order transfer
+own_data          in   64     own order
+own_credit        out  1      one pulse for each freed own FIFO entry
+upd_valid         out  1      update transfer
+upd_data          out  64     update, venue field 0
+upd_credit        in   1      one pulse for each freed merge FIFO entry
+cfg_req           in   1      one-cycle configuration request
+cfg_we            in   1      write, with cfg_req
+cfg_addr          in   8      byte address, with cfg_req
+cfg_wdata         in   32     write data, with cfg_req
+cfg_ack           out  1      one-cycle acknowledge
+cfg_rdata         out  32     read data, with cfg_ack
+scan_en           in   1      scan shift enable
+scan_in           in   4      scan chain inputs
+scan_out          out  4      scan chain outputs
+================= ==== ====== ======================================================
+
+Every input is registered before use, and every output leaves a register.
+
+Credits
+~~~~~~~
+
+The event FIFO holds 4 entries and the own FIFO 2. After reset the partition
+runs its init sweep (256 cycles) and then sends 4 ev_credit pulses and 2
+own_credit pulses, one a cycle. After that it sends one pulse for each entry
+that it frees. The sender may put one ev_valid and one own_valid per credit
+held. A valid without a credit is an error of the sender, and the partition's
+behaviour is then undefined.
+
+The partition holds no update credits after reset. The receiver sends one
+upd_credit pulse for each entry it can take, and the partition sends at most
+one update per credit held. The partition may hold up to 15 credits.
+
+Configuration
+~~~~~~~~~~~~~
+
+The requester sends one cfg_req at a time and waits for its cfg_ack, which
+comes at least 2 cycles later. A request made while rst_n is low is lost. A
+write to BOOK_SEL is acknowledged when the requested word is in BOOK_DATA. Every
+other request is acknowledged within 8 cycles. Reads of reserved addresses
+return 0, and writes to them are ignored.
+
+======= =========== ==== ===========================================================
+address name        type content
+======= =========== ==== ===========================================================
+0x00    ID          RO   [7:0] OWN_SLOTS, [15:8] 1 (version)
+0x04    STATUS      RW1C [0] init done (RO), [1] hash full seen, [2] no free node
+                         seen, [3] stash used
+0x08    LIVE        RO   [9:0] live orders
+0x0C    FREE        RO   [8:0] free nodes in N0, [24:16] free nodes in N1
+0x10    EVENTS      RO   events taken
+0x14    OWNS        RO   own orders taken
+0x18    DROP_WINDOW RO   adds outside the window
+0x1C    DROP_UNKN   RO   events on an ID that is not live
+0x20    DROP_DUP    RO   adds of a live ID
+0x24    DROP_FULL   RO   adds with no free node or hash place
+0x28    OWN_REJECTS RO   own orders refused
+0x2C    UPDATES     RO   updates sent
+0x40 to BASE[0..7]  RW   base price of symbol 0 to 7, reset 0
+0x5C
+0x60    BOOK_SEL    RW   [8:0] index, [12] table: 0 level, 1 node. A write reads
+                         the word into BOOK_DATA
+0x70 to BOOK_DATA   RO   the word, bits 31:0 at 0x70 up to bits 127:96 at 0x7C
+0x7C
+======= =========== ==== ===========================================================
+
+Counters are 32 bits, count from 0 after reset, and stop at 2^32-1. STATUS
+bits 1 to 3 are set by the event and cleared by writing 1.
+
+A BOOK_SEL read is taken between two operations, after every earlier operation
+has made all its writes, and before any later one starts. It shows the book as
+it is between those two operations. A level word is {non-empty [59], total
+[58:18], tail [17:9], head [8:0]}. A node word is {valid [107], side [106],
+level [105:98], quantity [97:66], sequence [65:18], prev [17:9], next [8:0]}.
+A node's prev at the head of its level, and its next at the tail, hold the
+node's own index. A free node has valid 0 and its next gives the following free
+node of its bank.
+
+A write to BASE changes the level of later messages only. Orders already in the
+book keep their level.
+
+Contention
+~~~~~~~~~~
+
+=================================================== ========================================
+requests that meet                                  outcome
+=================================================== ========================================
+event and own order in one cycle                    event first
+two events on the same order ID                     in order, the second sees the first
+two events on one hash set                          in order, the second sees the first
+two events on one level                             in order; the interval may grow to 8
+                                                    cycles
+events on neighbouring nodes of one level           in order, links stay consistent
+an add and a delete in flight on one node bank      in order; a freed node may be reused by
+                                                    the next add
+own order and events on its level                   the own order sees every earlier
+                                                    event and no later one
+two own orders for one slot                         in order; each sends its update
+event that changes a slot whose update is pending   the event waits for the update to leave
+configuration and events                            a BOOK_SEL read waits for a gap between
+                                                    operations; a BASE write is seen by the
+                                                    first operation taken after its
+                                                    acknowledge
+=================================================== ========================================
+
+Top ``obr_top``
+---------------
+
+Ports
+~~~~~
+
+================ ==== ====== ========================================================
+port             dir  width  function
+================ ==== ====== ========================================================
+clk_core         in   1      core clock, 1.111 ns
+clk_apb          in   1      APB clock, 10 ns, asynchronous to clk_core
+rst_core_n       in   1      clk_core reset, asserted asynchronously
+rst_apb_n        in   1      clk_apb reset, asserted asynchronously
+feedk_valid      in   1      stream k = 0 to 3, feed event valid
+feedk_data       in   128    stream k feed event
+feedk_ready      out  1      stream k ready
+own_valid        in   1      own order valid
+own_data         in   64     own order
+own_ready        out  1      own order ready
+upd0_valid       out  1      updates of venues 0 to 3, and rejects of venues 4 to 7
+                             while they are off
+upd0_data        out  64
+upd1_valid       out  1      updates of venues 4 to 7
+upd1_data        out  64
+apb_psel         in   1      APB
+apb_penable      in   1
+apb_pwrite       in   1
+apb_paddr        in   12
+apb_pwdata       in   32
+apb_prdata       out  32
+apb_pready       out  1
+apb_pslverr      out  1
+pwr_good         in   1      VDD_SW in range, asynchronous
+test_mode        in   1      1 through scan shift and capture
+scan_en          in   1      scan shift enable
+scan_in          in   36     scan chain inputs
+scan_out         out  36     scan chain outputs
+================ ==== ====== ========================================================
+
+Update outputs have no ready: the receiver takes every beat.
+
+Feed streams
+~~~~~~~~~~~~
+
+Stream k carries venues 2k and 2k+1, chosen by the pair bit. The stream takes
+events in order. feedk_ready is 1 when the stream's input buffer can take an
+event. An event leaves the buffer for its venue when the top holds a credit of
+that venue, so an event waiting for a full venue holds up its pair. An event for
+a venue that is not live is taken and dropped, and counted in FEED_DROPS.
+
+A venue is live when its clock runs, its reset is released and, for venues 4 to
+7, isolation is off. A venue that is live but still in its init sweep holds no
+credits, so its events wait.
+
+Own orders
+~~~~~~~~~~
+
+own_ready is 1 when the own input buffer can take an order. An own order leaves
+the buffer for its venue when the top holds an own credit of that venue. An own
+order for a venue that is not live, or that is live but has not yet granted its
+first credits after reset, is taken and answered with a REJECT update (tag 0),
+and counted in OWN_REJECTS. Rejects leave on upd0 for every venue.
+
+Between a feed event and an own order for one venue, the order in which the
+partition takes them follows the order of the two transfers at the top only when
+they are at least 16 cycles apart.
+
+Updates
+~~~~~~~
+
+Update output 0 merges venues 0 to 3 and output 1 venues 4 to 7, each
+round-robin, one update a cycle at most. The merge sets the venue field.
+
+Own-order latency
+~~~~~~~~~~~~~~~~~
+
+With no other traffic, the update for an own order leaves on its output at most
+16 cycles after the transfer at own_valid and own_ready, for every venue.
+
+APB
+~~~
+
+APB follows the AMBA 3 protocol with wait states. Each access is passed into
+clk_core, performed there, and answered. Addresses are byte addresses of 32-bit
+registers; apb_paddr[1:0] is ignored.
+
+=============== ========== ==== ========================================================
+address         name       type content
+=============== ========== ==== ========================================================
+0x000           TOP_ID     RO   0x0B70_0001
+0x004           VENUE_EN   RW   [7:0] venue enables, reset 0x0F
+0x008           PWR_CTRL   RW   [0] switched group on request, reset 0
+0x00C           PWR_STATUS RO/  [2:0] sequencer state, [3] pwr_good synchronized,
+                           W1C  [4] isolation on, [5] switched clock enable, [6]
+                                switched reset held, [7] power lost (sticky, W1C),
+                                [15:8] live venues
+0x010           FEED_DROPS RO   feed events dropped for venues that are not live
+0x014           OWN_REJECTS RO  own orders rejected by the top
+0x800 to 0xFFF  venue v    --   venue v = paddr[10:8], partition register
+                                paddr[7:0]
+=============== ========== ==== ========================================================
+
+Other addresses below 0x800 read 0 and ignore writes. An access to the
+partition space of a venue that is not live, or that stops being live before it
+is answered, ends with PSLVERR = 1 and PRDATA = 0.
+
+Power and venue control
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing PWR_CTRL[0] = 1 asks for the switched group (venues 4 to 7). The
+sequencer waits for pwr_good, then turns the group's clocks on with its reset
+held, holds that for 16 cycles, releases isolation, and releases reset two
+cycles later. Writing 0 turns isolation on, holds reset with the clocks running
+for 16 cycles, and stops the clocks. A fall of the synchronized pwr_good in any
+state turns isolation on, holds reset and stops the clocks within 4 cycles,
+clears PWR_CTRL[0] and sets the power-lost bit.
+
+A venue whose VENUE_EN bit is 0 has its reset held with its clock running for
+16 cycles and then its clock stopped. Setting the bit starts its clock with
+reset held for 16 cycles and then releases reset. For venues 4 to 7 the clock
+also needs the group's clock enable, and the reset is held while the group's
+reset is held.
+
+While test_mode is 1, APB writes to VENUE_EN and PWR_CTRL are ignored, and the
+sequencer keeps its state, except that a loss of pwr_good still isolates the
+group.
+
+Resets
+~~~~~~
+
+======================= ===============================================================
+reset                   effect
+======================= ===============================================================
+rst_core_n alone        every clk_core register, every partition and the sequencer
+                        return to their reset state: books emptied, switched group off,
+                        VENUE_EN = 0x0F. feed and own ready are 0 until the reset is
+                        released. An APB access in progress is answered after the reset
+                        ends, and goes to the reset registers.
+rst_apb_n alone         the APB slave returns to idle with apb_pready 0 while in reset.
+                        Books, configuration and power state are kept. An access whose
+                        request was withdrawn by the reset ends in clk_core without an
+                        acknowledge.
+======================= ===============================================================
+
+The first access or transfer after either reset ends is served normally.
+
+Scan
+~~~~
+
+scan_in and scan_out bits 4v to 4v+3 are the four chains of u_part_v. Bits 32
+to 34 are the top's clk_core chains and bit 35 its clk_apb chain. Chains shift
+on the rising edge with scan_en = 1 and test_mode = 1. The chains of u_part_4
+to u_part_7 shift only while the switched group is on; while it is off their
+scan_out bits read 0.

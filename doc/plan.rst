@@ -1,0 +1,452 @@
+Nyons-OBR plan
+==============
+
+Nyons-OBR rebuilds the order books of eight trading venues from decoded
+market-data messages and tracks the queue position of our own resting orders.
+It is one hardened partition, ``obr_part``, placed eight times as ``u_part_0``
+to ``u_part_7``, and a top, ``obr_top``, which steers four feed streams and one
+own-order stream, merges the position updates onto two outputs, holds the APB
+registers and sequences the switched rail VDD_SW of venues 4 to 7. The kit is
+ASAP7. The core clock clk_core runs at 900 MHz (1.111 ns) at SS, 0.63 V, 100 C.
+The ports, message formats, registers and book rules are in the interface note.
+This note is the specification of how the design meets them.
+
+.. contents::
+   :local:
+
+Clocks, modes and resets
+------------------------
+
+=============== ========= ====================================================
+clock           period    use
+=============== ========= ====================================================
+clk_core        1.111 ns  everything but the APB slave
+clk_apb         10 ns     APB slave, asynchronous to clk_core
+=============== ========= ====================================================
+
+We have two modes. ``func`` times both clocks at their periods. ``shift`` times
+every clock at 10 ns with scan_en = 1 and test_mode = 1.
+
+rst_core_n and rst_apb_n are asserted asynchronously and released through a
+two-stage synchronizer in their own clock. Behind the synchronizer every
+register has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Each partition gets its own rst_n, a registered copy of the
+synchronized rst_core_n ORed with the sequencer's reset hold for that venue.
+
+Partition
+---------
+
+Memories
+~~~~~~~~
+
+=========== ================ ========= ===============================================
+memory      macro            word      content
+=========== ================ ========= ===============================================
+H0, H1      fakeram_256x128  2 ways    per way: valid, order ID (48), node (9)
+N0, N1      fakeram_256x128  one node  valid, side, level (8), quantity (32), sequence
+                                       (48), prev (9), next (9); N0 even nodes, N1 odd
+L           fakeram_256x64   one level non-empty, total (41), tail (9), head (9)
+=========== ================ ========= ===============================================
+
+The node and level word layouts are those of BOOK_DATA in the interface note.
+A hash way is {valid [57], id [56:9], node [8:0]}, way 0 in bits 63:0 and way 1
+in bits 127:64. Node n lives in bank n[0] at word n[8:1].
+
+The SRAMs are single-ported with one access a cycle, and have no write mask, so
+every change is a read of the whole word followed by a write of the whole word.
+Read data arrives 218 ps after the clock (240 ps with the 10% derate for a
+typical-only view). Every SRAM output is used or registered in the cycle in
+which it arrives, because the macro's output is only valid for that cycle.
+
+The hash functions fold the 48-bit ID into 8 bits, with b0 to b5 its bytes from
+the least significant:
+
+- h0(id) = b0 ^ b1 ^ b2 ^ b3 ^ b4 ^ b5
+- h1(id) = rotl(b0,1) ^ rotl(b1,3) ^ rotl(b2,5) ^ rotl(b3,7) ^ rotl(b4,1) ^ rotl(b5,3)
+
+where rotl(x, k) rotates a byte left by k. H0 is indexed by h0 and H1 by h1.
+
+Structure
+~~~~~~~~~
+
+The partition has a hash front end and a book back end joined by a two-entry
+book queue.
+
+- ``obr_ingress``: input registers, the 4-entry event FIFO and 2-entry own FIFO
+  with credit return, and an arrival-order queue that says which stream is
+  older. It issues the oldest operation and numbers it.
+- ``obr_hash``: the front end. Four-cycle slots for events: hash indices and
+  level in E0, H0 and H1 read and stash compare in E1, tag compares, way select,
+  free way and node allocation in E2, hash write in E3. Also the stash and the
+  resident mover.
+- ``obr_freelist``: per bank, the free chain's head and successor in registers,
+  free counts, the refill read.
+- ``obr_book``: the back end. Node and level accesses, the bank write queues,
+  link changes, level totals and the arrival sequence counter. It sends
+  removal and own-order records to the own table.
+- ``obr_own``: the own table of OWN_SLOTS slots, the record FIFO, the pending
+  bits and the round-robin update sender with its credit counter.
+- ``obr_cfg``: configuration registers, counters and the book read port.
+- ``obr_init``: the init sweep.
+- ``obr_sram_256x128`` and ``obr_sram_256x64``: wrappers of the macros.
+
+Hash front end
+~~~~~~~~~~~~~~
+
+Events start only at the beginning of a four-cycle slot, so each hash SRAM has
+a fixed use in each cycle of the slot:
+
+===== ========================== ===============================================
+cycle event                      mover
+===== ========================== ===============================================
+0     E0: indices, level         write of its step
+1     E1: read H0[h0], H1[h1]
+2     E2: compares, way select   read of its next step
+3     E3: write H0 and/or H1     forward: sees the event's write of this cycle
+===== ========================== ===============================================
+
+E2 compares the four ways and the four stash entries with the event's ID. A
+hit gives the node index. An add takes a free way in the word with more free
+ways (H0 on a tie), and a node from the free list of the bank opposite the
+level's tail, which a 256-bit tail-bank table gives (kept by the back end, used
+only to balance the banks). If both candidate words are full the add goes to
+a free stash entry. If the stash is full too, or both free lists are empty, the
+add is dropped.
+
+E3 writes the changed word: an insert, or a remove on a delete, on a replace
+that acts as a delete, and on a replace that acts as an add (an insert). A
+remove clears the ID in both words if both hold it, because the mover can leave
+two copies for a slot.
+
+The mover empties the stash, one step a slot, in cycles 0 and 2 only:
+
+1. read a candidate word of the stash entry; if it has a free way, write the
+   entry there and clear it from the stash;
+2. otherwise read the other word of a resident of that word (its index comes
+   from the resident's ID); if that word has a free way, write the resident
+   there (the destination is written first);
+3. read the resident's old word again, and put the stash entry in the
+   resident's old way (this clears the source).
+
+The mover forms its write in cycle 3 from its read data, or from the event's
+write data of that cycle if the event writes the same word, and drops the step
+if the way it wanted has been taken. Between steps 2 and 3 the resident is in
+both words, which both point to the same node, so lookups still find it.
+
+An execute that takes an order's whole quantity must also remove its hash
+entry, but only the back end knows that. It returns a removal request with the
+entry's place (bank, index, way, or stash entry), which the mover serves first,
+in the same read-in-cycle-2, write-in-cycle-0 manner. Until the request is
+served, E2 holds an event whose ID equals the ID of an older execute that is
+not yet settled (still in the book queue or the back end, or waiting for its
+removal), and the slot is repeated. Such events are rare, so the hold costs
+nothing at the stated rates.
+
+Book back end
+~~~~~~~~~~~~~
+
+The back end works on two operations at a time in order: the older one in the
+link stage and the younger one in the lookup stage.
+
+- Lookup stage: reads the operation's own node (delete, execute, replace of a
+  live ID), and for an add or re-queue the new level in L. Own orders read
+  their level in L here, and BOOK_SEL reads the word asked for.
+- Link stage: reads the neighbours (prev, next) and the old level, and for an
+  add or re-queue the tail of the new level; forms every new word; puts node
+  writes in the bank write queues and writes L. Writes of one operation to the
+  same node are merged into one word.
+
+Node access per operation:
+
+================================= ======================================= ===========
+operation                         reads                                   writes
+================================= ======================================= ===========
+add                               L(new), T (tail, if the level is        F, T, L
+                                  non-empty)
+delete                            X, L(old), P, N (those that exist)      X, P, N, L
+execute, partial                  X, L                                    X, L
+execute, whole                    as delete                               as delete
+replace, size cut                 X, L                                    X, L
+replace, re-queue on another      X, L(old), P, N, L(new), T              X, P, N, T,
+level                                                                     L(old), L(new)
+replace, re-queue on its level    X, L, P, N, T (T may be N)              X, P, N, T, L
+own order                         L                                       none
+free-list refill                  the new successor                       none
+================================= ======================================= ===========
+
+Here X is the operation's node, P and N its neighbours, T the tail of the level
+that receives an order, and F the node taken from the free list. A freed node
+is written with valid 0 and next = the old head of its bank's free chain.
+
+Every node read searches the write queue of its bank and takes the newest
+queued word on a match. A node read of the lookup stage also compares with the
+nodes that the operation in the link stage will write (X, P, N, T and F, known
+from its node and level data), and waits until that write is queued. An L
+read compares with the levels that the link-stage operation will write in the
+same way. Because the link stage never runs ahead of the lookup stage, these
+two checks cover every order of events.
+
+Each bank has a 4-entry write queue. A bank port serves, in order of priority:
+link-stage reads, lookup-stage reads, a full queue's drain, the free-list
+refill read, and a queue drain. L has a 2-entry write queue with the same
+search. The back end holds an operation in the link stage when a queue it must
+write has no room, and holds the book queue when the record FIFO to the own
+table has no room for the records of the operations in flight.
+
+The arrival sequence counter lives in the link stage and advances at each add
+and re-queue, in operation order. Own orders take its value in the lookup stage
+after every older operation has left the link stage.
+
+The back end also keeps the 256-bit tail-bank table (bank of each level's tail)
+and the live order count.
+
+Free lists
+~~~~~~~~~~
+
+Each bank keeps its free chain through the node's next field. The head and the
+successor of each chain are in registers, so a pop needs no read. The refill
+read of the next successor runs in idle bank cycles. A push (a freed node from
+the link stage) makes the freed node the head and the old head the successor.
+A pop and a push of the same bank in one cycle give the freed node to the add.
+Pops come from E2 of the front end, at most one a slot. When a bank's chain is
+empty, or its successor is not yet refilled, the add takes the other bank. The
+free counts of both banks and the live count always add up to 512.
+
+Own table and updates
+~~~~~~~~~~~~~~~~~~~~~
+
+The own table takes records from a 4-entry FIFO, one a cycle, in operation
+order:
+
+- removal record: level, sequence of the order, removed quantity r, operation
+  number. Every live slot on that level whose order is younger than the record's
+  order, with r > 0, subtracts r from its quantity ahead (41 bits, floored at
+  0), sets its pending bit with reason AHEAD and the operation number.
+- own record: the own order, the level total and the current sequence. It loads
+  or changes its slot as the interface note gives, and sets pending.
+
+A record whose changes would hit a slot whose pending bit is still set waits in
+the FIFO until the sender has sent that slot's update. So every change is sent
+exactly once, and the wait can end because the sender does not depend on the
+FIFO. A refused own order goes into a one-entry reject register instead of a
+slot.
+
+The sender picks, round-robin, one pending slot (or the reject register) in
+each cycle in which it holds an update credit, forms the update from the slot's
+state and clears the pending bit. The update leaves from the output register
+in the next cycle.
+
+Operation order and own orders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``obr_ingress`` keeps a 6-entry queue of one bit per arrival (event or own
+order), with an event first in a cycle that brings both. It issues the oldest.
+An event issues at the start of a slot when E0 is free. An own order issues
+straight into the book queue when no event is in E0 to E3, so it never passes
+an older event and no younger event passes it. On an idle partition an own
+order takes 7 cycles from own_valid to upd_valid:
+
+===== ======================================================
+cycle own order
+===== ======================================================
+0     own_valid and own_data at the pins
+1     input register
+2     issue into the book queue, operation number
+3     lookup stage: L read
+4     L data, own record into the record FIFO
+5     own table: slot loaded, pending set
+6     sender: update into the output register
+7     upd_valid at the pin
+===== ======================================================
+
+Init sweep
+~~~~~~~~~~
+
+After rst_n the init sweep writes, for i = 0 to 255, H0[i] = H1[i] = 0, L[i] =
+0, and N0[i] and N1[i] as free nodes 2i and 2i+1 with next = 2i+2 and 2i+3
+(the last node of each chain points to itself). It then loads the free-list
+registers, sets STATUS[0] and grants the initial credits. It takes 256 cycles
+plus a few.
+
+Budgets
+~~~~~~~
+
+- Event rate: a slot is four cycles, so the front end takes one event every 4
+  cycles. The back end's link stage needs 3 to 4 cycles for most operations;
+  node demand is about 2, 3 and 4 accesses a bank for an add, delete and
+  re-queue against 4 a bank a slot, which the write queues smooth. An operation
+  on a level that the previous one writes waits for that write, which may
+  stretch the interval up to 8 cycles.
+- The hash compare path: 240 ps to SRAM data, a 48-bit compare, way select and
+  a 9-bit mux, into a register, within 1,111 - 33 ps less setup.
+- Level totals: 41 bits, since 512 orders of 2^32-1 fit.
+- Sequence wrap: 2^47 adds at one every 4 cycles take about 7 days.
+
+Top
+---
+
+Spine
+~~~~~
+
+The spine runs west to east between the two rows of partitions. Every
+interface to a partition is a valid with credit return, so spine stages can be
+added without loss of rate.
+
+- West edge: feed and own port registers and 2-entry input buffers, the credit
+  counters of every venue (4 event and 2 own credits each), own steering and
+  merge 0.
+- Stage 1 near x = 200 um, with the APB block and the sequencer below the
+  north pins.
+- Stage 2 west of the keep-out and stage 3 east of it, which carry the east
+  half's signals through the corridor.
+- East spine: taps of venues 4 to 7, clamps, clock gates and merge 1.
+
+=============== =========================== ===========================
+venue           spine stages inward         spine stages outward
+=============== =========================== ===========================
+0, 2            1                           1 to merge 0
+1, 3            1                           1 to merge 0
+4 to 7          3                           1 to merge 1
+=============== =========================== ===========================
+
+Own-order latency: input buffer (1), steering and credit (1), spine stages (up
+to 3), partition (7), tap and merge FIFO (2), output register (1), which is 15
+cycles at most, within 16.
+
+Taps
+~~~~
+
+Each venue has a tap beside its pins. The tap passes a handshake only while the
+venue is live. An own order that reaches the tap of a venue that is no longer
+live becomes a REJECT update there, and a configuration request becomes an
+error response. While the venue is not live the tap forces its upd_valid,
+credits and cfg_ack to 0, and the top's credit counters of that venue are
+cleared. A venue is ready for own orders after its first own credit since its
+reset ended.
+
+Merges
+~~~~~~
+
+Each output has a 2-entry FIFO for each of its four venues and a round-robin
+arbiter that sends one update a cycle. A FIFO grants one update credit for each
+entry it frees, and two after reset. Reject updates of every venue enter merge
+0 through a fifth input.
+
+APB and configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave in clk_apb latches an access and raises a request level. The core
+side synchronizes it, performs the access on the top registers or over the
+configuration bus, and raises an acknowledge level with the read data and error
+held. The slave synchronizes the acknowledge, ends the access with PREADY and
+drops the request; the core side drops the acknowledge when it sees the request
+fall. If the request falls before the core side has answered (a clk_apb reset),
+the core side finishes its own work and returns to idle without an
+acknowledge. The APB data crosses as held data qualified by the synchronized
+request and acknowledge.
+
+Power sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer runs in clk_core on VDD. Its state for the switched group:
+
+=============== ====================================================
+state           outputs
+=============== ====================================================
+OFF             isolation on, reset held, clocks off
+CLOCK           clocks on, reset held, for 16 cycles
+RELEASE         isolation off, reset held, for 2 cycles
+ON              isolation off, reset released, clocks on
+DRAIN           isolation on, reset held, clocks on, for 16 cycles
+=============== ====================================================
+
+OFF goes to CLOCK when PWR_CTRL[0] and the synchronized pwr_good are both 1.
+ON goes to DRAIN when PWR_CTRL[0] is 0, and DRAIN to OFF after 16 cycles. A
+fall of pwr_good sends every state to OFF in the next cycle. Isolation, clock
+enable and reset hold are registers outside the scan chains, and they keep
+their value while test_mode is 1 unless pwr_good falls. The pwr_good
+synchronizer is outside the chains too. Each venue also has a small enable
+sequencer for VENUE_EN with the same 16-cycle reset hold.
+
+Clamps and clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every output of u_part_4 to u_part_7 passes one AND2 cell, behind the wrapper
+``obr_clamp``, whose other input is the inverted isolation register. Each clamp
+sits beside its pin with no buffer on the net from the pin. Each partition's
+clock passes one ICG behind the wrapper ``obr_clock_gate``, at its clock pin.
+The ICG test enable of venues 4 to 7 is scan_en while the group's clock enable
+is 1, and scan_en for venues 0 to 3.
+
+Power intent
+~~~~~~~~~~~~
+
+Two domains: PD_AON on VDD (the top and u_part_0 to u_part_3) and PD_SW on
+VDD_SW (u_part_4 to u_part_7), with clamp-to-0 isolation on PD_SW's outputs,
+enabled by the sequencer's isolation register. The UPF is flow/obr_top.upf.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+24,000 cells at about 0.135 um2 each with scan is about 3,250 um2, and the
+SRAMs take 4 x 1,404 + 702 = 6,320 um2. At 54% utilization (cells, taps and
+macros over the core) that is about 17,700 um2, so we start from a 190 x 95 um
+core, 2:1, with the pins on a 190 um edge. The 84 um tall SRAMs stand as
+columns in data-flow order, paired pin edge to pin edge around logic channels:
+
+H0 (mirrored) | hash channel, 17 um | H1 | N0 (mirrored) | node channel, 17 um
+| N1 | L (mirrored, 42 um tall) | main region, about 72 um
+
+The tag compares sit in the hash channel and the link logic in the node
+channel. The main region holds ingress, the own table, the sender and the
+registers. Pins are on M5 along the spine edge (south in the partition's own
+frame), each under the unit it feeds, with the clock pin at the middle. The
+first and last 15 um of that edge hold no pins, because the keep-out faces them
+in two copies. The partition routes M1 to M6; its supply pins are on M6.
+
+Top
+~~~
+
+A die of 806 x 260 um. West to east: a 5 um margin, two partitions, a 12 um
+channel, two partitions, and a 5 um margin, with the 12 um channel between the
+pairs at the domain boundary. North row (R0, pins facing south): u_part_0,
+u_part_1, u_part_4, u_part_5. South row (MX, pins facing north): u_part_2,
+u_part_3, u_part_6, u_part_7. The spine between the rows is 60 um tall. The
+keep-out, 40 x 40 um at x 383 to 423 and y 100 to 140, is a placement blockage
+and an M1 to M7 routing blockage, and leaves a 20 um corridor above it that
+holds no cells. Feed, own-order and update pins are on the west edge within the
+spine. APB, pwr_good, test_mode, resets and scan are on the north edge above
+the channel between u_part_0 and u_part_1. clk_core enters above the boundary
+channel, and its root buffers stand in that channel. The top routes to M7; M8
+and M9 carry power only.
+
+Power
+-----
+
+The partition grid has M1 rails and M5 and M6 straps, with pins on M6. The top
+has rails and M5 and M6 straps in the spine, M7 straps joining the partitions'
+M6 pins, and an M8 and M9 mesh fed from bumps on a 50 um pitch. VDD_SW bumps
+and straps are over the east half only; VDD reaches the east spine too.
+
+Static IR: 3% per rail at 1.25 times peak load, shared as 0.75% for the
+partition and 2.25% for the top. Drop scales with load, so at the workload's
+own power the limits are 0.6% and 1.8%, provided the workload is the peak load:
+every venue at full event rate with every own slot live. SRAM power for IR is
+1.5 mW for a 256x128 and 1.0 mW for a 256x64.
+
+Test
+----
+
+Each partition brings four chains to top ports, and the top's own registers
+form three clk_core chains and one clk_apb chain. No chain crosses a power
+domain, a clock or a partition. The isolation, clock enable and reset hold
+registers and the pwr_good synchronizer stay out of the chains. The scan shift
+simulation flushes every chain with the rail on and again with it off.
+
+The kit's SRAM model ORs a write into the word and returns unknown data after
+an idle cycle, so neither the init sweep nor a link change works with it. The
+project's model, sim/fakeram_256x128.v and sim/fakeram_256x64.v, has the kit's
+ports and a write that replaces the word, and is named as the macro's model.
