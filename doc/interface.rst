@@ -105,36 +105,47 @@ quantities (41 bits). In a book that is not crossed, a level holds one side
 only.
 
 Every order has an arrival sequence, a 48-bit number taken from a counter that
-starts at 0 after reset and advances by one at each add and each re-queue. An
+is 0 after reset. An add or re-queue takes the counter's value and then
+advances it by one. An
 order X is older than an own order S if (S.seq - X.seq) mod 2^48 lies in 1 to
 2^47-1.
 
 Events
 ~~~~~~
 
-=================================== ===================================================
-case                                effect
-=================================== ===================================================
-add, ID not live, price in window   new order at the tail of its level, new sequence;
-                                    total += quantity
-add, price outside the window       dropped, DROP_WINDOW counted
-add, ID live                        dropped, DROP_DUPLICATE counted
-add, no free node or no hash place  dropped, DROP_FULL counted, STATUS sticky bit set
-delete, ID live                     order removed; total -= its quantity
-execute e, ID live                  r = min(e, quantity); quantity -= r; total -= r;
-                                    the order is removed when its quantity is 0
-replace, ID live, new level in      same level and side with new quantity > 0 and not
-window                              larger: a size cut, which keeps the place and the
-                                    sequence; total -= old - new.
-                                    Otherwise the order is removed from its old level
-                                    and added at the tail of the new level with a new
-                                    sequence (a re-queue)
-replace, ID live, new price outside acts as a delete
-the window, or new quantity 0
-replace, ID not live, in window     acts as an add
-delete, execute or replace, ID not  dropped, DROP_UNKNOWN counted
-live (other cases)
-=================================== ===================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - effect
+   * - add, ID not live, price in window
+     - new order at the tail of its level with a new sequence; total += quantity
+   * - add, price outside the window
+     - dropped, DROP_WINDOW counted
+   * - add, ID live
+     - dropped, DROP_DUPLICATE counted
+   * - add, no free node or no hash place
+     - dropped, DROP_FULL counted, STATUS bit set
+   * - add of quantity 0
+     - taken like any add
+   * - delete, ID live
+     - order removed; total -= its quantity
+   * - execute e, ID live
+     - r = min(e, quantity); quantity -= r; total -= r; the order is removed
+       when its quantity reaches 0
+   * - replace, ID live, new price in window, same level and side, new quantity
+       > 0 and not larger
+     - a size cut, which keeps the place and the sequence; total -= old - new
+   * - replace, ID live, new price in window, new quantity > 0, other cases
+     - a re-queue: the order leaves its old level and joins the tail of the new
+       level (which may be the same) with a new sequence
+   * - replace, ID live, new price outside the window or new quantity 0
+     - acts as a delete
+   * - replace, ID not live, new price in window, new quantity > 0
+     - acts as an add
+   * - delete, execute or replace, ID not live, other cases
+     - dropped, DROP_UNKNOWN counted
 
 The partition holds 512 live orders. An add finds a hash place for at least 512
 live orders in all but rare cases (the plan gives the measured rate).
@@ -146,21 +157,27 @@ An own order tracks one of our resting orders in a slot. It is not an order of
 the book. Its quantity ahead is the total quantity of the book's orders on its
 level that are older than it.
 
-================================== ======================================================
-case                               effect and update
-================================== ======================================================
-new                                slot loaded: level, side, quantity; ahead = level
-                                   total now; seq = the sequence counter's current value
-                                   (not advanced). NEW. A live slot is overwritten.
-modify, live slot, quantity 0      slot emptied, CANCEL
-modify, same level and side,       quantity set, ahead and seq kept, RESIZE
-quantity not larger
-modify, other cases on a live slot level, side and quantity set; ahead = level total
-                                   now; seq = current value. REQUEUE
-cancel, live slot                  slot emptied, CANCEL
-modify or cancel of an empty slot, refused: REJECT, OWN_REJECTS counted
-slot >= OWN_SLOTS, or op 3
-================================== ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - effect and update
+   * - new
+     - slot loaded with level, side and quantity; ahead = the level's total
+       now; seq = the sequence counter's value (not advanced); NEW. A live slot
+       is overwritten.
+   * - modify of a live slot to quantity 0
+     - slot emptied, CANCEL
+   * - modify of a live slot, same level and side, quantity not larger
+     - quantity set, ahead and seq kept, RESIZE
+   * - modify of a live slot, other cases
+     - level, side and quantity set; ahead = the level's total now; seq = the
+       counter's value; REQUEUE
+   * - cancel of a live slot
+     - slot emptied, CANCEL
+   * - modify or cancel of an empty slot, slot >= OWN_SLOTS, or op 3
+     - refused: REJECT, OWN_REJECTS counted
 
 Each feed event that removes r > 0 from an order that is older than a live
 slot's order, on the slot's level, lowers that slot's ``ahead`` by r (never
@@ -256,10 +273,16 @@ address name        type content
 ======= =========== ==== ===========================================================
 
 Counters are 32 bits, count from 0 after reset, and stop at 2^32-1. STATUS
-bits 1 to 3 are set by the event and cleared by writing 1.
+bits 1 to 3 are set by the event and cleared by writing 1. LIVE counts nodes
+that hold orders and FREE the nodes on the free chains. With no operation in
+flight LIVE plus both FREE counts is 512; during traffic an add's node can be
+in neither for a few cycles.
 
 A BOOK_SEL read is taken between two operations, after every earlier operation
-has made all its writes, and before any later one starts. It shows the book as
+has made all its writes, and before any later one starts. It takes the next
+issue turn, so it is acknowledged within 32 cycles after the init sweep. A
+request during the sweep waits for its end. For the level table, index bit 8
+is ignored. It shows the book as
 it is between those two operations. A level word is {non-empty [59], total
 [58:18], tail [17:9], head [8:0]}. A node word is {valid [107], side [106],
 level [105:98], quantity [97:66], sequence [65:18], prev [17:9], next [8:0]}.
@@ -357,9 +380,10 @@ order for a venue that is not live, or that is live but has not yet granted its
 first credits after reset, is taken and answered with a REJECT update (tag 0),
 and counted in OWN_REJECTS. Rejects leave on upd0 for every venue.
 
-Between a feed event and an own order for one venue, the order in which the
-partition takes them follows the order of the two transfers at the top only when
-they are at least 16 cycles apart.
+Between a feed event and an own order for one venue, the partition takes them
+in the order of their transfers at the top when the two transfers are at least
+16 cycles apart and no event or own order of the two streams was waiting for a
+credit in between. Otherwise the order is free.
 
 Updates
 ~~~~~~~
@@ -380,21 +404,45 @@ APB follows the AMBA 3 protocol with wait states. Each access is passed into
 clk_core, performed there, and answered. Addresses are byte addresses of 32-bit
 registers; apb_paddr[1:0] is ignored.
 
-=============== ========== ==== ========================================================
-address         name       type content
-=============== ========== ==== ========================================================
-0x000           TOP_ID     RO   0x0B70_0001
-0x004           VENUE_EN   RW   [7:0] venue enables, reset 0x0F
-0x008           PWR_CTRL   RW   [0] switched group on request, reset 0
-0x00C           PWR_STATUS RO/  [2:0] sequencer state, [3] pwr_good synchronized,
-                           W1C  [4] isolation on, [5] switched clock enable, [6]
-                                switched reset held, [7] power lost (sticky, W1C),
-                                [15:8] live venues
-0x010           FEED_DROPS RO   feed events dropped for venues that are not live
-0x014           OWN_REJECTS RO  own orders rejected by the top
-0x800 to 0xFFF  venue v    --   venue v = paddr[10:8], partition register
-                                paddr[7:0]
-=============== ========== ==== ========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 10 60
+
+   * - address
+     - name
+     - type
+     - content
+   * - 0x000
+     - TOP_ID
+     - RO
+     - 0x0B70_0001
+   * - 0x004
+     - VENUE_EN
+     - RW
+     - [7:0] venue enables, reset 0x0F
+   * - 0x008
+     - PWR_CTRL
+     - RW
+     - [0] switched group on request, reset 0
+   * - 0x00C
+     - PWR_STATUS
+     - RO, W1C
+     - [2:0] sequencer state (OFF 0, CLOCK 1, RELEASE 2, ON 3, DRAIN 4), [3]
+       pwr_good synchronized, [4] isolation on, [5] switched clock enable, [6]
+       switched reset held, [7] power lost (sticky, write 1 to clear), [15:8]
+       live venues
+   * - 0x010
+     - FEED_DROPS
+     - RO
+     - feed events dropped for venues that are not live
+   * - 0x014
+     - OWN_REJECTS
+     - RO
+     - own orders rejected by the top
+   * - 0x800 to 0xFFF
+     - venue v
+     - 
+     - venue v = paddr[10:8], partition register paddr[7:0]
 
 Other addresses below 0x800 read 0 and ignore writes. An access to the
 partition space of a venue that is not live, or that stops being live before it
@@ -408,14 +456,21 @@ sequencer waits for pwr_good, then turns the group's clocks on with its reset
 held, holds that for 16 cycles, releases isolation, and releases reset two
 cycles later. Writing 0 turns isolation on, holds reset with the clocks running
 for 16 cycles, and stops the clocks. A fall of the synchronized pwr_good in any
-state turns isolation on, holds reset and stops the clocks within 4 cycles,
-clears PWR_CTRL[0] and sets the power-lost bit.
+state turns isolation on, holds reset and stops the clocks within 4 cycles and
+clears PWR_CTRL[0].
 
 A venue whose VENUE_EN bit is 0 has its reset held with its clock running for
 16 cycles and then its clock stopped. Setting the bit starts its clock with
 reset held for 16 cycles and then releases reset. For venues 4 to 7 the clock
 also needs the group's clock enable, and the reset is held while the group's
 reset is held.
+
+While the synchronized pwr_good is 0 the group stays OFF. The power-lost bit is
+set when pwr_good falls while the group is not OFF. The board must drop
+pwr_good before VDD_SW leaves its range: the clamps close within 4 cycles of
+the fall. Own orders waiting in a venue's partition, and its loaded slots, are
+lost without an update when the venue stops being live; the strategy engine
+learns it from the live bits of PWR_STATUS.
 
 While test_mode is 1, APB writes to VENUE_EN and PWR_CTRL are ignored, and the
 sequencer keeps its state, except that a loss of pwr_good still isolates the
@@ -430,8 +485,9 @@ reset                   effect
 rst_core_n alone        every clk_core register, every partition and the sequencer
                         return to their reset state: books emptied, switched group off,
                         VENUE_EN = 0x0F. feed and own ready are 0 until the reset is
-                        released. An APB access in progress is answered after the reset
-                        ends, and goes to the reset registers.
+                        released. An APB access already answered in clk_core completes
+                        with that answer; one not yet answered is performed after the
+                        reset ends, on the reset registers.
 rst_apb_n alone         the APB slave returns to idle with apb_pready 0 while in reset.
                         Books, configuration and power state are kept. An access whose
                         request was withdrawn by the reset ends in clk_core without an

@@ -58,13 +58,11 @@ Read data arrives 218 ps after the clock (240 ps with the 10% derate for a
 typical-only view). Every SRAM output is used or registered in the cycle in
 which it arrives, because the macro's output is only valid for that cycle.
 
-The hash functions fold the 48-bit ID into 8 bits, with b0 to b5 its bytes from
-the least significant:
-
-- h0(id) = b0 ^ b1 ^ b2 ^ b3 ^ b4 ^ b5
-- h1(id) = rotl(b0,1) ^ rotl(b1,3) ^ rotl(b2,5) ^ rotl(b3,7) ^ rotl(b4,1) ^ rotl(b5,3)
-
-where rotl(x, k) rotates a byte left by k. H0 is indexed by h0 and H1 by h1.
+The hash indices come from a CRC-16 of the 48-bit ID (polynomial 0x1021,
+initial value 0, most significant bit first): h0 is its low byte and indexes
+H0, h1 its high byte and indexes H1. We avoid a plain XOR fold of the bytes,
+because IDs built as a gateway number in the upper bytes and a counter in the
+lower ones cancel in both folds and crowd one hash set. The CRC is an XOR tree of five levels and is formed in E0.
 
 Structure
 ~~~~~~~~~
@@ -111,7 +109,9 @@ ways (H0 on a tie), and a node from the free list of the bank opposite the
 level's tail, which a 256-bit tail-bank table gives (kept by the back end, used
 only to balance the banks). If both candidate words are full the add goes to
 a free stash entry. If the stash is full too, or both free lists are empty, the
-add is dropped.
+add is dropped. If nodes are free but neither bank can hand one out in this
+cycle (a successor still being refilled), the slot is repeated, so an add is
+never dropped while a node is free.
 
 E3 writes the changed word: an insert, or a remove on a delete, on a replace
 that acts as a delete, and on a replace that acts as an add (an insert). A
@@ -130,13 +130,20 @@ The mover empties the stash, one step a slot, in cycles 0 and 2 only:
 
 The mover forms its write in cycle 3 from its read data, or from the event's
 write data of that cycle if the event writes the same word, and drops the step
-if the way it wanted has been taken. Between steps 2 and 3 the resident is in
-both words, which both point to the same node, so lookups still find it.
+if the way it wanted has been taken. It also drops the step, and abandons the
+move, when the ID it is placing (the stash entry or the resident) has been
+removed since it was chosen: it compares that ID with every event's removal
+and every removal request, and the clearing step checks that the source way
+still holds the resident. It never moves an ID that belongs to an unsettled
+execute. Between steps 2 and 3 the resident is in both words, which both point
+to the same node, so lookups still find it, and a delete clears both.
 
 An execute that takes an order's whole quantity must also remove its hash
-entry, but only the back end knows that. It returns a removal request with the
-entry's place (bank, index, way, or stash entry), which the mover serves first,
-in the same read-in-cycle-2, write-in-cycle-0 manner. Until the request is
+entry, but only the back end knows that. The back end reports each execute in
+order, and a whole one becomes a removal by ID, which the mover serves first:
+it clears the stash entry at once and reads and clears both candidate words,
+in the same read-in-cycle-2, write-in-cycle-0 manner, because the mover may
+have moved the entry since the execute's lookup. Until the request is
 served, E2 holds an event whose ID equals the ID of an older execute that is
 not yet settled (still in the book queue or the back end, or waiting for its
 removal), and the slot is repeated. Such events are rare, so the hold costs
@@ -193,9 +200,15 @@ search. The back end holds an operation in the link stage when a queue it must
 write has no room, and holds the book queue when the record FIFO to the own
 table has no room for the records of the operations in flight.
 
-The arrival sequence counter lives in the link stage and advances at each add
-and re-queue, in operation order. Own orders take its value in the lookup stage
-after every older operation has left the link stage.
+The arrival sequence counter lives in the link stage. An add or re-queue takes
+its value and then advances it, in operation order, so the first add after
+reset gets 0. Own orders take its value, without advancing it, in the lookup
+stage after every older operation has left the link stage, so the next add is
+younger than the own order.
+
+A re-queue on its own level first unlinks X and then appends it at the tail of
+the level as it stands after the unlink. When X was the tail, or the only order,
+the list keeps its order and only X's quantity and sequence change.
 
 The back end also keeps the 256-bit tail-bank table (bank of each level's tail)
 and the live order count.
@@ -208,9 +221,13 @@ successor of each chain are in registers, so a pop needs no read. The refill
 read of the next successor runs in idle bank cycles. A push (a freed node from
 the link stage) makes the freed node the head and the old head the successor.
 A pop and a push of the same bank in one cycle give the freed node to the add.
-Pops come from E2 of the front end, at most one a slot. When a bank's chain is
-empty, or its successor is not yet refilled, the add takes the other bank. The
-free counts of both banks and the live count always add up to 512.
+Pops come from E2 of the front end, at most one a slot. A chain with one node
+can always pop it. When a bank's chain is empty, or its successor is not yet
+refilled after a pop, the add takes the other bank, and when neither can pop
+the slot is repeated. The refill read ranks above lookup-stage reads. At rest
+(no operation in flight) the free counts of both banks and the live count add
+up to 512. An add's node has left its chain before the add reaches the link
+stage, so during traffic the sum can be up to two less.
 
 Own table and updates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -243,8 +260,9 @@ Operation order and own orders
 order), with an event first in a cycle that brings both. It issues the oldest.
 An event issues at the start of a slot when E0 is free. An own order issues
 straight into the book queue when no event is in E0 to E3, so it never passes
-an older event and no younger event passes it. On an idle partition an own
-order takes 7 cycles from own_valid to upd_valid:
+an older event and no younger event passes it. A BOOK_SEL read takes the next issue turn ahead of waiting operations, so it is
+answered within about 30 cycles even under a full feed. On an idle partition an
+own order takes 7 cycles from own_valid to upd_valid:
 
 ===== ======================================================
 cycle own order
@@ -290,47 +308,103 @@ Spine
 
 The spine runs west to east between the two rows of partitions. Every
 interface to a partition is a valid with credit return, so spine stages can be
-added without loss of rate.
+added without loss of rate. Every signal that passes between the regions below
+leaves a register in one and enters a register in the next.
 
-- West edge: feed and own port registers and 2-entry input buffers, the credit
-  counters of every venue (4 event and 2 own credits each), own steering and
-  merge 0.
-- Stage 1 near x = 200 um, with the APB block and the sequencer below the
-  north pins.
+- West edge: the 2-entry input buffers of the four feed streams and the own
+  stream, which are the port registers, the credit counters of every venue (4
+  event and 2 own credits each), own steering, merge 0 and the upd1 port
+  register.
+- Stage 1 near x = 200 um, with the APB block and the sequencers below the
+  north pins, and the taps of venues 0 to 3.
 - Stage 2 west of the keep-out and stage 3 east of it, which carry the east
-  half's signals through the corridor.
+  half's signals through the corridor in both directions.
 - East spine: taps of venues 4 to 7, clamps, clock gates and merge 1.
 
-=============== =========================== ===========================
-venue           spine stages inward         spine stages outward
-=============== =========================== ===========================
-0, 2            1                           1 to merge 0
-1, 3            1                           1 to merge 0
-4 to 7          3                           1 to merge 1
-=============== =========================== ===========================
+Steering is decided on the head of each input buffer, and its result loads
+stage 1, so it takes no cycle of its own. The registers on each path are:
 
-Own-order latency: input buffer (1), steering and credit (1), spine stages (up
-to 3), partition (7), tap and merge FIFO (2), output register (1), which is 15
-cycles at most, within 16.
+=========== ======================= ============================================
+venues      inward                  outward
+=========== ======================= ============================================
+0 to 3      stage 1                 return stage 1, merge 0 FIFO, upd0 port
+                                    register (merge 0's output)
+4 to 7      stages 1, 2 and 3       merge 1 FIFO, merge 1 output, return stage 2,
+                                    upd1 port register
+=========== ======================= ============================================
+
+Merge 1's output crosses the corridor to return stage 2, which drives the upd1
+port register 375 um away with no stage at x = 200. Credits, configuration
+answers and rejects of venues 4 to 7 take return stages 3 and 2. Update
+credits of merge 0 go out through stage 1, and merge 1 drives its own taps.
+
+Own-order latency, in cycles from the transfer at own_valid and own_ready to
+the update at the output, with no other traffic:
+
+================================== ============= =============
+step                               venues 0 to 3 venues 4 to 7
+================================== ============= =============
+input buffer                       1             1
+spine stages inward                1             3
+partition, own_valid to upd_valid  7             7
+return stage 1                     1
+merge FIFO                         1             1
+merge 1 output                                   1
+return stage 2                                   1
+output port register               1             1
+total                              12            15
+================================== ============= =============
+
+Both are within the 16 cycles of the specification. Merge 1's output register
+cannot drive the upd1 pins itself, because that path is about 600 um long and
+the outputs have a budget of 445 ps.
 
 Taps
 ~~~~
 
-Each venue has a tap beside its pins. The tap passes a handshake only while the
-venue is live. An own order that reaches the tap of a venue that is no longer
-live becomes a REJECT update there, and a configuration request becomes an
-error response. While the venue is not live the tap forces its upd_valid,
-credits and cfg_ack to 0, and the top's credit counters of that venue are
-cleared. A venue is ready for own orders after its first own credit since its
-reset ended.
+Each venue has a tap beside its pins. The tap holds the partition's rst_n
+register, which is low while the synchronized rst_core_n is low or the venue's
+reset hold is set (for venues 4 to 7, the venue's or the group's). The
+sequencers release a reset only while the clock runs and isolation is off, so
+this register is also the venue's live state. The west edge and the APB block
+keep copies that change on the same edge.
+
+The tap passes a handshake only while the venue is live. While it is not, the
+tap forces the venue's upd_valid, credits and cfg_ack to 0, and the west edge
+clears the venue's credit counters. A venue is ready for own orders after its
+first own credit since its reset ended. An event that reaches the tap of a
+venue that is no longer live is dropped there. FEED_DROPS counts only the
+events dropped at the west edge.
+
+An own order for a venue that is not live or not ready is not sent to the
+partition, but it still travels with the own-order stream as a reject. The
+stream carries every order to stage 3. An order that reaches the tap of a venue
+that is no longer live becomes a reject there, and every reject leaves stage 3
+with the order's venue, slot and level. Rejects therefore reach merge 0 one a
+cycle at most, in the order in which their orders left the input buffer.
+
+A configuration request that reaches a venue that is not live is answered with
+an error by the tap. The tap also remembers a request that it has passed and
+that is not yet acknowledged, and answers it with an error if the venue stops
+being live first. Every request thus gets exactly one answer.
 
 Merges
 ~~~~~~
 
 Each output has a 2-entry FIFO for each of its four venues and a round-robin
-arbiter that sends one update a cycle. A FIFO grants one update credit for each
-entry it frees, and two after reset. Reject updates of every venue enter merge
-0 through a fifth input.
+arbiter that sends one update a cycle. The merge fills in the venue field, and
+its output data is 0 in a cycle without an update. A FIFO grants one update
+credit for each entry it frees. After a venue's reset it grants one for each
+free entry once the venue has sent its first own credit, because a partition
+holds no update credit after its reset and sends no update before its init
+sweep ends.
+
+Merge 0 has a fifth input, an 8-entry reject FIFO. Any own order can come back
+as a reject, five cycles after it leaves the input buffer, so an order leaves
+only when the FIFO has room for it and for every order still on its way there.
+While an order is held for room, own_ready falls once the buffer is full. Five
+orders in flight and the one leaving need six entries, so with eight the
+reservation holds no order while the FIFO is empty.
 
 APB and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,43 +414,81 @@ side synchronizes it, performs the access on the top registers or over the
 configuration bus, and raises an acknowledge level with the read data and error
 held. The slave synchronizes the acknowledge, ends the access with PREADY and
 drops the request; the core side drops the acknowledge when it sees the request
-fall. If the request falls before the core side has answered (a clk_apb reset),
-the core side finishes its own work and returns to idle without an
-acknowledge. The APB data crosses as held data qualified by the synchronized
-request and acknowledge.
+fall. The APB data crosses as held data qualified by the synchronized request
+and acknowledge.
+
+- The slave starts an access only while the synchronized acknowledge is low,
+  so an acknowledge left over from before a reset of clk_apb is never taken for
+  a new access.
+- If the request falls before the core side has answered (a clk_apb reset),
+  the core side finishes its own work and returns to idle without an
+  acknowledge.
+- An answer already given survives a reset of clk_core. The acknowledge and
+  its data are held through the reset and dropped when the request is seen
+  low, from the second cycle after the reset, when the request synchronizer
+  has filled. An access that was not yet answered is performed after the
+  reset.
+
+The core side sends one cfg_req pulse at a time, with cfg_we, cfg_addr
+(paddr[7:2] and two zero bits) and cfg_wdata, to the taps of venues 0 to 3
+directly and to those of venues 4 to 7 through stages 2 and 3. It then waits
+for the tap's answer, without a time limit, because a BOOK_SEL write is
+acknowledged only when the word is read. An error answer ends the access with
+PSLVERR = 1 and PRDATA = 0.
 
 Power sequencer
 ~~~~~~~~~~~~~~~
 
 The sequencer runs in clk_core on VDD. Its state for the switched group:
 
-=============== ====================================================
-state           outputs
-=============== ====================================================
-OFF             isolation on, reset held, clocks off
-CLOCK           clocks on, reset held, for 16 cycles
-RELEASE         isolation off, reset held, for 2 cycles
-ON              isolation off, reset released, clocks on
-DRAIN           isolation on, reset held, clocks on, for 16 cycles
-=============== ====================================================
+=============== ==== ====================================================
+state           code outputs
+=============== ==== ====================================================
+OFF             0    isolation on, reset held, clocks off
+CLOCK           1    clocks on, reset held, for 16 cycles
+RELEASE         2    isolation off, reset held, for 2 cycles
+ON              3    isolation off, reset released, clocks on
+DRAIN           4    isolation on, reset held, clocks on, for 16 cycles
+=============== ==== ====================================================
 
 OFF goes to CLOCK when PWR_CTRL[0] and the synchronized pwr_good are both 1.
-ON goes to DRAIN when PWR_CTRL[0] is 0, and DRAIN to OFF after 16 cycles. A
-fall of pwr_good sends every state to OFF in the next cycle. Isolation, clock
-enable and reset hold are registers outside the scan chains, and they keep
-their value while test_mode is 1 unless pwr_good falls. The pwr_good
-synchronizer is outside the chains too. Each venue also has a small enable
-sequencer for VENUE_EN with the same 16-cycle reset hold.
+ON goes to DRAIN when PWR_CTRL[0] is 0, and DRAIN to OFF after 16 cycles.
+While the synchronized pwr_good is 0, every state goes to OFF in the next
+cycle, so a rail that was never good keeps the group off whatever the other
+registers hold. A fall of the synchronized pwr_good clears PWR_CTRL[0], and
+sets the power-lost bit if the state is not OFF. The isolation, clock enable
+and reset hold registers are loaded with the outputs of the next state, on the
+same edge as the state, so the group is isolated, held in reset and stopped
+three cycles after pwr_good falls at the pin. The board must drop pwr_good
+before VDD_SW leaves its range.
+
+Each venue has an enable sequencer for its VENUE_EN bit. It holds the reset
+with the clock running for 16 cycles after the bit is set, and again for 16
+cycles before the clock stops when the bit is cleared. For venues 4 to 7 the
+clock gate's enable is the venue's clock enable and the group's, and the reset
+is held while either holds it.
+
+Every register of the sequencers is kept out of the scan chains: the state and
+counters, PWR_CTRL, VENUE_EN, the venue enable sequencers, isolation, clock
+enable and reset hold, and the pwr_good synchronizer. These are all registers
+of ``u_power_seq`` (``iso_q``, ``clk_en_q``, ``rst_hold_q`` and
+``u_pwr_good_sync`` among them), of ``g_venue_seq[v].u_venue_seq``, and
+``u_apb_core.venue_enable``. While test_mode is 1 they keep their value,
+except that pwr_good = 0 still forces OFF.
 
 Clamps and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every output of u_part_4 to u_part_7 passes one AND2 cell, behind the wrapper
-``obr_clamp``, whose other input is the inverted isolation register. Each clamp
-sits beside its pin with no buffer on the net from the pin. Each partition's
-clock passes one ICG behind the wrapper ``obr_clock_gate``, at its clock pin.
-The ICG test enable of venues 4 to 7 is scan_en while the group's clock enable
-is 1, and scan_en for venues 0 to 3.
+Every output of u_part_4 to u_part_7, scan_out included, passes one AND2 cell,
+behind the wrapper ``obr_clamp``, whose other input is the inverted isolation
+register. Each clamp sits beside its pin with no buffer on the net from the
+pin. The top does not use the venue field of upd_data (bits 2:0, which the
+partition drives 0), so synthesis removes those 12 clamps and leaves the pins
+open.
+
+Each partition's clock passes one ICG behind the wrapper ``obr_clock_gate``, at
+its clock pin. The ICG test enable of venues 4 to 7 is scan_en while the
+group's clock enable is 1, and scan_en for venues 0 to 3.
 
 Power intent
 ~~~~~~~~~~~~
@@ -384,6 +496,9 @@ Power intent
 Two domains: PD_AON on VDD (the top and u_part_0 to u_part_3) and PD_SW on
 VDD_SW (u_part_4 to u_part_7), with clamp-to-0 isolation on PD_SW's outputs,
 enabled by the sequencer's isolation register. The UPF is flow/obr_top.upf.
+OpenROAD's read_upf has no supply commands, so the UPF gives its supplies and
+power states in a block that only tools which have those commands read. The
+flow connects VDD and VDD_SW to the domains in pdngen.
 
 Floorplan
 ---------
@@ -410,9 +525,11 @@ in two copies. The partition routes M1 to M6; its supply pins are on M6.
 Top
 ~~~
 
-A die of 806 x 260 um. West to east: a 5 um margin, two partitions, a 12 um
-channel, two partitions, and a 5 um margin, with the 12 um channel between the
-pairs at the domain boundary. North row (R0, pins facing south): u_part_0,
+A die of 806 x 260 um. West to east: a 5 um margin, four columns of
+partitions 190 um wide with 12 um channels between them, and a 5 um margin, so
+the columns start at x = 5, 207, 409 and 611 um. The channel from x = 397 to
+409 is the domain boundary. The south row spans y = 5 to 100, the spine y =
+100 to 160 and the north row y = 160 to 255. North row (R0, pins facing south): u_part_0,
 u_part_1, u_part_4, u_part_5. South row (MX, pins facing north): u_part_2,
 u_part_3, u_part_6, u_part_7. The spine between the rows is 60 um tall. The
 keep-out, 40 x 40 um at x 383 to 423 and y 100 to 140, is a placement blockage

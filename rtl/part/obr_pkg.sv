@@ -142,17 +142,30 @@ package obr_pkg;
   } drop_e;
 
   // HASH FUNCTIONS
-  function automatic logic [7:0] rotl8(input logic [7:0] value, input int amount);
-    return (value << amount) | (value >> (8 - amount));
+  // CRC-16 (polynomial 0x1021, initial value 0) of the ID, most significant bit first. The two
+  // halves index H0 and H1; a CRC keeps IDs that differ only in a few bytes apart in both tables.
+  function automatic logic [15:0] id_crc(input logic [ID_W-1:0] id);
+    logic [15:0] crc;
+    logic feedback;
+    crc = '0;
+    for (int bit_index = ID_W - 1; bit_index >= 0; bit_index--) begin
+      feedback = crc[15] ^ id[bit_index];
+      crc = {crc[14:0], 1'b0};
+      if (feedback) crc = crc ^ 16'h1021;
+    end
+    return crc;
   endfunction
 
   function automatic logic [7:0] hash0(input logic [ID_W-1:0] id);
-    return id[7:0] ^ id[15:8] ^ id[23:16] ^ id[31:24] ^ id[39:32] ^ id[47:40];
+    logic [15:0] crc;
+    crc = id_crc(id);
+    return crc[7:0];
   endfunction
 
   function automatic logic [7:0] hash1(input logic [ID_W-1:0] id);
-    return rotl8(id[7:0], 1) ^ rotl8(id[15:8], 3) ^ rotl8(id[23:16], 5)
-         ^ rotl8(id[31:24], 7) ^ rotl8(id[39:32], 1) ^ rotl8(id[47:40], 3);
+    logic [15:0] crc;
+    crc = id_crc(id);
+    return crc[15:8];
   endfunction
 
   // Serial-number compare: a is older than b

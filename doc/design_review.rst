@@ -1,0 +1,217 @@
+Nyons-OBR design review
+=======================
+
+The plan was reviewed before design work by reading it against the
+requirements, from three sides: ordinary operation; limits, errors and mode
+changes; and budgets. A second reading worked further cases through the plan,
+and the plan was reviewed again after it changed (test_mode, the power-up
+order, operation order of own orders, the front end and back end split). Each
+finding below was fixed in the plan unless the row says otherwise. The last
+column names the bench run (``obr_part_tb`` or ``obr_top_tb`` with its
+``+test=`` name) or the flow run that covers it. Status of each run is in the
+README.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - Node accesses did not fit the slot: without a write mask a mid-level
+       delete needs 3 reads and 3 writes and a re-queue 4 and 4; deletes of
+       node 2 with neighbours 0 and 4 put 6 accesses on N0.
+     - serious
+     - Access table per operation in the plan; free chain per bank, an add's
+       node opposite the level's tail; 4-entry write queue per bank searched
+       by reads; issue holds only on a full queue.
+     - ``obr_part_tb`` delete_replace_heavy (interval figure and link check
+       by book read-back)
+   * - R2
+     - Free-list push and pop race: a delete pushing node 7 while the next add
+       pops node 20 could lose node 7 or hand node 20 out twice.
+     - serious
+     - One unit owns each bank's head and successor registers; a push and a
+       pop in one cycle give the freed node to the add.
+     - ``obr_part_tb`` free_reuse (LIVE + FREE = 512 checked throughout)
+   * - R3
+     - Own-order latency was 19 to 21 cycles against 16 through the whole
+       event pipeline.
+     - serious
+     - Own orders take the short path (book queue, L read, slot, sender):
+       7 cycles in the partition, 15 in all.
+     - ``obr_top_tb`` own_latency (FIGURE own_latency_cycles)
+   * - R4
+     - Full hash candidate sets are not rare: about 5 to 7% of adds at 512
+       live orders find both words full.
+     - serious
+     - Resident mover in idle hash cycles and a 4-entry stash; what remains
+       is dropped, counted and flagged.
+     - ``obr_part_tb`` hash_full (set filled, stash, drop; 512 live under
+       churn with FIGURE drop_full_count)
+   * - R5
+     - One event can change more slots than an update FIFO holds, and a
+       stall until they fit never ends.
+     - serious
+     - Pending bit per slot, round-robin sender, a record waits only for a
+       slot whose update is still pending.
+     - ``obr_part_tb`` own_burst
+   * - R6
+     - The feed ready loop to venue 5 is about 9 cycles, against 4 per
+       event.
+     - serious
+     - Valid with credit return at every partition interface, credit
+       counters at the west edge.
+     - ``obr_top_tb`` workload (FIGURE event_interval_cycles, venues 4 to 7
+       included)
+   * - R7
+     - Transfers to a partition that goes away were never closed: an own
+       order waits at a clamped tap, PREADY never rises, a held upd_valid is
+       repeated; an APB reset mid-access left a stale acknowledge.
+     - serious
+     - Taps qualify every handshake with the venue's live state and turn late
+       own orders into rejects and late accesses into PSLVERR; an always-on
+       venue is disabled by holding reset before stopping its clock; the
+       core side of the APB crossing ends a withdrawn access without an
+       acknowledge.
+     - ``obr_top_tb`` power, venue_disable, reset_core, reset_apb
+   * - R8
+     - The power-control registers were in the scan chains, so shifting
+       opened and closed the clamps and clocked unpowered partitions.
+     - serious
+     - Isolation, clock enable and reset hold registers out of the chains;
+       the switched clock gates' test enable is gated by the group's clock
+       enable.
+     - scan shift simulation with the rail on and off (not built yet)
+   * - R9
+     - The kit's SRAM model ORs writes and returns unknown data after an idle
+       cycle, so no bench can pass traffic.
+     - serious
+     - Project model with the kit's ports and a replacing write; every SRAM
+       output used or registered in its cycle.
+     - every bench run; the SRAM model test, which fails on the kit's model
+   * - m1
+     - Own-order and update fields overran 64 bits (78 and 83).
+     - minor
+     - 5-bit tick offset in the own order; quantity ahead saturates at 32
+       bits in the update.
+     - interface note packing tables; ``obr_part_tb``
+       own_order_between_events (saturation case)
+   * - m2
+     - A replace out of the window left the order on its old level.
+     - minor
+     - It acts as a delete; an unknown ID replaced into the window acts as
+       an add.
+     - ``obr_part_tb`` replace_window
+   * - m3
+     - Rejects for venues 4 to 7 would leave on output 1, unused on a
+       four-venue card.
+     - minor
+     - Every reject leaves on output 0.
+     - ``obr_top_tb`` power
+   * - m4
+     - An own order for a venue in its init sweep blocked the own stream for
+       about 285 ns.
+     - minor
+     - Rejected like one for an off venue until the venue's first own
+       credit.
+     - ``obr_top_tb`` power (own order right after power-up)
+   * - m5
+     - The clock root was in the cell-free corridor.
+     - minor
+     - Root buffers in the boundary channel.
+     - top floorplan check in CI
+   * - m6
+     - At OWN_SLOTS = 32 the 190 x 95 um start reaches 59%.
+     - minor
+     - OWN_SLOTS is set from the first synthesis, and the outline follows the
+       measured area at RTL freeze.
+     - partition placement runs in runs/
+   * - m7
+     - The IR limits assume the workload is the peak load.
+     - minor
+     - The workload keeps every venue at full rate with every own slot live,
+       and prints the live slot count.
+     - ``obr_part_tb`` and ``obr_top_tb`` workload
+
+Findings of the second reading
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - With reset released before isolation, the init sweep ends 256 cycles
+       after reset and its credit pulses are clamped if isolation is still
+       on, so firmware that waits a microsecond between writes hangs the
+       switched venues for good.
+     - serious
+     - The sequencer runs the whole order from one write: clocks on with
+       reset held for 16 cycles, isolation released, reset released last.
+       Credits are granted after the sweep, so they always pass the tap.
+     - ``obr_top_tb`` power (traffic after a long wait between the power
+       write and the first event)
+   * - S2
+     - An own order arriving between two events on its level waited only for
+       older events, read the level before the younger event's write, and
+       was loaded after that event's own-table subtract, so it kept 100 too
+       much ahead.
+     - serious
+     - Own orders take their place in the operation order at issue and pass
+       through the book queue with the events, and the own table applies
+       records in operation order.
+     - ``obr_part_tb`` own_order_between_events
+   * - S3
+     - A replace moving B to a level whose only order is T, followed four
+       cycles later by a delete of T, read T before the replace had queued
+       T.next = B, so B.prev kept pointing at a freed node.
+     - serious
+     - A lookup-stage read waits for every node and level that the link-stage
+       operation will write to be queued, and then takes it from the queue.
+     - ``obr_part_tb`` neighbour_hazard
+   * - S4
+     - A resident move reading a hash word between an event's read and write
+       of that word wrote back stale data and erased the event's insert, or
+       the event erased the moved resident.
+     - serious
+     - Fixed hash schedule: events read in slot cycle 1 and write in cycle
+       3, the mover reads in cycle 2, forms its write in cycle 3 from the
+       event's write data when the word matches, and writes in cycle 0. A
+       remove clears both copies, and a move is abandoned when its resident
+       is removed.
+     - ``obr_part_tb`` hash_full (mover case); the exact cycle race is not
+       yet forced by a directed case
+   * - S5
+     - Shifted data through scanned flops could switch the isolation and
+       clock enable registers, or open the clamps of an unpowered domain
+       during capture.
+     - serious
+     - A test_mode input, held at 1 through shift and capture, blocks
+       functional writes to those registers; the pwr_good synchronizer stays
+       out of the chains, so a real power loss still isolates.
+     - ``obr_top_tb`` power (test_mode blocks writes); scan shift simulation
+       (not built yet)
+   * - S6
+     - A re-queue of a node whose neighbours and new tail all sit in one
+       bank needs six accesses on that bank in a four-cycle slot, so a run of
+       them exceeds four cycles an event.
+     - serious
+     - Open. The suggested latch array for links costs about 9,000 flops or
+       latches, more than a partition's budget. The write queues absorb short
+       runs, and the add's node is taken opposite the level's tail to keep
+       lists alternating between banks. The interval under a run of such
+       re-queues is measured and listed.
+     - ``obr_part_tb`` delete_replace_heavy (FIGURE
+       delete_replace_interval_cycles)

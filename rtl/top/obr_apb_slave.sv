@@ -1,0 +1,83 @@
+// APB slave in clk_apb, which hands each access to clk_core over a four-phase handshake.
+module obr_apb_slave (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:2] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  // CROSSING
+  output logic        request,
+  output logic        request_write,
+  output logic [11:2] request_addr,
+  output logic [31:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_ACK,
+    WAIT_RELEASE
+  } state_e;
+
+  state_e state_q;
+  logic   acknowledge_sync;
+
+  obr_sync u_ack_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(acknowledge),
+    .sync_out(acknowledge_sync)
+  );
+
+  // A new access waits for the acknowledge of the previous one to fall, which
+  // also covers an acknowledge left high across a reset of this side.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      request <= 1'b0;
+      request_write <= 1'b0;
+      request_addr <= '0;
+      request_wdata <= '0;
+      prdata <= '0;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+    end else begin
+      pready <= 1'b0;
+      case (state_q)
+        IDLE: begin
+          if (psel && penable && !acknowledge_sync) begin
+            request <= 1'b1;
+            request_write <= pwrite;
+            request_addr <= paddr;
+            request_wdata <= pwdata;
+            state_q <= WAIT_ACK;
+          end
+        end
+        WAIT_ACK: begin
+          if (acknowledge_sync) begin
+            request <= 1'b0;
+            prdata <= response_rdata;
+            pslverr <= response_error;
+            pready <= 1'b1;
+            state_q <= WAIT_RELEASE;
+          end
+        end
+        default: begin
+          if (!acknowledge_sync) begin
+            state_q <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
