@@ -215,3 +215,124 @@ Findings of the second reading
        re-queues is measured and listed.
      - ``obr_part_tb`` delete_replace_heavy (FIGURE
        delete_replace_interval_cycles)
+
+Findings of the review of the changed plan
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - C1
+     - The mover copies resident R to its other word while a delete of R
+       clears R's source word in the same slot, so R survives as a ghost
+       entry pointing at a freed node; likewise a stash entry deleted in the
+       slot in which the mover places it.
+     - serious
+     - The mover compares the ID it places with every removal since it chose
+       it and abandons the move; the clearing step checks the source way.
+     - ``obr_part_tb`` hash_full (mover with deletes); the same-slot race is
+       not yet forced by a directed case
+   * - C2
+     - A whole execute recorded its entry's place at lookup; the mover then
+       moved the entry and an add reused the place, so the removal cleared
+       the wrong order.
+     - serious
+     - Removal of a whole-executed order is by ID, in both words and the
+       stash, and the mover never moves an ID of an unsettled execute.
+     - ``obr_part_tb`` hash_full (whole executes of stashed orders)
+   * - C3
+     - A re-queue on its own level of the level's tail (or only) order made
+       X.prev = X.next = X and split the list.
+     - serious
+     - The append uses the tail as it stands after the unlink; for the tail
+       or a lone order only quantity and sequence change.
+     - ``obr_part_tb`` delete_replace_heavy and neighbour_hazard (size
+       increase of the tail order, link check)
+   * - C4
+     - h0 and h1 as byte folds cancel byte 0 against byte 4 and byte 1
+       against byte 5, so IDs built as gateway and counter overflow the stash
+       at about a hundred orders.
+     - serious
+     - Both indices come from a CRC-16 of the ID.
+     - ``obr_part_tb`` hash_full (structured IDs; FIGURE drop_full_count)
+   * - C5
+     - Merge credits granted at reset were masked while the venue was in
+       reset, so the partition never held an update credit and stalled.
+     - serious
+     - A merge grants a venue's credits after that venue's first own credit
+       since its reset.
+     - ``obr_top_tb`` power and reset_core (updates after power-up and after
+       reset)
+   * - C6
+     - Re-queues whose neighbours and new tail share a bank, or a book living
+       in one bank, need 6 to 8 accesses a bank per slot.
+     - serious
+     - Open, as S6. The interval is measured and listed.
+     - ``obr_part_tb`` delete_replace_heavy
+   * - C7
+     - The own-order latency count left out the outward stage and merge 1's
+       distance to the west pins, 16 to 19 cycles for venues 4 to 7.
+     - serious
+     - Per-venue count with every stage: 12 cycles for venues 0 to 3 and 15
+       for 4 to 7, with a second return stage for the east half.
+     - ``obr_top_tb`` own_latency
+   * - C8
+     - An APB access that passed the tap before its venue lost power was
+       never acknowledged, and PREADY stayed low for good.
+     - serious
+     - The tap keeps an outstanding bit and answers with an error when the
+       venue stops being live first.
+     - ``obr_top_tb`` power (pwr_good lost with an APB access in flight)
+   * - C9
+     - The promised order between a feed event and an own order 16 cycles
+       apart fails when either stream waits for a credit.
+     - serious
+     - The interface note states the condition (no credit wait in between).
+     - benches keep to the stated condition
+   * - C10
+     - With sequencer state and PWR_CTRL in the chains, shift could leave ON
+       in the state register on a card whose pwr_good never rose, and no
+       edge would isolate the unpowered group.
+     - serious
+     - Every sequencer register is out of the chains, and a low pwr_good is
+       a level that forces OFF.
+     - ``obr_top_tb`` power; scan shift simulation with the rail off (not
+       built yet)
+   * - C11
+     - An add was dropped while free nodes remained, when both successors
+       were still being refilled.
+     - serious
+     - The add repeats its slot instead; a one-node chain can always pop.
+     - ``obr_part_tb`` free_reuse and hash_full (512 live orders)
+   * - C12
+     - Reject capacity and the fate of own orders inside a venue that stops
+       being live were unspecified.
+     - minor
+     - An 8-entry reject FIFO with room reserved at the own buffer; own
+       orders inside a venue that goes away are lost without an update, as
+       the interface note states.
+     - ``obr_top_tb`` power
+   * - C13
+     - The clamps close three to four cycles after pwr_good falls.
+     - minor
+     - The board must drop pwr_good before VDD_SW leaves its range, as the
+       interface note states.
+     - board requirement, no test
+   * - C14
+     - Die width and channels disagreed (782 against 806 um).
+     - minor
+     - Four columns at x = 5, 207, 409 and 611 um with three 12 um channels.
+     - top floorplan check
+   * - C15
+     - Sequence start, LIVE and FREE during traffic, BOOK_SEL bounds, state
+       codes, a core reset with the APB acknowledge high, and zero quantities
+       were unspecified.
+     - minor
+     - Each is specified in the interface note.
+     - ``obr_part_tb`` and ``obr_top_tb`` directed cases
