@@ -1,6 +1,6 @@
 // Order-book partition of one venue.
 module obr_part #(
-  parameter int OWN_SLOTS = 16
+  parameter int OWN_SLOTS = 8
 ) (
   input  logic clk_core,
   input  logic rst_n,
