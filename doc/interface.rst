@@ -364,12 +364,15 @@ Feed streams
 Stream k carries venues 2k and 2k+1, chosen by the pair bit. The stream takes
 events in order. feedk_ready is 1 when the stream's input buffer can take an
 event. An event leaves the buffer for its venue when the top holds a credit of
-that venue, so an event waiting for a full venue holds up its pair. An event for
-a venue that is not live is taken and dropped, and counted in FEED_DROPS.
+that venue, so an event waiting for a full venue holds up its pair.
 
 A venue is live when its clock runs, its reset is released and, for venues 4 to
-7, isolation is off. A venue that is live but still in its init sweep holds no
-credits, so its events wait.
+7, isolation is off. A venue is off when its VENUE_EN bit is 0 or, for venues 4
+to 7, the switched group is OFF or DRAIN. A venue that is neither (coming up
+after a reset, an enable or a power-up, or in its init sweep) holds no credits,
+so its events wait. An event for a venue that is off is taken and dropped, and
+counted in FEED_DROPS. After rst_core_n ends, venues 0 to 3 are enabled and
+coming up, so events for them wait and are served.
 
 Own orders
 ~~~~~~~~~~

@@ -91,63 +91,133 @@ book queue.
 Hash front end
 ~~~~~~~~~~~~~~
 
-Events start only at the beginning of a four-cycle slot, so each hash SRAM has
-a fixed use in each cycle of the slot:
+``obr_hash`` gives each event a slot of four cycles. A free-running counter
+numbers the cycles of the slot from reset, and an event enters E0 only in
+cycle 0, at most one a slot. Each of H0 and H1 therefore has a fixed use in
+each cycle. The event reads in cycle 1 and writes in cycle 3, and the mover
+reads in cycle 2 and writes in cycle 0, outside the event's read-to-write
+window. The addresses, enables and data of H0 and H1 come from registers.
 
-===== ========================== ===============================================
-cycle event                      mover
-===== ========================== ===============================================
-0     E0: indices, level         write of its step
-1     E1: read H0[h0], H1[h1]
-2     E2: compares, way select   read of its next step
-3     E3: write H0 and/or H1     forward: sees the event's write of this cycle
-===== ========================== ===============================================
+===== ============================ ========================================== ==========================================
+cycle H0 and H1 port               event                                      mover
+===== ============================ ========================================== ==========================================
+0     mover write, one or both     E0: CRC of the ID, level and window test   its write goes out
+      words
+1     event read of H0[h0] and     E1: stash, execute and tail-bank lookups,  chooses its step and read addresses
+      H1[h1]                       registered
+2     mover read, one or both      E2: tag compares and decision on the       its read goes out
+      words                        SRAM data as it arrives, registered
+3     event write of the changed   E3: the write, the free-list pop, the      read data arrives, merged with the
+      words                        stash change and the execute record        event's write, decision registered
+===== ============================ ========================================== ==========================================
 
-E2 compares the four ways and the four stash entries with the event's ID. A
-hit gives the node index. An add takes a free way in the word with more free
-ways (H0 on a tie), and a node from the free list of the bank opposite the
-level's tail, which a 256-bit tail-bank table gives (kept by the back end, used
-only to balance the banks). If both candidate words are full the add goes to
-a free stash entry. If the stash is full too, or both free lists are empty, the
-add is dropped. If nodes are free but neither bank can hand one out in this
-cycle (a successor still being refilled), the slot is repeated, so an add is
-never dropped while a node is free.
+E2 compares the ID with the four ways and with the four stash entries (the
+stash compare is made in E1 and registered). A hit gives the node index. The
+outcome of each event is:
 
-E3 writes the changed word: an insert, or a remove on a delete, on a replace
-that acts as a delete, and on a replace that acts as an add (an insert). A
-remove clears the ID in both words if both hold it, because the mover can leave
-two copies for a slot.
+=========================== ============================== ===============================
+event                       ID found                       ID not found
+=========================== ============================== ===============================
+add                         dropped, DROP_DUPLICATE        DROP_WINDOW outside the window,
+                                                           else inserted, OP_ADD
+delete                      removed, OP_DELETE             dropped, DROP_UNKNOWN
+execute                     OP_EXECUTE, no hash change     dropped, DROP_UNKNOWN
+replace, new price in the   OP_REPLACE, no hash change     inserted as an add, OP_ADD
+window and quantity > 0
+replace, other cases        removed, OP_DELETE             dropped, DROP_UNKNOWN
+=========================== ============================== ===============================
 
-The mover empties the stash, one step a slot, in cycles 0 and 2 only:
+An add of a live ID outside the window counts as DROP_DUPLICATE. A dropped
+event keeps its operation number but never reaches the book queue.
 
-1. read a candidate word of the stash entry; if it has a free way, write the
-   entry there and clear it from the stash;
-2. otherwise read the other word of a resident of that word (its index comes
-   from the resident's ID); if that word has a free way, write the resident
-   there (the destination is written first);
-3. read the resident's old word again, and put the stash entry in the
-   resident's old way (this clears the source).
+An insert takes the word with more free ways, H0 on a tie, and way 0 before
+way 1. With both words full it takes the lowest free stash entry. Its node comes
+from the bank opposite the level's tail in the 256-bit tail-bank table, or from
+the other bank when that one cannot pop. The add is dropped (DROP_FULL) when
+neither word nor stash has room (STATUS bit 1), or when both chains are empty
+and no delete or execute is left in the back end (STATUS bit 2). A remove clears
+the ID in every way of both words that holds it and in every stash entry that
+holds it. The H write in cycle 3 is:
 
-The mover forms its write in cycle 3 from its read data, or from the event's
-write data of that cycle if the event writes the same word, and drops the step
-if the way it wanted has been taken. It also drops the step, and abandons the
-move, when the ID it is placing (the stash entry or the resident) has been
-removed since it was chosen: it compares that ID with every event's removal
-and every removal request, and the clearing step checks that the source way
-still holds the resident. It never moves an ID that belongs to an unsettled
-execute. Between steps 2 and 3 the resident is in both words, which both point
-to the same node, so lookups still find it, and a delete clears both.
+=============================== ==============================================
+outcome                         write in cycle 3
+=============================== ==============================================
+insert into a word              that word, with the new entry in its way
+insert into the stash           none, the stash entry is written
+remove                          each word that holds the ID, those ways cleared
+any other outcome               none
+=============================== ==============================================
 
-An execute that takes an order's whole quantity must also remove its hash
-entry, but only the back end knows that. The back end reports each execute in
-order, and a whole one becomes a removal by ID, which the mover serves first:
-it clears the stash entry at once and reads and clears both candidate words,
-in the same read-in-cycle-2, write-in-cycle-0 manner, because the mover may
-have moved the entry since the execute's lookup. Until the request is
-served, E2 holds an event whose ID equals the ID of an older execute that is
-not yet settled (still in the book queue or the back end, or waiting for its
-removal), and the slot is repeated. Such events are rare, so the hold costs
-nothing at the stated rates.
+The write data is formed from the valid bits and the event type only. The tag
+compares decide only the write enables and which ways are cleared, and the
+clears are applied to the registered data on its way into the SRAM. The compare
+path thus starts at the SRAM output and ends in a few registers. The pop,
+the stash change and the execute record are registered in E2 and take effect at
+the end of cycle 3, together with the SRAM write.
+
+E2 holds the event when one of these is true, and the slot is then repeated from
+E1 with the level of the first pass:
+
+- The event's hash indices equal those of an unsettled execute (below).
+- The event is an execute and the execute queue is full.
+- The book operation of the previous event is still waiting for the book queue
+  in cycle 1.
+- An insert has room but neither bank can pop, while a chain holds nodes or a
+  delete or execute is still in the back end. An add is thus never dropped
+  while a node is free or about to be.
+
+The window test avoids a 33-bit subtract. With the price and BASE split at bit
+5, the price is in the window when its high bits equal those of BASE and its
+low bits are not smaller, or when its high bits equal BASE's high bits plus one
+and its low bits are smaller. The offset is the difference of the low bits.
+
+Executes and removals
+^^^^^^^^^^^^^^^^^^^^^
+
+Each execute sent to the book enters a 4-entry queue with its ID and its 16-bit
+hash indices. The back end answers executes in order with exec_done, and with
+exec_whole when the order is gone. A partial execute is settled by its answer.
+A whole one stays until the mover has removed its ID. E2 holds any event whose
+hash indices equal those of an unsettled execute, which covers every event on
+the same ID (another ID with the same indices only waits longer).
+
+Mover
+^^^^^
+
+The mover takes one step a slot: its read in cycle 2, its decision in cycle 3
+and its write in cycle 0 of the next slot. In cycle 3 the event's write of the
+same word, if any, replaces the read data. A removal goes before any move step.
+
+=========== ========================================= ============================================
+step        read in cycle 2                           decision in cycle 3, write in cycle 0
+=========== ========================================= ============================================
+removal     H0[h0(x)] and H1[h1(x)] of the executed   every way holding x is cleared, every stash
+            ID x                                      entry holding x is cleared, the execute is
+                                                      settled
+place       both candidate words of stash entry s     s goes into a free way of the word with more
+                                                      free ways (H0 on a tie) and leaves the stash.
+                                                      With both words full a resident r of them is
+                                                      chosen and nothing is written
+copy        r's other word                            r goes into its first free way. With no free
+                                                      way, or r removed since it was chosen, the
+                                                      move ends
+clear       r's own word                              s goes into r's old way if that way still
+                                                      holds r or is free, and leaves the stash. If
+                                                      s was removed meanwhile, r's old copy is
+                                                      cleared. If another ID took the way, s stays
+                                                      in the stash
+=========== ========================================= ============================================
+
+Stash entries are tried in turn, and residents in turn over the four ways, so
+one entry that cannot be placed does not block the others. Between copy and
+clear the resident sits in both words with the same node, so lookups still find
+it and a remove clears both copies. The mover watches every event removal and
+every removal of its own for the resident's ID until the copy is written, and
+for the stash entry until it is placed, and gives up the step when one comes.
+A removal of the resident after the copy needs no watch, because it clears both
+copies and the clear step then finds the way free. A resident may belong to an
+unsettled execute, because the removal of that ID searches both candidate words
+and the stash, wherever the mover has put it. No second copy outlives a move.
 
 Book back end
 ~~~~~~~~~~~~~
@@ -216,18 +286,44 @@ and the live order count.
 Free lists
 ~~~~~~~~~~
 
-Each bank keeps its free chain through the node's next field. The head and the
-successor of each chain are in registers, so a pop needs no read. The refill
-read of the next successor runs in idle bank cycles. A push (a freed node from
-the link stage) makes the freed node the head and the old head the successor.
-A pop and a push of the same bank in one cycle give the freed node to the add.
-Pops come from E2 of the front end, at most one a slot. A chain with one node
-can always pop it. When a bank's chain is empty, or its successor is not yet
-refilled after a pop, the add takes the other bank, and when neither can pop
-the slot is repeated. The refill read ranks above lookup-stage reads. At rest
-(no operation in flight) the free counts of both banks and the live count add
-up to 512. An add's node has left its chain before the add reaches the link
-stage, so during traffic the sum can be up to two less.
+Each bank keeps its free chain through the node's next field. ``obr_freelist``
+holds, per bank, the head, the successor with a valid bit, and the count of
+free nodes. A bank can give a node when its count is 1, when its successor is
+valid, or when a node of that bank is pushed in the same cycle. The last node of
+a chain needs no successor, because the count says it is the last.
+
+The add chooses its node in E2, from the bank that the tail-bank hint names or
+else the other one. It takes the node pushed to that bank in that cycle, if any,
+and otherwise the bank's head. The pop follows at the end of E3 and always
+takes the head, which by then is the chosen node. A push comes from the back
+end's link stage.
+
+================= ============================ ================================ =========
+in one cycle      head                         successor                        count
+================= ============================ ================================ =========
+pop               the successor                not valid, refilled              -1
+push of f         f                            the old head, valid unless the   +1
+                                               chain was empty
+pop and push of f f                            unchanged                        unchanged
+refill answer     unchanged                    the answer                       unchanged
+================= ============================ ================================ =========
+
+The book writes a freed node with next = the head that ``obr_freelist`` gives
+it in the cycle of the push. In a cycle that also pops, that head is the
+successor, so the freed node is linked in front of the remaining chain. It is
+marked empty when the chain has no node, or its last node is being popped, and
+the book then writes next = the node itself.
+
+When the successor is not valid and the count is at least 2, the free list
+sends a one-cycle refill request for the head's next field, one per bank at a
+time. The answer fills the successor. A push while the request is out makes the
+answer stale, because the old head has become the successor, and it is dropped.
+The end of the init sweep loads head 0 and successor 2 in bank 0, head 1 and
+successor 3 in bank 1, and 256 free nodes in each.
+
+At rest the free counts of both banks and the live count add up to 512. During
+traffic an add's node leaves its chain at the end of E3 and is counted live
+only in the link stage, so the sum can be up to two less.
 
 Own table and updates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -256,13 +352,25 @@ in the next cycle.
 Operation order and own orders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``obr_ingress`` keeps a 6-entry queue of one bit per arrival (event or own
-order), with an event first in a cycle that brings both. It issues the oldest.
-An event issues at the start of a slot when E0 is free. An own order issues
-straight into the book queue when no event is in E0 to E3, so it never passes
-an older event and no younger event passes it. A BOOK_SEL read takes the next issue turn ahead of waiting operations, so it is
-answered within about 30 cycles even under a full feed. On an idle partition an
-own order takes 7 cycles from own_valid to upd_valid:
+``obr_ingress`` registers ev_valid, ev_data, own_valid and own_data at the pins
+and writes them into the 4-entry event FIFO and the 2-entry own FIFO in the next
+cycle. A 6-entry queue keeps one bit per waiting operation (1 for an own order),
+with an event first in a cycle that brings both. Only the oldest operation
+issues. Events and own orders take the next 13-bit operation number as they
+issue:
+
+- An event issues at the end of cycle 3 of a slot in which the slot becomes
+  free, and enters E0 in cycle 0.
+- An own order goes straight into the book queue when no event is in E0 to E3
+  and the last event's book operation has been taken.
+- A BOOK_SEL read takes the next issue turn ahead of waiting operations, under
+  the same conditions as an own order, and takes no operation number.
+
+An own order therefore never passes an older event and no younger event passes
+it. On an idle partition an event enters E0 3 to 6 cycles after ev_valid, and
+its book operation reaches the book queue 3 cycles later. Each FIFO entry freed
+at issue returns one credit, a one-cycle pulse on ev_credit or own_credit. On an
+idle partition an own order takes 7 cycles from own_valid to upd_valid:
 
 ===== ======================================================
 cycle own order
@@ -280,11 +388,13 @@ cycle own order
 Init sweep
 ~~~~~~~~~~
 
-After rst_n the init sweep writes, for i = 0 to 255, H0[i] = H1[i] = 0, L[i] =
-0, and N0[i] and N1[i] as free nodes 2i and 2i+1 with next = 2i+2 and 2i+3
-(the last node of each chain points to itself). It then loads the free-list
-registers, sets STATUS[0] and grants the initial credits. It takes 256 cycles
-plus a few.
+The init sweep owns every SRAM port from reset. With R the first cycle in which
+rst_n is 1, it writes word i in cycle R+i for i = 0 to 255: H0[i] = H1[i] = 0,
+L[i] = 0, and N0[i] and N1[i] as free nodes 2i and 2i+1 with next = 2i+2 and
+2i+3 (nodes 510 and 511 point to themselves). init_done and STATUS[0] are 1 from
+cycle R+256, and the free-list registers are loaded at the end of that cycle.
+The 4 event credits leave in cycles R+258 to R+261 and the 2 own credits in
+cycles R+258 and R+259.
 
 Budgets
 ~~~~~~~
