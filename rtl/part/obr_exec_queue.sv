@@ -25,6 +25,7 @@ module obr_exec_queue (
   logic [15:0] key [DEPTH];
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] settled_whole;
+  logic [DEPTH-1:0] settled;
   logic [1:0] head;
   logic [1:0] tail;
   logic [1:0] answer;
@@ -41,8 +42,11 @@ module obr_exec_queue (
   assign full = &valid;
 
   // The hold compares the hash indices, so another ID with the same indices only waits longer.
+  // A partial execute changes no hash entry, so it stops holding from the cycle of its answer.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
-    assign hit[entry] = valid[entry] && (key[entry] == compare_key);
+    logic partial;
+    assign partial = (settled[entry] && !settled_whole[entry]) || (done && !whole && (answer == 2'(entry)));
+    assign hit[entry] = valid[entry] && !partial && (key[entry] == compare_key);
   end
 
   assign match = |hit;
@@ -50,6 +54,7 @@ module obr_exec_queue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
+      settled <= '0;
       head <= '0;
       tail <= '0;
       answer <= '0;
@@ -58,9 +63,11 @@ module obr_exec_queue (
       answered <= answered + 3'(done) - 3'(pop);
       if (push) begin
         valid[tail] <= 1'b1;
+        settled[tail] <= 1'b0;
         tail <= tail + 2'd1;
       end
       if (done) begin
+        settled[answer] <= 1'b1;
         answer <= answer + 2'd1;
       end
       if (pop) begin

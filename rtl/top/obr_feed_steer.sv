@@ -8,6 +8,7 @@ module obr_feed_steer (
   output logic         feed_ready,
 
   input  logic [1:0]   venue_live,
+  input  logic [1:0]   venue_off,
   input  logic [1:0]   credit_return,
 
   output logic [1:0]   ev_valid,
@@ -68,8 +69,10 @@ module obr_feed_steer (
   assign head = entry_q[read_pointer_q];
   assign head_valid = count_q != '0;
   assign head_venue = head.pair;
-  assign send = head_valid && venue_live[head_venue] && credit_q[head_venue] != '0;
-  assign drop = head_valid && !venue_live[head_venue];
+  // Only a venue that is off drops its events. A venue that is coming up holds
+  // no credits yet, and its events wait at the head and hold up the pair.
+  assign send = head_valid && !venue_off[head_venue] && venue_live[head_venue] && credit_q[head_venue] != '0;
+  assign drop = head_valid && venue_off[head_venue];
   assign pop = send || drop;
 
   assign ev_valid[0] = send && !head_venue;

@@ -122,6 +122,21 @@ module obr_top (
     .stage_out(live_west)
   );
 
+  // West-edge copy of the off state, which decides the feed drops
+  logic       group_off;
+  logic [7:0] venue_off;
+  logic [7:0] off_west;
+
+  assign group_off = power_state == 3'd0 || power_state == 3'd4;  // OFF or DRAIN
+  assign venue_off = ~venue_enable | {{4{group_off}}, 4'b0};
+
+  obr_spine_stage #(.WIDTH(8)) u_off_west (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .stage_in(venue_off),
+    .stage_out(off_west)
+  );
+
   // WEST EDGE: FEED STREAMS
   logic [3:0]        feed_valid;
   logic [3:0][127:0] feed_data;
@@ -143,6 +158,7 @@ module obr_top (
       .feed_data(feed_data[stream]),
       .feed_ready(feed_ready[stream]),
       .venue_live(live_west[2*stream +: 2]),
+      .venue_off(off_west[2*stream +: 2]),
       .credit_return(ev_credit_return[2*stream +: 2]),
       .ev_valid(steer_ev_valid[2*stream +: 2]),
       .ev_data(steer_ev_data[stream]),
