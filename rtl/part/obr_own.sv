@@ -100,16 +100,55 @@ module obr_own
   logic [TAG_W-1:0] reject_tag;
 
   // REMOVAL MATCH
+  // The slots that a removal changes are found a cycle early, for the record
+  // that will head the FIFO, so the apply decision starts from a register.
+  // Only an applied own record changes a slot's valid, level or sequence, and
+  // removals then wait one cycle for a fresh match.
+  record_t next_head;
+  logic [OWN_SLOTS-1:0] next_match;
   logic [OWN_SLOTS-1:0] match;
+  logic match_fresh;
+  logic own_applied;
   logic [OWN_SLOTS-1:0][TOTAL_W-1:0] lowered;
 
   always_comb begin
+    if (apply) begin
+      next_head = (fifo_count >= 3'd2) ? fifo[1] : incoming;
+    end else begin
+      next_head = (fifo_count != 3'd0) ? fifo[0] : incoming;
+    end
+  end
+
+  // The record's order is older when slot seq minus record seq is 1 to 2^47-1.
+  // Its top bit is formed from a 47-bit compare, which is cheaper per slot than
+  // a 48-bit subtraction and its zero test. A removal takes at most one order's
+  // quantity, so only 32 bits of its amount are subtracted.
+  always_comb begin
     for (int slot = 0; slot < OWN_SLOTS; slot++) begin
       logic [TOTAL_W:0] difference;
-      match[slot] = slot_valid[slot] && slot_level[slot] == current.level
-                    && seq_older(current.seq, slot_seq[slot]) && current.amount != '0;
-      difference = {1'b0, slot_ahead[slot]} - {1'b0, current.amount};
+      logic borrow;
+      logic older;
+      borrow = slot_seq[slot][SEQ_W-2:0] < next_head.seq[SEQ_W-2:0];
+      older = slot_seq[slot] != next_head.seq
+              && !(slot_seq[slot][SEQ_W-1] ^ next_head.seq[SEQ_W-1] ^ borrow);
+      next_match[slot] = slot_valid[slot] && slot_level[slot] == next_head.level && older
+                         && next_head.amount[QTY_W-1:0] != '0;
+      difference = {1'b0, slot_ahead[slot]} - {{(TOTAL_W-QTY_W+1){1'b0}}, current.amount[QTY_W-1:0]};
       lowered[slot] = difference[TOTAL_W] ? '0 : difference[TOTAL_W-1:0];
+    end
+  end
+
+  assign own_applied = apply && current.is_own && !reject;
+
+  always_ff @(posedge clk) begin
+    match <= next_match;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_fresh <= 1'b0;
+    end else begin
+      match_fresh <= !own_applied;
     end
   end
 
@@ -164,7 +203,7 @@ module obr_own
 
   assign removal_wait = |(match & slot_pending);
   assign own_wait = reject ? reject_valid : target_pending;
-  assign apply = current_valid && !(current.is_own ? own_wait : removal_wait);
+  assign apply = current_valid && (current.is_own ? !own_wait : (match_fresh && !removal_wait));
 
   // SENDER
   logic [3:0] credits;
