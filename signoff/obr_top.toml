@@ -1,4 +1,4 @@
-include = "signoff/obr_top.limits.toml"
+include = ["signoff/obr_top.limits.toml", "flow/obr_top/bumps.toml"]
 design = "designs/obr_top.json"
 patience = 3
 
@@ -6,6 +6,41 @@ patience = 3
 synth = "build/obr_top/results/asap7/obr_top/base/1_2_yosys.v"
 odb = "build/obr_top/results/asap7/obr_top/base/6_final.odb"
 gds = "build/obr_top/results/asap7/obr_top/base/6_final.gds"
+
+# Scan ports are held in func mode by case analysis; they keep the stream ports' budget.
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# In shift mode every port gets half of the 10 ns period on each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks, resets and static controls carry the board's driver only.
+[[timing.port]]
+name = "clk*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "pwr_good"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
 
 [[mode]]
 name = "func"

@@ -112,7 +112,30 @@ module obr_top (
   end
 
   assign hold = venue_hold | {{4{group_hold}}, 4'b0};
-  assign isolate_n = !iso;
+
+  // EAST POWER CONTROL
+  // The clamps and clock gates of venues 4 to 7 take their enables from copies
+  // in the east spine, because the sequencer sits about 600 um away below the
+  // north pins. The copy adds one cycle, so a loss of pwr_good still closes the
+  // clamps within four cycles. Like the sequencer, these registers stay out of
+  // the scan chains.
+  logic       iso_east_q;
+  logic       group_clk_en_east_q;
+  logic [7:4] venue_clk_en_east_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      iso_east_q <= 1'b1;
+      group_clk_en_east_q <= 1'b0;
+      venue_clk_en_east_q <= '0;
+    end else begin
+      iso_east_q <= iso;
+      group_clk_en_east_q <= group_clk_en;
+      venue_clk_en_east_q <= venue_clk_en[7:4];
+    end
+  end
+
+  assign isolate_n = !iso_east_q;
 
   // West-edge copy of the live state, on the same edge as the taps' copies.
   obr_spine_stage #(.WIDTH(8)) u_live_west (
@@ -336,8 +359,8 @@ module obr_top (
       assign part_cfg_wdata[venue] = stage3_cfg_wdata;
 
       // No clock, in shift either, reaches a partition of a group that is off.
-      assign clock_enable = venue_clk_en[venue] && group_clk_en;
-      assign test_enable = scan_en && group_clk_en;
+      assign clock_enable = venue_clk_en_east_q[venue] && group_clk_en_east_q;
+      assign test_enable = scan_en && group_clk_en_east_q;
 
       // CLAMPS
       logic [103:0] raw_outputs;

@@ -1,0 +1,78 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_CONFIG ?= flow/obr_top/config.mk
+TOP_BUILD ?= build/obr_top
+TOP_PART_ABSTRACT ?= build/obr_part
+TOP_RTL ?= rtl/part/obr_pkg.sv $(sort $(wildcard rtl/top/*.sv)) \
+	rtl/lib/obr_clamp.sv rtl/lib/obr_clock_gate.sv rtl/lib/obr_sync.sv
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/obr_top/base
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
+# this list itself, and only the command line overrides it.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+	WORK_HOME=$(abspath $(TOP_BUILD)) \
+	PART_ABSTRACT=$(abspath $(TOP_PART_ABSTRACT)) \
+	NUM_CORES=4 'DONT_USE_CELLS=$(TOP_DONT_USE)'
+
+# STAGE INPUTS
+TOP_SYNTH_INPUTS = $(TOP_CONFIG) flow/obr_top.mk $(TOP_RTL) \
+	flow/constraints/obr_top.sdc \
+	$(TOP_PART_ABSTRACT)/obr_part_slow.lib
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.sum \
+	flow/obr_top/pins.tcl flow/obr_top/floorplan.tcl flow/obr_top/anchors.tcl flow/obr_top/pdn.tcl \
+	flow/obr_top/bumps.toml flow/obr_top/bumps.tcl flow/obr_top/pdn_check.tcl $(wildcard flow/obr_top.upf) \
+	$(TOP_PART_ABSTRACT)/obr_part.lef \
+	$(TOP_PART_ABSTRACT)/obr_part_slow.lib $(TOP_PART_ABSTRACT)/obr_part_fast.lib
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.sum
+
+# A stage reruns when the content of its inputs changes, never on a new
+# date alone, so a fresh checkout reuses a build that matches it.
+define top-sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(TOP_BUILD)/synth.sum: FORCE
+	$(call top-sum,$(TOP_SYNTH_INPUTS))
+
+$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.sum FORCE
+	$(call top-sum,$(TOP_FLOORPLAN_INPUTS))
+
+$(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.sum FORCE
+	$(call top-sum,$(TOP_PLACE_INPUTS))
+
+# STAGES
+$(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sum
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.sum $(TOP_BUILD)/synth.done
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum $(TOP_BUILD)/floorplan.done
+	$(TOP_ORFS) do-place
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-check-floorplan top-place-image
+top-synth: $(TOP_BUILD)/synth.done
+top-floorplan: $(TOP_BUILD)/floorplan.done
+top-place: $(TOP_BUILD)/place.done
+
+# CHECKS
+top-check-floorplan: $(TOP_BUILD)/place.done
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan_top.tcl
+
+top-place-image: $(TOP_BUILD)/place.done
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE=$(TOP_BUILD)/obr_top_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -gui -exit \
+	  flow/obr_top/image.tcl
+
+.PHONY: FORCE
+FORCE:

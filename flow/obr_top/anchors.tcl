@@ -1,0 +1,114 @@
+set block [ord::get_db_block]
+
+proc edge { name side } {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [ord::dbu_to_microns [$box $side]]
+}
+
+# SPINE STAGES
+# The register stages of the spine are anchored at fixed places, so that
+# each long crossing runs register to register. The placer left alone
+# spreads a stage along the whole path, and its region fences diverge here.
+# Stage 1 stands below the control pins, stage 2 and the second return stage
+# west of the keep-out, stage 3 and the third return stage east of it, and
+# merge 0 with the update 1 port register at the west end.
+set spine_bottom [edge u_part_2 yMax]
+set spine_top [edge u_part_0 yMin]
+set west_end [edge u_part_0 xMin]
+set control_centre [expr { ([edge u_part_0 xMax] + [edge u_part_1 xMin]) / 2 }]
+set boundary_centre [expr { ([edge u_part_1 xMax] + [edge u_part_4 xMin]) / 2 }]
+set keepout_left [expr { $boundary_centre - 20.0 }]
+set keepout_right [expr { $boundary_centre + 20.0 }]
+set anchors [list \
+  [list $west_end [expr { $west_end + 60.0 }]] {u_merge_0 u_upd1_port} \
+  [list [expr { $control_centre - 20.0 }] [expr { $control_centre + 20.0 }]] {u_stage_1} \
+  [list [expr { $keepout_left - 45.0 }] [expr { $keepout_left - 5.0 }]] {u_stage_2 u_return_2} \
+  [list [expr { $keepout_right + 5.0 }] [expr { $keepout_right + 45.0 }]] {u_stage_3 u_return_3}]
+
+# Rows of the spine that overlap a span, from south to north.
+proc spine_rows { left right } {
+  upvar spine_bottom bottom spine_top top
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { [ord::dbu_to_microns [$box yMin]] < $bottom || [ord::dbu_to_microns [$box yMax]] > $top
+         || [ord::dbu_to_microns [$box xMax]] <= $left || [ord::dbu_to_microns [$box xMin]] >= $right } {
+      continue
+    }
+    lappend rows $row
+  }
+  return [lsort -command { apply {{a b} { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } }} } $rows]
+}
+
+# Place each flip-flop of the modules on a free site of the span, one row
+# after another, so that the stage fills the spine's height evenly. Each
+# keeps its own width free beside it, because repair may upsize it later
+# and the legalizer does not move firm cells.
+foreach {span modules} $anchors {
+  lassign [lmap value $span { ord::microns_to_dbu $value }] left right
+  set rows [spine_rows {*}$span]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ni {NONE UNPLACED} } {
+      set box [$inst getBBox]
+      if { [$box xMax] > $left && [$box xMin] < $right } {
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax]]
+      }
+    }
+  }
+  set cursor {}
+  foreach row $rows {
+    dict set cursor $row [expr { max($left, [[$row getBBox] xMin]) }]
+  }
+  set flops {}
+  foreach module $modules {
+    foreach inst [$block getInsts] {
+      if { [string match "$module.*" [$inst getName]] && [[$inst getMaster] isSequential] } {
+        lappend flops $inst
+      }
+    }
+  }
+  if { [llength $flops] == 0 } {
+    utl::error FLW 912 "No registers of $modules to anchor."
+  }
+  set index 0
+  foreach inst $flops {
+    set width [[$inst getMaster] getWidth]
+    set footprint [expr { 2 * $width }]
+    set placed 0
+    for { set tries 0 } { $tries < [llength $rows] && !$placed } { incr tries } {
+      set row [lindex $rows [expr { ($index + $tries) % [llength $rows] }]]
+      set y [[$row getBBox] yMin]
+      set site [[$row getSite] getWidth]
+      set origin [[$row getBBox] xMin]
+      set x [dict get $cursor $row]
+      set x [expr { $origin + (($x - $origin + $site - 1) / $site) * $site }]
+      set end [expr { min($right, [[$row getBBox] xMax]) }]
+      while { $x + $footprint <= $end } {
+        set clear 1
+        foreach box $taken {
+          lassign $box other_left other_bottom other_right
+          if { $other_bottom == $y && $x < $other_right && $other_left < $x + $footprint } {
+            set clear 0
+            set x [expr { $origin + (($other_right - $origin + $site - 1) / $site) * $site }]
+            break
+          }
+        }
+        if { $clear } {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $y
+          $inst setPlacementStatus FIRM
+          lappend taken [list $x $y [expr { $x + $footprint }]]
+          dict set cursor $row [expr { $x + $footprint }]
+          set placed 1
+          break
+        }
+      }
+    }
+    if { !$placed } {
+      utl::error FLW 913 "No free site for [$inst getName] in its span."
+    }
+    incr index
+  }
+  utl::info FLW 914 "Anchored [llength $flops] registers of $modules."
+}

@@ -1,0 +1,69 @@
+export DESIGN_NAME = obr_top
+export DESIGN_NICKNAME = obr_top
+export PLATFORM = asap7
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_HOOKS := $(TOP_ROOT)/flow/obr_top
+PART_ABSTRACT ?= $(TOP_ROOT)/build/obr_part
+
+# SOURCES
+export VERILOG_FILES = $(TOP_ROOT)/rtl/part/obr_pkg.sv \
+                       $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) \
+                       $(TOP_ROOT)/rtl/lib/obr_clamp.sv \
+                       $(TOP_ROOT)/rtl/lib/obr_clock_gate.sv \
+                       $(TOP_ROOT)/rtl/lib/obr_sync.sv
+export SDC_FILE = $(TOP_ROOT)/flow/constraints/obr_top.sdc
+export TOP_UPF = $(TOP_ROOT)/flow/obr_top.upf
+
+# PARTITION ABSTRACT
+export ADDITIONAL_LEFS = $(PART_ABSTRACT)/obr_part.lef
+export ADDITIONAL_LIBS = $(PART_ABSTRACT)/obr_part_slow.lib
+
+# CORNERS
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_ABSTRACT)/obr_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_ABSTRACT)/obr_part_fast.lib
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = obr_part
+export SYNTH_HIERARCHICAL = 0
+# The kit's adder map turns every event counter into a ripple chain of half
+# adders, 30 cells deep. Without it ABC builds the carry for the clock.
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+# The core reaches 1 um into the 5 um margin so that the partitions lie
+# inside it once it is snapped to the site grid.
+export DIE_AREA = 0 0 806 260
+export CORE_AREA = 4 4 802 256
+export FOOTPRINT_TCL = $(TOP_HOOKS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/floorplan.tcl
+export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
+export BUMP_MAP = $(TOP_HOOKS)/bumps.toml
+export POST_TAPCELL_TCL = $(TOP_HOOKS)/anchors.tcl
+export POST_PDN_TCL = $(TOP_HOOKS)/pdn_check.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+# Repair drops repeaters along a long net's Steiner path, also over a
+# partition or a margin, so the legalizer may move a cell up to 108 um, the
+# depth of a partition row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+export PWR_NETS_VOLTAGES = VDD $(VOLTAGE) VDD_SW $(VOLTAGE)
+export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/layer_rc.tcl
+
+# RESOURCES
+export NUM_CORES = 4
