@@ -10,6 +10,7 @@
     "rtl/part/obr_ingress.sv",
     "rtl/part/obr_init.sv",
     "rtl/part/obr_mover.sv",
+    "rtl/part/obr_node_queue.sv",
     "rtl/part/obr_own.sv",
     "rtl/part/obr_part.sv",
     "rtl/part/obr_write_queue.sv",

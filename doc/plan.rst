@@ -222,66 +222,176 @@ and the stash, wherever the mover has put it. No second copy outlives a move.
 Book back end
 ~~~~~~~~~~~~~
 
-The back end works on two operations at a time in order: the older one in the
-link stage and the younger one in the lookup stage.
+``obr_book`` works on two operations at a time, in order. The younger one is in
+the lookup stage and the older one in the link stage. A two-entry book queue
+sits in front of the lookup stage, which takes an operation from it and issues
+its first read in the same cycle, so the queue adds no cycle on an idle
+partition. op_ready is 1 while the queue has room.
 
-- Lookup stage: reads the operation's own node (delete, execute, replace of a
-  live ID), and for an add or re-queue the new level in L. Own orders read
-  their level in L here, and BOOK_SEL reads the word asked for.
-- Link stage: reads the neighbours (prev, next) and the old level, and for an
-  add or re-queue the tail of the new level; forms every new word; puts node
-  writes in the bank write queues and writes L. Writes of one operation to the
-  same node are merged into one word.
+- Lookup stage: reads X (delete, execute, replace) and the new level in L (add,
+  replace), both in the same cycle when their ports are free. A replace reads
+  the new level before it is known to be a size cut, because X's word decides
+  that. An own order reads its level, and a BOOK_SEL read reads its word.
+- Link stage: reads P and N (when X leaves its place), T (when an order is
+  appended) and the old level, then commits. The commit forms every new word,
+  releases the node writes to the bank write queues and the level writes to the
+  L write queue, pushes the record for the own table, pushes a freed node to the
+  free list and advances the sequence counter.
 
-Node access per operation:
+Schedule
+^^^^^^^^
 
-================================= ======================================= ===========
-operation                         reads                                   writes
-================================= ======================================= ===========
-add                               L(new), T (tail, if the level is        F, T, L
-                                  non-empty)
-delete                            X, L(old), P, N (those that exist)      X, P, N, L
-execute, partial                  X, L                                    X, L
-execute, whole                    as delete                               as delete
-replace, size cut                 X, L                                    X, L
-replace, re-queue on another      X, L(old), P, N, L(new), T              X, P, N, T,
-level                                                                     L(old), L(new)
-replace, re-queue on its level    X, L, P, N, T (T may be N)              X, P, N, T, L
-own order                         L                                       none
-free-list refill                  the new successor                       none
-================================= ======================================= ===========
+Data from an SRAM arrives in the cycle after its read. It is merged with the
+newest match of its write queue and, in that cycle, registered (lookup reads) or
+written into its queue entry (link reads). It is used from the next cycle. The flags that steer the link stage (X has a prev or a next, the
+execute is whole, the replace is a size cut or a re-queue on its own level) are
+formed from the arriving word on its way into the register.
 
-Here X is the operation's node, P and N its neighbours, T the tail of the level
-that receives an order, and F the node taken from the free list. A freed node
-is written with valid 0 and next = the old head of its bank's free chain.
+===== ============================================= ==========================================
+cycle lookup stage                                  link stage
+===== ============================================= ==========================================
+0     X and L(new) reads
+1     data registered, flags formed
+2     transfer to the link stage, when it is empty  first link reads (one per bank, and L)
+      or commits in this cycle
+3                                                   data in the queue; second read on a bank
+4                                                   commit, when every word is in and the
+                                                    queues and the record FIFO have room
+===== ============================================= ==========================================
 
-Every node read searches the write queue of its bank and takes the newest
-queued word on a match. A node read of the lookup stage also compares with the
-nodes that the operation in the link stage will write (X, P, N, T and F, known
-from its node and level data), and waits until that write is queued. An L
-read compares with the levels that the link-stage operation will write in the
-same way. Because the link stage never runs ahead of the lookup stage, these
-two checks cover every order of events.
+The next operation's link reads start in the commit cycle, and its lookup reads
+start in the cycle after the transfer. An operation that needs one read a bank
+in the link stage therefore takes 3 cycles of the back end, and one that reads
+two words of one bank takes 4. The front end gives one event every 4 cycles, so
+the back end keeps up and the book queue absorbs the slower cases.
 
-Each bank has a 4-entry write queue. A bank port serves, in order of priority:
-link-stage reads, lookup-stage reads, a full queue's drain, the free-list
-refill read, and a queue drain. L has a 2-entry write queue with the same
-search. The back end holds an operation in the link stage when a queue it must
-write has no room, and holds the book queue when the record FIFO to the own
-table has no room for the records of the operations in flight.
+Accesses per operation
+^^^^^^^^^^^^^^^^^^^^^^
 
-The arrival sequence counter lives in the link stage. An add or re-queue takes
-its value and then advances it, in operation order, so the first add after
-reset gets 0. Own orders take its value, without advancing it, in the lookup
-stage after every older operation has left the link stage, so the next add is
-younger than the own order.
+Node n is accessed in bank n[0]. Reads of one bank in the same stage go out one
+a cycle in the order P, N, T. Every write waits in the write queue of its bank
+and reaches the SRAM later.
 
-A re-queue on its own level first unlinks X and then appends it at the tail of
-the level as it stands after the unlink. When X was the tail, or the only order,
-the list keeps its order and only X's quantity and sequence change.
+=============================== ============== ====================== ======================================
+operation                       lookup reads   link reads             writes queued at the commit
+=============================== ============== ====================== ======================================
+add of F                        L(new)         T if L(new) non-empty  F, T; L(new)
+delete, whole execute           X              L(old), P, N           X (freed), P, N; L(old)
+execute, partial                X              L(old)                 X; L(old)
+replace, size cut               X, L(new)      none                   X; L(new)
+replace, re-queue on another    X, L(new)      L(old), P, N, T        X, P, N, T; L(old), L(new)
+level
+replace, re-queue on its level  X, L(new)      P, N, and T unless it  X, P, N, T, one word each; L(new)
+                                               is P or N
+own order                       L              none                   none
+BOOK_SEL                        the word       none                   none
+=============================== ============== ====================== ======================================
 
-The back end also keeps the 256-bit tail-bank table (bank of each level's tail)
-and the live order count.
+P and N are read only where they exist (P = X.prev != X, N = X.next != X). The
+free-list refill reads the head of a chain on its own, outside both stages. A
+freed node is written with every field 0 except next, which holds the head that
+the free list gives in the cycle of the push, or X itself when that chain is
+empty. A level that becomes empty is written with head, tail and the non-empty
+bit 0, and its total is then 0.
+
+Links and totals
+^^^^^^^^^^^^^^^^
+
+A node that leaves its place gets P.next = N and N.prev = P, where a missing
+neighbour is replaced by the written node's own index (so P becomes the tail,
+or N the head).
+An appended node X gets X.prev = T, X.next = X and T.next = X, or X.prev = X and
+head = X on an empty level. A re-queue on its own level unlinks first and
+appends to the level as it stands after the unlink:
+
+=============================== =============================== ===============================
+X on its level                  tail that receives X            words written
+=============================== =============================== ===============================
+alone                           none                            X, level
+the tail, with a prev           P                               X, P (next = X, unchanged)
+second to last                  N                               X, P, N (prev = P, next = X)
+elsewhere                       T                               X, P, N, T
+=============================== =============================== ===============================
+
+Writes of one operation to the same node are merged into one word. The level
+total changes by one 41-bit addition in the commit. Its operand is formed a
+cycle earlier: the new quantity for an add or a re-queue to another level, and
+new minus old quantity (sign-extended) for a size cut or a re-queue on its own
+level. The old level loses the removed quantity r. Every other arithmetic
+result (r, the quantity left by a partial execute, new minus old) is a 33-bit
+subtraction made in the transfer cycle.
+
+Hazards
+^^^^^^^
+
+The link-stage operation writes a set of nodes and levels that is known when it
+enters the stage: X (or F), P and N if X leaves its place, T if a node is
+appended, the old level and the new level. A lookup read of a node or level in
+that set is held until the commit. It may go out in the commit cycle itself,
+because its data returns one cycle later, when the commit's words are in the
+queues, and the queue search gives it the new word. Link reads start no earlier
+than the commit of the older operation, so they always see its writes. A read
+of the lookup stage never passes a write of an older operation, and no write
+reaches a node before an older operation has read it, because every write waits
+in a queue behind the commit of its own operation.
+
+Own orders and BOOK_SEL reads wait until the link stage is empty. The own
+order's record then follows every older record, carries the sequence counter
+after every older add and re-queue, and sees every older level write. An own
+order also waits until the record FIFO has room, so its record can be pushed in
+the cycle in which its level arrives.
+
+Write queues and port priority
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each node bank has a 4-entry write queue (``obr_node_queue``) and L has a
+2-entry one (``obr_write_queue``). A link read opens an entry at the tail of its
+bank's queue and the word it reads fills that entry. The commit closes every
+open entry with its new links (next for P and T, prev and perhaps next for N)
+and queues X's word behind them. The words that the link stage reads are
+therefore held only in the queue, and a commit needs room for X's word alone.
+A link read waits while its queue has no free entry after the word that a
+commit queues in the same cycle. One operation opens at most three entries of
+a bank, so the older closed entries always drain to make room.
+
+Reads search their queue when the data returns, and the newest matching entry
+that holds a word replaces the SRAM word. An open entry holds the word as it
+stood when it was read, which is the newest one until its commit. Only closed
+entries drain, oldest first.
+
+A bank port serves, in order of priority: link reads, the free-list refill read,
+lookup reads, and then a drain. A read whose word is in the queue at issue skips
+the SRAM and takes the word from the queue on return, and the port can drain in
+that cycle, except when the oldest entry holds the word being read. The L port
+serves the old-level read, then the lookup read, then a drain, with the same
+skip. Drains thus use every cycle without a read. A commit that waits for room
+always gets it, because the link stage then issues no read and the lookup stage
+has at most two.
+
+A refill request (refill_req, refill_node) is taken when none of that bank is
+open, and answered with a one-cycle refill_valid and refill_next, searched in
+the queue like any other read. The earliest answer comes 2 cycles after the
+request.
+
+Sequence, records and hints
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The arrival sequence counter is advanced by the commit of an add or re-queue,
+which takes the value before the advance. An own order takes the value without
+advancing it, so the next add is younger than the own order.
+
+The commit pushes one removal record when it removes r > 0 from an order at its
+place: the whole quantity for a delete, min(e, quantity) for an execute, old
+minus new for a size cut, and the old quantity for a re-queue. The record holds
+the old level, the order's old sequence, r and the operation number. An own
+order pushes its record in the cycle in which its level word arrives, with the
+level total and the sequence counter.
+
+Each execute gives one exec_done pulse in the cycle after its commit, with
+exec_whole = 1 when the order was removed. A commit that moves a level's tail
+writes one tail-bank hint. A re-queue to another level can move two tails, and
+the old level's hint then leaves in a later cycle. The live count rises at the
+commit of an add and falls at the commit of a removal.
 
 Free lists
 ~~~~~~~~~~
@@ -328,26 +438,46 @@ only in the link stage, so the sum can be up to two less.
 Own table and updates
 ~~~~~~~~~~~~~~~~~~~~~
 
-The own table takes records from a 4-entry FIFO, one a cycle, in operation
-order:
+``obr_own`` holds OWN_SLOTS slots in flops. A slot has a valid bit, level, side,
+own quantity, quantity ahead (41 bits), sequence, and a pending bit with its
+reason and 13-bit tag. Records from the book enter a 4-entry FIFO, and the
+record at its head is applied in one cycle when it can be applied in full.
+rec_ready is 1 while the FIFO has room.
 
-- removal record: level, sequence of the order, removed quantity r, operation
-  number. Every live slot on that level whose order is younger than the record's
-  order, with r > 0, subtracts r from its quantity ahead (41 bits, floored at
-  0), sets its pending bit with reason AHEAD and the operation number.
-- own record: the own order, the level total and the current sequence. It loads
-  or changes its slot as the interface note gives, and sets pending.
+A removal record (level, sequence s, amount r, operation number) changes every
+valid slot on its level whose own sequence is younger than s, when r > 0. Each
+such slot gets ahead = max(ahead - r, 0), pending, reason AHEAD and the
+operation number as its tag. Every slot compares the level and the sequence one
+cycle early, for the record that will head the FIFO in the next cycle, and
+registers the result, so the decision to apply starts from a register. The
+subtraction is made in the cycle of the apply. Each slot thus has one 48-bit
+compare and one 41-bit subtraction, in different cycles. Only an own record
+changes a slot's valid bit, level or sequence, so a removal that follows an
+applied own record waits one cycle for a new compare.
 
-A record whose changes would hit a slot whose pending bit is still set waits in
-the FIFO until the sender has sent that slot's update. So every change is sent
-exactly once, and the wait can end because the sender does not depend on the
-FIFO. A refused own order goes into a one-entry reject register instead of a
-slot.
+An own record changes the slot that the interface note's table gives, loads
+ahead with the record's level total and seq with the record's sequence where
+the order takes a new place, and sets pending with the reason and tag. A
+CANCEL also sets ahead to 0 and keeps the level that the slot held, so its
+update carries that level. A refused order goes into the one-entry reject
+register with its slot field, its level field and its tag.
 
-The sender picks, round-robin, one pending slot (or the reject register) in
-each cycle in which it holds an update credit, forms the update from the slot's
-state and clears the pending bit. The update leaves from the output register
-in the next cycle.
+A record waits at the head of the FIFO while any slot that it would change is
+pending, or, for a refused order, while the reject register is full. It is then
+applied as a whole, so every change leaves in its own update, in order for each
+slot. The wait always ends, because the sender depends only on credits.
+
+The sender holds a credit counter of up to 15 credits, which upd_credit raises
+and each update lowers. It is 0 after reset. In each cycle with a credit it
+picks the next pending slot or the reject register in round-robin order after
+the last one it picked, clears its pending bit, and loads the output register
+with the update: slot, reason, level, ahead saturated at 2^32-1, and the tag.
+upd_valid is 1 for one cycle per update, and update_pulse and reject_pulse give
+one pulse per update sent and per order refused.
+
+On an idle partition an own order takes 5 cycles from the cycle in which the
+book queue takes it (op_valid) to upd_valid: L read, level word and record push,
+slot loaded, sender pick, output register.
 
 Operation order and own orders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,8 +553,8 @@ leaves a register in one and enters a register in the next.
 
 - West edge: the 2-entry input buffers of the four feed streams and the own
   stream, which are the port registers, the credit counters of every venue (4
-  event and 2 own credits each), own steering, merge 0 and the upd1 port
-  register.
+  event and 2 own credits each), copies of every venue's live and off state,
+  own steering, merge 0 and the upd1 port register.
 - Stage 1 near x = 200 um, with the APB block and the sequencers below the
   north pins, and the taps of venues 0 to 3.
 - Stage 2 west of the keep-out and stage 3 east of it, which carry the east
@@ -485,6 +615,16 @@ clears the venue's credit counters. A venue is ready for own orders after its
 first own credit since its reset ended. An event that reaches the tap of a
 venue that is no longer live is dropped there. FEED_DROPS counts only the
 events dropped at the west edge.
+
+Feed steering drops an event only for a venue that is off, which means that its
+VENUE_EN bit is 0 or, for venues 4 to 7, that the sequencer is in OFF or
+DRAIN. The west edge registers this off state from VENUE_EN and the sequencer
+state. A venue that is coming up after a reset, an enable or a power-up, or
+that is still in its init sweep, is not off but holds no credits. Its events
+therefore wait at the head of the buffer and hold up the pair until its first
+credits arrive. When a VENUE_EN bit is cleared, the off copy is set one cycle
+before the live copy falls, so the head is dropped at the west edge and never
+sent into the reset.
 
 An own order for a venue that is not live or not ready is not sent to the
 partition, but it still travels with the own-order stream as a reject. The

@@ -91,7 +91,7 @@ module obr_book
     logic [4:0] own_slot;
   } entry_t;
 
-  // Link-stage operation, formed in the lookup stage
+  // Link-stage operation, formed in the transfer cycle
   typedef struct packed {
     logic add;
     logic removes;                 // delete, whole execute
@@ -115,7 +115,6 @@ module obr_book
     logic need_next;
     logic need_tail;
     logic writes_new;
-    logic [1:0][2:0] bank_writes;
     logic [1:0] level_writes;
     logic [QTY_W-1:0] removed;
     logic has_record;
@@ -255,9 +254,6 @@ module obr_book
   logic link_have_next;
   logic link_have_tail;
   level_t link_old_word;
-  node_t link_prev_word;
-  node_t link_next_word;
-  node_t link_tail_word;
 
   logic lookup_node_issued;
   logic lookup_node_have;
@@ -276,32 +272,62 @@ module obr_book
   logic transfer;
 
   // WRITE QUEUES
-  logic [1:0][3:0] bank_push_valid;
-  logic [1:0][3:0][7:0] bank_push_addr;
-  logic [1:0][3:0][NODE_BITS-1:0] bank_push_data;
+  // A link read opens an entry of its bank's queue and fills it with the word
+  // it reads. The commit closes the open entries with their new links and
+  // queues X's word, so the words read by the link stage are held only there.
+  logic [1:0] bank_open;
+  logic [1:0][7:0] bank_open_addr;
+  logic [1:0][1:0] bank_open_role;
+  logic [1:0][1:0] bank_open_slot;
+  logic [1:0] bank_fill;
+  logic [1:0][1:0] node_read_slot;
+  logic [1:0] bank_close;
+  logic [2:0] close_prev_set;
+  logic [2:0][NODE_W-1:0] close_prev;
+  logic [2:0] close_next_set;
+  logic [2:0][NODE_W-1:0] close_next;
+  logic [1:0] bank_push;
   logic [1:0] bank_drain;
+  logic [1:0] bank_head_ready;
   logic [1:0][7:0] bank_head_addr;
   logic [1:0][NODE_BITS-1:0] bank_head_data;
   logic [1:0][2:0] bank_count;
+  logic [1:0][3:0] bank_held;
+  logic [1:0][3:0][7:0] bank_held_addr;
   logic [1:0][7:0] bank_search_addr;
   logic [1:0] bank_search_hit;
   logic [1:0][NODE_BITS-1:0] bank_search_data;
+  node_t node_word;
+  node_t [1:0] node_return;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_queue
-    obr_write_queue #(
-      .DEPTH(4),
-      .WIDTH(NODE_BITS),
-      .PORTS(4)
+    obr_node_queue #(
+      .WIDTH(NODE_BITS)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
-      .push_valid(bank_push_valid[bank]),
-      .push_addr(bank_push_addr[bank]),
-      .push_data(bank_push_data[bank]),
+      .open_valid(bank_open[bank]),
+      .open_addr(bank_open_addr[bank]),
+      .open_role(bank_open_role[bank]),
+      .open_slot(bank_open_slot[bank]),
+      .fill_valid(bank_fill[bank]),
+      .fill_slot(node_read_slot[bank]),
+      .fill_data(node_return[bank]),
+      .close(bank_close[bank]),
+      .close_prev_set(close_prev_set),
+      .close_prev(close_prev),
+      .close_next_set(close_next_set),
+      .close_next(close_next),
+      .push_valid(bank_push[bank]),
+      .push_addr(link.node[NODE_W-1:1]),
+      .push_data(node_word),
       .drain(bank_drain[bank]),
+      .head_ready(bank_head_ready[bank]),
       .head_addr(bank_head_addr[bank]),
       .head_data(bank_head_data[bank]),
       .count(bank_count[bank]),
+      .held(bank_held[bank]),
+      .held_addr(bank_held_addr[bank]),
       .search_addr(bank_search_addr[bank]),
       .search_hit(bank_search_hit[bank]),
       .search_data(bank_search_data[bank])
@@ -318,6 +344,8 @@ module obr_book
   logic [7:0] level_search_addr;
   logic level_search_hit;
   logic [LEVEL_BITS-1:0] level_search_data;
+  logic [1:0] level_queued;
+  logic [1:0][7:0] level_queued_addr;
 
   obr_write_queue #(
     .DEPTH(2),
@@ -333,6 +361,8 @@ module obr_book
     .head_addr(level_head_addr),
     .head_data(level_head_data),
     .count(level_count),
+    .queued(level_queued),
+    .queued_addr(level_queued_addr),
     .search_addr(level_search_addr),
     .search_hit(level_search_hit),
     .search_data(level_search_data)
@@ -340,12 +370,12 @@ module obr_book
 
   // READ RETURNS
   // SRAM data is valid only in the cycle after the read, so every return is
-  // merged with its queue's newest match and registered here.
+  // merged with its queue's newest match and registered, or filled into its
+  // queue entry, in that cycle.
   node_read_e [1:0] node_read_role;
   logic [1:0][7:0] node_read_addr;
   level_read_e level_read_role;
   logic [7:0] level_read_addr;
-  node_t [1:0] node_return;
   level_t level_return;
 
   assign bank_search_addr = node_read_addr;
@@ -388,7 +418,7 @@ module obr_book
   assign need_level = head_add || head_replace || head_own || (head_book_read && !head.side);
 
   // Own orders and book reads see every older operation's writes and the
-  // arrival_seq counter after them, so they start only with the link stage empty.
+  // sequence counter after them, so they start only with the link stage empty.
   assign serial_wait = (head_own || head_book_read) && link_valid;
 
   assign lookup_node_request = init_done && need_node && !lookup_node_issued && !serial_wait
@@ -450,12 +480,6 @@ module obr_book
     enter.need_tail = append && enter.has_tail && !enter.tail_is_prev && !enter.tail_is_next;
     enter.writes_new = enter.add || cut || enter.requeue;
 
-    for (int bank = 0; bank < 2; bank++) begin
-      enter.bank_writes[bank] = 3'(head.node[0] == 1'(bank))
-                              + 3'(enter.need_prev && lookup_node.prev[0] == 1'(bank))
-                              + 3'(enter.need_next && lookup_node.next[0] == 1'(bank))
-                              + 3'(enter.need_tail && enter.tail[0] == 1'(bank));
-    end
     enter.level_writes = 2'(enter.need_old) + 2'(enter.writes_new);
 
     // Quantities
@@ -499,6 +523,10 @@ module obr_book
   logic [NODE_W-1:0] source_prev;
   logic [NODE_W-1:0] source_next;
   logic [NODE_W-1:0] source_tail;
+  logic [1:0] open_room;
+  logic want_prev;
+  logic want_next;
+  logic want_tail;
   logic select_prev;
   logic select_next;
   logic select_tail;
@@ -523,81 +551,95 @@ module obr_book
       source_next = link.old.next;
       source_tail = link.tail;
     end
-    select_prev = source_need_prev;
-    select_next = source_need_next && !(source_need_prev && source_prev[0] == source_next[0]);
-    select_tail = source_need_tail
-                  && !(source_need_prev && source_prev[0] == source_tail[0])
-                  && !(source_need_next && source_next[0] == source_tail[0]);
+    // A link read needs a free entry in its bank's queue, after the word
+    // that a commit in this cycle queues.
+    for (int bank = 0; bank < 2; bank++) begin
+      open_room[bank] = 3'(bank_count[bank]) + 3'(commit && link.node[0] == 1'(bank)) < 3'd4;
+    end
+    want_prev = source_need_prev && open_room[source_prev[0]];
+    want_next = source_need_next && open_room[source_next[0]];
+    want_tail = source_need_tail && open_room[source_tail[0]];
+    select_prev = want_prev;
+    select_next = want_next && !(want_prev && source_prev[0] == source_next[0]);
+    select_tail = want_tail
+                  && !(want_prev && source_prev[0] == source_tail[0])
+                  && !(want_next && source_next[0] == source_tail[0]);
   end
 
   // COMMIT CONDITION
   logic link_pending;
-  logic [1:0] bank_room;
+  logic node_room;
   logic level_room;
-  logic [1:0] bank_urgent;
 
   assign link_pending = (link.need_old && !link_have_old) || (link.need_prev && !link_have_prev)
                         || (link.need_next && !link_have_next) || (link.need_tail && !link_have_tail);
 
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      bank_room[bank] = 4'(bank_count[bank]) + 4'(link.bank_writes[bank]) <= 4'd4;
-      bank_urgent[bank] = bank_count[bank] == 3'd4 || (link_valid && !link_pending && !bank_room[bank]);
-    end
-    level_room = 3'(level_count) + 3'(link.level_writes) <= 3'd2;
-  end
+  // The words read by the link stage already hold their entries, so the
+  // commit needs room for X's word only.
+  assign node_room = bank_count[link.node[0]] != 3'd4;
+  assign level_room = 3'(level_count) + 3'(link.level_writes) <= 3'd2;
 
-  assign commit = link_valid && !link_pending && (&bank_room) && level_room
+  assign commit = link_valid && !link_pending && node_room && level_room
                   && (!link.has_record || rec_ready);
 
   // NODE BANK PORTS
-  // Priority: link reads, lookup reads, drain of a queue that blocks a commit,
-  // free-list refill, idle drain.
+  // Reads go first: link reads, the free-list refill, lookup reads. A read
+  // whose word is still queued skips the SRAM and takes the word from the
+  // queue on return, so the port can drain another word in that cycle. The
+  // head entry is kept back when it holds the word being read.
   logic [1:0] refill_pending;
   logic [1:0][7:0] refill_addr;
   logic [1:0] refill_grant;
   node_read_e [1:0] node_read_issue;
+  logic [1:0][7:0] node_read_issue_addr;
   logic [1:0] lookup_node_grant;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      logic [7:0] link_addr;
+      logic [7:0] read_addr;
+      logic queued;
       node_read_issue[bank] = READ_NONE;
-      link_addr = source_prev[NODE_W-1:1];
+      read_addr = source_prev[NODE_W-1:1];
       if (select_prev && source_prev[0] == 1'(bank)) begin
         node_read_issue[bank] = READ_PREV;
       end else if (select_next && source_next[0] == 1'(bank)) begin
         node_read_issue[bank] = READ_NEXT;
-        link_addr = source_next[NODE_W-1:1];
+        read_addr = source_next[NODE_W-1:1];
       end else if (select_tail && source_tail[0] == 1'(bank)) begin
         node_read_issue[bank] = READ_TAIL;
-        link_addr = source_tail[NODE_W-1:1];
-      end
-
-      lookup_node_grant[bank] = 1'b0;
-      refill_grant[bank] = 1'b0;
-      bank_drain[bank] = 1'b0;
-      bank_ce[bank] = 1'b0;
-      bank_we[bank] = 1'b0;
-      bank_addr[bank] = link_addr;
-      if (node_read_issue[bank] != READ_NONE) begin
-        bank_ce[bank] = 1'b1;
-      end else if (lookup_node_request && head.node[0] == 1'(bank)) begin
-        node_read_issue[bank] = READ_LOOKUP;
-        lookup_node_grant[bank] = 1'b1;
-        bank_ce[bank] = 1'b1;
-        bank_addr[bank] = head.node[NODE_W-1:1];
-      end else if (init_done && bank_urgent[bank]) begin
-        bank_drain[bank] = 1'b1;
+        read_addr = source_tail[NODE_W-1:1];
       end else if (init_done && refill_pending[bank]) begin
         node_read_issue[bank] = READ_REFILL;
-        refill_grant[bank] = 1'b1;
-        bank_ce[bank] = 1'b1;
-        bank_addr[bank] = refill_addr[bank];
-      end else if (init_done && bank_count[bank] != '0) begin
-        bank_drain[bank] = 1'b1;
+        read_addr = refill_addr[bank];
+      end else if (lookup_node_request && head.node[0] == 1'(bank)) begin
+        node_read_issue[bank] = READ_LOOKUP;
+        read_addr = head.node[NODE_W-1:1];
       end
-      if (bank_drain[bank]) begin
+      node_read_issue_addr[bank] = read_addr;
+      lookup_node_grant[bank] = node_read_issue[bank] == READ_LOOKUP;
+      refill_grant[bank] = node_read_issue[bank] == READ_REFILL;
+      bank_open[bank] = node_read_issue[bank] == READ_PREV || node_read_issue[bank] == READ_NEXT
+                        || node_read_issue[bank] == READ_TAIL;
+      bank_open_addr[bank] = read_addr;
+      bank_open_role[bank] = 2'(node_read_issue[bank] - READ_PREV);
+
+      // An entry opened in the last cycle is filled before this read returns.
+      queued = 1'b0;
+      for (int index = 0; index < 4; index++) begin
+        if (bank_held[bank][index] && bank_held_addr[bank][index] == read_addr) begin
+          queued = 1'b1;
+        end
+      end
+
+      bank_ce[bank] = 1'b0;
+      bank_we[bank] = 1'b0;
+      bank_drain[bank] = 1'b0;
+      bank_addr[bank] = read_addr;
+      if (node_read_issue[bank] != READ_NONE && !queued) begin
+        bank_ce[bank] = 1'b1;
+      end else if (init_done && bank_head_ready[bank]
+                   && !(node_read_issue[bank] != READ_NONE && bank_head_addr[bank] == read_addr)) begin
+        bank_drain[bank] = 1'b1;
         bank_ce[bank] = 1'b1;
         bank_we[bank] = 1'b1;
         bank_addr[bank] = bank_head_addr[bank];
@@ -608,21 +650,34 @@ module obr_book
 
   // LEVEL PORT
   level_read_e level_read_issue;
+  logic [7:0] level_read_issue_addr;
 
   always_comb begin
+    logic queued;
     level_read_issue = LEVEL_READ_NONE;
+    level_read_issue_addr = source_old_level;
+    if (source_need_old) begin
+      level_read_issue = LEVEL_READ_OLD;
+    end else if (lookup_level_request) begin
+      level_read_issue = LEVEL_READ_LOOKUP;
+      level_read_issue_addr = head.level;
+    end
+
+    queued = 1'b0;
+    for (int index = 0; index < 2; index++) begin
+      if (level_queued[index] && level_queued_addr[index] == level_read_issue_addr) begin
+        queued = 1'b1;
+      end
+    end
+
     level_drain = 1'b0;
     l_ce = 1'b0;
     l_we = 1'b0;
-    l_addr = source_old_level;
-    if (source_need_old) begin
-      level_read_issue = LEVEL_READ_OLD;
+    l_addr = level_read_issue_addr;
+    if (level_read_issue != LEVEL_READ_NONE && !queued) begin
       l_ce = 1'b1;
-    end else if (lookup_level_request) begin
-      level_read_issue = LEVEL_READ_LOOKUP;
-      l_ce = 1'b1;
-      l_addr = head.level;
-    end else if (init_done && level_count != '0) begin
+    end else if (init_done && level_count != '0
+                 && !(level_read_issue != LEVEL_READ_NONE && level_head_addr == level_read_issue_addr)) begin
       level_drain = 1'b1;
       l_ce = 1'b1;
       l_we = 1'b1;
@@ -642,8 +697,9 @@ module obr_book
   end
 
   always_ff @(posedge clk) begin
-    node_read_addr <= bank_addr;
-    level_read_addr <= l_addr;
+    node_read_addr <= node_read_issue_addr;
+    node_read_slot <= bank_open_slot;
+    level_read_addr <= level_read_issue_addr;
   end
 
   // FREE-LIST REFILL
@@ -790,22 +846,16 @@ module obr_book
     if (level_read_role == LEVEL_READ_OLD) begin
       link_old_word <= level_return;
     end
-    if (node_read_role[0] == READ_PREV || node_read_role[1] == READ_PREV) begin
-      link_prev_word <= node_read_role[0] == READ_PREV ? node_return[0] : node_return[1];
-    end
-    if (node_read_role[0] == READ_NEXT || node_read_role[1] == READ_NEXT) begin
-      link_next_word <= node_read_role[0] == READ_NEXT ? node_return[0] : node_return[1];
-    end
-    if (node_read_role[0] == READ_TAIL || node_read_role[1] == READ_TAIL) begin
-      link_tail_word <= node_read_role[0] == READ_TAIL ? node_return[0] : node_return[1];
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_fill[bank] = node_read_role[bank] == READ_PREV || node_read_role[bank] == READ_NEXT
+                        || node_read_role[bank] == READ_TAIL;
     end
   end
 
   // NEW WORDS
-  node_t node_word;
-  node_t prev_word;
-  node_t next_word;
-  node_t tail_word;
   level_t old_level_word;
   level_t new_level_word;
   logic [NODE_W-1:0] prev_index;
@@ -814,22 +864,19 @@ module obr_book
   assign prev_index = link.old.prev;
   assign next_index = link.old.next;
 
+  // New links of the words held open for P, N and T
   always_comb begin
-    prev_word = link_prev_word;
-    prev_word.next = link.has_next ? next_index : prev_index;
-    if (link.tail_is_prev) begin
-      prev_word.next = link.node;
-    end
+    close_prev_set = 3'b010;
+    close_prev[0] = prev_index;
+    close_prev[1] = link.has_prev ? prev_index : next_index;
+    close_prev[2] = prev_index;
+    close_next_set = {1'b1, link.tail_is_next, 1'b1};
+    close_next[0] = link.tail_is_prev ? link.node : (link.has_next ? next_index : prev_index);
+    close_next[1] = link.node;
+    close_next[2] = link.node;
+  end
 
-    next_word = link_next_word;
-    next_word.prev = link.has_prev ? prev_index : next_index;
-    if (link.tail_is_next) begin
-      next_word.next = link.node;
-    end
-
-    tail_word = link_tail_word;
-    tail_word.next = link.node;
-
+  always_comb begin
     // A freed node keeps only its link into the free chain of its bank.
     if (link.removes) begin
       node_word = '0;
@@ -872,13 +919,8 @@ module obr_book
   // QUEUED WRITES
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      bank_push_valid[bank][0] = commit && link.node[0] == 1'(bank);
-      bank_push_valid[bank][1] = commit && link.need_prev && prev_index[0] == 1'(bank);
-      bank_push_valid[bank][2] = commit && link.need_next && next_index[0] == 1'(bank);
-      bank_push_valid[bank][3] = commit && link.need_tail && link.tail[0] == 1'(bank);
-      bank_push_addr[bank] = {link.tail[NODE_W-1:1], next_index[NODE_W-1:1],
-                              prev_index[NODE_W-1:1], link.node[NODE_W-1:1]};
-      bank_push_data[bank] = {tail_word, next_word, prev_word, node_word};
+      bank_close[bank] = commit;
+      bank_push[bank] = commit && link.node[0] == 1'(bank);
     end
     level_push_valid = {commit && link.writes_new, commit && link.need_old};
     level_push_addr = {link.level, link.old.level};

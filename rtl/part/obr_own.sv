@@ -104,7 +104,9 @@ module obr_own
   // that will head the FIFO, so the apply decision starts from a register.
   // Only an applied own record changes a slot's valid, level or sequence, and
   // removals then wait one cycle for a fresh match.
-  record_t next_head;
+  logic [LEVEL_W-1:0] next_level;
+  logic [SEQ_W-1:0] next_seq;
+  logic [QTY_W-1:0] next_amount;
   logic [OWN_SLOTS-1:0] next_match;
   logic [OWN_SLOTS-1:0] match;
   logic match_fresh;
@@ -112,10 +114,19 @@ module obr_own
   logic [OWN_SLOTS-1:0][TOTAL_W-1:0] lowered;
 
   always_comb begin
+    logic [1:0] source;                 // 0 head, 1 second entry, 2 incoming record
     if (apply) begin
-      next_head = (fifo_count >= 3'd2) ? fifo[1] : incoming;
+      source = (fifo_count >= 3'd2) ? 2'd1 : 2'd2;
     end else begin
-      next_head = (fifo_count != 3'd0) ? fifo[0] : incoming;
+      source = (fifo_count != 3'd0) ? 2'd0 : 2'd2;
+    end
+    next_level = incoming.level;
+    next_seq = incoming.seq;
+    next_amount = incoming.amount[QTY_W-1:0];
+    if (source != 2'd2) begin
+      next_level = fifo[source].level;
+      next_seq = fifo[source].seq;
+      next_amount = fifo[source].amount[QTY_W-1:0];
     end
   end
 
@@ -128,17 +139,15 @@ module obr_own
       logic [TOTAL_W:0] difference;
       logic borrow;
       logic older;
-      borrow = slot_seq[slot][SEQ_W-2:0] < next_head.seq[SEQ_W-2:0];
-      older = slot_seq[slot] != next_head.seq
-              && !(slot_seq[slot][SEQ_W-1] ^ next_head.seq[SEQ_W-1] ^ borrow);
-      next_match[slot] = slot_valid[slot] && slot_level[slot] == next_head.level && older
-                         && next_head.amount[QTY_W-1:0] != '0;
+      borrow = slot_seq[slot][SEQ_W-2:0] < next_seq[SEQ_W-2:0];
+      older = slot_seq[slot] != next_seq
+              && !(slot_seq[slot][SEQ_W-1] ^ next_seq[SEQ_W-1] ^ borrow);
+      next_match[slot] = slot_valid[slot] && slot_level[slot] == next_level && older
+                         && next_amount != '0;
       difference = {1'b0, slot_ahead[slot]} - {{(TOTAL_W-QTY_W+1){1'b0}}, current.amount[QTY_W-1:0]};
       lowered[slot] = difference[TOTAL_W] ? '0 : difference[TOTAL_W-1:0];
     end
   end
-
-  assign own_applied = apply && current.is_own && !reject;
 
   always_ff @(posedge clk) begin
     match <= next_match;
@@ -201,6 +210,7 @@ module obr_own
   logic removal_wait;
   logic own_wait;
 
+  assign own_applied = apply && current.is_own && !reject;
   assign removal_wait = |(match & slot_pending);
   assign own_wait = reject ? reject_valid : target_pending;
   assign apply = current_valid && (current.is_own ? !own_wait : (match_fresh && !removal_wait));

@@ -16,6 +16,9 @@ module obr_write_queue #(
   output logic [WIDTH-1:0] head_data,
   output logic [$clog2(DEPTH+1)-1:0] count,
 
+  output logic [DEPTH-1:0] queued,
+  output logic [DEPTH-1:0][7:0] queued_addr,
+
   input  logic [7:0] search_addr,
   output logic search_hit,
   output logic [WIDTH-1:0] search_data
@@ -72,6 +75,7 @@ module obr_write_queue #(
     end
   end
 
+  assign queued_addr = entry_addr;
   assign head_addr = entry_addr[read_ptr];
   assign head_data = entry_data[read_ptr];
 
@@ -83,7 +87,8 @@ module obr_write_queue #(
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
       age[index] = PTR_W'(index) - read_ptr;
-      match[index] = COUNT_W'(age[index]) < count && entry_addr[index] == search_addr;
+      queued[index] = COUNT_W'(age[index]) < count;
+      match[index] = queued[index] && entry_addr[index] == search_addr;
     end
     for (int index = 0; index < DEPTH; index++) begin
       select[index] = match[index];
