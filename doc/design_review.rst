@@ -37,9 +37,12 @@ Findings of the first review
      - Free-list push and pop race: a delete pushing node 7 while the next add
        pops node 20 could lose node 7 or hand node 20 out twice.
      - serious
-     - One unit owns each bank's head and successor registers; a push and a
-       pop in one cycle give the freed node to the add.
-     - ``obr_part_tb`` free_reuse (LIVE + FREE = 512 checked throughout)
+     - One unit owns each bank's head and successor registers, and a push and
+       a pop in one cycle are resolved there: the pop keeps the head it chose
+       and the freed node becomes the new head, so no node is lost or handed
+       out twice.
+     - ``obr_part_tb`` free_reuse (push and pop meet 17 times, 11 on one bank;
+       free chains walked and LIVE + FREE = 512 checked at every checkpoint)
    * - R3
      - Own-order latency was 19 to 21 cycles against 16 through the whole
        event pipeline.
@@ -191,8 +194,9 @@ Findings of the second reading
        event's write data when the word matches, and writes in cycle 0. A
        remove clears both copies, and a move is abandoned when its resident
        is removed.
-     - ``obr_part_tb`` hash_full (mover case); the exact cycle race is not
-       yet forced by a directed case
+     - ``obr_part_tb`` hash_full (26 variants after a reset, so the mover's
+       step is known: inserts, deletes and whole executes in the copy and
+       clear slots)
    * - S5
      - Shifted data through scanned flops could switch the isolation and
        clock enable registers, or open the clamps of an unpowered domain
@@ -236,8 +240,8 @@ Findings of the review of the changed plan
      - serious
      - The mover compares the ID it places with every removal since it chose
        it and abandons the move; the clearing step checks the source way.
-     - ``obr_part_tb`` hash_full (mover with deletes); the same-slot race is
-       not yet forced by a directed case
+     - ``obr_part_tb`` hash_full (deletes of the resident and of the stash
+       entry in the place, copy and clear slots)
    * - C2
      - A whole execute recorded its entry's place at lookup; the mover then
        moved the entry and an add reused the place, so the removal cleared

@@ -7,7 +7,7 @@ from obr_model import (
     ADD, DELETE, EXECUTE, REPLACE, NEW, MODIFY, CANCEL, OWN_RESERVED,
     MASK32, NODES, MAX_SLOTS, ST_INIT_DONE, ST_HASH_FULL, ST_NO_NODE, ST_STASH_USED,
     A_ID, A_STATUS, A_LIVE, A_FREE, A_BASE, A_BOOK_SEL, A_BOOK_DATA, COUNTER_ADDRESSES,
-    Partition, hash0, hash1, id_crc, pack_event, pack_own,
+    Partition, hash0, hash1, id_crc, pack_event, pack_own, unpack_event,
 )
 
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -32,6 +32,7 @@ K_MARK_START = 0x0E
 K_MARK_END = 0x0F
 K_UPDATE = 0x10
 K_GRANT = 0x11
+K_REPEAT = 0x12
 K_HEADER = 0x7F
 MAGIC = 0x0B5E_C0DE
 
@@ -45,6 +46,7 @@ FIG_EVENT_INTERVAL = 1
 FIG_SAME_LEVEL = 2
 FIG_DELETE_REPLACE = 3
 FIG_DROP_FULL = 4
+FIG_SAME_ORDER = 5
 
 MAX_RECORDS = 16384
 STATUS_DEFINED = MASK32 & ~ST_STASH_USED
@@ -196,6 +198,20 @@ class Script:
     def grant(self, credits):
         self._record(K_GRANT, credits)
 
+    def repeat(self, count, events):
+        """Event words that the bench sends count times from one copy. None may change a slot."""
+        self._record(K_REPEAT, (len(events) << 32) | count)
+        for word in events:
+            self._record(K_EVENT, word)
+        for _ in range(count):
+            for word in events:
+                assert not self.model.event(word), "an update inside a repeated block"
+        for word in events:
+            event = unpack_event(word)
+            level = self.model.level_of(event.symbol, event.price)
+            if level is not None:
+                self.touched.add(level)
+
     def reset(self, low_cycles, base1):
         self._record(K_RESET, (base1 << 32) | low_cycles)
         self.model = Partition()
@@ -340,8 +356,18 @@ def same_level():
             script.replace(victim, level, max(1, script.model.orders[victim].quantity - 3))
     script.mark_end(FIG_SAME_LEVEL)
     assert script.window_updates * 2 <= script.window_events
+    note = "%d events, %d updates" % (script.window_events, script.window_updates)
+    script.check()
+
+    # Partial executes of one order back to back, each held until the one before is answered
+    single = script.add(level_of(0, 11), 100_000)
+    script.idle(50)
+    script.mark_start(FIG_SAME_ORDER)
+    for _ in range(40):
+        script.execute(single, 1)
+    script.mark_end(FIG_SAME_ORDER)
     script.check(levels="all", nodes=True)
-    return script, "%d events, %d updates" % (script.window_events, script.window_updates)
+    return script, note
 
 
 def delete_replace_heavy():
@@ -387,7 +413,39 @@ def delete_replace_heavy():
         for index in range(16):
             step(1000 + 16 * block + index)
         script.check(levels="touched")
-    return script, "%d events in the measured window" % script.window_events
+
+    # Re-queues until the sequence counter passes 2^15, so sequence bit 15 is set in the node words
+    # that neighbour writes carry from here on
+    movers = [script.add(level_of(2, 2 * index), 40 + index) for index in range(8)]
+    body = []
+    for target in (1, 0):
+        for index, order_id in enumerate(movers):
+            level = level_of(2, 2 * index + target)
+            body.append(pack_event(REPLACE, 2, 0, order_id, script.price(level), 40 + index))
+    passes = ((1 << 15) - script.model.sequence + len(body) - 1) // len(body)
+    script.repeat(passes, body)
+    assert (1 << 15) <= script.model.sequence < (1 << 16) - 200
+    script.check(levels="touched")
+
+    # Every other order removed on eight levels, so next-neighbour writes in both banks and in every
+    # write queue entry carry that bit
+    rows = [[script.add(level_of(3, 8 + row), 60 + column, side=1) for column in range(8 + row % 2)]
+            for row in range(8)]
+    script.own(NEW, 0, level_of(3, 8), 5, side=1)
+    younger = script.add(level_of(3, 8), 7, side=1)
+    for column in (0, 2, 4, 6):
+        for row, orders in enumerate(rows):
+            victim = orders[column + row % 2]
+            if (row + column) % 3 == 2:
+                script.execute(victim, 1000)
+            else:
+                script.delete(victim)
+    script.execute(younger, 3)
+    script.execute(rows[0][1], 9)
+    script.replace(rows[1][3], level_of(3, 9), 500, side=1)
+    script.check(levels="all", nodes=True)
+    return script, "%d events in the measured window, sequence %d at the end" % (script.window_events,
+                                                                               script.model.sequence)
 
 
 def free_reuse():
@@ -427,6 +485,46 @@ def free_reuse():
         script.add(level, 500 + round_index)
     script.check(levels="touched")
 
+    # Back-to-back delete and add on one bank. An add takes the bank opposite its level's tail, so
+    # the generator follows each order's likely bank and adds behind a tail of the other bank. A
+    # re-queue just ahead of the deleted order, and one dropped event between delete and add,
+    # move the delete's push into the cycle of the add's pop.
+    bank = {}
+    tail_bank = {}
+
+    def add_tracked(level, quantity):
+        queue = script.model.levels[level]
+        tail = bank.get(queue[-1], 0) if queue else tail_bank.get(level, 0)
+        order_id = script.add(level, quantity)
+        bank[order_id] = 1 - tail
+        tail_bank[level] = 1 - tail
+        return order_id
+
+    pair_levels = [level_of(4, offset) for offset in range(0, 32, 4)]
+    for level in pair_levels:
+        for index in range(6):
+            add_tracked(level, 100 + index)
+    for pair in range(400):
+        level = pair_levels[pair % len(pair_levels)]
+        while len(script.model.levels[level]) < 5:
+            add_tracked(level, rng.randrange(1, 900))
+        queue = script.model.levels[level]
+        position = 1 + pair % (len(queue) - 2)
+        middle = queue[position]
+        script.replace(middle, level, script.model.orders[middle].quantity + 50)
+        tail_bank[level] = bank[middle]
+        victim = script.model.levels[level][position]
+        if pair % 7 == 6:
+            script.execute(victim, script.model.orders[victim].quantity)
+        else:
+            script.delete(victim)
+        script.delete(script.fresh_id())
+        behind = [other for other in pair_levels
+                  if script.model.levels[other] and bank[script.model.levels[other][-1]] != bank[victim]]
+        add_tracked(rng.choice(behind or pair_levels), rng.randrange(1, 900))
+        if pair % 100 == 99:
+            script.check(levels="touched", nodes=True)
+
     for order_id in list(script.model.orders):
         script.delete(order_id)
     script.check(levels="all", nodes=True, free=(256 << 16) | 256)
@@ -440,8 +538,137 @@ def free_reuse():
     return script, "LIVE + FREE checked at each checkpoint"
 
 
+def mover_setup(script, choice, occupied=False):
+    """A full candidate set (a, b) whose way `choice` holds the only resident that can move.
+
+    The other residents share the set, so their other word is full. The movable one has a free
+    way in its other word, and the temporary IDs that steer it into its way are deleted again.
+    With `occupied`, way 1 of an H1 resident's other word keeps an entry. With no choice, all
+    four share the set and none can move.
+    """
+    a, b, c, d, e = script.random.sample(range(256), 5)
+
+    def put(index0, index1, quantity):
+        (order_id,) = hash_group(script, 1, index0, index1)
+        script.add(level_of(1, 0), quantity, order_id=order_id)
+        return order_id
+
+    if choice is None:
+        return (a, b), None, None, [put(a, b, 10 + index) for index in range(4)]
+    if choice < 2 and occupied:
+        steer = [put(e, c, 60 + index) for index in range(4)]
+        script.delete(steer[1])
+    if choice == 0:
+        resident = put(a, c, 70)
+        fixed = [put(a, b, 10 + index) for index in range(3)]
+    elif choice == 1:
+        fixed = [put(a, b, 10)]
+        if not occupied:
+            steer = [put(e, c, 60), put(e, c, 61)]
+        resident = put(a, c, 70)
+        if not occupied:
+            script.delete(steer[1])
+        fixed += [put(a, b, 11), put(a, b, 12)]
+    elif choice == 2:
+        fixed = [put(a, b, 10)]
+        steer = put(d, e, 60)
+        resident = put(d, b, 70)
+        script.delete(steer)
+        fixed += [put(a, b, 11), put(a, b, 12)]
+    else:
+        fixed = [put(a, b, 10 + index) for index in range(3)]
+        steer = [put(d, e, 60 + index) for index in range(3)]
+        resident = put(d, b, 70)
+        script.delete(steer[0])
+        script.delete(steer[2])
+    pair = (a, c) if choice < 2 else (d, b)
+    return (a, b), pair, resident, fixed
+
+
+def mover_races(script):
+    # Each variant gives the way of the movable resident, the event that meets the move, and that
+    # event's slot after the add that fills the stash. With the step counter at 0 after reset and
+    # the residents ahead of the chosen one unable to move, attempt k places in slot 1 + 2k, copies
+    # in slot 2 + 2k and clears in slot 3 + 2k.
+    variants = [(choice, "insert", 3 + 2 * choice) for choice in range(4)]
+    variants += [(1, "delete_resident", 4), (2, "delete_resident", 6)]
+    variants += [(1, "delete_resident", 5), (3, "delete_resident", 9)]
+    variants += [(0, "delete_entry", 1), (2, "delete_entry", 5), (1, "delete_entry", 4), (2, "delete_entry", 7)]
+    variants += [(1, "execute_resident", slot) for slot in range(1, 6)]
+    variants += [(3, "execute_resident", slot) for slot in (5, 7, 8)]
+    variants += [(None, "free_then_delete_entry", slot) for slot in (3, 4)]
+    variants += [(choice, "stash_full", 0) for choice in range(4)]
+
+    for number, (choice, race, slot) in enumerate(variants):
+        script.reset(4 + number % 5, 7000 + 64 * number)
+        entry_pair, resident_pair, resident, fixed = mover_setup(script, choice, occupied=race == "stash_full")
+        (entry,) = hash_group(script, 1, *entry_pair)
+
+        if race == "stash_full":
+            # A second full set whose own stash entries cannot move. The first of them, added 2m
+            # slots before the entry, takes m attempts and leaves choice m mod 4 to the entry, which
+            # then places in the next slot. Two more fill the stash before the clear step, where
+            # the resident is deleted, and the entry's leaving makes room for the last one.
+            other_pair = tuple(script.random.sample(sorted(set(range(256)) - set(entry_pair)), 2))
+            stuck = hash_group(script, 8, *other_pair)
+            for order_id in stuck[:4]:
+                script.add(level_of(1, 4), 20, order_id=order_id)
+            script.idle(40)
+            script.add(level_of(1, 4), 21, order_id=stuck[4])
+            for _ in range(2 * (choice or 4) - 1):
+                script.delete(script.fresh_id())
+            script.add(level_of(1, 2), 90, order_id=entry)
+            script.add(level_of(1, 4), 22, order_id=stuck[5])
+            script.add(level_of(1, 4), 23, order_id=stuck[6])
+            script.delete(resident)
+            script.add(level_of(1, 4), 24, order_id=stuck[7])
+            assert script.model.counters["DROP_FULL"] == 0
+            fixed += stuck
+        else:
+            script.idle(40)
+            script.add(level_of(1, 2), 90, order_id=entry)
+            for _ in range(slot - 1):
+                script.delete(script.fresh_id())
+            if race == "insert":
+                (late,) = hash_group(script, 1, *resident_pair)
+                script.add(level_of(1, 1), 80, order_id=late)
+            elif race == "delete_resident":
+                script.delete(resident)
+            elif race == "delete_entry":
+                script.delete(entry)
+            elif race == "free_then_delete_entry":
+                script.delete(fixed[0])
+                script.delete(entry)
+            else:
+                script.execute(resident, 500)
+        for _ in range(3):
+            script.delete(script.fresh_id())
+        script.idle(60)
+
+        # Gone IDs come back once, then the set is filled to one past the stash
+        for order_id in (resident, entry):
+            if order_id is not None and order_id not in script.model.orders:
+                script.execute(order_id, 1)
+                script.add(level_of(1, 1), 85, order_id=order_id)
+                script.idle(60)
+        fill = hash_group(script, 5, *entry_pair)
+        for quantity, order_id in enumerate(fill):
+            script.add(level_of(1, 3), 100 + quantity, order_id=order_id)
+            script.idle(48)
+        script.check()
+
+        for order_id in list(script.model.orders):
+            script.delete(order_id)
+        for order_id in [entry] + fixed + ([resident] if resident else []):
+            script.execute(order_id, 1)
+        script.check(nodes=number == len(variants) - 1)
+    return len(variants)
+
+
 def hash_full():
     script = Script("hash_full", 505)
+    races = mover_races(script)
+    script.reset(4, STANDARD_BASES[1])
     script.bases(STANDARD_BASES)
     rng = script.random
     everything = MASK32
@@ -487,6 +714,27 @@ def hash_full():
     script.clear_status()
     script.check(status_mask=everything)
 
+    # The fourth ID of a set lands in H1 way 1. Each way in turn is emptied by a delete or by a
+    # replace out of the window, and later events and a re-add of that ID show that it is gone.
+    for round_index in range(4):
+        group = hash_group(script, 4, 0x60 + round_index, 0xC0 + round_index)
+        for index, order_id in enumerate(group):
+            script.add(level_of(1, 8 + index), 30 + index, order_id=order_id)
+        victim = group[3 - round_index]
+        if round_index % 2:
+            script.event(REPLACE, 1, 0, victim, script.model.base[1] + 40, 9)
+        else:
+            script.delete(victim)
+        script.execute(victim, 1)
+        script.delete(victim)
+        script.add(level_of(1, 12), 44, order_id=victim)
+        script.execute(victim, 4)
+        script.check(status_mask=everything)
+        for order_id in group:
+            script.delete(order_id)
+        script.execute(victim, 1)
+    script.check(status_mask=everything)
+
     # Moves overtaken by a delete of the entry or of the resident
     for attempt in range(12):
         resident = hash_group(script, 1, 0x20 + attempt, 0x90 + attempt)[0]
@@ -509,6 +757,23 @@ def hash_full():
             script.delete(order_id)
     script.clear_status()
     script.check(status_mask=everything)
+
+    # IDs of eight gateways, each with a counter in the low bytes, 512 live at once
+    drops_gateway = script.model.counters["DROP_FULL"]
+    gateway_ids = [(gateway << 40) | (0x5A << 16) | counter for counter in range(64) for gateway in range(1, 9)]
+    for index, order_id in enumerate(gateway_ids):
+        assert order_id not in script.used_ids
+        script.used_ids.add(order_id)
+        script.add(level_of(index % 4, (index // 4) % 32), 1 + index % 97, order_id=order_id)
+    assert script.model.live() == NODES and script.model.counters["DROP_FULL"] == drops_gateway
+    script.check(levels=None, free=0, status_mask=STATUS_DEFINED)
+    for order_id in gateway_ids[::3]:
+        script.execute(order_id, 1000)
+    for order_id in gateway_ids:
+        if order_id in script.model.orders:
+            script.delete(order_id)
+    assert script.model.live() == 0
+    script.check(levels=None, free=(256 << 16) | 256, status_mask=STATUS_DEFINED)
 
     # 512 live orders, one more, then churn at full occupancy
     levels = list(range(256))
@@ -550,8 +815,8 @@ def hash_full():
     script.mark_end(FIG_DROP_FULL)
     assert script.model.counters["DROP_FULL"] == drops_before
     script.check(levels="all", nodes=True, free=0, status_mask=STATUS_DEFINED)
-    return script, "model stash peak %d, %d moves" % (max(peak_before, script.model.hash.peak_stash),
-                                                      script.model.hash.moves)
+    return script, "%d move races, model stash peak %d, %d moves" % (
+        races, max(peak_before, script.model.hash.peak_stash), script.model.hash.moves)
 
 
 def own_burst():
@@ -697,6 +962,32 @@ def own_order_between_events():
     script.execute(a2, 3)
     script.own(MODIFY, 5, level2, 1)
     script.execute(a2, 3)
+    script.check()
+
+    # Every slot gets a modify that keeps its place and one that must re-queue for each bit of its
+    # stored level, side and quantity, on two complementary levels with orders on them
+    for slot in range(MAX_SLOTS):
+        ones = 0xA5 ^ ((slot * 0x4B) & 0xFF)
+        for level, side in ((ones, slot & 1), (ones ^ 0xFF, 1 - (slot & 1))):
+            if not script.model.levels[level]:
+                script.add(level, 11 + slot, side=side)
+                script.add(level, 1 + level, side=side)
+        level, side = ones, slot & 1
+        script.own(NEW, slot, level, MASK32, side=side)
+        script.own(MODIFY, slot, level, MASK32, side=side)
+        script.own(MODIFY, slot, level, MASK32, side=1 - side)
+        level, side = ones ^ 0xFF, 1 - side
+        script.own(NEW, slot, level, 0, side=side)
+        younger = script.add(level, 30 + slot, side=side)
+        script.execute(younger, 7)
+        for bit in range(32):
+            if (slot + bit) % 8 == 0:
+                script.execute(script.model.levels[level][0], 1)
+            script.own(MODIFY, slot, level, (2 << bit) - 1, side=side)
+        script.own(MODIFY, slot, level, (1 << 31) + slot, side=side)
+        script.own(MODIFY, slot, level ^ (1 << (slot % 8)), (1 << 31) + slot, side=side)
+        script.delete(younger)
+        script.own(CANCEL, slot, level, 0)
     script.check(levels="all", nodes=True)
     return script, "directed own-order cases"
 
@@ -889,6 +1180,67 @@ def neighbour_hazard():
     script.delete(second)
     script.execute(third, 3)
     script.add(z_level, 24, order_id=first)
+    script.check()
+
+    # A re-queue in place of the tail or of a lone order keeps the list and changes only quantity
+    # and sequence. A slot behind them still sees the whole old quantity leave.
+    w_level = level_of(2, 6)
+    a, b, c = build(w_level, 3, 300)
+    script.own(NEW, 0, w_level, 5)
+    script.replace(c, w_level, 400)
+    script.check()
+    script.replace(c, w_level, 410)
+    script.replace(c, w_level, 405, side=1)
+    script.delete(b)
+    script.check()
+    script.replace(a, w_level, 350)
+    script.replace(c, w_level, 420)
+    script.replace(a, w_level, 360)
+    script.check()
+    script.delete(c)
+    script.replace(a, w_level, 370)
+    script.check()
+    script.replace(a, w_level, 380)
+    script.replace(a, w_level, 390, side=1)
+    script.add(w_level, 12)
+    script.replace(a, w_level, 395, side=1)
+    script.check()
+
+    # Three back-to-back events that all write one neighbour, so two queued words of that node
+    # are searched by the third
+    for round_index in range(2):
+        levels = [level_of(3, offset) for offset in range(32)]
+        for number, level in enumerate(levels):
+            build(level, 7 + number % 2, 50)
+        for number, level in enumerate(levels):
+            queue = script.model.levels[level]
+            before, shared, after = queue[1 + number % 2:4 + number % 2]
+            kind = (number + round_index) % 4
+            script.delete(before)
+            if kind == 3:
+                script.execute(after, 1)
+            else:
+                script.delete(after)
+            if kind == 1:
+                script.replace(shared, level, 999)
+            elif kind == 2:
+                script.execute(shared, 1)
+            else:
+                script.delete(shared)
+        script.check(levels="all", nodes=True)
+        for level in levels:
+            for order_id in list(script.model.levels[level]):
+                script.delete(order_id)
+
+    lone_level = level_of(2, 7)
+    (lone,) = build(lone_level, 1, 70)
+    script.own(NEW, 1, lone_level, 5)
+    script.replace(lone, lone_level, 80)
+    script.replace(lone, lone_level, 90)
+    script.check()
+    script.replace(lone, lone_level, 90, side=1)
+    script.delete(lone)
+    script.add(lone_level, 15)
     script.check(levels="all", nodes=True)
     return script, "neighbour, same-ID and same-set sequences"
 

@@ -3,8 +3,8 @@ import sys
 
 from obr_model import (
     ADD, DELETE, EXECUTE, REPLACE, NEW, MODIFY, CANCEL, R_NEW, R_RESIZE, R_REQUEUE, R_CANCEL, R_AHEAD,
-    R_REJECT, MASK32, ST_HASH_FULL, ST_STASH_USED, Partition, hash0, hash1, id_crc, older, pack_event,
-    pack_own, pack_update, unpack_event, unpack_own, unpack_update, format_update,
+    R_REJECT, MASK32, ST_HASH_FULL, ST_STASH_USED, HashTable, Partition, hash0, hash1, id_crc, older,
+    pack_event, pack_own, pack_update, unpack_event, unpack_own, unpack_update, format_update,
 )
 
 # Set by --wrong-input: the book check then feeds one execute of the wrong size.
@@ -116,6 +116,18 @@ def test_hash_set_full():
     model.check_invariants()
 
 
+def test_gateway_ids():
+    table = HashTable()
+    for counter in range(64):
+        for gateway in range(1, 9):
+            order_id = (gateway << 40) | (0x5A << 16) | counter
+            check(table.insert(order_id) is not None, "ID 0x%012x dropped" % order_id)
+    check(table.peak_stash == 0, "512 gateway IDs needed the stash")
+    for gateway in range(1, 9):
+        table.remove((gateway << 40) | (0x5A << 16) | 7)
+        check(not table.contains((gateway << 40) | (0x5A << 16) | 7), "removed ID still found")
+
+
 def test_random_traffic():
     rng = random.Random(7)
     model = Partition()
@@ -136,7 +148,7 @@ def test_random_traffic():
 
 
 TESTS = [test_hash_functions, test_packing, test_serial_compare, test_book_and_own, test_hash_set_full,
-         test_random_traffic]
+         test_gateway_ids, test_random_traffic]
 
 
 def main():

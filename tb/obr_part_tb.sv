@@ -21,6 +21,7 @@ module obr_part_tb;
   localparam logic [7:0] K_MARK_END = 8'h0F;
   localparam logic [7:0] K_UPDATE = 8'h10;
   localparam logic [7:0] K_GRANT = 8'h11;
+  localparam logic [7:0] K_REPEAT = 8'h12;
   localparam logic [7:0] K_HEADER = 8'h7F;
   localparam logic [31:0] MAGIC = 32'h0B5E_C0DE;
 
@@ -32,6 +33,7 @@ module obr_part_tb;
   localparam int FIG_SAME_LEVEL = 2;
   localparam int FIG_DELETE_REPLACE = 3;
   localparam int FIG_DROP_FULL = 4;
+  localparam int FIG_SAME_ORDER = 5;
 
   // REGISTERS
   localparam logic [7:0] A_ID = 8'h00;
@@ -152,6 +154,10 @@ module obr_part_tb;
   logic [95:0] slot_queue [32][$];   // {operation, update}, in order
   logic [95:0] reject_queue [$];
   bit slot_live [32];
+
+  int repeat_left;
+  int repeat_first;
+  int repeat_last;
 
   bit mark_open;
   int mark_events;
@@ -403,6 +409,8 @@ module obr_part_tb;
       end
       if (kind == K_EVENT) begin
         ops++;
+      end else if (kind == K_REPEAT) begin
+        ops += (int'(script[index][31:0]) - 1) * int'(script[index][63:32]);
       end else if (kind == K_OWN) begin
         word = script[index][63:0];
         // Slots at or above OWN_SLOTS are refused, so the bench forms those rejects itself.
@@ -887,9 +895,18 @@ module obr_part_tb;
         end
       end
       FIG_SAME_LEVEL: $display("FIGURE same_level_interval_cycles %0.2f", interval);
+      FIG_SAME_ORDER: $display("FIGURE same_order_interval_cycles %0.2f", interval);
       FIG_DELETE_REPLACE: $display("FIGURE delete_replace_interval_cycles %0.2f", interval);
       default: fail($sformatf("unknown figure %0d", figure));
     endcase
+
+    // Rate limits
+    if (figure == FIG_EVENT_INTERVAL && interval > 4.0) begin
+      fail($sformatf("%0.2f cycles per event, at most 4 allowed", interval));
+    end
+    if ((figure == FIG_SAME_LEVEL || figure == FIG_SAME_ORDER) && interval > 8.0) begin
+      fail($sformatf("%0.2f cycles per event on one level, at most 8 allowed", interval));
+    end
     $display("window: %0d events, %0d updates received, %0.2f cycles per event", mark_events, mark_updates,
              interval);
   endtask
@@ -925,6 +942,7 @@ module obr_part_tb;
     phase = PH_RESET;
     grace = RESET_GRACE;
     mark_open = 1'b0;
+    repeat_left = 0;
     for (int index = 0; index < SCRIPT_DEPTH; index++) begin
       script[index] = '0;
     end
@@ -978,6 +996,12 @@ module obr_part_tb;
         K_RESET: reset_partition(int'(payload[31:0]), 1'b1, payload[63:32]);
         K_MARK_START: mark_start(int'(payload[7:0]));
         K_MARK_END: mark_end(int'(payload[7:0]));
+        // The next payload[63:32] records, events only, run payload[31:0] times
+        K_REPEAT: begin
+          repeat_left = int'(payload[31:0]) - 1;
+          repeat_first = position + 1;
+          repeat_last = position + int'(payload[63:32]);
+        end
         K_END: begin
           final_checks();
           $display("%0d cycles, %0d of them with an event and an own order", cycle, paired_cycles);
@@ -988,6 +1012,10 @@ module obr_part_tb;
           finish_run();
         end
       endcase
+      if (repeat_left > 0 && position == repeat_last) begin
+        repeat_left--;
+        position = repeat_first - 1;
+      end
       position++;
     end
   end
