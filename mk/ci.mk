@@ -1,0 +1,50 @@
+# CI checks, run by .ci/run through 'make test'
+SIGNOFF_CORES ?= 4
+CI_OUT := build/ci
+
+.PHONY: test ci-function ci-flow ci-model ci-part-function ci-top-function ci-part-flow ci-part-early ci-top-early
+
+test:
+	@mkdir -p $(CI_OUT)
+	$(MAKE) -k -j3 --output-sync=target ci-function ci-flow
+
+# FUNCTION
+ci-function:
+	$(MAKE) ci-model sram_model
+	$(MAKE) ci-part-function
+	$(MAKE) ci-top-function
+
+ci-model:
+	$(PYTHON) model/test_model.py
+	rm -rf $(CI_OUT)/cases && mkdir -p $(CI_OUT)/cases
+	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
+	$(PYTHON) model/gen_top_cases.py --out $(CI_OUT)/cases
+	@for file in tests/cases/*.hex; do \
+	  cmp -s "$$file" "$(CI_OUT)/cases/$$(basename $$file)" || { echo "ci-model: $$file differs from what the generators write"; exit 1; }; \
+	done
+
+ci-part-function:
+	signoff run signoff/obr_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_function
+
+ci-top-function:
+	signoff run signoff/obr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_top_function
+
+# PARTITION FLOW, EARLY SIGN-OFF AT BOTH LEVELS
+ci-flow:
+	$(MAKE) ci-part-flow
+	$(MAKE) ci-part-early
+	$(MAKE) ci-top-early
+
+ci-part-flow:
+	$(MAKE) part-gpl-ci
+	$(MAKE) part-place
+	$(MAKE) part-check-floorplan
+	$(MAKE) part-check-floorplan-selftest
+
+ci-part-early:
+	signoff run signoff/obr_part.toml -j $(SIGNOFF_CORES) --early $(PART_RESULTS)/3_place.odb --out build/signoff/ci_part_early
+
+ci-top-early:
+	$(MAKE) part-abstract
+	$(MAKE) top-synth
+	signoff run signoff/obr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
