@@ -1,0 +1,113 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+PART_CONFIG  := $(CURDIR)/flow/obr_part/config.mk
+PART_WORK    := $(CURDIR)/build/obr_part
+PART_RESULTS := $(PART_WORK)/results/asap7/obr_part/base
+PART_LOGS    := $(PART_WORK)/logs/asap7/obr_part/base
+PART_STAMPS  := $(PART_WORK)/stamps
+
+# DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN. The
+# platform sets this list itself, which only the command line overrides.
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+PART_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=4 'DONT_USE_CELLS=$(PART_DONT_USE)'
+
+# INPUTS
+# Each stage hashes its own part of the configuration, so that a new outline
+# does not synthesize the design again.
+PART_RTL       = $(sort $(wildcard rtl/part/*.sv rtl/lib/obr_sram_*.sv))
+PART_SYNTH     = flow/constraints/obr_part.sdc $(PART_RTL)
+PART_FLOORPLAN = $(addprefix flow/obr_part/,sram_columns.tcl macros.tcl taps.tcl pdn.tcl scan_replace.tcl)
+PART_GPL       = $(addprefix flow/obr_part/,pins.tcl scan_stitch.tcl supply.tcl)
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+define part_stamp
+	@mkdir -p $(PART_STAMPS)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: part-stamps
+part-stamps:
+
+PART_SYNTH_HASH = $(FLOW_HOME)/../tools/install/yosys/bin/yosys -V; \
+	$(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -version; \
+	echo '$(PART_DONT_USE)'; sha256sum $(PART_SYNTH); sed '/^\# FLOORPLAN/,$$d' flow/obr_part/config.mk
+PART_FLOORPLAN_HASH = sha256sum $(PART_FLOORPLAN); sed -n '/^\# FLOORPLAN/,/^\# PLACEMENT/p' flow/obr_part/config.mk
+PART_GPL_HASH = sha256sum $(PART_GPL); sed -n '/^\# PLACEMENT/,$$p' flow/obr_part/config.mk
+
+$(PART_STAMPS)/synth.sum: part-stamps
+	$(call part_stamp,$(PART_SYNTH_HASH))
+
+$(PART_STAMPS)/floorplan.sum: part-stamps
+	$(call part_stamp,$(PART_FLOORPLAN_HASH))
+
+$(PART_STAMPS)/gpl.sum: part-stamps
+	$(call part_stamp,$(PART_GPL_HASH))
+
+# STAGES
+$(PART_RESULTS)/1_synth.odb: $(PART_STAMPS)/synth.sum
+	$(PART_ORFS) clean_synth
+	$(PART_ORFS) synth
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_STAMPS)/floorplan.sum $(PART_RESULTS)/1_synth.odb
+	$(PART_ORFS) clean_floorplan
+	$(PART_ORFS) do-floorplan
+
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_STAMPS)/gpl.sum $(PART_RESULTS)/2_floorplan.odb
+	$(PART_ORFS) clean_place
+	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb
+	$(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: part-synth part-floorplan part-place
+part-synth: $(PART_RESULTS)/1_synth.odb
+part-floorplan: $(PART_RESULTS)/2_floorplan.odb
+part-place: $(PART_RESULTS)/3_place.odb
+
+# CI
+# Fails on an unconstrained endpoint, an SDC name that matches nothing, an
+# illegal macro or a supply pin off the grid, in either mode.
+PART_FUNC_SDC  ?= $(CURDIR)/flow/constraints/obr_part.sdc
+PART_SHIFT_SDC ?= $(CURDIR)/flow/constraints/obr_part_shift.sdc
+
+.PHONY: part-gpl-ci
+part-gpl-ci: $(PART_RESULTS)/3_3_place_gp.odb
+	@for mode in func shift; do \
+	  sdc=$(PART_FUNC_SDC); \
+	  [ $$mode = shift ] && sdc=$(PART_SHIFT_SDC); \
+	  CHECK_MODE=$$mode CHECK_SDC=$$sdc CHECK_ODB=$(PART_RESULTS)/3_3_place_gp.odb $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/obr_part/gpl_checks.tcl \
+	    RUN_LOG_NAME_STEM=gpl_checks_$$mode > /dev/null; \
+	  log=$(PART_LOGS)/gpl_checks_$$mode.log; \
+	  grep '^FAIL' $$log; \
+	  awk '/^Reading .* for mode/ {on = 1} /^Read / {on = 0} on && /WARNING STA/' $$log | grep . && exit 1; \
+	  grep -q "^Global placement checks ($$mode) passed" $$log || { echo "part-gpl-ci: $$mode failed, see $$log"; exit 1; }; \
+	  echo "part-gpl-ci: $$mode passed"; \
+	done
+
+# FLOORPLAN CHECK
+PART_CHECK_CONFIG ?= $(PART_CONFIG)
+PART_CHECK_ODB    ?= $(PART_RESULTS)/3_place.odb
+
+.PHONY: part-check-floorplan
+part-check-floorplan: $(PART_CHECK_ODB)
+	@CHECK_ODB=$(PART_CHECK_ODB) $(PART_ORFS) DESIGN_CONFIG=$(PART_CHECK_CONFIG) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	@grep -q '^Floorplan check passed' $(PART_LOGS)/check_floorplan.log
+
+# ABSTRACT
+# Each corner is written in a session of its own, because with both loaded
+# the fast view takes the slow clock-to-output.
+.PHONY: part-abstract
+part-abstract: $(PART_WORK)/obr_part.lef $(PART_WORK)/obr_part_slow.lib $(PART_WORK)/obr_part_fast.lib
+
+$(PART_WORK)/obr_part_%.lib: $(PART_RESULTS)/3_place.odb flow/obr_part/abstract.tcl flow/constraints/obr_part.sdc
+	ABSTRACT_CORNER=$* ABSTRACT_DIR=$(PART_WORK) $(PART_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/obr_part/abstract.tcl RUN_LOG_NAME_STEM=abstract_$*
+	@test -s $@
+
+$(PART_WORK)/obr_part.lef: $(PART_WORK)/obr_part_slow.lib
+	@test -s $@

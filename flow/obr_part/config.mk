@@ -1,0 +1,68 @@
+export DESIGN_NAME     = obr_part
+export DESIGN_NICKNAME = obr_part
+export PLATFORM        = asap7
+
+PART_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT  := $(abspath $(PART_FLOW_DIR)/../..)
+
+# SOURCES
+export VERILOG_FILES  = $(PROJECT_ROOT)/rtl/part/obr_pkg.sv \
+                        $(filter-out %/obr_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv))) \
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/obr_sram_*.sv))
+export SDC_FILE       = $(PROJECT_ROOT)/flow/constraints/obr_part.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CORNERS
+# The fakeram views are typical only, so the same file serves both corners.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# LVT comes first, so flops, ties and clock buffers are LVT. SLVT is left to
+# the mapper for the paths that need it.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# FLOORPLAN
+# The outline follows the synthesized area at 54% and 2:1. The core is inset
+# by a row at the north and south edges, so that the outer rails stay inside
+# the die.
+export DIE_AREA            = 0 0 220 110
+export CORE_AREA           = 0.54 0.27 219.46 109.89
+export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/macros.tcl
+# The columns are placed by script, and the macro placer only finds them
+# fixed. With a halo it counts each column as taller than the core and stops
+# (MPL-0006).
+export MACRO_PLACE_HALO    = 0 0
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(PART_FLOW_DIR)/taps.tcl
+export PDN_TCL             = $(PART_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(PART_FLOW_DIR)/scan_replace.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# Flops that stay out of the scan chains, as instance name patterns
+export SCAN_EXCLUDE =
+export SCAN_CHAINS  = 4
+
+# PLACEMENT
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PRE_IO_PLACEMENT_TCL          = $(PART_FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PART_FLOW_DIR)/supply.tcl
+export POST_RESIZE_TCL               = $(PART_FLOW_DIR)/supply.tcl
+export PLACE_DENSITY                 = 0.60
+
+# Routability-driven placement spent 15 rounds here without lowering the
+# congestion estimate (1.17 to 1.14), and most of the stage's time with it.
+export GPL_ROUTABILITY_DRIVEN        = 0
