@@ -1,5 +1,8 @@
 # CI checks, run by .ci/run through 'make test'
 SIGNOFF_CORES ?= 4
+
+# signoff runs make itself; the outer make's job server must not reach it.
+SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 CI_OUT := build/ci
 
 .PHONY: test ci-function ci-flow ci-model ci-part-function ci-top-function ci-part-flow ci-part-early ci-top-early
@@ -24,10 +27,10 @@ ci-model:
 	done
 
 ci-part-function:
-	signoff run signoff/obr_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_function
+	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_function
 
 ci-top-function:
-	signoff run signoff/obr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_top_function
+	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
 # PARTITION FLOW, EARLY SIGN-OFF AT BOTH LEVELS
 ci-flow:
@@ -42,9 +45,9 @@ ci-part-flow:
 	$(MAKE) part-check-floorplan-selftest
 
 ci-part-early:
-	signoff run signoff/obr_part.toml -j $(SIGNOFF_CORES) --early $(PART_RESULTS)/3_place.odb --out build/signoff/ci_part_early
+	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) --early $(PART_RESULTS)/3_place.odb --out build/signoff/ci_part_early
 
 ci-top-early:
 	$(MAKE) part-abstract
 	$(MAKE) top-synth
-	signoff run signoff/obr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
+	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
