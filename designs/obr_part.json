@@ -65,8 +65,7 @@
   "flow": {
     "config": "flow/obr_part/config.mk",
     "sdc": [
-      "flow/constraints/obr_part.sdc",
-      "flow/constraints/obr_part_shift.sdc"
+      "flow/constraints/obr_part.sdc"
     ]
   },
   "goal": {

@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/obr_top/config.mk",
     "sdc": [
-      "flow/constraints/obr_top.sdc",
-      "flow/constraints/obr_top_shift.sdc"
+      "flow/constraints/obr_top.sdc"
     ]
   },
   "goal": {

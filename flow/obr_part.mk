@@ -100,14 +100,22 @@ part-check-floorplan: $(PART_CHECK_ODB)
 
 # ABSTRACT
 # Each corner is written in a session of its own, because with both loaded
-# the fast view takes the slow clock-to-output.
+# the fast view takes the slow clock-to-output. The slow session also writes
+# the LEF.
+PART_ABSTRACT_INPUTS = $(PART_RESULTS)/3_place.odb flow/obr_part/abstract.tcl flow/constraints/obr_part.sdc
+
+define part_view
+	ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(PART_WORK) $(PART_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/obr_part/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1)
+	@test -s $(PART_WORK)/obr_part_$(1).lib
+endef
+
 .PHONY: part-abstract
 part-abstract: $(PART_WORK)/obr_part.lef $(PART_WORK)/obr_part_slow.lib $(PART_WORK)/obr_part_fast.lib
 
-$(PART_WORK)/obr_part_%.lib: $(PART_RESULTS)/3_place.odb flow/obr_part/abstract.tcl flow/constraints/obr_part.sdc
-	ABSTRACT_CORNER=$* ABSTRACT_DIR=$(PART_WORK) $(PART_ORFS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/obr_part/abstract.tcl RUN_LOG_NAME_STEM=abstract_$*
-	@test -s $@
+$(PART_WORK)/obr_part.lef $(PART_WORK)/obr_part_slow.lib &: $(PART_ABSTRACT_INPUTS)
+	$(call part_view,slow)
+	@test -s $(PART_WORK)/obr_part.lef
 
-$(PART_WORK)/obr_part.lef: $(PART_WORK)/obr_part_slow.lib
-	@test -s $@
+$(PART_WORK)/obr_part_fast.lib: $(PART_ABSTRACT_INPUTS)
+	$(call part_view,fast)

@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 CI_OUT := build/ci
 
-.PHONY: test ci-function ci-flow ci-model ci-part-function ci-top-function ci-part-flow ci-part-early ci-top-early
+.PHONY: ci-check-selftest test ci-function ci-flow ci-model ci-part-function ci-top-function ci-part-flow ci-part-early ci-top-early
 
 test:
 	@mkdir -p $(CI_OUT)
@@ -42,7 +42,17 @@ ci-part-flow:
 	$(MAKE) part-gpl-ci
 	$(MAKE) part-place
 	$(MAKE) part-check-floorplan
-	$(MAKE) part-check-floorplan-selftest
+	$(MAKE) ci-check-selftest
+
+# The floorplan check must fail on a configuration that routes above M6.
+ci-check-selftest:
+	@mkdir -p $(CI_OUT)
+	printf 'include $(CURDIR)/flow/obr_part/config.mk\nexport MAX_ROUTING_LAYER = M7\n' > $(CI_OUT)/bad_part_config.mk
+	-$(MAKE) part-check-floorplan PART_CHECK_CONFIG=$(CURDIR)/$(CI_OUT)/bad_part_config.mk > $(CI_OUT)/bad_check.log 2>&1
+	@grep -q '^FAIL .*M7' $(PART_LOGS)/check_floorplan.log && grep -q '^Floorplan check failed' $(PART_LOGS)/check_floorplan.log || \
+	  { echo "ci-check-selftest: the floorplan check did not reject M7 routing"; exit 1; }
+	@echo "ci-check-selftest: the floorplan check rejects M7 routing, as it must"
+	$(MAKE) part-check-floorplan
 
 ci-part-early:
 	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) --early $(PART_RESULTS)/3_place.odb --out build/signoff/ci_part_early

@@ -15,6 +15,15 @@ output_ns = [0.0, 0.555]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# In shift mode every port gets half of the 10 ns period on each side.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/obr_part.sdc"]
