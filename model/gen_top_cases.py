@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import gen_cases as parts  # noqa: E402
 import obr_model as model  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -161,6 +162,7 @@ class Venue:
         self.output = 0 if number < 4 else 1
         self.rng = random.Random(case.seed * 16 + number)
         self.levels = []
+        self.used_ids = set()
         self.restart(READY)
 
     def restart(self, state):
@@ -219,17 +221,19 @@ class Venue:
     def price(self, level):
         return (self.model.base[level >> 5] + (level & 31)) & MASK32
 
+    def insertable(self, order_id):
+        words = self.model.hash.words
+        return (order_id not in self.used_ids
+                and any(len(words[table][index]) < model.WAYS
+                        for table, index in model.HashTable.candidates(order_id)))
+
     def fresh_id(self):
         """A new ID whose hash words still have a free way, so the stash is never needed."""
-        words = self.model.hash.words
         while True:
             order_id = self.rng.getrandbits(48)
-            if order_id == 0 or order_id in self.model.orders:
-                continue
-            if all(len(words[table][index]) >= model.WAYS
-                   for table, index in model.HashTable.candidates(order_id)):
-                continue
-            return order_id
+            if order_id and self.insertable(order_id):
+                self.used_ids.add(order_id)
+                return order_id
 
     def add(self, level=None, quantity=None, order_id=None):
         level = self.rng.choice(self.levels) if level is None else level
@@ -247,6 +251,20 @@ class Venue:
 
     def delete(self, order):
         self.event(model.DELETE, order.level >> 5, order.side, order.order_id, self.price(order.level), 0)
+
+    def delete_id(self, order_id):
+        order = self.model.orders.get(order_id)
+        if order is None:
+            self.event(model.DELETE, 0, 0, order_id, 0, 0)
+        else:
+            self.delete(order)
+
+    def execute_id(self, order_id, quantity):
+        order = self.model.orders.get(order_id)
+        if order is None:
+            self.event(model.EXECUTE, 1, 0, order_id, self.price(level_of(1, 0)), quantity)
+        else:
+            self.execute(order, quantity)
 
     def execute(self, order, quantity):
         self.event(model.EXECUTE, order.level >> 5, order.side, order.order_id, self.price(order.level), quantity)
@@ -766,9 +784,280 @@ def reset_apb(own_slots):
     return case
 
 
+# HASH AND NODE PRESSURE
+class VenueScript:
+    """A venue seen through the partition generator's script calls, for its mover set-ups."""
+
+    def __init__(self, venue):
+        self.venue = venue
+        self.random = venue.rng
+        self.used_ids = venue.used_ids
+
+    def add(self, level, quantity, side=0, order_id=None):
+        return self.venue.add(level, quantity, order_id)
+
+    def delete(self, order_id):
+        self.venue.delete_id(order_id)
+
+    def execute(self, order_id, quantity):
+        self.venue.execute_id(order_id, quantity)
+
+    def idle(self, cycles):
+        self.venue.pause(cycles)
+
+
+def crafted_ids(venue, count, index0, index1):
+    """Fresh IDs with bit 31 set whose hash0 is index0 and hash1 is index1."""
+    group = []
+    while len(group) < count:
+        high = (venue.rng.getrandbits(32) << 16) | (1 << 31)
+        order_id = high | parts.LOW_FOR_CRC[((index1 << 8) | index0) ^ model.id_crc(high)]
+        if order_id not in venue.used_ids:
+            venue.used_ids.add(order_id)
+            group.append(order_id)
+    return group
+
+
+def clear_ids(venue, ids):
+    for order_id in ids:
+        if order_id in venue.model.orders:
+            venue.delete_id(order_id)
+    for order_id in ids:
+        venue.execute_id(order_id, 1)
+
+
+def mover_variants(venue):
+    """Moves out of the stash met by a late insert, a delete or an execute some slots later."""
+    script = VenueScript(venue)
+    variants = [(choice, "insert", 3 + 2 * choice) for choice in range(4)]
+    variants += [(1, "delete_resident", 4), (2, "delete_resident", 6), (3, "delete_resident", 9)]
+    variants += [(0, "delete_entry", 1), (1, "delete_entry", 4), (2, "delete_entry", 5),
+                 (2, "delete_entry", 7), (3, "delete_entry", 3)]
+    variants += [(1, "execute_resident", slot) for slot in (1, 3, 5)]
+    for choice, race, slot in variants:
+        entry_pair, resident_pair, resident, fixed = parts.mover_setup(script, choice)
+        (entry,) = crafted_ids(venue, 1, *entry_pair)
+        venue.pause(60)
+        venue.add(level_of(1, 2), 90, entry)
+        for _ in range(slot - 1):
+            venue.delete_id(venue.fresh_id())
+        if race == "insert":
+            (late,) = crafted_ids(venue, 1, *resident_pair)
+            venue.add(level_of(1, 1), 80, late)
+            fixed.append(late)
+        elif race == "delete_resident":
+            venue.delete_id(resident)
+        elif race == "delete_entry":
+            venue.delete_id(entry)
+        else:
+            venue.execute_id(resident, 500)
+        for _ in range(3):
+            venue.delete_id(venue.fresh_id())
+        venue.pause(80)
+
+        # Gone IDs come back once, then the set is filled to one past the stash
+        for order_id in (resident, entry):
+            if order_id not in venue.model.orders:
+                venue.execute_id(order_id, 1)
+                venue.add(level_of(1, 1), 85, order_id)
+                venue.pause(80)
+        fill = crafted_ids(venue, 5, *entry_pair)
+        for quantity, order_id in enumerate(fill):
+            venue.add(level_of(1, 3), 100 + quantity, order_id)
+            venue.pause(64)
+        clear_ids(venue, [entry, resident] + fixed + fill)
+        venue.pause(80)
+
+
+def full_set(venue):
+    """Eight IDs of one hash pair fill both words and the stash, so the ninth is dropped."""
+    words = venue.model.hash.words
+    while True:
+        index0, index1 = venue.rng.sample(range(256), 2)
+        if not words[0][index0] and not words[1][index1] and not venue.model.hash.stash:
+            break
+    group = crafted_ids(venue, 10, index0, index1)
+    for quantity, order_id in enumerate(group):
+        venue.add(level_of(1, 5), 200 + quantity, order_id)
+    victim = venue.model.orders[group[2]]
+    venue.execute(victim, 3)
+    venue.execute(victim, 4)
+    venue.replace(victim, level_of(1, 6), 40)
+    venue.delete_id(group[5])
+    venue.add(level_of(1, 7), 44, group[9])
+    venue.pause(100)
+    clear_ids(venue, group)
+    venue.pause(100)
+
+
+def bit_pairs(venue):
+    """Live IDs that differ in a single bit, one pair for every bit of the ID."""
+    for bit in range(48):
+        while True:
+            first = venue.fresh_id()
+            second = first ^ (1 << bit)
+            apart = not set(model.HashTable.candidates(first)) & set(model.HashTable.candidates(second))
+            if second and apart and venue.insertable(second):
+                break
+        venue.used_ids.add(second)
+        venue.add(order_id=first)
+        venue.add(order_id=second)
+        if bit % 2:
+            venue.delete_id(second)
+            venue.execute_id(first, 1 << 20)
+        else:
+            venue.execute_id(first, 1 << 20)
+            venue.delete_id(second)
+
+
+def execute_bursts(venue, rounds):
+    """Whole and partial executes back to back, each followed by more events on the same ID."""
+    for _ in range(rounds):
+        orders = venue.rng.sample(venue.orders(), 6)
+        for order in orders:
+            venue.execute(order, order.quantity + venue.rng.randint(0, 5))
+        for order in orders[:3]:
+            venue.add(order.level, 77, order.order_id)
+        for order in venue.rng.sample(venue.orders(), 4):
+            if order.quantity > 2:
+                venue.execute(order, 1)
+                venue.execute(order, 1)
+                venue.replace(order, order.level, order.quantity + 9)
+                venue.delete(order)
+
+
+def crowded_executes(venue, level, rounds):
+    """Executes on different orders ahead of every own slot, so answers back up behind the updates."""
+    ahead = [venue.add(level, 5000) for _ in range(8)]
+    for slot in range(venue.case.own_slots):
+        venue.own(model.MODIFY, slot, level, 30 + slot)
+    for _ in range(rounds):
+        for order_id in ahead:
+            venue.execute_id(order_id, 3)
+        for order_id in ahead[:4]:
+            venue.execute_id(order_id, 1 << 20)
+        for order_id in ahead[4:]:
+            venue.execute_id(order_id, 2)
+        fresh = [venue.add(level, 4000) for _ in range(4)]
+        ahead = ahead[4:] + fresh
+    for order_id in ahead:
+        venue.execute_id(order_id, 1 << 20)
+
+
+def spread_executes(venue, rounds):
+    """Whole executes on separate levels queued behind slow events on one level."""
+    for _ in range(rounds):
+        book = venue.model.book()
+        slow = max(book, key=lambda level: len(book[level][1]))
+        for order in [order for order in venue.orders() if order.level == slow][:3]:
+            if order.quantity > 1:
+                venue.execute(order, 1)
+            else:
+                venue.replace(order, slow, 9)
+        chosen = {}
+        for order in venue.orders():
+            if order.level != slow and order.level not in chosen:
+                chosen[order.level] = order
+        for order in list(chosen.values())[:8]:
+            venue.execute(order, order.quantity)
+        for _ in range(8):
+            venue.add()
+
+
+def answer_bursts(venue, level, rounds):
+    """An execute whose updates back up, then executes on other levels that need no update."""
+    ahead = [venue.add(level, 9000) for _ in range(rounds)]
+    for order_id in ahead:
+        others = {}
+        for order in venue.orders():
+            if order.level != level and order.quantity > 4 and not venue.updates_for(order):
+                others.setdefault(order.level, order)
+        others = list(others.values())[:4]
+        venue.execute_id(order_id, 2)
+        venue.execute(others[0], others[0].quantity)
+        for order in others[1:]:
+            venue.execute(order, 1)
+        for _ in range(2):
+            venue.add()
+    for order_id in ahead:
+        venue.delete_id(order_id)
+
+
+def fill_nodes(venue):
+    """The book taken to every node, with deletes and adds back to back at the limit."""
+    while venue.model.live() < model.NODES:
+        venue.add()
+    venue.add()
+    venue.add()
+    for _ in range(24):
+        order = venue.rng.choice(venue.orders())
+        venue.delete(order)
+        venue.add()
+    for _ in range(12):
+        first, second = venue.rng.sample(venue.orders(), 2)
+        venue.delete(first)
+        venue.delete(second)
+        venue.add()
+        venue.add()
+    venue.add()
+    while venue.model.live() > 140:
+        venue.delete(venue.rng.choice(venue.orders()))
+        if venue.rng.random() < 0.2:
+            venue.add()
+
+
+def pressure(case):
+    """Every venue through stash moves, full hash sets, executes in flight and a full node store."""
+    own_slots = case.own_slots
+    case.segment()
+    for venue in case.venues:
+        venue.levels = spread_levels(venue, (2, 3), range(0, 32, 3))
+        mover_variants(venue)
+    for venue in case.venues:
+        venue.check_counters()
+
+    case.segment()
+    for venue in case.venues:
+        write_bases(case, venue, {2: 5000 + 100 * venue.number, 3: 0x7FFF_0000})
+        build_book(venue, 60)
+        full_set(venue)
+        bit_pairs(venue)
+        load_slots(venue, own_slots)
+        execute_bursts(venue, 3)
+        mixed_traffic(venue, 80, own_every=7)
+    for venue in case.venues:
+        venue.check_counters()
+        venue.check_levels(venue.busy_levels(2) + venue.short_level(), walk=venue.short_level())
+
+    case.segment()
+    for venue in case.venues:
+        fill_nodes(venue)
+        execute_bursts(venue, 2)
+        mixed_traffic(venue, 60, own_every=6)
+    for venue in case.venues:
+        venue.check_counters()
+        venue.check_levels(venue.busy_levels(3) + venue.short_level(), walk=venue.short_level())
+
+    case.segment()
+    crowded = level_of(3, 20)
+    for venue in case.venues:
+        crowded_executes(venue, crowded, 4)
+        answer_bursts(venue, crowded, 16)
+        spread_executes(venue, 12)
+        for slot, state in enumerate(venue.model.slots):
+            if state is not None:
+                venue.own(model.CANCEL, slot, state.level, 0, side=state.side)
+    for venue in case.venues:
+        venue.check_counters()
+        venue.check_levels([crowded], walk=[crowded])
+    case.check_top()
+
+
 def update_burst(own_slots):
-    """Every slot of every venue behind one order that is executed again and again."""
+    """Hash and node pressure on every venue, then every slot behind one order that is executed again and again."""
     case = Case("update_burst", own_slots, 18, power_up=True)
+    pressure(case)
+
     crowded = level_of(4, 17)
     first = {}
     case.segment()

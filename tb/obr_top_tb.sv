@@ -48,9 +48,12 @@ module obr_top_tb;
   localparam int APB_TIMEOUT = 300;     // clk_apb cycles
   localparam int POLL_LIMIT = 60;
   localparam int MEASURE_SKIP = 16;     // events that only fill the buffers
+  localparam real EVENT_INTERVAL_LIMIT = 4.05;  // 4-cycle slots, with room for holds on one hash set
+  localparam real SAME_LEVEL_INTERVAL_LIMIT = 8.0;
   localparam int REPORT_LIMIT = 30;
   localparam int POWER_TRIALS = 7;
-  localparam real WATCHDOG_NS = 150_000.0;
+  localparam int RESET_TRIALS = 12;
+  localparam real WATCHDOG_NS = 200_000.0;
 
   // CLOCKS AND RESETS
   real core_period_ns = 1.111;
@@ -1279,6 +1282,9 @@ module obr_top_tb;
       fail($sformatf("%0d own slots live at the end, expected %0d", live_slots(), 8 * own_slots));
     end
     $display("worst venue %0d", worst_venue);
+    if (worst > EVENT_INTERVAL_LIMIT) begin
+      fail($sformatf("venue %0d takes %0.3f cycles per event, above %0.2f", worst_venue, worst, EVENT_INTERVAL_LIMIT));
+    end
     $display("FIGURE event_interval_cycles %0.3f", worst);
     $display("FIGURE own_slots_live %0d", live_slots());
   endtask
@@ -1294,6 +1300,8 @@ module obr_top_tb;
     $display("venue 0: %0d events on one level, %0.3f cycles per event", measure_count[0], interval(0));
     if (interval(0) < 0.0) begin
       fail("too few events to measure");
+    end else if (interval(0) > SAME_LEVEL_INTERVAL_LIMIT) begin
+      fail($sformatf("%0.3f cycles per event on one level, above %0.1f", interval(0), SAME_LEVEL_INTERVAL_LIMIT));
     end
     end_segment();
     $display("FIGURE same_level_interval_cycles %0.3f", interval(0));
@@ -1558,6 +1566,57 @@ module obr_top_tb;
     end_segment();
     wait_init(8'h0F);
     segment(4);
+    reset_sweep();
+  endtask
+
+  // Each trial cuts a read of venue 2 with rst_core_n one cycle later than the last, under test_mode so
+  // that the venue stays off afterwards. Once a trial keeps the value from before the reset, every
+  // later one must too, and any other answer is PSLVERR.
+  task automatic reset_sweep();
+    logic [31:0] data;
+    logic error;
+    bit done;
+    bit answered;
+    logic [11:0] address;
+    logic [31:0] value;
+    address = register_address(2, {4'd0, PART_BASE});
+    answered = 1'b0;
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      value = 32'h5A00_0000 + 32'(trial);
+      write_checked(address, value);
+      @(posedge clk_core);
+      test_mode <= 1'b1;
+      apb_launch(1'b0, address, 32'h0);
+      while (!apb_in_access) begin
+        @(posedge clk_apb);
+      end
+      #(trial * core_period_ns);
+      rst_core_n = 1'b0;
+      set_core_reset(1'b1);
+      apb_collect(data, error, done);
+      $display("reset trial %0d: PSLVERR %0d data 0x%08x", trial, error, data);
+      if (!done || (error ? data != 32'h0 : data != value)) begin
+        fail($sformatf("reset trial %0d: read of venue 2 BASE[0] gave done %0d PSLVERR %0d data 0x%08x", trial, done,
+                       error, data));
+      end else if (answered && error) begin
+        fail($sformatf("reset trial %0d: PSLVERR after an earlier trial kept the value from before the reset", trial));
+      end
+      answered |= !error;
+
+      apb_read(address, data, error);
+      if (!error || data != 32'h0) begin
+        fail($sformatf("reset trial %0d: read of venue 2 while it is off gave PSLVERR %0d data 0x%08x", trial, error,
+                       data));
+      end
+      @(posedge clk_core);
+      test_mode <= 1'b0;
+      drop_expectations(1'b0);
+      wait_init(8'h0F);
+    end
+    if (!answered) begin
+      fail("no trial was answered before its reset");
+    end
   endtask
 
   // RUN: APB RESET
@@ -1630,9 +1689,12 @@ module obr_top_tb;
     longint started;
     longint beats_before;
     prologue();
-    segment(0);
+    /* verilator unroll_disable */
+    for (int number = 0; number < segment_count - 1; number++) begin
+      segment(number);
+    end
     beats_before = beats.sum();
-    begin_segment(1);
+    begin_segment(segment_count - 1);
     started = cycle;
     wait_segment();
     $display("%0d updates in %0d cycles", beats.sum() - beats_before, cycle - started);
