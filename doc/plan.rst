@@ -756,14 +756,22 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-24,000 cells at about 0.135 um2 each with scan is about 3,250 um2, and the
-SRAMs take 4 x 1,404 + 702 = 6,320 um2. At 54% utilization (cells, taps and
-macros over the core) that is about 17,700 um2, so we start from a 190 x 95 um
-core, 2:1, with the pins on a 190 um edge. The 84 um tall SRAMs stand as
-columns in data-flow order, paired pin edge to pin edge around logic channels:
+The estimate of 24,000 cells at about 0.135 um2 each with scan gave about
+3,250 um2 of logic, and the SRAMs take 4 x 1,404 + 702 = 6,320 um2. At 54%
+utilization (cells, taps and macros over the core) that made about 17,700 um2,
+so we started from a 190 x 95 um core, 2:1, with the pins on a 190 um edge.
+
+The first synthesis gave about 67,000 cells at OWN_SLOTS = 16 and 49,228 at
+OWN_SLOTS = 8, the lowest accepted value, so the outline follows the measured
+area instead. At OWN_SLOTS = 8 the placed partition holds 47,401 cells and
+6,972 scan flops, about 6,650 um2 of cells and taps, and the SRAMs. At 54% that
+is about 24,600 um2, so the partition is 220 x 110 um (54.1% placed).
+
+The 84 um tall SRAMs stand as columns in data-flow order, paired pin edge to pin
+edge around logic channels:
 
 H0 (mirrored) | hash channel, 17 um | H1 | N0 (mirrored) | node channel, 17 um
-| N1 | L (mirrored, 42 um tall) | main region, about 72 um
+| N1 | L (mirrored, 42 um tall) | main region, about 100 um
 
 The tag compares sit in the hash channel and the link logic in the node
 channel. The main region holds ingress, the own table, the sender and the
@@ -775,20 +783,52 @@ in two copies. The partition routes M1 to M6; its supply pins are on M6.
 Top
 ~~~
 
-A die of 806 x 260 um. West to east: a 5 um margin, four columns of
-partitions 190 um wide with 12 um channels between them, and a 5 um margin, so
-the columns start at x = 5, 207, 409 and 611 um. The channel from x = 397 to
-409 is the domain boundary. The south row spans y = 5 to 100, the spine y =
-100 to 160 and the north row y = 160 to 255. North row (R0, pins facing south): u_part_0,
-u_part_1, u_part_4, u_part_5. South row (MX, pins facing north): u_part_2,
-u_part_3, u_part_6, u_part_7. The spine between the rows is 60 um tall. The
-keep-out, 40 x 40 um at x 383 to 423 and y 100 to 140, is a placement blockage
-and an M1 to M7 routing blockage, and leaves a 20 um corridor above it that
-holds no cells. Feed, own-order and update pins are on the west edge within the
-spine. APB, pwr_good, test_mode, resets and scan are on the north edge above
-the channel between u_part_0 and u_part_1. clk_core enters above the boundary
-channel, and its root buffers stand in that channel. The top routes to M7; M8
-and M9 carry power only.
+The die is sized from the partition's outline, W x H with W = 2 H. West to
+east it holds a 5 um margin, four columns of partitions with 12 um channels
+between them, and a 5 um margin. South to north it holds a 5 um margin, the
+south row, the 60 um spine, the north row and a 5 um margin. The flow reads W
+and H from the partition's LEF, so the die follows the partition without an
+edit. The partition flow now uses a 220 x 110 um outline, which gives these
+coordinates:
+
+==================== ============================ ==========================
+item                 in W and H                   W x H = 220 x 110 um
+==================== ============================ ==========================
+die                  4 W + 46 by 2 H + 70         926 x 290
+column west edges    5 + k (W + 12), k = 0 to 3   5, 237, 469, 701
+south row            y = 5 to H + 5               5 to 115
+spine                y = H + 5 to H + 65          115 to 175
+north row            y = H + 65 to 2 H + 65       175 to 285
+control channel      x = W + 5 to W + 17          225 to 237
+boundary channel     x = 2 W + 17 to 2 W + 29     457 to 469
+keep-out             40 x 40 on the spine's       x 443 to 483,
+                     south edge, centred on the   y 115 to 155
+                     boundary channel
+corridor             above the keep-out, up to    x 443 to 483,
+                     the north row                y 155 to 175
+==================== ============================ ==========================
+
+Each column is snapped to a track of the partition's pin layer, so a
+position may differ from the value above by up to one track (48 nm).
+
+North row (R0, pins facing south): u_part_0, u_part_1, u_part_4, u_part_5.
+South row (MX, pins facing north): u_part_2, u_part_3, u_part_6, u_part_7.
+The boundary channel is the domain boundary. The keep-out is a placement
+blockage and an M1 to M7 routing blockage, and the corridor above it holds no
+cells. Feed, own-order and update pins are on the west edge within the spine.
+APB, pwr_good, test_mode, resets and scan are on the north edge above the
+control channel. clk_core enters above the boundary channel, and its root
+buffers stand in that channel. The top routes to M7, and M8 and M9 carry
+power only.
+
+The bumps form a grid on a 50 um pitch, centred on the die with every centre
+at least 20 um from its edge. The column count is kept even, so the boundary
+runs midway between two columns and no pad overhangs it. Supply and ground
+alternate like a checkerboard. Over the east half a supply bump is VDD_SW,
+except where its centre lies within the spine, where it is VDD. The 926 x 290
+um die has 18 x 6 bumps at x = 38 + 50 i and y = 20 + 50 j. The map is
+generated by flow/obr_top/bumps.py from the die size (make top-bumps), with
+each bump fed at the M9 fingers of its net under its 16 um pad.
 
 Power
 -----

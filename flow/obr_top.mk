@@ -59,7 +59,15 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum $(TOP_BUILD)/floorplan.done
 	$(TOP_ORFS) do-place
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-check-floorplan top-place-image
+# BUMP MAP
+# The map is committed, so regenerate it whenever the partition outline, and
+# with it the die, changes.
+TOP_BUMPS ?= flow/obr_top/bumps.toml
+
+top-bumps:
+	python3 flow/obr_top/bumps.py $$($(TOP_ORFS) print-DIE_AREA | awk '/^DIE_AREA:/ { print $$4, $$5 }') > $(TOP_BUMPS)
+
+.PHONY: top-synth top-floorplan top-place top-bumps top-check-floorplan top-place-image
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-place: $(TOP_BUILD)/place.done

@@ -31,17 +31,33 @@ if { [catch {
   set block [ord::get_db_block]
 
   # FLOORPLAN
-  # Die, rows, spine, keep-out and pin windows, in um.
+  # Everything follows from the partition's outline: 5 um margins, 12 um
+  # channels, a 60 um spine and a 40 um keep-out with its 20 um corridor.
+  set part [[ord::get_db] findMaster obr_part]
+  if { $part == "NULL" } {
+    error "obr_part has no LEF view"
+  }
+  set width [um [$part getWidth]]
+  set height [um [$part getHeight]]
+  set margin 5.0
+  set channel 12.0
+  set spine_height 60.0
+  set keepout_size 40.0
   set tolerance 0.1
-  set die_box {0 0 806 260}
-  set north_bottom 160.0
-  set south_bottom 5.0
-  set spine {100.0 160.0}
-  set keepout {383.0 100.0 423.0 140.0}
-  set corridor {383.0 140.0 423.0 160.0}
-  set control_pins {195.0 207.0}
-  set clock_pins {397.0 409.0}
-  set boundary 403.0
+  set track_tolerance 0.25
+
+  set die_box [list 0 0 [expr { 2 * $margin + 4 * $width + 3 * $channel }] \
+    [expr { 2 * $margin + 2 * $height + $spine_height }]]
+  set south_bottom $margin
+  set spine [list [expr { $margin + $height }] [expr { $margin + $height + $spine_height }]]
+  set north_bottom [lindex $spine 1]
+  set column_lefts {}
+  for { set column 0 } { $column < 4 } { incr column } {
+    lappend column_lefts [expr { $margin + $column * ($width + $channel) }]
+  }
+  set control_pins [list [expr { $margin + $width }] [expr { $margin + $width + $channel }]]
+  set clock_pins [list [expr { $margin + 2 * $width + $channel }] [expr { $margin + 2 * $width + 2 * $channel }]]
+  set boundary [expr { [lindex $clock_pins 0] + $channel / 2 }]
   set columns {
     {u_part_0 u_part_2}
     {u_part_1 u_part_3}
@@ -60,7 +76,7 @@ if { [catch {
 
   # PARTITIONS
   set previous_right -1
-  foreach column $columns {
+  foreach column $columns expected_left $column_lefts {
     lassign $column north south
     set north_inst [$block findInst $north]
     set south_inst [$block findInst $south]
@@ -85,11 +101,14 @@ if { [catch {
     if { abs([lindex $north_box 0] - [lindex $south_box 0]) > $tolerance } {
       fail "$north and $south do not share a column"
     }
+    if { abs([lindex $north_box 0] - $expected_left) > $track_tolerance } {
+      fail "$north starts at x = [lindex $north_box 0], not $expected_left"
+    }
     if { [$north_inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
       fail "$north is not fixed ([$north_inst getPlacementStatus])"
     }
-    if { $previous_right >= 0 && [lindex $north_box 0] - $previous_right > 12.0 + 0.001 } {
-      fail "channel west of $north is [expr { [lindex $north_box 0] - $previous_right }] um, over 12 um"
+    if { $previous_right >= 0 && [lindex $north_box 0] - $previous_right > $channel + 0.001 } {
+      fail "channel west of $north is [expr { [lindex $north_box 0] - $previous_right }] um, over $channel um"
     }
     set previous_right [lindex $north_box 2]
   }
@@ -101,6 +120,16 @@ if { [catch {
   }
 
   # KEEP-OUT AND CORRIDOR
+  # Centred on the boundary channel as placed, which may sit up to a track
+  # west of its nominal place.
+  set channel_centre [expr { ([um [[[$block findInst u_part_1] getBBox] xMax]]
+                              + [um [[[$block findInst u_part_4] getBBox] xMin]]) / 2 }]
+  if { abs($channel_centre - $boundary) > $track_tolerance } {
+    fail "the boundary channel is centred at x = $channel_centre, not $boundary"
+  }
+  set keepout [list [expr { $channel_centre - $keepout_size / 2 }] [lindex $spine 0] \
+    [expr { $channel_centre + $keepout_size / 2 }] [expr { [lindex $spine 0] + $keepout_size }]]
+  set corridor [list [lindex $keepout 0] [lindex $keepout 3] [lindex $keepout 2] [lindex $spine 1]]
   set placement_blocked {}
   foreach blockage [$block getBlockages] {
     if { ![$blockage isSoft] } {
@@ -136,7 +165,9 @@ if { [catch {
       fail "[$inst getName] is not placed"
       continue
     }
-    set inst_box [box [$inst getBBox]]
+    # Row ends are snapped to the site grid, so allow the tolerance at the edges.
+    lassign [box [$inst getBBox]] left bottom right top
+    set inst_box [list [expr { $left + $tolerance }] $bottom [expr { $right - $tolerance }] $top]
     if { [overlaps $inst_box $keepout] || [overlaps $inst_box $corridor] } {
       lappend intruders [$inst getName]
     }

@@ -10,8 +10,10 @@ proc edge { name side } {
 # each long crossing runs register to register. The placer left alone
 # spreads a stage along the whole path, and its region fences diverge here.
 # Stage 1 stands below the control pins, stage 2 and the second return stage
-# west of the keep-out, stage 3 and the third return stage east of it, and
-# merge 0 with the update 1 port register at the west end.
+# west of the keep-out, stage 3, the third return stage and the east copies
+# of the isolation and clock enables east of it, and merge 0 with the update
+# 1 port register at the west end. Left free, the east copies settle near
+# the sequencer, 200 um west of the keep-out.
 set spine_bottom [edge u_part_2 yMax]
 set spine_top [edge u_part_0 yMin]
 set west_end [edge u_part_0 xMin]
@@ -20,10 +22,11 @@ set boundary_centre [expr { ([edge u_part_1 xMax] + [edge u_part_4 xMin]) / 2 }]
 set keepout_left [expr { $boundary_centre - 20.0 }]
 set keepout_right [expr { $boundary_centre + 20.0 }]
 set anchors [list \
-  [list $west_end [expr { $west_end + 60.0 }]] {u_merge_0 u_upd1_port} \
-  [list [expr { $control_centre - 20.0 }] [expr { $control_centre + 20.0 }]] {u_stage_1} \
-  [list [expr { $keepout_left - 45.0 }] [expr { $keepout_left - 5.0 }]] {u_stage_2 u_return_2} \
-  [list [expr { $keepout_right + 5.0 }] [expr { $keepout_right + 45.0 }]] {u_stage_3 u_return_3}]
+  [list $west_end [expr { $west_end + 60.0 }]] {u_merge_0.* u_upd1_port.*} \
+  [list [expr { $control_centre - 20.0 }] [expr { $control_centre + 20.0 }]] {u_stage_1.*} \
+  [list [expr { $keepout_left - 45.0 }] [expr { $keepout_left - 5.0 }]] {u_stage_2.* u_return_2.*} \
+  [list [expr { $keepout_right + 5.0 }] [expr { $keepout_right + 45.0 }]] \
+    {u_stage_3.* u_return_3.* iso_east_q* group_clk_en_east_q* venue_clk_en_east_q*}]
 
 # Rows of the spine that overlap a span, from south to north.
 proc spine_rows { left right } {
@@ -44,7 +47,7 @@ proc spine_rows { left right } {
 # after another, so that the stage fills the spine's height evenly. Each
 # keeps its own width free beside it, because repair may upsize it later
 # and the legalizer does not move firm cells.
-foreach {span modules} $anchors {
+foreach {span patterns} $anchors {
   lassign [lmap value $span { ord::microns_to_dbu $value }] left right
   set rows [spine_rows {*}$span]
   set taken {}
@@ -61,15 +64,15 @@ foreach {span modules} $anchors {
     dict set cursor $row [expr { max($left, [[$row getBBox] xMin]) }]
   }
   set flops {}
-  foreach module $modules {
+  foreach pattern $patterns {
     foreach inst [$block getInsts] {
-      if { [string match "$module.*" [$inst getName]] && [[$inst getMaster] isSequential] } {
+      if { [string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] } {
         lappend flops $inst
       }
     }
   }
   if { [llength $flops] == 0 } {
-    utl::error FLW 912 "No registers of $modules to anchor."
+    utl::error FLW 912 "No registers match $patterns to anchor."
   }
   set index 0
   foreach inst $flops {
@@ -110,5 +113,5 @@ foreach {span modules} $anchors {
     }
     incr index
   }
-  utl::info FLW 914 "Anchored [llength $flops] registers of $modules."
+  utl::info FLW 914 "Anchored [llength $flops] registers of $patterns."
 }

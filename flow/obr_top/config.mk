@@ -35,10 +35,18 @@ export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 
 # FLOORPLAN
-# The core reaches 1 um into the 5 um margin so that the partitions lie
-# inside it once it is snapped to the site grid.
-export DIE_AREA = 0 0 806 260
-export CORE_AREA = 4 4 802 256
+# The die follows the partition's LEF outline: 5 um margins, four columns
+# and three 12 um channels across, two rows and the 60 um spine up. The core
+# reaches 1 um into the margin so that the partitions lie inside it once it
+# is snapped to the site grid.
+PART_SIZE := $(shell awk '$$1 == "MACRO" { macro = $$2 } macro == "obr_part" && $$1 == "SIZE" { print $$2, $$4; exit }' \
+               $(PART_ABSTRACT)/obr_part.lef 2>/dev/null)
+DIE_SIZE := $(shell awk -v width=$(word 1,$(PART_SIZE)) -v height=$(word 2,$(PART_SIZE)) \
+              'BEGIN { printf "%.3f %.3f", 5 + 4 * width + 3 * 12 + 5, 5 + 2 * height + 60 + 5 }')
+DIE_WIDTH := $(word 1,$(DIE_SIZE))
+DIE_HEIGHT := $(word 2,$(DIE_SIZE))
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 4 4 $(shell awk 'BEGIN { printf "%.3f %.3f", $(DIE_WIDTH) - 4, $(DIE_HEIGHT) - 4 }')
 export FOOTPRINT_TCL = $(TOP_HOOKS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/floorplan.tcl
 export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
@@ -53,8 +61,8 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # Repair drops repeaters along a long net's Steiner path, also over a
-# partition or a margin, so the legalizer may move a cell up to 108 um, the
-# depth of a partition row.
+# partition or a margin, so the legalizer must be free to move a cell past a
+# whole partition row (up to 115 um so far). The limits are in um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # ROUTING

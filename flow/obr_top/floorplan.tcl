@@ -21,9 +21,8 @@ if { [file exists $::env(TOP_UPF)] } {
 }
 
 # OUTLINE CHECK
-# Margins, four partitions and three channels fill the die width, and
-# margins, two rows and the spine fill its height. A partition that grows
-# must grow the die too.
+# config.mk sizes the die from the partition's LEF. This catches a die set by
+# hand or a LEF that changed after the die was read.
 set need_width [expr { 2 * $margin + 4 * $part_width + 3 * $channel }]
 set need_height [expr { 2 * $margin + 2 * $part_height + $spine }]
 set die_width [expr { $die_right - $die_left }]

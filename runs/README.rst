@@ -1,0 +1,121 @@
+Runs
+====
+
+Each row is a run that decided something. Area is standard cells and taps for the partition, and cells, taps and partitions for the top. Its record (the .rst of the same
+name) gives the tool's own lines, the diagnosis and the fix that followed.
+Slack is at SS with OCV derates and uncertainty, in ps; hold is at FF. A dash
+means the stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - part_place_1
+     - uncommitted RTL (before d4d7ce2)
+     - obr_part
+     - global placement, stopped at 190 x 95 um
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 8,900 (cells after scan)
+   * - part_place_2
+     - uncommitted RTL (before 942fc56)
+     - obr_part
+     - placement, 240 x 120 um
+     - -210.8
+     - -257,705
+     - --
+     - --
+     - --
+     - 9,097
+   * - part_place_3
+     - 942fc56 and the back end of 852ddc2
+     - obr_part
+     - placement, 220 x 110 um
+     - -19.0
+     - -27.4
+     - -1.9 (ideal clocks)
+     - 0 (scratch global route)
+     - --
+     - 6,654
+   * - top_place_1
+     - 0e1fd43, stand-in partition abstract
+     - obr_top
+     - detailed placement failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - top_place_2
+     - 0e1fd43, stand-in partition abstract
+     - obr_top
+     - placement
+     - -251.6
+     - -4,353
+     - +9.7 (ideal clocks)
+     - --
+     - --
+     - 147,566
+   * - top_place_3
+     - 0e1fd43, stand-in partition abstract
+     - obr_top
+     - global placement diverged
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - top_place_4
+     - 0e1fd43, stand-in partition abstract
+     - obr_top
+     - placement
+     - -177.2
+     - -12,643
+     - +21.1 (ideal clocks)
+     - --
+     - --
+     - about 147,400
+   * - top_place_5
+     - ce87f03, stand-in partition abstract
+     - obr_top
+     - placement
+     - -215.7
+     - -5,135
+     - +20.3 (ideal clocks)
+     - 0 (global route of run 6)
+     - --
+     - 147,468
+   * - top_place_6, run 8
+     - f1cf725 and the top flow of this record, partition views at 240 x 120 um
+     - obr_top
+     - placement
+     - -422.9
+     - -160,267
+     - +23.4 (ideal clocks)
+     - --
+     - --
+     - cells 3,096, taps 6,614
+   * - top_place_6, run 10
+     - f1cf725 and the top flow of this record, partition views at 220 x 110 um
+     - obr_top
+     - placement
+     - -162.6
+     - -3,691
+     - +21.0 (ideal clocks)
+     - --
+     - --
+     - cells 3,022, taps 6,050
