@@ -75,12 +75,14 @@ book queue.
   older. It issues the oldest operation and numbers it.
 - ``obr_hash``: the front end. Four-cycle slots for events: hash indices and
   level in E0, H0 and H1 read and stash compare in E1, tag compares, way select,
-  free way and node allocation in E2, hash write in E3. Also the stash and the
-  resident mover.
+  free way and node allocation in E2, hash write in E3. Also the stash, the
+  resident mover (``obr_mover``) and the queue of executes not yet settled
+  (``obr_exec_queue``).
 - ``obr_freelist``: per bank, the free chain's head and successor in registers,
   free counts, the refill read.
-- ``obr_book``: the back end. Node and level accesses, the bank write queues,
-  link changes, level totals and the arrival sequence counter. It sends
+- ``obr_book``: the back end. Node and level accesses, the bank write queues
+  (``obr_node_queue``) and the level write queue (``obr_write_queue``), link
+  changes, level totals and the arrival sequence counter. It sends
   removal and own-order records to the own table.
 - ``obr_own``: the own table of OWN_SLOTS slots, the record FIFO, the pending
   bits and the round-robin update sender with its credit counter.
