@@ -111,7 +111,7 @@ define part_view
 endef
 
 .PHONY: part-abstract
-part-abstract: $(PART_WORK)/obr_part.lef $(PART_WORK)/obr_part_slow.lib $(PART_WORK)/obr_part_fast.lib
+part-abstract: $(PART_WORK)/obr_part.lef $(PART_WORK)/obr_part_slow.lib $(PART_WORK)/obr_part_fast.lib $(PART_WORK)/obr_part_typical.lib
 
 $(PART_WORK)/obr_part.lef $(PART_WORK)/obr_part_slow.lib &: $(PART_ABSTRACT_INPUTS)
 	$(call part_view,slow)
@@ -119,3 +119,6 @@ $(PART_WORK)/obr_part.lef $(PART_WORK)/obr_part_slow.lib &: $(PART_ABSTRACT_INPU
 
 $(PART_WORK)/obr_part_fast.lib: $(PART_ABSTRACT_INPUTS)
 	$(call part_view,fast)
+
+$(PART_WORK)/obr_part_typical.lib: $(PART_ABSTRACT_INPUTS)
+	$(call part_view,typical)

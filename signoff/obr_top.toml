@@ -54,7 +54,7 @@ sdc = ["flow/constraints/obr_top_shift.sdc"]
 name = "obr_part"
 lef = "build/obr_part/obr_part.lef"
 gds = "build/obr_part/results/asap7/obr_part/base/6_final.gds"
-lib = { slow = "build/obr_part/obr_part_slow.lib", fast = "build/obr_part/obr_part_fast.lib" }
+lib = { slow = "build/obr_part/obr_part_slow.lib", fast = "build/obr_part/obr_part_fast.lib", typical = "build/obr_part/obr_part_typical.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

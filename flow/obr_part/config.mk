@@ -23,6 +23,9 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The typical view of the partition is only written as an abstract for the top.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # SYNTHESIS
 # LVT comes first, so flops, ties and clock buffers are LVT. SLVT is left to
 # the mapper for the paths that need it.
