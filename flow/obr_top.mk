@@ -11,7 +11,7 @@ TOP_RESULTS = $(TOP_BUILD)/results/asap7/obr_top/base
 # this list itself, and only the command line overrides it.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(TOP_BUILD)) \
 	PART_ABSTRACT=$(abspath $(TOP_PART_ABSTRACT)) \
