@@ -4,6 +4,8 @@ module obr_cfg #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  // The partition's reset pin itself, for the request register only
+  input  logic pin_rst_n,
 
   input  logic cfg_req,
   input  logic cfg_we,
@@ -59,8 +61,10 @@ module obr_cfg #(
   logic [2:0] counter_index;
 
   // REQUEST REGISTERS
+  // A request in the first cycle after the reset ends is kept: this register
+  // follows the pin, and the logic behind it leaves reset on the same edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       req_q <= 1'b0;
     end else begin
       req_q <= cfg_req;

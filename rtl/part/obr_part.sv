@@ -141,6 +141,18 @@ module obr_part #(
   assign unused_inputs = scan_en ^ (^scan_in) ^ (^cfg_addr[1:0]);
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // RESET REGISTER
+  // rst_n is registered once at the pin, so the top's reset register drives
+  // one load and the partition's reset tree has a whole cycle. The two input
+  // registers that a sender may fill in the first cycle after the reset ends,
+  // the configuration request and the update credit, take the pin itself; the
+  // logic behind them leaves reset on the edge that they load.
+  logic rst_q;
+
+  always_ff @(posedge clk_core) begin
+    rst_q <= rst_n;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       upd_credit_q <= 1'b0;
@@ -151,7 +163,7 @@ module obr_part #(
 
   obr_init u_init (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(rst_q),
     .active(init_active),
     .index(init_index),
     .node0_word(init_node0_word),
@@ -162,7 +174,7 @@ module obr_part #(
 
   obr_ingress u_ingress (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(rst_q),
     .init_done_pulse(init_done_pulse),
     .init_done(init_done),
     .ev_valid(ev_valid),
@@ -192,7 +204,7 @@ module obr_part #(
 
   obr_hash u_hash (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(rst_q),
     .init_done(init_done),
     .issue_ready(issue_ready),
     .ev_issue(ev_issue),
@@ -234,7 +246,7 @@ module obr_part #(
 
   obr_freelist u_freelist (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(rst_q),
     .load(init_done_pulse),
     .pop_valid(pop_valid),
     .pop_bank(pop_bank),
@@ -261,7 +273,7 @@ module obr_part #(
 
   obr_book u_book (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(rst_q),
     .init_done(init_done),
     .op_valid(op_valid),
     .op(op),
@@ -312,7 +324,7 @@ module obr_part #(
     .OWN_SLOTS(OWN_SLOTS)
   ) u_own (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(rst_q),
     .init_done(init_done),
     .rec_valid(rec_valid),
     .rec(rec),
@@ -328,7 +340,8 @@ module obr_part #(
     .OWN_SLOTS(OWN_SLOTS)
   ) u_cfg (
     .clk(clk_core),
-    .rst_n(rst_n),
+    .rst_n(rst_q),
+    .pin_rst_n(rst_n),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),
     .cfg_word(cfg_addr[7:2]),

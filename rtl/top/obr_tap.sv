@@ -33,16 +33,21 @@ module obr_tap (
 
   // PARTITION RESET
   // The sequencers release a venue's reset only while its clock runs and its
-  // outputs are not isolated, so this register is also the venue's live state.
-  logic rst_q;
+  // outputs are not isolated, so the reset register is also the venue's live
+  // state. Two equal registers hold it: one drives the partition's reset pin,
+  // the other the handshake masks, so that neither carries the other's load
+  // across the die. keep stops synthesis from merging them.
+  (* keep *) logic part_rst_q;
+  (* keep *) logic live_q;
   logic live;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst_n && !hold;
+    part_rst_q <= rst_n && !hold;
+    live_q <= rst_n && !hold;
   end
 
-  assign part_rst_n = rst_q;
-  assign live = rst_q;
+  assign part_rst_n = part_rst_q;
+  assign live = live_q;
 
   // INWARD
   assign ev_valid = ev_valid_in && live;

@@ -65,6 +65,37 @@ module obr_top (
     .rst_out_n(apb_rst_n)
   );
 
+  // REGIONAL RESET COPIES
+  // One synchronizer output cannot reach the spine registers across the die
+  // in a cycle. It feeds five equal copies instead, one for each region, which
+  // the placer puts among their loads. Like the synchronizer they are cleared
+  // asynchronously, so the domain enters reset as soon as before, and every
+  // clk_core register of the top takes a copy, so the whole domain leaves
+  // reset on one edge, one cycle after the synchronizer. keep stops synthesis
+  // from merging the copies, and like the synchronizer they stay out of the
+  // scan chains.
+  (* keep *) logic rst_ctrl_q;       // sequencers and the APB core
+  (* keep *) logic rst_west_q;       // west edge: steering, stage 1, return 1, merge 0, update ports
+  (* keep *) logic rst_taps_west_q;  // taps of venues 0 to 3
+  (* keep *) logic rst_mid_q;        // stage 2 and return 2
+  (* keep *) logic rst_east_q;       // stage 3, return 3, merge 1, east copies, taps of venues 4 to 7
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rst_ctrl_q <= 1'b0;
+      rst_west_q <= 1'b0;
+      rst_taps_west_q <= 1'b0;
+      rst_mid_q <= 1'b0;
+      rst_east_q <= 1'b0;
+    end else begin
+      rst_ctrl_q <= 1'b1;
+      rst_west_q <= 1'b1;
+      rst_taps_west_q <= 1'b1;
+      rst_mid_q <= 1'b1;
+      rst_east_q <= 1'b1;
+    end
+  end
+
   // POWER AND VENUE CONTROL
   logic       iso;
   logic       group_clk_en;
@@ -85,7 +116,7 @@ module obr_top (
 
   obr_power_seq u_power_seq (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_ctrl_q),
     .test_mode(test_mode),
     .pwr_good(pwr_good),
     .power_write(power_write),
@@ -103,7 +134,7 @@ module obr_top (
   for (genvar venue = 0; venue < 8; venue++) begin : g_venue_seq
     obr_venue_seq u_venue_seq (
       .clk(clk_core),
-      .rst_n(core_rst_n),
+      .rst_n(rst_ctrl_q),
       .test_mode(test_mode),
       .enable(venue_enable[venue]),
       .clk_en_q(venue_clk_en[venue]),
@@ -124,7 +155,7 @@ module obr_top (
   logic [7:4] venue_clk_en_east_q;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!rst_east_q) begin
       iso_east_q <= 1'b1;
       group_clk_en_east_q <= 1'b0;
       venue_clk_en_east_q <= '0;
@@ -140,7 +171,7 @@ module obr_top (
   // West-edge copy of the live state, on the same edge as the taps' copies.
   obr_spine_stage #(.WIDTH(8)) u_live_west (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_west_q),
     .stage_in(~hold),
     .stage_out(live_west)
   );
@@ -155,7 +186,7 @@ module obr_top (
 
   obr_spine_stage #(.WIDTH(8)) u_off_west (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_west_q),
     .stage_in(venue_off),
     .stage_out(off_west)
   );
@@ -176,7 +207,7 @@ module obr_top (
   for (genvar stream = 0; stream < 4; stream++) begin : g_feed
     obr_feed_steer u_feed_steer (
       .clk(clk_core),
-      .rst_n(core_rst_n),
+      .rst_n(rst_west_q),
       .feed_valid(feed_valid[stream]),
       .feed_data(feed_data[stream]),
       .feed_ready(feed_ready[stream]),
@@ -198,7 +229,7 @@ module obr_top (
 
   obr_own_steer u_own_steer (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_west_q),
     .own_valid(own_valid),
     .own_data(own_data),
     .own_ready(own_ready),
@@ -221,7 +252,7 @@ module obr_top (
 
   obr_spine_stage #(.WIDTH(8 + 512 + 8 + 1 + 64 + 4)) u_stage_1 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_west_q),
     .stage_in({steer_ev_valid, steer_ev_data, steer_own_valid, steer_own_bounce, steer_own_data,
                merge0_credit}),
     .stage_out({stage1_ev_valid, stage1_ev_data, stage1_own_valid, stage1_own_bounce, stage1_own_data,
@@ -262,7 +293,7 @@ module obr_top (
 
   obr_spine_stage #(.WIDTH(EAST_WIDTH)) u_stage_2 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_mid_q),
     .stage_in({stage1_ev_valid[7:4], stage1_ev_data[3:2], stage1_own_valid[7:4],
                stage1_own_bounce || (|west_own_reject), stage1_own_data,
                cfg_req[7:4], cfg_we, cfg_addr, cfg_wdata}),
@@ -272,7 +303,7 @@ module obr_top (
 
   obr_spine_stage #(.WIDTH(EAST_WIDTH)) u_stage_3 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_east_q),
     .stage_in({stage2_ev_valid, stage2_ev_data, stage2_own_valid, stage2_own_reject, stage2_own_data,
                stage2_cfg_req, stage2_cfg_we, stage2_cfg_addr, stage2_cfg_wdata}),
     .stage_out({stage3_ev_valid, stage3_ev_data, stage3_own_valid, stage3_own_reject, stage3_own_data,
@@ -391,7 +422,7 @@ module obr_top (
 
     obr_tap u_tap (
       .clk(clk_core),
-      .rst_n(core_rst_n),
+      .rst_n((venue < 4 ? rst_taps_west_q : rst_east_q)),
       .hold(hold[venue]),
       .ev_valid_in(ev_valid_in),
       .own_valid_in(own_valid_in),
@@ -517,7 +548,7 @@ module obr_top (
 
   obr_spine_stage #(.WIDTH(4 + 244 + 4 + 4)) u_return_1 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_west_q),
     .stage_in({tap_upd_valid[3:0], west_upd_data, tap_ev_credit[3:0], tap_own_credit[3:0]}),
     .stage_out({return1_upd_valid, return1_upd_data, return1_ev_credit, return1_own_credit})
   );
@@ -533,7 +564,7 @@ module obr_top (
 
   obr_merge #(.VENUE_BASE(3'd4), .REJECTS(1'b0)) u_merge_1 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_east_q),
     .upd_valid(tap_upd_valid[7:4]),
     .upd_data(east_upd_data),
     .venue_ready(tap_ready[7:4]),
@@ -577,7 +608,7 @@ module obr_top (
 
   obr_spine_stage #(.WIDTH(4 + 4 + 1 + 16 + 1 + 1 + 32)) u_return_3 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_east_q),
     .stage_in({tap_ev_credit[7:4], tap_own_credit[7:4], east_reject_valid, east_reject_data,
                |tap_cfg_ack[7:4], |tap_cfg_error[7:4], east_cfg_rdata}),
     .stage_out({return3_ev_credit, return3_own_credit, return3_reject_valid, return3_reject_data,
@@ -586,7 +617,7 @@ module obr_top (
 
   obr_spine_stage #(.WIDTH(4 + 4 + 1 + 16 + 1 + 1 + 32 + 1 + 64)) u_return_2 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_mid_q),
     .stage_in({return3_ev_credit, return3_own_credit, return3_reject_valid, return3_reject_data,
                return3_cfg_ack, return3_cfg_error, return3_cfg_rdata, merge1_valid, merge1_data}),
     .stage_out({return2_ev_credit, return2_own_credit, return2_reject_valid, return2_reject_data,
@@ -603,7 +634,7 @@ module obr_top (
   // cycles.
   obr_merge #(.VENUE_BASE(3'd0), .REJECTS(1'b1)) u_merge_0 (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_west_q),
     .upd_valid(return1_upd_valid),
     .upd_data(return1_upd_data),
     .venue_ready(tap_ready[3:0]),
@@ -617,7 +648,7 @@ module obr_top (
 
   obr_spine_stage #(.WIDTH(65)) u_upd1_port (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_west_q),
     .stage_in({return2_upd1_valid, return2_upd1_data}),
     .stage_out({upd1_valid, upd1_data})
   );
@@ -653,7 +684,7 @@ module obr_top (
 
   obr_apb_core u_apb_core (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rst_ctrl_q),
     .test_mode(test_mode),
     .request(apb_request),
     .request_write(apb_request_write),
