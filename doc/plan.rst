@@ -33,6 +33,17 @@ register has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. Each partition gets its own rst_n, a registered copy of the
 synchronized rst_core_n ORed with the sequencer's reset hold for that venue.
 
+One synchronizer output cannot reach registers across the 926 um die in a
+cycle. The synchronized rst_core_n therefore feeds five regional copies (the
+control block, the west edge, the west taps, the middle stages and the east
+half), cleared asynchronously with it and released one edge later. Every
+clk_core register of the top takes one of them, so the domain still leaves
+reset on a single edge. Inside the partition rst_n is registered once at the
+pin before it fans out. Only the configuration request register and the
+update credit register take the pin itself, so a request or a credit in the
+first cycle after the reset ends is kept, and the logic behind them leaves
+reset on the edge that loads them.
+
 Partition
 ---------
 
@@ -608,7 +619,9 @@ Each venue has a tap beside its pins. The tap holds the partition's rst_n
 register, which is low while the synchronized rst_core_n is low or the venue's
 reset hold is set (for venues 4 to 7, the venue's or the group's). The
 sequencers release a reset only while the clock runs and isolation is off, so
-this register is also the venue's live state. The west edge and the APB block
+this register is also the venue's live state. The tap keeps two equal copies,
+one for the partition's pin and one for its handshake masks, so that neither
+carries the other's load. The west edge and the APB block
 keep copies that change on the same edge.
 
 The tap passes a handshake only while the venue is live. While it is not, the
@@ -852,7 +865,10 @@ Test
 Each partition brings four chains to top ports, and the top's own registers
 form three clk_core chains and one clk_apb chain. No chain crosses a power
 domain, a clock or a partition. The isolation, clock enable and reset hold
-registers and the pwr_good synchronizer stay out of the chains. The scan shift
+registers and the pwr_good synchronizer stay out of the chains, and so do
+the whole power and venue sequencers, the east copies of their enables and
+the first stage of every synchronizer. The asynchronously cleared reset
+registers have no scan twin and stay plain. The scan shift
 simulation flushes every chain with the rail on and again with it off.
 
 The kit's SRAM model ORs a write into the word and returns unknown data after

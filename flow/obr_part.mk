@@ -20,6 +20,7 @@ PART_RTL       = $(sort $(wildcard rtl/part/*.sv rtl/lib/obr_sram_*.sv))
 PART_SYNTH     = flow/constraints/obr_part.sdc $(PART_RTL)
 PART_FLOORPLAN = $(addprefix flow/obr_part/,sram_columns.tcl macros.tcl taps.tcl pdn.tcl scan_replace.tcl)
 PART_GPL       = $(addprefix flow/obr_part/,pins.tcl scan_stitch.tcl supply.tcl)
+PART_CTS       = $(addprefix flow/obr_part/,cts_pre.tcl cts_post.tcl)
 
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on new content and never on a new date alone.
@@ -36,7 +37,9 @@ PART_SYNTH_HASH = $(FLOW_HOME)/../tools/install/yosys/bin/yosys -V; \
 	$(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -version; \
 	echo '$(PART_DONT_USE)'; sha256sum $(PART_SYNTH); sed '/^\# FLOORPLAN/,$$d' flow/obr_part/config.mk
 PART_FLOORPLAN_HASH = sha256sum $(PART_FLOORPLAN); sed -n '/^\# FLOORPLAN/,/^\# PLACEMENT/p' flow/obr_part/config.mk
-PART_GPL_HASH = sha256sum $(PART_GPL); sed -n '/^\# PLACEMENT/,$$p' flow/obr_part/config.mk
+PART_GPL_HASH = sha256sum $(PART_GPL); awk '/^\# PLACEMENT/ { on = 1 } /^\# CLOCK TREE/ { on = 0 } on' flow/obr_part/config.mk | sed -e :a -e '/^\n*$$/{$$d;N;ba' -e '}'
+PART_CTS_HASH = sha256sum $(PART_CTS); awk '/^\# CLOCK TREE/ { on = 1 } /^\# ROUTING/ { on = 0 } on' flow/obr_part/config.mk
+PART_ROUTE_HASH = awk '/^\# ROUTING/ { on = 1 } on' flow/obr_part/config.mk
 
 $(PART_STAMPS)/synth.sum: part-stamps
 	$(call part_stamp,$(PART_SYNTH_HASH))
@@ -46,6 +49,12 @@ $(PART_STAMPS)/floorplan.sum: part-stamps
 
 $(PART_STAMPS)/gpl.sum: part-stamps
 	$(call part_stamp,$(PART_GPL_HASH))
+
+$(PART_STAMPS)/cts.sum: part-stamps
+	$(call part_stamp,$(PART_CTS_HASH))
+
+$(PART_STAMPS)/route.sum: part-stamps
+	$(call part_stamp,$(PART_ROUTE_HASH))
 
 # STAGES
 $(PART_RESULTS)/1_synth.odb: $(PART_STAMPS)/synth.sum
@@ -63,10 +72,28 @@ $(PART_RESULTS)/3_3_place_gp.odb: $(PART_STAMPS)/gpl.sum $(PART_RESULTS)/2_floor
 $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb
 	$(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: part-synth part-floorplan part-place
+# The tree, routing and finishing stages keep their databases, so a later
+# stage restarts from the last one whose inputs are unchanged.
+$(PART_RESULTS)/4_cts.odb: $(PART_STAMPS)/cts.sum $(PART_RESULTS)/3_place.odb
+	$(PART_ORFS) clean_cts
+	$(PART_ORFS) do-cts
+
+$(PART_RESULTS)/5_route.odb: $(PART_STAMPS)/route.sum $(PART_RESULTS)/4_cts.odb
+	$(PART_ORFS) clean_route
+	$(PART_ORFS) NUM_CORES=$(PART_ROUTE_CORES) do-route
+
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
+	$(PART_ORFS) clean_finish
+	$(PART_ORFS) NUM_CORES=$(PART_ROUTE_CORES) do-finish
+	$(PART_ORFS) do-gds
+
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-place: $(PART_RESULTS)/3_place.odb
+part-cts: $(PART_RESULTS)/4_cts.odb
+part-route: $(PART_RESULTS)/5_route.odb
+part-final: $(PART_RESULTS)/6_final.odb
 
 # CI
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an
@@ -102,10 +129,13 @@ part-check-floorplan: $(PART_CHECK_ODB)
 # Each corner is written in a session of its own, because with both loaded
 # the fast view takes the slow clock-to-output. The slow session also writes
 # the LEF.
-PART_ABSTRACT_INPUTS = $(PART_RESULTS)/3_place.odb flow/obr_part/abstract.tcl flow/constraints/obr_part.sdc
+# The top is first built on views of the partition's tree stage, and signed
+# off on views of its final layout (PART_ABSTRACT_SOURCE = 6_final).
+PART_ABSTRACT_SOURCE ?= 6_final
+PART_ABSTRACT_INPUTS = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb flow/obr_part/abstract.tcl flow/constraints/obr_part.sdc
 
 define part_view
-	ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(PART_WORK) $(PART_ORFS) run \
+	ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(PART_WORK) ABSTRACT_STAGE=$(PART_ABSTRACT_SOURCE) $(PART_ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/obr_part/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1)
 	@test -s $(PART_WORK)/obr_part_$(1).lib
 endef

@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 TOP_CONFIG ?= flow/obr_top/config.mk
 TOP_BUILD ?= build/obr_top
+TOP_ROUTE_CORES ?= 6
 TOP_PART_ABSTRACT ?= build/obr_part
 TOP_RTL ?= rtl/part/obr_pkg.sv $(sort $(wildcard rtl/top/*.sv)) \
 	rtl/lib/obr_clamp.sv rtl/lib/obr_clock_gate.sv rtl/lib/obr_sync.sv
@@ -24,9 +25,12 @@ TOP_SYNTH_INPUTS = $(TOP_CONFIG) flow/obr_top.mk $(TOP_RTL) \
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.sum \
 	flow/obr_top/pins.tcl flow/obr_top/floorplan.tcl flow/obr_top/anchors.tcl flow/obr_top/pdn.tcl \
 	flow/obr_top/bumps.toml flow/obr_top/bumps.tcl flow/obr_top/pdn_check.tcl $(wildcard flow/obr_top.upf) \
+	flow/obr_part/scan_replace.tcl \
 	$(TOP_PART_ABSTRACT)/obr_part.lef \
 	$(TOP_PART_ABSTRACT)/obr_part_slow.lib $(TOP_PART_ABSTRACT)/obr_part_fast.lib
-TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.sum
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.sum flow/obr_top/scan_stitch.tcl
+TOP_CTS_INPUTS = $(TOP_BUILD)/place.sum flow/obr_top/cts_pre.tcl flow/obr_top/cts_post.tcl
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.sum
 
 # A stage reruns when the content of its inputs changes, never on a new
 # date alone, so a fresh checkout reuses a build that matches it.
@@ -45,6 +49,12 @@ $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.sum FORCE
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.sum FORCE
 	$(call top-sum,$(TOP_PLACE_INPUTS))
 
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.sum FORCE
+	$(call top-sum,$(TOP_CTS_INPUTS))
+
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.sum FORCE
+	$(call top-sum,$(TOP_ROUTE_INPUTS))
+
 # STAGES
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sum
 	$(TOP_ORFS) clean_synth
@@ -59,6 +69,22 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum $(TOP_BUILD)/floorplan.done
 	$(TOP_ORFS) do-place
 	touch $@
 
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.sum $(TOP_BUILD)/place.done
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/route.sum $(TOP_BUILD)/cts.done
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-route
+	touch $@
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-finish
+	$(TOP_ORFS) do-gds
+	touch $@
+
 # BUMP MAP
 # The map is committed, so regenerate it whenever the partition outline, and
 # with it the die, changes.
@@ -67,10 +93,13 @@ TOP_BUMPS ?= flow/obr_top/bumps.toml
 top-bumps:
 	python3 flow/obr_top/bumps.py $$($(TOP_ORFS) print-DIE_AREA | awk '/^DIE_AREA:/ { print $$4, $$5 }') > $(TOP_BUMPS)
 
-.PHONY: top-synth top-floorplan top-place top-bumps top-check-floorplan top-place-image
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-check-floorplan top-place-image
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-place: $(TOP_BUILD)/place.done
+top-cts: $(TOP_BUILD)/cts.done
+top-route: $(TOP_BUILD)/route.done
+top-final: $(TOP_BUILD)/final.done
 
 # CHECKS
 top-check-floorplan: $(TOP_BUILD)/place.done

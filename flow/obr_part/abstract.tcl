@@ -1,6 +1,7 @@
 set corner $::env(ABSTRACT_CORNER)
+set stage $::env(ABSTRACT_STAGE)
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_TCL)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
@@ -14,8 +15,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::writing_views 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
+
+# PARASITICS
+# Once the tree is built, the views carry its insertion delay.
+if {$stage eq "3_place"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+}
 
 # VIEWS
 write_timing_model -library_name obr_part_$corner $::env(ABSTRACT_DIR)/obr_part_$corner.lib

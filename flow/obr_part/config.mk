@@ -69,3 +69,18 @@ export PLACE_DENSITY                 = 0.60
 # Routability-driven placement spent 15 rounds here without lowering the
 # congestion estimate (1.17 to 1.14), and most of the stage's time with it.
 export GPL_ROUTABILITY_DRIVEN        = 0
+
+# CLOCK TREE
+# Timing repair runs in the post hook, after the SDC has been read again
+# against the built tree.
+export PRE_CTS_TCL            = $(PART_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(PART_FLOW_DIR)/cts_post.tcl
+export PART_FLOW_SDC          = $(PROJECT_ROOT)/flow/constraints/obr_part.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# Flat timing read hold inside a block 4 to 6 ps worse than the block alone,
+# and the SRAM inputs need 50 ps, so hold is repaired with 15 ps to spare.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export PART_ROUTE_CORES = 6

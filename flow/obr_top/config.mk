@@ -56,14 +56,35 @@ export POST_PDN_TCL = $(TOP_HOOKS)/pdn_check.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# SCAN
+# The partition's flop swap serves the top too. The sequencers, the east
+# copies of their enables and the synchronizers' first stages stay plain, so
+# shifting never switches a clamp, a clock gate or a venue's reset. The
+# asynchronously cleared reset registers have no scan twin and stay plain as
+# well.
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/obr_part/scan_replace.tcl
+export SCAN_EXCLUDE = u_power_seq.* g_venue_seq* iso_east_q* group_clk_en_east_q* venue_clk_en_east_q* *.meta_q*
+export TOP_SCAN_CHAINS = 4
+
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # Repair drops repeaters along a long net's Steiner path, also over a
 # partition or a margin, so the legalizer must be free to move a cell past a
 # whole partition row (up to 115 um so far). The limits are in um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
+# CLOCK TREE
+# Timing repair runs in the post hook, after the SDC has been read again
+# against the built tree.
+export PRE_CTS_TCL = $(TOP_HOOKS)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_HOOKS)/cts_post.tcl
+export TOP_FLOW_SDC = $(TOP_ROOT)/flow/constraints/obr_top.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

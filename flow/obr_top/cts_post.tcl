@@ -1,0 +1,13 @@
+# TIMING REPAIR
+# Port budgets follow the built tree, so the SDC is read again before repair.
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+check_placement -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
