@@ -58,6 +58,6 @@ ci-part-early:
 	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) --early $(PART_RESULTS)/3_place.odb --out build/signoff/ci_part_early
 
 ci-top-early:
-	$(MAKE) part-abstract
+	$(MAKE) part-abstract PART_ABSTRACT_SOURCE=3_place
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
