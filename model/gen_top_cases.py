@@ -540,6 +540,33 @@ def own_latency(own_slots):
         venue.own(model.MODIFY, 1, level, 5)
     for venue in case.venues:
         venue.check_counters()
+
+    # Every slot of every venue through the modify rules, each quantity step on either side of
+    # the slot's own quantity, so a slot that never stores its quantity is seen whatever it holds.
+    case.segment()
+    for venue in case.venues:
+        for slot in range(own_slots):
+            level = venue.levels[slot % len(venue.levels)]
+            other = venue.levels[(slot + 3) % len(venue.levels)]
+            side = venue.side_of(level)
+            venue.own(model.NEW, slot, level, 40)
+            venue.own(model.MODIFY, slot, level, 41)
+            venue.own(model.MODIFY, slot, level, 41)
+            venue.own(model.MODIFY, slot, level, 1)
+            venue.own(model.MODIFY, slot, level, 1, side=1 - side)
+            venue.own(model.MODIFY, slot, other, 1)
+            venue.own(model.CANCEL, slot, other, 0)
+    for venue in case.venues:
+        venue.check_counters()
+
+    # Every bit of every BASE register written 1 and then 0
+    for pattern in (0xAAAA_AAAA, 0x5555_5555):
+        case.segment()
+        for venue in case.venues:
+            bases = {symbol: pattern ^ (0xFFFF_FFFF if symbol % 2 else 0) for symbol in range(8)}
+            write_bases(case, venue, bases)
+            for symbol, value in bases.items():
+                case.read(venue.number, model.A_BASE + 4 * symbol, value)
     return case
 
 

@@ -1327,6 +1327,12 @@ module obr_top_tb;
       end
     end
     $display("FIGURE own_latency_cycles %0d", worst);
+
+    // modify rules on every slot, then BASE patterns
+    /* verilator unroll_disable */
+    for (int number = 2; number < segment_count; number++) begin
+      segment(number);
+    end
   endtask
 
   // RUN: POWER
@@ -1567,6 +1573,37 @@ module obr_top_tb;
     wait_init(8'h0F);
     segment(4);
     reset_sweep();
+    enable_write_over_reset();
+  endtask
+
+  // A VENUE_EN write held over rst_core_n is made a few cycles after the release, while the enable
+  // sequencer of venue 0 still holds its reset, so venue 0 stops again and is never live.
+  task automatic enable_write_over_reset();
+    logic [31:0] data;
+    logic error;
+    bit done;
+    longint released;
+    set_core_reset(1'b0);
+    apb_launch(1'b1, VENUE_EN, 32'h0E);
+    while (!apb_in_access) begin
+      @(posedge clk_apb);
+    end
+    core_wait(40);
+    set_core_reset(1'b1);
+    released = cycle;
+    apb_collect(data, error, done);
+    if (!done || error || apb_result_cycle <= released) begin
+      fail($sformatf("VENUE_EN write held over rst_core_n: done %0d PSLVERR %0d, answered %0d cycles after the release",
+                     done, error, apb_result_cycle - released));
+    end
+    read_checked(VENUE_EN, 32'h0E, 32'hFF, "VENUE_EN written over rst_core_n");
+    read_checked(PWR_STATUS, 32'h0E00, 32'hFF00, "venue 0 after its enable was cleared over the reset");
+    apb_read(register_address(0, 12'h0), data, error);
+    if (!error || data != 32'h0) begin
+      fail($sformatf("read of venue 0 while it is off gave PSLVERR %0d data 0x%08x", error, data));
+    end
+    write_checked(VENUE_EN, 32'h0F);
+    wait_init(8'h0F);
   endtask
 
   // Each trial cuts a read of venue 2 with rst_core_n one cycle later than the last, under test_mode so
@@ -1682,6 +1719,33 @@ module obr_top_tb;
     flags[1] = 1'b1;
     wait_segment();
     end_segment();
+    withdrawn_access();
+  endtask
+
+  // Venue 3 is disabled and enabled again, and a BOOK_SEL write to it waits for the end of its
+  // init sweep. rst_apb_n withdraws that write meanwhile. The write is still made, without an
+  // answer, and the first access after the reset, to the same venue, gets its own answer.
+  task automatic withdrawn_access();
+    logic [11:0] select;
+    select = register_address(3, {4'd0, BOOK_SEL});
+    write_checked(VENUE_EN, 32'h07);
+    poll(PWR_STATUS, 32'h0700, 32'hFF00, "venue 3 disabled");
+    write_checked(VENUE_EN, 32'h0F);
+    poll(PWR_STATUS, 32'h0F00, 32'hFF00, "venue 3 live again");
+    apb_launch(1'b1, select, 32'h0000_1005);
+    while (!apb_in_access) begin
+      @(posedge clk_apb);
+    end
+    repeat (2) @(posedge clk_apb);
+    #2.0;
+    rst_apb_n = 1'b0;
+    repeat (3) @(posedge clk_apb);
+    #3.0;
+    rst_apb_n = 1'b1;
+    read_checked(register_address(3, 12'h0), {16'h0, 8'h01, 8'(own_slots)}, 32'hFFFF_FFFF,
+                 "venue 3 ID in the first access after rst_apb_n");
+    read_checked(select, 32'h1005, 32'h11FF, "BOOK_SEL written by the withdrawn access");
+    read_checked(register_address(3, {4'd0, BOOK_DATA}), 32'h7, 32'hFFFF_FFFF, "node 5 after the init sweep");
   endtask
 
   // RUN: UPDATE BURST
@@ -1699,6 +1763,28 @@ module obr_top_tb;
     wait_segment();
     $display("%0d updates in %0d cycles", beats.sum() - beats_before, cycle - started);
     end_segment();
+    clear_status();
+  endtask
+
+  // Every venue has filled a hash set, so STATUS bit 1 is set. A write of 0 keeps the sticky bits,
+  // and each bit written 1 clears only itself.
+  task automatic clear_status();
+    /* verilator unroll_disable */
+    for (int v = 0; v < 8; v++) begin
+      logic [11:0] address;
+      logic [31:0] status;
+      address = register_address(v, {4'd0, PART_STATUS});
+      read_plain(address, status);
+      if (status[1:0] != 2'b11) begin
+        fail($sformatf("venue %0d STATUS 0x%08x: init done and hash full seen expected", v, status));
+      end
+      write_checked(address, 32'h0);
+      read_checked(address, status, 32'hFFFF_FFFF, $sformatf("venue %0d STATUS after writing 0", v));
+      write_checked(address, 32'h2);
+      read_checked(address, status & ~32'h2, 32'hFFFF_FFFF, $sformatf("venue %0d STATUS after writing 1 to bit 1", v));
+      write_checked(address, 32'hFFFF_FFFF);
+      read_checked(address, 32'h1, 32'hFFFF_FFFF, $sformatf("venue %0d STATUS after writing 1 to every bit", v));
+    end
   endtask
 
   // MAIN
