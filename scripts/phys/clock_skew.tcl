@@ -1,0 +1,183 @@
+set corner $::env(PHYS_CORNER)
+set clocks $::env(PHYS_CLOCKS)
+set spef $::env(PHYS_SPEF)
+set failures 0
+
+if {![file exists $::env(PHYS_ODB)]} {
+  puts "FAIL clock $corner: no database at $::env(PHYS_ODB)"
+  exit 1
+}
+read_db $::env(PHYS_ODB)
+foreach lib $::env(PHYS_LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(PHYS_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Only extracted parasitics judge the tree. Without them the figures come
+# from placement estimates and the check fails.
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted, [file tail $spef]"
+} else {
+  source $::env(PHYS_PLATFORM)/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+  puts "FAIL clock $corner: no parasitics at $spef"
+  incr failures
+}
+report_checks -path_delay max -group_path_count 0 > /dev/null
+
+proc late_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  set sum 0.0
+  foreach value $sorted {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [lindex $sorted 0] [lindex $sorted end] [expr {$sum / [llength $sorted]}]]
+}
+
+proc print_row {label count values} {
+  lassign [spread $values] low high mean
+  puts [format "  %-30s %6d  %7.3f %7.3f %7.3f %7.3f" $label $count $low $high $mean [expr {$high - $low}]]
+  return [list $low $high $mean]
+}
+
+# CLOCK SINKS
+# Registers and macros by their clock pins. Clock gates are part of the tree
+# and not sinks.
+set block [ord::get_db_block]
+set sinks [dict create]
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set inst [$pin instance]
+  set master [[$block findInst [get_full_name $inst]] getMaster]
+  if {[string match ICG* [$master getName]]} {
+    continue
+  }
+  set kind [expr {[$master isBlock] ? "macro [$master getName]" : "registers"}]
+  set pin_clocks [get_full_name [get_property $pin clocks]]
+  set arrival [late_arrival $pin]
+  if {$pin_clocks eq "" || $arrival eq ""} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  foreach clock $pin_clocks {
+    dict lappend sinks $clock $kind [list [get_full_name $pin] $arrival]
+  }
+}
+
+# Clock pins of macros that all_registers leaves out, such as a hardened
+# block whose view has no register.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || ![get_property [get_property $pin lib_pin] is_clock]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set kind "macro [$master getName]"
+    set pin_clocks [get_full_name [get_property $pin clocks]]
+    set arrival [late_arrival $pin]
+    if {$pin_clocks eq "" || $arrival eq ""} {
+      lappend unclocked $name
+      continue
+    }
+    foreach clock $pin_clocks {
+      if {[dict exists $sinks $clock $kind] && [lsearch -index 0 [dict get $sinks $clock $kind] $name] >= 0} {
+        continue
+      }
+      dict lappend sinks $clock $kind [list $name $arrival]
+    }
+  }
+}
+
+# Internal insertion of a hardened block, from its own run of this check
+set inner [dict create]
+if {[info exists ::env(PHYS_INNER)] && $::env(PHYS_INNER) ne ""} {
+  foreach {macro path} $::env(PHYS_INNER) {
+    if {![file exists $path]} {
+      puts "FAIL clock $corner: no clock figures of $macro at $path"
+      incr failures
+      continue
+    }
+    set file [open $path]
+    dict set inner $macro [read -nonewline $file]
+    close $file
+  }
+}
+
+# REPORT
+# Latency is the late arrival of the rising edge at the clock pin, with the
+# SDC's derates, in ns.
+puts "Clock latency of [$block getName] at the $corner corner, parasitics $parasitics"
+puts [format "  %-30s %6s  %7s %7s %7s %7s" sinks pins min max mean skew]
+set summary {}
+foreach clock $clocks {
+  if {![dict exists $sinks $clock registers]} {
+    puts "FAIL clock $corner: $clock reaches no register"
+    incr failures
+    continue
+  }
+  puts "$clock"
+  set registers [lmap entry [dict get $sinks $clock registers] { lindex $entry 1 }]
+  lassign [print_row registers [llength $registers] $registers] low high mean
+  lappend summary $clock [list $low $high $mean]
+  set all $registers
+  dict for {kind entries} [dict get $sinks $clock] {
+    if {$kind eq "registers"} {
+      continue
+    }
+    set values [lmap entry $entries { lindex $entry 1 }]
+    print_row $kind [llength $values] $values
+    set all [concat $all $values]
+
+    # A hardened block's registers sit behind its pin by its own insertion
+    set macro [lindex $kind 1]
+    if {[dict exists $inner $macro $clock]} {
+      lassign [dict get $inner $macro $clock] inner_low inner_high inner_mean
+      lassign [spread $values] pin_low pin_high pin_mean
+      set through [list [expr {$pin_low + $inner_low}] [expr {$pin_high + $inner_high}] [expr {$pin_mean + $inner_mean}]]
+      puts [format "  %-30s %6s  %7.3f %7.3f %7.3f %7.3f" "$macro registers (pin + inner)" "" \
+        {*}$through [expr {[lindex $through 1] - [lindex $through 0]}]]
+      set all [concat $all [lrange $through 0 1]]
+    }
+  }
+  print_row "all sinks" [llength $all] $all
+}
+
+if {[info exists ::env(PHYS_SUMMARY)]} {
+  set file [open $::env(PHYS_SUMMARY) w]
+  puts $file $summary
+  close $file
+}
+
+# VERDICT
+# The specification states no clock latency or skew budget, so the check
+# holds the tree to reaching every sink. The figures are for the record.
+if {[llength $unclocked] > 0} {
+  puts "FAIL clock $corner: [llength $unclocked] clock pins without a clock arrival, first [lindex $unclocked 0]"
+  incr failures
+}
+if {$failures > 0} {
+  exit 1
+}
+foreach {clock figures} $summary {
+  lassign $figures low high mean
+  puts [format "PASS clock %s %s: register latency %.3f to %.3f ns, skew %.3f ns (no budget in the specification)" \
+    $corner $clock $low $high [expr {$high - $low}]]
+}
