@@ -10,6 +10,8 @@ PART_STAMPS  := $(PART_WORK)/stamps
 # platform sets this list itself, which only the command line overrides.
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+PART_ROUTE_CORES ?= 6
+
 PART_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK) NUM_CORES=4 'DONT_USE_CELLS=$(PART_DONT_USE)'
 

@@ -81,6 +81,3 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and the SRAM inputs need 50 ps, so hold is repaired with 15 ps to spare.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
-
-# ROUTING
-export PART_ROUTE_CORES = 6

@@ -10,7 +10,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$iterm getInst] getMaster] getName]]]} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       incr flops
     }
   }
