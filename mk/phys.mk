@@ -78,7 +78,7 @@ define phys_clock_run
 	  PHYS_LIBS="$(PHYS_LIBS_$(2)) $(8)" PHYS_INNER="$(7)" PHYS_PLATFORM=$(PHYS_PLATFORM) \
 	  PHYS_SUMMARY=$(PHYS_OUT)/clock/$(1).$(2).txt \
 	  $(PHYS_OPENROAD) scripts/phys/clock_skew.tcl > $(PHYS_OUT)/clock/$(1).$(2).log 2>&1 || true
-	@sed -n '/^Clock latency/,$$p' $(PHYS_OUT)/clock/$(1).$(2).log | grep -v '^\[' || true
+	@sed -n '/^Clock latency/,$$p' $(PHYS_OUT)/clock/$(1).$(2).log | grep -v -E '^(\[|PASS|FAIL)' || true
 	@grep -E '^(PASS|FAIL)' $(PHYS_OUT)/clock/$(1).$(2).log || echo "FAIL clock $(1) $(2): no verdict"
 
 endef
@@ -105,7 +105,7 @@ PHYS_PART_SCOPE     ?= obr_part_tb/dut
 PHYS_TOP_SCOPE      ?= obr_top_tb/dut
 PHYS_BUMP_MAP       ?= flow/obr_top/bumps.toml
 PHYS_PART_FEEDS     ?=
-PHYS_FEED_SIZE      ?= 0
+PHYS_FEED_SIZE      ?= 1
 PHYS_IR_LEVELS      ?= part top
 
 # level, database, SPEF, SDC, rails, budget, activity, scope, macro loads, feed map, extra Liberty

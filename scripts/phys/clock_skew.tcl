@@ -27,7 +27,7 @@ if {[file exists $spef]} {
   puts "FAIL clock $corner: no parasitics at $spef"
   incr failures
 }
-report_checks -path_delay max -group_path_count 0 > /dev/null
+report_checks -path_delay max -group_path_count 1 > /dev/null
 
 proc late_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -57,51 +57,52 @@ proc print_row {label count values} {
 # Registers and macros by their clock pins. Clock gates are part of the tree
 # and not sinks.
 set block [ord::get_db_block]
+set db [ord::get_db]
 set sinks [dict create]
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-  set inst [$pin instance]
-  set master [[$block findInst [get_full_name $inst]] getMaster]
+  set master [$db findMaster [get_property [$pin instance] ref_name]]
   if {[string match ICG* [$master getName]]} {
     continue
   }
   set kind [expr {[$master isBlock] ? "macro [$master getName]" : "registers"}]
-  set pin_clocks [get_full_name [get_property $pin clocks]]
+  set pin_clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
   set arrival [late_arrival $pin]
   if {$pin_clocks eq "" || $arrival eq ""} {
     lappend unclocked [get_full_name $pin]
     continue
   }
   foreach clock $pin_clocks {
-    dict lappend sinks $clock $kind [list [get_full_name $pin] $arrival]
+    dict lappend sinks [list $clock $kind] [list [get_full_name $pin] $arrival]
   }
 }
 
 # Clock pins of macros that all_registers leaves out, such as a hardened
-# block whose view has no register.
+# block whose view has no register. A pin counts when the clock network
+# reaches it.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq "" || ![get_property [get_property $pin lib_pin] is_clock]} {
+  set kind "macro [$master getName]"
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set pin_clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+    if {$pin_clocks eq ""} {
       continue
     }
     set name [get_full_name $pin]
-    set kind "macro [$master getName]"
-    set pin_clocks [get_full_name [get_property $pin clocks]]
     set arrival [late_arrival $pin]
-    if {$pin_clocks eq "" || $arrival eq ""} {
+    if {$arrival eq ""} {
       lappend unclocked $name
       continue
     }
     foreach clock $pin_clocks {
-      if {[dict exists $sinks $clock $kind] && [lsearch -index 0 [dict get $sinks $clock $kind] $name] >= 0} {
+      set key [list $clock $kind]
+      if {[dict exists $sinks $key] && [lsearch -index 0 [dict get $sinks $key] $name] >= 0} {
         continue
       }
-      dict lappend sinks $clock $kind [list $name $arrival]
+      dict lappend sinks $key [list $name $arrival]
     }
   }
 }
@@ -128,18 +129,19 @@ puts "Clock latency of [$block getName] at the $corner corner, parasitics $paras
 puts [format "  %-30s %6s  %7s %7s %7s %7s" sinks pins min max mean skew]
 set summary {}
 foreach clock $clocks {
-  if {![dict exists $sinks $clock registers]} {
+  if {![dict exists $sinks [list $clock registers]]} {
     puts "FAIL clock $corner: $clock reaches no register"
     incr failures
     continue
   }
   puts "$clock"
-  set registers [lmap entry [dict get $sinks $clock registers] { lindex $entry 1 }]
+  set registers [lmap entry [dict get $sinks [list $clock registers]] { lindex $entry 1 }]
   lassign [print_row registers [llength $registers] $registers] low high mean
   lappend summary $clock [list $low $high $mean]
   set all $registers
-  dict for {kind entries} [dict get $sinks $clock] {
-    if {$kind eq "registers"} {
+  dict for {key entries} $sinks {
+    lassign $key sink_clock kind
+    if {$sink_clock ne $clock || $kind eq "registers"} {
       continue
     }
     set values [lmap entry $entries { lindex $entry 1 }]

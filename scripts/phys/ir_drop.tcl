@@ -85,7 +85,8 @@ close $file
 # FEED POINTS
 # The top is fed at the bump map's points. A block is fed over its supply
 # pins on their highest layer, as the top joins them. A feed map, a TOML
-# table of ["LAYER", x, y] points in um by net, can replace either.
+# table of ["LAYER", x, y] points in um by net, can replace either. The
+# solver takes each point as a square source of the given size in um.
 set feeds [dict create]
 if {$::env(PHYS_FEEDS) ne ""} {
   set file [open $::env(PHYS_FEEDS)]
@@ -121,7 +122,7 @@ foreach net $nets {
     set vsrc $out/$net.vsrc
     set file [open $vsrc w]
     foreach point [dict get $feeds $net] {
-      puts $file [format "%s %s %s" {*}$point $::env(PHYS_FEED_SIZE)]
+      puts $file [join [list {*}$point $::env(PHYS_FEED_SIZE) $volts] ","]
     }
     close $file
     lappend arguments -vsrc $vsrc
