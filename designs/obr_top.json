@@ -19,6 +19,8 @@
     "rtl/lib/obr_clamp.sv",
     "rtl/lib/obr_clock_gate.sv",
     "rtl/lib/obr_sync.sv",
+    "rtl/lib/obr_keep_flop.sv",
+    "rtl/lib/obr_reset_copy.sv",
     "rtl/top/obr_apb_core.sv",
     "rtl/top/obr_apb_slave.sv",
     "rtl/top/obr_feed_steer.sv",

@@ -340,3 +340,42 @@ Findings of the review of the changed plan
      - minor
      - Each is specified in the interface note.
      - ``obr_part_tb`` and ``obr_top_tb`` directed cases
+
+Review of the reset distribution
+--------------------------------
+
+The reset distribution changed after placement showed the reset paths across
+the die failing (regional copies in the top, a reset register at the partition
+pin, two registers in each tap). A fresh reading of that change against the
+requirements gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - D1
+     - Synthesis merged the five regional reset copies into one flop and the
+       tap's two reset registers into one, although they were marked keep,
+       which undoes the regional reset distribution.
+     - serious
+     - Each copy is now one kit flop instantiated in the RTL, which synthesis
+       does not merge.
+     - top synthesis netlist: five reset copy flops and sixteen tap flops
+   * - D2
+     - With rst_n registered at the partition pin, the init sweep and the
+       first credits come one cycle later than the specification said.
+     - minor
+     - The specification counts the sweep from the registered reset.
+     - ``obr_part_tb`` reset
+   * - D3
+     - The rule that every top register takes a regional reset copy read as
+       if the APB acknowledge were cleared by a clk_core reset, and the taps'
+       source was unstated.
+     - minor
+     - The specification names the exception and the taps' source.
+     - ``obr_top_tb`` reset_core and reset_apb

@@ -38,7 +38,11 @@ cycle. The synchronized rst_core_n therefore feeds five regional copies (the
 control block, the west edge, the west taps, the middle stages and the east
 half), cleared asynchronously with it and released one edge later. Every
 clk_core register of the top takes one of them, so the domain still leaves
-reset on a single edge. Inside the partition rst_n is registered once at the
+reset on a single edge. The taps load their reset registers from their own
+region's copy. The APB acknowledge and its held data keep their value through
+a clk_core reset, as the APB section describes. Each copy, and each of the
+tap's two registers, is a single kit flop instantiated in the RTL, because
+synthesis merges equal registers even when they are marked keep. Inside the partition rst_n is registered once at the
 pin before it fans out. Only the configuration request register and the
 update credit register take the pin itself, so a request or a credit in the
 first cycle after the reset ends is kept, and the logic behind them leaves
@@ -532,7 +536,8 @@ Init sweep
 ~~~~~~~~~~
 
 The init sweep owns every SRAM port from reset. With R the first cycle in which
-rst_n is 1, it writes word i in cycle R+i for i = 0 to 255: H0[i] = H1[i] = 0,
+the partition's registered reset is 1 (the cycle after rst_n rises at the pin),
+it writes word i in cycle R+i for i = 0 to 255: H0[i] = H1[i] = 0,
 L[i] = 0, and N0[i] and N1[i] as free nodes 2i and 2i+1 with next = 2i+2 and
 2i+3 (nodes 510 and 511 point to themselves). init_done and STATUS[0] are 1 from
 cycle R+256, and the free-list registers are loaded at the end of that cycle.

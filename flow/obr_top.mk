@@ -5,7 +5,8 @@ TOP_BUILD ?= build/obr_top
 TOP_ROUTE_CORES ?= 6
 TOP_PART_ABSTRACT ?= build/obr_part
 TOP_RTL ?= rtl/part/obr_pkg.sv $(sort $(wildcard rtl/top/*.sv)) \
-	rtl/lib/obr_clamp.sv rtl/lib/obr_clock_gate.sv rtl/lib/obr_sync.sv
+	rtl/lib/obr_clamp.sv rtl/lib/obr_clock_gate.sv rtl/lib/obr_sync.sv \
+	rtl/lib/obr_keep_flop.sv rtl/lib/obr_reset_copy.sv
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/obr_top/base
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets

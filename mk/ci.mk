@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 4
 SIGNOFF = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 CI_OUT := build/ci
 
-.PHONY: ci-check-selftest test ci-function ci-flow ci-model ci-part-function ci-top-function ci-part-flow ci-part-early ci-top-early
+.PHONY: ci-reset-copies ci-check-selftest test ci-function ci-flow ci-model ci-part-function ci-top-function ci-part-flow ci-part-early ci-top-early
 
 test:
 	@mkdir -p $(CI_OUT)
@@ -60,4 +60,14 @@ ci-part-early:
 ci-top-early:
 	$(MAKE) part-abstract PART_ABSTRACT_SOURCE=3_place
 	$(MAKE) top-synth
+	$(MAKE) ci-reset-copies
 	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
+
+# The top's reset copies must survive synthesis, and the check must fail on a
+# netlist that has lost one of them.
+ci-reset-copies:
+	@mkdir -p $(CI_OUT)
+	grep -v 'u_rst_mid\.u_flop' $(TOP_RESULTS)/1_2_yosys.v > $(CI_OUT)/bad_reset_copies.v
+	@if scripts/check_reset_copies.sh $(CI_OUT)/bad_reset_copies.v; then \
+	  echo "ci-reset-copies: the check passed a netlist without u_rst_mid"; exit 1; fi
+	scripts/check_reset_copies.sh $(TOP_RESULTS)/1_2_yosys.v

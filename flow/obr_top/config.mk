@@ -11,7 +11,9 @@ export VERILOG_FILES = $(TOP_ROOT)/rtl/part/obr_pkg.sv \
                        $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) \
                        $(TOP_ROOT)/rtl/lib/obr_clamp.sv \
                        $(TOP_ROOT)/rtl/lib/obr_clock_gate.sv \
-                       $(TOP_ROOT)/rtl/lib/obr_sync.sv
+                       $(TOP_ROOT)/rtl/lib/obr_sync.sv \
+                       $(TOP_ROOT)/rtl/lib/obr_keep_flop.sv \
+                       $(TOP_ROOT)/rtl/lib/obr_reset_copy.sv
 export SDC_FILE = $(TOP_ROOT)/flow/constraints/obr_top.sdc
 export TOP_UPF = $(TOP_ROOT)/flow/obr_top.upf
 

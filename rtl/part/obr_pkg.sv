@@ -156,23 +156,4 @@ package obr_pkg;
     return crc;
   endfunction
 
-  function automatic logic [7:0] hash0(input logic [ID_W-1:0] id);
-    logic [15:0] crc;
-    crc = id_crc(id);
-    return crc[7:0];
-  endfunction
-
-  function automatic logic [7:0] hash1(input logic [ID_W-1:0] id);
-    logic [15:0] crc;
-    crc = id_crc(id);
-    return crc[15:8];
-  endfunction
-
-  // Serial-number compare: a is older than b
-  function automatic logic seq_older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
-    logic [SEQ_W-1:0] distance;
-    distance = b - a;
-    return (distance != '0) && !distance[SEQ_W-1];
-  endfunction
-
 endpackage

@@ -36,18 +36,11 @@ module obr_tap (
   // outputs are not isolated, so the reset register is also the venue's live
   // state. Two equal registers hold it: one drives the partition's reset pin,
   // the other the handshake masks, so that neither carries the other's load
-  // across the die. keep stops synthesis from merging them.
-  (* keep *) logic part_rst_q;
-  (* keep *) logic live_q;
+  // across the die. Each is one kit flop, which synthesis does not merge.
   logic live;
 
-  always_ff @(posedge clk) begin
-    part_rst_q <= rst_n && !hold;
-    live_q <= rst_n && !hold;
-  end
-
-  assign part_rst_n = part_rst_q;
-  assign live = live_q;
+  obr_keep_flop u_part_rst (.clk(clk), .data_in(rst_n && !hold), .data_out(part_rst_n));
+  obr_keep_flop u_live (.clk(clk), .data_in(rst_n && !hold), .data_out(live));
 
   // INWARD
   assign ev_valid = ev_valid_in && live;

@@ -71,30 +71,19 @@ module obr_top (
   // the placer puts among their loads. Like the synchronizer they are cleared
   // asynchronously, so the domain enters reset as soon as before, and every
   // clk_core register of the top takes a copy, so the whole domain leaves
-  // reset on one edge, one cycle after the synchronizer. keep stops synthesis
-  // from merging the copies, and like the synchronizer they stay out of the
-  // scan chains.
-  (* keep *) logic rst_ctrl_q;       // sequencers and the APB core
-  (* keep *) logic rst_west_q;       // west edge: steering, stage 1, return 1, merge 0, update ports
-  (* keep *) logic rst_taps_west_q;  // taps of venues 0 to 3
-  (* keep *) logic rst_mid_q;        // stage 2 and return 2
-  (* keep *) logic rst_east_q;       // stage 3, return 3, merge 1, east copies, taps of venues 4 to 7
+  // reset on one edge, one cycle after the synchronizer. Like the
+  // synchronizer they stay out of the scan chains.
+  logic rst_ctrl_q;       // sequencers and the APB core
+  logic rst_west_q;       // west edge: steering, stage 1, return 1, merge 0, update ports
+  logic rst_taps_west_q;  // taps of venues 0 to 3
+  logic rst_mid_q;        // stage 2 and return 2
+  logic rst_east_q;       // stage 3, return 3, merge 1, east copies, taps of venues 4 to 7
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      rst_ctrl_q <= 1'b0;
-      rst_west_q <= 1'b0;
-      rst_taps_west_q <= 1'b0;
-      rst_mid_q <= 1'b0;
-      rst_east_q <= 1'b0;
-    end else begin
-      rst_ctrl_q <= 1'b1;
-      rst_west_q <= 1'b1;
-      rst_taps_west_q <= 1'b1;
-      rst_mid_q <= 1'b1;
-      rst_east_q <= 1'b1;
-    end
-  end
+  obr_reset_copy u_rst_ctrl (.clk(clk_core), .rst_in_n(core_rst_n), .rst_out_n(rst_ctrl_q));
+  obr_reset_copy u_rst_west (.clk(clk_core), .rst_in_n(core_rst_n), .rst_out_n(rst_west_q));
+  obr_reset_copy u_rst_taps_west (.clk(clk_core), .rst_in_n(core_rst_n), .rst_out_n(rst_taps_west_q));
+  obr_reset_copy u_rst_mid (.clk(clk_core), .rst_in_n(core_rst_n), .rst_out_n(rst_mid_q));
+  obr_reset_copy u_rst_east (.clk(clk_core), .rst_in_n(core_rst_n), .rst_out_n(rst_east_q));
 
   // POWER AND VENUE CONTROL
   logic       iso;
