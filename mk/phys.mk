@@ -61,8 +61,8 @@ phys-slvt:
 	$(call phys_verdict,$(PHYS_OUT)/slvt.log,slvt)
 
 # CLOCK LATENCY AND SKEW
-# The top's run takes each partition's internal insertion from the
-# partition's run at the same corner.
+# The top's run takes each partition's internal insertion from the clock
+# tree arcs of the partition's view at the same corner.
 PHYS_PART_SDC  ?= flow/constraints/obr_part.sdc
 PHYS_TOP_SDC   ?= flow/constraints/obr_top.sdc
 PHYS_PART_VIEWS ?= build/obr_part
@@ -72,7 +72,7 @@ PHYS_CLOCK_TOP ?= $(PHYS_TOP_ODB)
 PHYS_CLOCK_TOP_SPEF ?= $(PHYS_TOP_SPEF)
 PHYS_CLOCK_LEVELS ?= part top
 
-# level, corner, database, SPEF, SDC, clocks, inner figures, extra Liberty
+# level, corner, database, SPEF, SDC, clocks, views with clock tree arcs, extra Liberty
 define phys_clock_run
 	@PHYS_ODB=$(3) PHYS_SPEF=$(4) PHYS_SDC=$(5) PHYS_CLOCKS="$(6)" PHYS_CORNER=$(2) \
 	  PHYS_LIBS="$(PHYS_LIBS_$(2)) $(8)" PHYS_INNER="$(7)" PHYS_PLATFORM=$(PHYS_PLATFORM) \
@@ -86,7 +86,7 @@ endef
 phys-clock:
 	@rm -rf $(PHYS_OUT)/clock && mkdir -p $(PHYS_OUT)/clock
 	$(foreach corner,slow fast,$(if $(filter part,$(PHYS_CLOCK_LEVELS)),$(call phys_clock_run,part,$(corner),$(PHYS_CLOCK_PART),$(PHYS_CLOCK_PART_SPEF),$(PHYS_PART_SDC),clk_core,,)))
-	$(foreach corner,slow fast,$(if $(filter top,$(PHYS_CLOCK_LEVELS)),$(call phys_clock_run,top,$(corner),$(PHYS_CLOCK_TOP),$(PHYS_CLOCK_TOP_SPEF),$(PHYS_TOP_SDC),clk_core clk_apb,obr_part $(PHYS_OUT)/clock/part.$(corner).txt,$(PHYS_PART_VIEWS)/obr_part_$(corner).lib)))
+	$(foreach corner,slow fast,$(if $(filter top,$(PHYS_CLOCK_LEVELS)),$(call phys_clock_run,top,$(corner),$(PHYS_CLOCK_TOP),$(PHYS_CLOCK_TOP_SPEF),$(PHYS_TOP_SDC),clk_core clk_apb,obr_part $(PHYS_PART_VIEWS)/obr_part_$(corner).lib clk_core,$(PHYS_PART_VIEWS)/obr_part_$(corner).lib)))
 	@for log in $(foreach level,$(PHYS_CLOCK_LEVELS),$(foreach corner,slow fast,$(PHYS_OUT)/clock/$(level).$(corner).log)); do \
 	  grep -q '^PASS ' $$log && ! grep -q '^FAIL ' $$log || { echo "FAIL clock: see $$log"; exit 1; }; \
 	done
@@ -99,10 +99,10 @@ PHYS_IR_PART        ?= $(PHYS_PART_ODB)
 PHYS_IR_PART_SPEF   ?= $(PHYS_PART_SPEF)
 PHYS_IR_TOP         ?= $(PHYS_TOP_ODB)
 PHYS_IR_TOP_SPEF    ?= $(PHYS_TOP_SPEF)
-PHYS_PART_ACTIVITY  ?=
-PHYS_TOP_ACTIVITY   ?=
-PHYS_PART_SCOPE     ?= obr_part_tb/dut
-PHYS_TOP_SCOPE      ?= obr_top_tb/dut
+PHYS_PART_ACTIVITY  ?= $(PHYS_OUT)/activity/part/activity.saif
+PHYS_TOP_ACTIVITY   ?= $(PHYS_OUT)/activity/top/activity.saif
+PHYS_PART_SCOPE     ?= phys_activity_tb/bench/dut
+PHYS_TOP_SCOPE      ?= phys_activity_tb/bench/dut
 PHYS_BUMP_MAP       ?= flow/obr_top/bumps.toml
 PHYS_PART_FEEDS     ?=
 PHYS_FEED_SIZE      ?= 1
@@ -195,3 +195,60 @@ phys-selftest:
 	$(call phys_expect_fail,phys-ir,PHYS_IR_LEVELS=part PHYS_IR_PART=$(PHYS_SELFTEST_IR) PHYS_PART_FEEDS=tests/cases/phys_one_feed.toml,^FAIL ir VDD .* over the budget)
 	$(call phys_expect_fail,flat-timing,FLAT_PART_NETLIST=$(PHYS_SELFTEST)/missing.v,^FAIL flat .* FLAT_PART_NETLIST .* does not exist)
 	@echo "phys-selftest: every check fails on its bad input"
+
+# PLACED NETLISTS
+# Until the final netlists exist, flat timing can be tried on netlists
+# written from the placed databases, without parasitics. Such a run always
+# fails, and its figures are no sign-off figures:
+#   make flat-placed-netlists
+#   make flat-timing FLAT_TOP_NETLIST=build/phys/placed/obr_top.v \
+#     FLAT_PART_NETLIST=build/phys/placed/obr_part.v FLAT_TOP_SPEF= FLAT_PART_SPEF=
+FLAT_PLACED_PART ?= $(PHYS_PART_PLACED)
+FLAT_PLACED_TOP  ?= $(PHYS_TOP_BASE)/3_place.odb
+
+.PHONY: flat-placed-netlists
+flat-placed-netlists:
+	@mkdir -p $(PHYS_OUT)/placed
+	FLAT_ODB=$(FLAT_PLACED_PART) FLAT_NETLIST=$(PHYS_OUT)/placed/obr_part.v \
+	  $(PHYS_OPENROAD) scripts/flat/placed_netlist.tcl > $(PHYS_OUT)/placed/obr_part.log 2>&1
+	FLAT_ODB=$(FLAT_PLACED_TOP) FLAT_NETLIST=$(PHYS_OUT)/placed/obr_top.v \
+	  $(PHYS_OPENROAD) scripts/flat/placed_netlist.tcl > $(PHYS_OUT)/placed/obr_top.log 2>&1
+
+# WORKLOAD ACTIVITY
+# The bench's workload run on a netlist, dumped as SAIF over the bench's
+# measured window, for the IR check. Verilator takes the kit's
+# combinational models for every threshold voltage and the project's own
+# sequential models.
+PHYS_ACTIVITY_OUT  ?= $(PHYS_OUT)/activity
+PHYS_CELL_MODELS   ?= $(PHYS_PLATFORM)/verilog/stdcell
+PHYS_ACTIVITY_PART ?= $(PHYS_PART_V)
+
+$(PHYS_ACTIVITY_OUT)/cells.v: scripts/phys/seq_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/phys/seq_models.tcl > $@.new
+	for flavor in L R SL; do \
+	  for file in $(filter-out %/asap7sc7p5t_SEQ_RVT_TT_220101.v,$(wildcard $(PHYS_CELL_MODELS)/asap7sc7p5t_*.v)); do \
+	    awk -v flavor=$$flavor '/^primitive/ { skip = 1 } \
+	      !skip { if ($$1 == "module") sub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavor); print } \
+	      /^endprimitive/ { skip = 0 }' $$file; \
+	  done; \
+	done >> $@.new
+	mv $@.new $@
+
+.PHONY: phys-activity-part
+phys-activity-part: $(PHYS_ACTIVITY_OUT)/cells.v
+	@test -f $(PHYS_ACTIVITY_PART) || { echo "FAIL activity: no netlist at $(PHYS_ACTIVITY_PART)"; exit 1; }
+	rm -rf $(PHYS_ACTIVITY_OUT)/part && mkdir -p $(PHYS_ACTIVITY_OUT)/part
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --trace-saif \
+	  --timescale 1ns/1ps -DBENCH=obr_part_tb -DWINDOW=bench.mark_open --top-module phys_activity_tb \
+	  -Mdir $(PHYS_ACTIVITY_OUT)/part/obj -o phys_activity \
+	  scripts/phys/activity_tb.sv tb/obr_part_tb.sv $(PHYS_ACTIVITY_PART) sim/fakeram_256x128.v sim/fakeram_256x64.v \
+	  $(PHYS_ACTIVITY_OUT)/cells.v > $(PHYS_ACTIVITY_OUT)/part/build.log 2>&1
+	$(PHYS_ACTIVITY_OUT)/part/obj/phys_activity +test=workload +saif=$(PHYS_ACTIVITY_OUT)/part/activity.saif \
+	  > $(PHYS_ACTIVITY_OUT)/part/run.log 2>&1
+	@grep '^ACTIVITY' $(PHYS_ACTIVITY_OUT)/part/run.log
+	@# Verilator counts the duration from time zero and the toggles from the
+	@# dump's start, so the duration is set to the window's length.
+	window=$$(awk '/^ACTIVITY/ { print $$NF }' $(PHYS_ACTIVITY_OUT)/part/run.log); \
+	  test -n "$$window" && sed -i "s/^(DURATION [0-9]*)/(DURATION $$window)/" $(PHYS_ACTIVITY_OUT)/part/activity.saif
+	@grep -m1 '^(DURATION' $(PHYS_ACTIVITY_OUT)/part/activity.saif

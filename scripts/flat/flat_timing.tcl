@@ -97,24 +97,25 @@ set figure [format "WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps, hold TNS %.1f 
 puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 
 # Worst endpoint inside the partitions and in the top's own logic, among the
-# worst endpoints of the design
+# worst endpoints of each path group
 foreach delay {max min} {
   set worst [dict create partitions "" top ""]
   with_output_to_variable ends {
     report_checks -path_delay $delay -group_path_count $::env(FLAT_ENDPOINTS) -format end
   }
   foreach line [split $ends "\n"] {
-    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> endpoint required arrival slack]} {
+    if {![regexp {^(\S+)(?:\s+\([^)]*\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> endpoint required arrival slack]} {
       continue
     }
     set where [expr {[string match u_part_* $endpoint] ? "partitions" : "top"}]
-    if {[dict get $worst $where] eq ""} {
+    set entry [dict get $worst $where]
+    if {$entry eq "" || $slack < [lindex $entry 0]} {
       dict set worst $where [list $slack $endpoint]
     }
   }
   dict for {where entry} $worst {
     if {$entry eq ""} {
-      puts "  $delay: no endpoint in the $where among the worst $::env(FLAT_ENDPOINTS)"
+      puts "  $delay: no endpoint in the $where among the worst $::env(FLAT_ENDPOINTS) of each group"
     } else {
       puts [format "  %s: worst endpoint in the %-10s %8.1f ps at %s" $delay $where {*}$entry]
     }

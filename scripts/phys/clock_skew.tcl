@@ -107,19 +107,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Internal insertion of a hardened block, from its own run of this check
-set inner [dict create]
-if {[info exists ::env(PHYS_INNER)] && $::env(PHYS_INNER) ne ""} {
-  foreach {macro path} $::env(PHYS_INNER) {
-    if {![file exists $path]} {
-      puts "FAIL clock $corner: no clock figures of $macro at $path"
-      incr failures
-      continue
-    }
-    set file [open $path]
-    dict set inner $macro [read -nonewline $file]
-    close $file
+# Internal insertion of a hardened block, from the clock tree arcs of its
+# view at this corner: the rising edge's min and max, in ns.
+proc view_insertion {path pin} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$path does not give its times in ps"
   }
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    set start [string first "pin($pin)" $text]
+  }
+  set result {}
+  foreach kind {min max} {
+    set arc [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+    if {$start < 0 || $arc < 0 ||
+        ![regexp {cell_rise\(scalar\)\s*.\s*values\("([-0-9.]+)"\)} [string range $text $arc [expr {$arc + 200}]] -> value]} {
+      error "no $kind clock tree arc on $pin in $path"
+    }
+    lappend result [expr {$value / 1000.0}]
+  }
+  return $result
+}
+
+set inner [dict create]
+foreach {macro path pin} $::env(PHYS_INNER) {
+  if {[catch {view_insertion $path $pin} insertion]} {
+    puts "FAIL clock $corner: $insertion"
+    incr failures
+    continue
+  }
+  dict set inner $macro $pin $insertion
+  puts [format "View of %s gives %.3f to %.3f ns of insertion behind %s" $macro {*}$insertion $pin]
 }
 
 # REPORT
@@ -150,13 +171,15 @@ foreach clock $clocks {
 
     # A hardened block's registers sit behind its pin by its own insertion
     set macro [lindex $kind 1]
-    if {[dict exists $inner $macro $clock]} {
-      lassign [dict get $inner $macro $clock] inner_low inner_high inner_mean
-      lassign [spread $values] pin_low pin_high pin_mean
-      set through [list [expr {$pin_low + $inner_low}] [expr {$pin_high + $inner_high}] [expr {$pin_mean + $inner_mean}]]
-      puts [format "  %-30s %6s  %7.3f %7.3f %7.3f %7.3f" "$macro registers (pin + inner)" "" \
-        {*}$through [expr {[lindex $through 1] - [lindex $through 0]}]]
-      set all [concat $all [lrange $through 0 1]]
+    if {[dict exists $inner $macro]} {
+      lassign [spread $values] pin_low pin_high
+      dict for {pin insertion} [dict get $inner $macro] {
+        lassign $insertion inner_low inner_high
+        set through [list [expr {$pin_low + $inner_low}] [expr {$pin_high + $inner_high}]]
+        puts [format "  %-30s %6s  %7.3f %7.3f %7s %7.3f" "$macro registers (pin + view)" "" \
+          {*}$through "" [expr {[lindex $through 1] - [lindex $through 0]}]]
+        set all [concat $all $through]
+      }
     }
   }
   print_row "all sinks" [llength $all] $all
