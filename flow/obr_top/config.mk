@@ -77,12 +77,16 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # partition or a margin, so the legalizer must be free to move a cell past a
 # whole partition row (up to 115 um so far). The limits are in um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+# The same limits for the tree and routing stages, which clear the flow's own
+# variable
+export TOP_LEGALIZER_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # CLOCK TREE
 # Timing repair runs in the post hook, after the SDC has been read again
 # against the built tree.
 export PRE_CTS_TCL = $(TOP_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/cts_post.tcl
+export TOP_HOOKS
 export TOP_FLOW_SDC = $(TOP_ROOT)/flow/constraints/obr_top.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
@@ -91,6 +95,7 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/legalizer.tcl
 
 # REPORTS
 export PWR_NETS_VOLTAGES = VDD $(VOLTAGE) VDD_SW $(VOLTAGE)

@@ -6,7 +6,7 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
