@@ -110,6 +110,7 @@ PHYS_IR_LEVELS      ?= part top
 
 # level, database, SPEF, SDC, rails, budget, activity, scope, macro loads, feed map, extra Liberty
 define phys_ir_run
+	@rm -rf $(PHYS_OUT)/ir/$(1) $(PHYS_OUT)/ir/$(1).log && mkdir -p $(PHYS_OUT)/ir
 	@PHYS_ODB=$(2) PHYS_SPEF=$(3) PHYS_SDC=$(4) PHYS_NETS="$(5)" PHYS_IR_BUDGET=$(6) \
 	  PHYS_ACTIVITY="$(7)" PHYS_SCOPE=$(8) PHYS_MACRO_MW="$(9)" PHYS_FEEDS="$(10)" PHYS_FEED_SIZE=$(PHYS_FEED_SIZE) \
 	  PHYS_LIBS="$(PHYS_LIBS_typical) $(11)" PHYS_VOLTAGE=$(PHYS_IR_VOLTAGE) PHYS_PLATFORM=$(PHYS_PLATFORM) \
@@ -118,8 +119,8 @@ define phys_ir_run
 
 endef
 
+# The top takes each partition's power from the partition's own run.
 phys-ir:
-	@rm -rf $(PHYS_OUT)/ir && mkdir -p $(PHYS_OUT)/ir
 	$(if $(filter part,$(PHYS_IR_LEVELS)),$(call phys_ir_run,part,$(PHYS_IR_PART),$(PHYS_IR_PART_SPEF),$(PHYS_PART_SDC),VDD,0.75,$(PHYS_PART_ACTIVITY),$(PHYS_PART_SCOPE),fakeram_256x128 1.5 fakeram_256x64 1.0,$(PHYS_PART_FEEDS),))
 	$(if $(filter top,$(PHYS_IR_LEVELS)),$(call phys_ir_run,top,$(PHYS_IR_TOP),$(PHYS_IR_TOP_SPEF),$(PHYS_TOP_SDC),VDD VDD_SW,2.25,$(PHYS_TOP_ACTIVITY),$(PHYS_TOP_SCOPE),obr_part $$(cat $(PHYS_OUT)/ir/part/power_mw 2>/dev/null || echo missing),$(PHYS_BUMP_MAP),$(PHYS_PART_VIEWS)/obr_part_typical.lib))
 	@for level in $(PHYS_IR_LEVELS); do \
@@ -235,20 +236,34 @@ $(PHYS_ACTIVITY_OUT)/cells.v: scripts/phys/seq_models.tcl
 	done >> $@.new
 	mv $@.new $@
 
-.PHONY: phys-activity-part
-phys-activity-part: $(PHYS_ACTIVITY_OUT)/cells.v
-	@test -f $(PHYS_ACTIVITY_PART) || { echo "FAIL activity: no netlist at $(PHYS_ACTIVITY_PART)"; exit 1; }
-	rm -rf $(PHYS_ACTIVITY_OUT)/part && mkdir -p $(PHYS_ACTIVITY_OUT)/part
+# level, bench, window flag, netlist, other sources
+define phys_activity_run
+	@test -f $(4) || { echo "FAIL activity $(1): no netlist at $(4)"; exit 1; }
+	rm -rf $(PHYS_ACTIVITY_OUT)/$(1) && mkdir -p $(PHYS_ACTIVITY_OUT)/$(1)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --trace-saif \
-	  --timescale 1ns/1ps -DBENCH=obr_part_tb -DWINDOW=bench.mark_open --top-module phys_activity_tb \
-	  -Mdir $(PHYS_ACTIVITY_OUT)/part/obj -o phys_activity \
-	  scripts/phys/activity_tb.sv tb/obr_part_tb.sv $(PHYS_ACTIVITY_PART) sim/fakeram_256x128.v sim/fakeram_256x64.v \
-	  $(PHYS_ACTIVITY_OUT)/cells.v > $(PHYS_ACTIVITY_OUT)/part/build.log 2>&1
-	$(PHYS_ACTIVITY_OUT)/part/obj/phys_activity +test=workload +saif=$(PHYS_ACTIVITY_OUT)/part/activity.saif \
-	  > $(PHYS_ACTIVITY_OUT)/part/run.log 2>&1
-	@grep '^ACTIVITY' $(PHYS_ACTIVITY_OUT)/part/run.log
+	  --timescale 1ns/1ps -DBENCH=$(2) -DWINDOW=bench.$(3) --top-module phys_activity_tb \
+	  -Mdir $(PHYS_ACTIVITY_OUT)/$(1)/obj -o phys_activity \
+	  scripts/phys/activity_tb.sv tb/$(2).sv $(4) $(5) sim/fakeram_256x128.v sim/fakeram_256x64.v \
+	  $(PHYS_ACTIVITY_OUT)/cells.v > $(PHYS_ACTIVITY_OUT)/$(1)/build.log 2>&1
+	$(PHYS_ACTIVITY_OUT)/$(1)/obj/phys_activity +test=workload +saif=$(PHYS_ACTIVITY_OUT)/$(1)/activity.saif \
+	  > $(PHYS_ACTIVITY_OUT)/$(1)/run.log 2>&1
+	@grep '^ACTIVITY' $(PHYS_ACTIVITY_OUT)/$(1)/run.log
 	@# Verilator counts the duration from time zero and the toggles from the
 	@# dump's start, so the duration is set to the window's length.
-	window=$$(awk '/^ACTIVITY/ { print $$NF }' $(PHYS_ACTIVITY_OUT)/part/run.log); \
-	  test -n "$$window" && sed -i "s/^(DURATION [0-9]*)/(DURATION $$window)/" $(PHYS_ACTIVITY_OUT)/part/activity.saif
-	@grep -m1 '^(DURATION' $(PHYS_ACTIVITY_OUT)/part/activity.saif
+	window=$$(awk '/^ACTIVITY/ { print $$NF }' $(PHYS_ACTIVITY_OUT)/$(1)/run.log); \
+	  test -n "$$window" && sed -i "s/^(DURATION [0-9]*)/(DURATION $$window)/" $(PHYS_ACTIVITY_OUT)/$(1)/activity.saif
+	@grep -m1 '^(DURATION' $(PHYS_ACTIVITY_OUT)/$(1)/activity.saif
+endef
+
+# The top's run simulates its partitions from their RTL, since their power
+# comes from the partition's own run.
+PHYS_ACTIVITY_TOP ?= $(PHYS_TOP_V)
+PHYS_PART_RTL      = rtl/part/obr_pkg.sv $(filter-out %/obr_pkg.sv,$(sort $(wildcard rtl/part/*.sv))) \
+	$(sort $(wildcard rtl/lib/obr_sram_*.sv))
+
+.PHONY: phys-activity-part phys-activity-top
+phys-activity-part: $(PHYS_ACTIVITY_OUT)/cells.v
+	$(call phys_activity_run,part,obr_part_tb,mark_open,$(PHYS_ACTIVITY_PART),)
+
+phys-activity-top: $(PHYS_ACTIVITY_OUT)/cells.v
+	$(call phys_activity_run,top,obr_top_tb,measuring,$(PHYS_ACTIVITY_TOP),$(PHYS_PART_RTL))

@@ -45,14 +45,13 @@ read_verilog $::env(FLAT_PART_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design obr_top
 
-set copies [get_cells -quiet u_part_*]
-if {[llength $copies] != 8} {
-  stop "the top holds [llength $copies] partition copies, not 8"
-}
-foreach copy $copies {
-  if {[get_property $copy ref_name] ne "obr_part" || ![get_property $copy is_hierarchical]} {
-    stop "[get_full_name $copy] is not a linked copy of the obr_part netlist"
+set copies {}
+foreach index {0 1 2 3 4 5 6 7} {
+  set copy [get_cells -quiet u_part_$index]
+  if {$copy eq "" || [get_property $copy ref_name] ne "obr_part" || ![get_property $copy is_hierarchical]} {
+    stop "u_part_$index is not a linked copy of the obr_part netlist"
   }
+  lappend copies $copy
 }
 puts "Linked obr_top with [llength [get_cells -hierarchical *]] instances"
 
@@ -100,9 +99,8 @@ puts [format "Worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 # worst endpoints of each path group
 foreach delay {max min} {
   set worst [dict create partitions "" top ""]
-  with_output_to_variable ends {
-    report_checks -path_delay $delay -group_path_count $::env(FLAT_ENDPOINTS) -format end
-  }
+  # The body runs in the procedure's own scope, so it takes values, not names
+  with_output_to_variable ends [list report_checks -path_delay $delay -group_path_count $::env(FLAT_ENDPOINTS) -format end]
   foreach line [split $ends "\n"] {
     if {![regexp {^(\S+)(?:\s+\([^)]*\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> endpoint required arrival slack]} {
       continue

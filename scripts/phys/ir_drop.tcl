@@ -64,6 +64,10 @@ report_power
 set scene [lindex [sta::scenes] 0]
 set macro_total 0.0
 foreach {master milliwatts} $::env(PHYS_MACRO_MW) {
+  if {![string is double -strict $milliwatts]} {
+    puts "FAIL ir: no power for $master ($milliwatts)"
+    exit 1
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
       continue
