@@ -79,6 +79,17 @@ module obr_top_scan_tb;
     .scan_out(scan_out)
   );
 
+  // SWITCHED PARTITION CLOCKS
+  // Rising edges at the clock pins of u_part_4 to u_part_7 while shifting,
+  // which must be none while the group is off.
+  bit shifting = 1'b0;
+  int switched_edges [4] = '{0, 0, 0, 0};
+
+  always @(posedge dut.u_part_4.clk_core) if (shifting) switched_edges[0]++;
+  always @(posedge dut.u_part_5.clk_core) if (shifting) switched_edges[1]++;
+  always @(posedge dut.u_part_6.clk_core) if (shifting) switched_edges[2]++;
+  always @(posedge dut.u_part_7.clk_core) if (shifting) switched_edges[3]++;
+
   // APB
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata);
@@ -157,7 +168,9 @@ module obr_top_scan_tb;
     repeat (2) @(negedge clk_core);
     scan_en = 1'b1;
     clamped = rail_on ? '0 : {4'b0, 16'hFFFF, 16'h0000};
+    shifting = 1'b1;
     u_flush.run(max_length, clamped);
+    shifting = 1'b0;
 
     // Verdict
     failed = 1'b0;
@@ -202,6 +215,15 @@ module obr_top_scan_tb;
           $display("SCAN FAIL obr_top top level: %0d scan flops are on no chain", top_flops - found);
           failed = 1'b1;
         end
+      end
+    end
+
+    for (int venue = 4; venue < 8; venue++) begin
+      $display("SCAN obr_top u_part_%0d: %0d clock edges while shifting", venue, switched_edges[venue - 4]);
+      if (rail_on ? switched_edges[venue - 4] != u_flush.shift_cycles : switched_edges[venue - 4] != 0) begin
+        $display("SCAN FAIL obr_top u_part_%0d: %0d clock edges in %0d shift cycles with VDD_SW %s", venue,
+                 switched_edges[venue - 4], u_flush.shift_cycles, rail);
+        failed = 1'b1;
       end
     end
 
