@@ -34,7 +34,8 @@ endef
 
 .PHONY: phys phys-util phys-slvt phys-clock phys-ir flat-timing phys-selftest
 
-phys: phys-util phys-slvt phys-clock phys-ir flat-timing
+# The IR check reads the activity that the two activity runs write.
+phys: phys-util phys-slvt phys-clock phys-activity-part phys-activity-top phys-ir flat-timing
 
 # UTILIZATION
 # The plan sizes the partition's outline as placed.
@@ -252,6 +253,11 @@ define phys_activity_run
 	@# dump's start, so the duration is set to the window's length.
 	window=$$(awk '/^ACTIVITY/ { print $$NF }' $(PHYS_ACTIVITY_OUT)/$(1)/run.log); \
 	  test -n "$$window" && sed -i "s/^(DURATION [0-9]*)/(DURATION $$window)/" $(PHYS_ACTIVITY_OUT)/$(1)/activity.saif
+	@# Package scopes come as top instances of their own, which read_saif
+	@# does not take.
+	awk '/^ \(INSTANCE / { skip = ($$2 != "phys_activity_tb") } !skip { print } /^ \)$$/ { skip = 0 }' \
+	  $(PHYS_ACTIVITY_OUT)/$(1)/activity.saif > $(PHYS_ACTIVITY_OUT)/$(1)/activity.saif.new
+	mv $(PHYS_ACTIVITY_OUT)/$(1)/activity.saif.new $(PHYS_ACTIVITY_OUT)/$(1)/activity.saif
 	@grep -m1 '^(DURATION' $(PHYS_ACTIVITY_OUT)/$(1)/activity.saif
 endef
 
