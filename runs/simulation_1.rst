@@ -138,6 +138,9 @@ obr_top   off       0 to 15 and 32 to 35 as above; 16 to 31 read 0  4 x 6,973 an
                     in every cycle                                  4,526 of 4,526              u_part_4 to u_part_7
 ========= ========= =============================================== ================== ======== ==============================
 
+The partition's ``4_cts.odb``, with its clock tree and the repairs after it,
+gave the same four lengths and passed as well (156 s to build, 17 s to shift).
+
 From the run with the rail off::
 
   SCAN obr_top: VDD_SW off, PWR_STATUS 00000050 (state 0, isolation 1, switched clock enable 0)
@@ -187,8 +190,9 @@ Open
 - The four-state simulation of the final netlist, with the switched outputs
   forced unknown while clamped, is not built. The RTL run shows only that the
   clamps stop the partitions' own unknowns.
-- The scan runs used the placed databases. The routed ``6_final.odb`` of
-  either level did not exist yet. ``make scan-sim SCAN_PART_ODB=...
+- The scan runs used the placed databases, and the partition's database after
+  the clock tree. The routed ``6_final.odb`` of either level did not exist
+  yet. ``make scan-sim SCAN_PART_ODB=...
   SCAN_TOP_ODB=...`` runs them once they do, with the clock tree and hold
   buffers on the shift paths.
 - The scan simulation is two-state and has no delays, so it shows connection
