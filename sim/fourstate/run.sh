@@ -14,8 +14,11 @@ cp -r rtl "$out/src/"
 
 # A patch of the copy tries an RTL rewrite before it lands in rtl/.
 if [ -n "${FOURSTATE_PATCH:-}" ]; then
-  echo "FOURSTATE $level: RTL patched with $FOURSTATE_PATCH" | tee "$out/patched"
-  patch -d "$out/src" -p1 --quiet --forward < "$FOURSTATE_PATCH"
+  if ! patch -d "$out/src" -p1 --quiet --forward < "$FOURSTATE_PATCH"; then
+    echo "FOURSTATE FAIL $level: $FOURSTATE_PATCH does not apply to the RTL"
+    exit 1
+  fi
+  echo "FOURSTATE $level: RTL patched with $FOURSTATE_PATCH"
 fi
 
 # The self-test deletes one line, given as FILE:TEXT, from the copy.

@@ -49,8 +49,11 @@ fi
 # read_liberty writes a model of every kit cell that has a function. The
 # clock gate and the physical cells have none, and sim/scan/cells.v holds them.
 libs=$(ls "$flow_home"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_TT_nldm_*.lib*)
-yosys -q -p "$(for lib in $libs; do echo "read_liberty -ignore_miss_func $lib;"; done) write_verilog -noattr $out/kit_cells.v" \
-  > "$out/models.log" 2>&1
+if ! yosys -q -p "$(for lib in $libs; do echo "read_liberty -ignore_miss_func $lib;"; done) write_verilog -noattr $out/kit_cells.v" \
+     > "$out/models.log" 2>&1 || [ ! -s "$out/kit_cells.v" ]; then
+  echo "SCAN FAIL $level: no cell models written from the kit's Liberty (log in $out/models.log)"
+  exit 1
+fi
 
 # BUILD
 # Two drivers on one net would pass in a two-state simulator, so Verilator's
@@ -83,8 +86,8 @@ index=0
 for plusargs in "${runs[@]}"; do
   log=$out/shift_$index.log
   start=$(date +%s)
-  # shellcheck disable=SC2086
-  timeout 1800 "$out/obj/scan_sim" $plusargs > "$log" 2>&1 || true
+  read -ra arguments <<< "$plusargs"
+  timeout 1800 "$out/obj/scan_sim" "${arguments[@]}" > "$log" 2>&1 || true
   grep '^SCAN' "$log" || true
   echo "SCAN $level: shift run took $(($(date +%s) - start)) s"
   if grep -q '^SCAN FAIL' "$log" || ! grep -q "^SCAN PASS $level" "$log"; then
