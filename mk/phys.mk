@@ -1,4 +1,3 @@
-# Physical checks that sign-off does not make, and flat timing of the top
 PHYS_OUT      ?= build/phys
 PHYS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 PHYS_OPENROAD  = openroad -no_init -no_splash -threads 4 -exit
@@ -108,12 +107,14 @@ PHYS_BUMP_MAP       ?= flow/obr_top/bumps.toml
 PHYS_PART_FEEDS     ?=
 PHYS_FEED_SIZE      ?= 1
 PHYS_IR_LEVELS      ?= part top
+# The workload must reach 95% of the pins, as for sign-off's own power figure.
+PHYS_MIN_ANNOTATION ?= 95
 
 # level, database, SPEF, SDC, rails, budget, activity, scope, macro loads, feed map, extra Liberty
 define phys_ir_run
 	@rm -rf $(PHYS_OUT)/ir/$(1) $(PHYS_OUT)/ir/$(1).log && mkdir -p $(PHYS_OUT)/ir
 	@PHYS_ODB=$(2) PHYS_SPEF=$(3) PHYS_SDC=$(4) PHYS_NETS="$(5)" PHYS_IR_BUDGET=$(6) \
-	  PHYS_ACTIVITY="$(7)" PHYS_SCOPE=$(8) PHYS_MACRO_MW="$(9)" PHYS_FEEDS="$(10)" PHYS_FEED_SIZE=$(PHYS_FEED_SIZE) \
+	  PHYS_ACTIVITY="$(7)" PHYS_SCOPE=$(8) PHYS_MACRO_MW="$(9)" PHYS_FEEDS="$(10)" PHYS_FEED_SIZE=$(PHYS_FEED_SIZE) PHYS_MIN_ANNOTATION=$(PHYS_MIN_ANNOTATION) \
 	  PHYS_LIBS="$(PHYS_LIBS_typical) $(11)" PHYS_VOLTAGE=$(PHYS_IR_VOLTAGE) PHYS_PLATFORM=$(PHYS_PLATFORM) \
 	  PHYS_OUT=$(PHYS_OUT)/ir/$(1) $(PHYS_OPENROAD) scripts/phys/ir_drop.tcl > $(PHYS_OUT)/ir/$(1).log 2>&1 || true
 	@grep -E '^(Power |PASS|FAIL|\[ERROR)' $(PHYS_OUT)/ir/$(1).log || echo "FAIL ir $(1): no verdict"
@@ -162,11 +163,14 @@ flat-timing:
 
 # SELF-TEST
 # Each check runs on a bad input and must fail for that input's reason. The
-# bad databases are written from the real ones into the self-test folder.
+# bad databases are written from the real ones into the self-test folder, and
+# the partial activity is the workload's without the nets and cells that
+# synthesis named, as Verilator writes it without --trace-underscore.
 PHYS_SELFTEST       ?= $(PHYS_OUT)/selftest
 PHYS_SELFTEST_PLACED ?= $(PHYS_PART_PLACED)
 PHYS_SELFTEST_ROUTED ?= $(PHYS_CLOCK_PART)
 PHYS_SELFTEST_IR    ?= $(PHYS_IR_PART)
+PHYS_SELFTEST_SAIF  ?= $(PHYS_PART_ACTIVITY)
 
 # kind, source database
 define phys_bad_odb
@@ -175,27 +179,31 @@ define phys_bad_odb
 	  { echo "phys-selftest: could not write the bad $(1) database, see $(PHYS_SELFTEST)/$(1).odb.log"; exit 1; }
 endef
 
-# check, make arguments, the failure that must be seen
+# label, check, make arguments, the failure that must be seen
 define phys_expect_fail
-	@if $(MAKE) --no-print-directory $(1) $(2) PHYS_OUT=$(PHYS_SELFTEST)/$(1) > $(PHYS_SELFTEST)/$(1).log 2>&1; then \
-	  echo "phys-selftest: $(1) passed a bad input"; exit 1; \
+	@if $(MAKE) --no-print-directory $(2) $(3) PHYS_OUT=$(PHYS_SELFTEST)/$(1) > $(PHYS_SELFTEST)/$(1).log 2>&1; then \
+	  echo "phys-selftest: $(2) passed a bad input ($(1))"; exit 1; \
 	fi
-	@grep -E -q '$(3)' $(PHYS_SELFTEST)/$(1).log || \
-	  { echo "phys-selftest: $(1) failed, but not for the bad input, see $(PHYS_SELFTEST)/$(1).log"; exit 1; }
-	@echo "phys-selftest: $(1) fails as it must:"; grep -E '$(3)' $(PHYS_SELFTEST)/$(1).log | sed 's/^/  /'
+	@grep -E -q '$(4)' $(PHYS_SELFTEST)/$(1).log || \
+	  { echo "phys-selftest: $(2) failed, but not for the bad input, see $(PHYS_SELFTEST)/$(1).log"; exit 1; }
+	@echo "phys-selftest: $(2) fails on $(1) as it must:"; grep -E '$(4)' $(PHYS_SELFTEST)/$(1).log | sed 's/^/  /'
 
 endef
 
 phys-selftest:
 	@rm -rf $(PHYS_SELFTEST) && mkdir -p $(PHYS_SELFTEST)
 	$(call phys_bad_odb,util,$(PHYS_SELFTEST_PLACED))
-	$(call phys_expect_fail,phys-util,PHYS_UTIL_ODB=$(PHYS_SELFTEST)/util.odb,^FAIL utilization .* outside)
+	$(call phys_expect_fail,half_cells,phys-util,PHYS_UTIL_ODB=$(PHYS_SELFTEST)/util.odb,^FAIL utilization .* outside)
 	$(call phys_bad_odb,slvt,$(PHYS_SELFTEST_PLACED))
-	$(call phys_expect_fail,phys-slvt,PHYS_SLVT_PART=$(PHYS_SELFTEST)/slvt.odb,^FAIL slvt partition .* above)
+	$(call phys_expect_fail,all_slvt,phys-slvt,PHYS_SLVT_PART=$(PHYS_SELFTEST)/slvt.odb,^FAIL slvt partition .* above)
 	$(call phys_bad_odb,clock,$(PHYS_SELFTEST_ROUTED))
-	$(call phys_expect_fail,phys-clock,PHYS_CLOCK_LEVELS=part PHYS_CLOCK_PART=$(PHYS_SELFTEST)/clock.odb,^FAIL clock .* without a clock arrival)
-	$(call phys_expect_fail,phys-ir,PHYS_IR_LEVELS=part PHYS_IR_PART=$(PHYS_SELFTEST_IR) PHYS_PART_FEEDS=tests/cases/phys_one_feed.toml,^FAIL ir VDD .* over the budget)
-	$(call phys_expect_fail,flat-timing,FLAT_PART_NETLIST=$(PHYS_SELFTEST)/missing.v,^FAIL flat .* FLAT_PART_NETLIST .* does not exist)
+	$(call phys_expect_fail,unclocked,phys-clock,PHYS_CLOCK_LEVELS=part PHYS_CLOCK_PART=$(PHYS_SELFTEST)/clock.odb,^FAIL clock .* without a clock arrival)
+	$(call phys_expect_fail,one_feed,phys-ir,PHYS_IR_LEVELS=part PHYS_IR_PART=$(PHYS_SELFTEST_IR) PHYS_PART_ACTIVITY=$(PHYS_SELFTEST_SAIF) PHYS_PART_FEEDS=tests/cases/phys_one_feed.toml,^FAIL ir VDD .* over the budget)
+	@test -f $(PHYS_SELFTEST_SAIF) || { echo "phys-selftest: no activity at $(PHYS_SELFTEST_SAIF)"; exit 1; }
+	awk '/^ +\(_[0-9]+_ / { next } /^    \(INSTANCE _[0-9]+_/ { skip = 1 } !skip { print } skip && /^    \)$$/ { skip = 0 }' \
+	  $(PHYS_SELFTEST_SAIF) > $(PHYS_SELFTEST)/partial.saif
+	$(call phys_expect_fail,partial_activity,phys-ir,PHYS_IR_LEVELS=part PHYS_IR_PART=$(PHYS_SELFTEST_IR) PHYS_PART_ACTIVITY=$(PHYS_SELFTEST)/partial.saif,^FAIL ir: the activity covers)
+	$(call phys_expect_fail,missing_netlist,flat-timing,FLAT_PART_NETLIST=$(PHYS_SELFTEST)/missing.v,^FAIL flat .* FLAT_PART_NETLIST .* does not exist)
 	@echo "phys-selftest: every check fails on its bad input"
 
 # PLACED NETLISTS
@@ -241,7 +249,7 @@ $(PHYS_ACTIVITY_OUT)/cells.v: scripts/phys/seq_models.tcl
 define phys_activity_run
 	@test -f $(4) || { echo "FAIL activity $(1): no netlist at $(4)"; exit 1; }
 	rm -rf $(PHYS_ACTIVITY_OUT)/$(1) && mkdir -p $(PHYS_ACTIVITY_OUT)/$(1)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --trace-saif \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --trace-saif --trace-underscore \
 	  --timescale 1ns/1ps -DBENCH=$(2) -DWINDOW=bench.$(3) --top-module phys_activity_tb \
 	  -Mdir $(PHYS_ACTIVITY_OUT)/$(1)/obj -o phys_activity \
 	  scripts/phys/activity_tb.sv tb/$(2).sv $(4) $(5) sim/fakeram_256x128.v sim/fakeram_256x64.v \

@@ -87,15 +87,15 @@ Results on the present databases
      - FAIL, no SPEF
    * - IR, VDD
      - partition, clock tree
-     - 44.0 mW, 7.23% (50.6 mV), 9.04% at 1.25 times
-     - FAIL, over 0.75%
+     - 39.8 mW, 0.588% (4.1 mV), 0.735% at 1.25 times
+     - FAIL, no SPEF (within 0.75%)
    * - IR, VDD_SW
      - top, placed
-     - 4 x 44.0 mW, 3.42% (24.0 mV), 4.28% at 1.25 times
+     - 4 x 39.8 mW, 3.10% (21.7 mV), 3.87% at 1.25 times
      - FAIL, over 2.25%
    * - IR, VDD
      - top, placed
-     - 14.23%, 17.79% at 1.25 times
+     - 14.22%, 17.77% at 1.25 times
      - FAIL, no clock tree at the top
    * - flat timing
      - final netlists
@@ -105,20 +105,10 @@ Results on the present databases
 The partition's view gives 0.190 to 0.254 ns of insertion at SS and 0.125 to
 0.180 ns at FF. Those views were written from the clock tree database.
 
-The partition's drop is local. Its average is 0.3 mV, and the 123 cells below
-0.69 V all lie near x = 68 to 71 um, y = 19.4 um, at the west side of the
-node channel beside N0::
-
-  Instance,Terminal,Layer,X location,Y location,Voltage
-  _50806_,VDD,M1,68.4990,19.4400,0.649394
-  _50691_,VDD,M1,69.3630,19.4400,0.650501
-  _50622_,VDD,M1,67.9050,19.4400,0.652943
-
-That pattern fits an M1 rail that reaches the M5 straps only at a far end,
-for example one cut by the SRAM halo. The grid there should be looked at
-before the routed run. The top's VDD_SW figure rests on the partitions'
-power from the clock tree database and on the abstract's supply pins, so it
-is an estimate, but it is already above the top's share.
+The top's VDD_SW figure rests on the partitions' power from the clock tree
+database and on the abstract's supply pins, so it is an estimate, but it is
+already above the top's share. Its VDD figure is dominated by the top's flops,
+which have no clock tree yet (see below).
 
 Activity
 --------
@@ -133,7 +123,7 @@ and closed it at 7147.9 ns, the same times as the bench on RTL. The top's
 run (top netlist, partitions as RTL) gave 5818.5 to 10326.6 ns against 5808.5
 to 10317.7 ns on RTL.
 
-Two faults of the dump were found and fixed in the recipe:
+Three faults of the dump were found and fixed:
 
 - Verilator counts the SAIF duration from time zero but the toggles from the
   dump's start, which understated activity by a quarter in the partition's
@@ -141,38 +131,57 @@ Two faults of the dump were found and fixed in the recipe:
 - The top's dump starts with the package ``obr_pkg`` as a top instance of
   its own, and read_saif stopped on it (``STA-0169 ... line 269``). The recipe
   keeps only the bench's instance.
+- Verilator leaves out signals whose names begin with an underscore, which
+  are most of a synthesized netlist's nets. The first partition dump
+  annotated 42,231 pins, and the rest took activity propagated by the timer.
+  That read 44.0 mW and a drop of 7.23% (9.04% at 1.25 times), all of it in
+  a cluster of XOR2 and XNOR2 cells near x = 68 um, y = 19.4 um at 30 to
+  75 uW each::
 
-On the placed partition, without a clock tree, the same activity read 536 mW,
-97% of it in the flops' internal power, because the unbuffered clock net
-gives every flop a slew far beyond its tables. The clock tree database read
-44 mW. IR figures are therefore only taken from databases with a built tree.
+    Instance,Terminal,Layer,X location,Y location,Voltage
+    _50806_,VDD,M1,68.4990,19.4400,0.649394
+    _50691_,VDD,M1,69.3630,19.4400,0.650501
+
+  The grid there has its M1 to M5 via stacks every 5.4 um like the rest, so
+  we looked at the power instead. With ``--trace-underscore`` every one of
+  190,251 pins is annotated, the partition reads 39.8 mW and the drop falls
+  to 0.588%. The IR check now fails when the activity covers less than 95%
+  of the pins, the share that sign-off asks of its own power figure.
 
 Self-test
 ---------
 
-``make phys-selftest`` was run on the placed and clock tree databases, and
-each check failed on its bad input::
+``make phys-selftest`` was run on the placed and clock tree databases and the
+partition's activity, and each check failed on its bad input::
 
   FAIL utilization 40.43% cells, taps and macros over the core (19.13% of the core less macros), outside 53.5% to 54.5%
   FAIL slvt partition 100.00% of 47520 cells (100.00% of cell area), above 32%
   FAIL clock slow: 1 clock pins without a clock arrival, first _90852_/CLK
-  FAIL ir VDD 1439.821% (10078.7 mV) at the workload, 1799.777% at 1.25 times, over the budget of 0.75%
+  FAIL ir VDD 90.172% (631.2 mV) at the workload, 112.715% at 1.25 times, over the budget of 0.75%
+  FAIL ir: the activity covers 26.2% of the pins, below 95%
   FAIL flat func slow: FLAT_PART_NETLIST build/phys/selftest/missing.v does not exist
 
 The bad inputs are every other standard cell removed, every cell swapped to
 its SLVT twin, one register's clock pin disconnected, a single feed point
-(``tests/cases/phys_one_feed.toml``) and a missing partition netlist.
+(``tests/cases/phys_one_feed.toml``), the activity without the nets and
+cells that synthesis named, and a missing partition netlist.
 
 Flat timing on placed netlists
 ------------------------------
 
-With netlists written from the placed databases (``make
-flat-placed-netlists``) and no parasitics, sta linked 432,789 instances and
-took about 2.3 minutes a session. The slack (-8.5 ns at SS in func) only
-shows that the top has no clock tree yet. The top's SDC applies without a
-warning to the flat netlist. Its ``get_cells {u_part_*}`` also matches 192
-tie cells named after the partitions, which carry no timing arc, so the
-derate on them changes nothing.
+With netlists written from the placed top and the partition's clock tree
+database (``make flat-placed-netlists``) and no parasitics, sta linked
+432,789 instances and took about 2.3 minutes a session. The slack only shows
+that the top has no clock tree yet, for example at FF in func::
+
+  max: worst endpoint in the top         -3155.3 ps at own_ready
+  min: worst endpoint in the partitions  -3500.8 ps at u_part_0/u_cfg.book_data[87]$_SDFFCE_PN0P_/SI
+  min: worst endpoint in the top         -3527.9 ps at g_feed[2].u_feed_steer.entry_q[1][75]$_SDFFCE_PN0P_/SI
+
+The top's SDC applies without a warning to the flat netlist. Its
+``get_cells {u_part_*}`` also matches 192 tie cells named after the
+partitions, which carry no timing arc, so the derate on them changes
+nothing.
 
 Not run
 -------

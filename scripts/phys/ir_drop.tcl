@@ -50,6 +50,31 @@ if {$activity ne "" && [file exists $activity]} {
     read_vcd -scope $::env(PHYS_SCOPE) $activity
   }
   set source "workload activity, [file tail $activity]"
+
+  # Power rests on the workload only where the dump covers nearly every pin
+  with_output_to_variable annotation { report_activity_annotation }
+  puts $annotation
+  set counts [dict create]
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^\s*([A-Za-z][A-Za-z ]*?)\s+([0-9]+)\s*$} $line -> kind count]} {
+      dict set counts [string tolower $kind] $count
+    }
+  }
+  if {![dict exists $counts unannotated]} {
+    puts "FAIL ir: the activity annotation report was not understood"
+    incr failures
+  } else {
+    set total 0
+    dict for {kind count} $counts {
+      incr total $count
+    }
+    set covered [expr {100.0 * ($total - [dict get $counts unannotated]) / max($total, 1)}]
+    puts [format "Activity covers %.1f%% of %d pins" $covered $total]
+    if {$covered < $::env(PHYS_MIN_ANNOTATION)} {
+      puts [format "FAIL ir: the activity covers %.1f%% of the pins, below %s%%" $covered $::env(PHYS_MIN_ANNOTATION)]
+      incr failures
+    }
+  }
 } else {
   set_power_activity -global -activity 0.1 -duty 0.5
   set source "vectorless, 10% toggle"
