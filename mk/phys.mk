@@ -76,7 +76,6 @@ PHYS_CLOCK_LEVELS ?= part top
 define phys_clock_run
 	@PHYS_ODB=$(3) PHYS_SPEF=$(4) PHYS_SDC=$(5) PHYS_CLOCKS="$(6)" PHYS_CORNER=$(2) \
 	  PHYS_LIBS="$(PHYS_LIBS_$(2)) $(8)" PHYS_INNER="$(7)" PHYS_PLATFORM=$(PHYS_PLATFORM) \
-	  PHYS_SUMMARY=$(PHYS_OUT)/clock/$(1).$(2).txt \
 	  $(PHYS_OPENROAD) scripts/phys/clock_skew.tcl > $(PHYS_OUT)/clock/$(1).$(2).log 2>&1 || true
 	@sed -n '/^Clock latency/,$$p' $(PHYS_OUT)/clock/$(1).$(2).log | grep -v -E '^(\[|PASS|FAIL)' || true
 	@grep -E '^(PASS|FAIL)' $(PHYS_OUT)/clock/$(1).$(2).log || echo "FAIL clock $(1) $(2): no verdict"

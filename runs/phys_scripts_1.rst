@@ -189,5 +189,7 @@ Not run
 - Any check on a routed database with extracted parasitics, at either
   level. The clock and IR checks have not yet read a SPEF, and flat timing
   has not read one with ``-path``.
-- The clock check at the top, which needs the top's clock tree.
+- The clock check at the top on a database with a clock tree. It ran on the
+  placed top only to try its partition and clk_apb sinks, and read 12 to
+  37 ns of latency on the unbuffered clock net, which means nothing.
 - The SLVT figure at the top after repair, and the chip figure with it.

@@ -160,6 +160,7 @@ foreach clock $clocks {
   lassign [print_row registers [llength $registers] $registers] low high mean
   lappend summary $clock [list $low $high $mean]
   set all $registers
+  set count [llength $registers]
   dict for {key entries} $sinks {
     lassign $key sink_clock kind
     if {$sink_clock ne $clock || $kind eq "registers"} {
@@ -168,6 +169,7 @@ foreach clock $clocks {
     set values [lmap entry $entries { lindex $entry 1 }]
     print_row $kind [llength $values] $values
     set all [concat $all $values]
+    incr count [llength $values]
 
     # A hardened block's registers sit behind its pin by its own insertion
     set macro [lindex $kind 1]
@@ -182,13 +184,7 @@ foreach clock $clocks {
       }
     }
   }
-  print_row "all sinks" [llength $all] $all
-}
-
-if {[info exists ::env(PHYS_SUMMARY)]} {
-  set file [open $::env(PHYS_SUMMARY) w]
-  puts $file $summary
-  close $file
+  print_row "all sinks" $count $all
 }
 
 # VERDICT
