@@ -837,8 +837,10 @@ The boundary channel is the domain boundary. The keep-out is a placement
 blockage and an M1 to M7 routing blockage, and the corridor above it holds no
 cells. Feed, own-order and update pins are on the west edge within the spine.
 APB, pwr_good, test_mode, resets and scan are on the north edge above the
-control channel. clk_core enters above the boundary channel, and its root
-buffers stand in that channel. The top routes to M7, and M8 and M9 carry
+control channel. clk_core enters on the west edge in the middle of the spine,
+among the registers it clocks. Entering from the north edge, above the
+boundary channel, put the tree's upper buffers at the channel mouths and
+clocked the spine registers about 1 ns after the pin. The top routes to M7, and M8 and M9 carry
 power only.
 
 The bumps form a grid on a 50 um pitch, centred on the die with every centre

@@ -190,13 +190,9 @@ if { [catch {
     lassign [box [lindex [[lindex $pins 0] getBoxes] 0]] left bottom right top
     set x [expr { ($left + $right) / 2 }]
     set y [expr { ($bottom + $top) / 2 }]
-    if { [string match feed* $name] || [string match own* $name] || [string match upd* $name] } {
+    if { [string match feed* $name] || [string match own* $name] || [string match upd* $name] || $name == "clk_core" } {
       if { $left > [lindex $die_box 0] + $tolerance || $y < [lindex $spine 0] || $y > [lindex $spine 1] } {
         fail "port $name at ($x, $y) is not on the west edge within the spine"
-      }
-    } elseif { $name == "clk_core" } {
-      if { $top < [lindex $die_box 3] - $tolerance || $x < [lindex $clock_pins 0] || $x > [lindex $clock_pins 1] } {
-        fail "clk_core at ($x, $y) is not on the north edge above the boundary channel"
       }
     } else {
       if { $top < [lindex $die_box 3] - $tolerance || $x < [lindex $control_pins 0] || $x > [lindex $control_pins 1] } {

@@ -89,6 +89,11 @@ export POST_CTS_TCL = $(TOP_HOOKS)/cts_post.tcl
 export TOP_HOOKS
 export TOP_FLOW_SDC = $(TOP_ROOT)/flow/constraints/obr_top.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# Obstruction-aware tree building pushed buffers that fell over a partition
+# out to the die edge, up to 110 um from any row, and the dummy loads with
+# them. Left where they fall, the legalizer moves them into the nearest spine
+# or channel rows.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -dont_use_dummy_load
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
@@ -96,6 +101,10 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/legalizer.tcl
+# The tree stage's repair stops at its buffer limit (RSZ-0060) while the top
+# misses timing by 400 ps on its return paths, so this pass routes without a
+# second repair.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # REPORTS
 export PWR_NETS_VOLTAGES = VDD $(VOLTAGE) VDD_SW $(VOLTAGE)

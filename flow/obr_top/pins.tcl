@@ -71,6 +71,10 @@ foreach stream {0 2} {
   lappend west feed${stream}_valid feed${stream}_ready {*}[port_bits feed${stream}_data*]
 }
 lappend west own_valid own_ready {*}[port_bits own_data*]
+# clk_core enters in the middle of the spine, among the registers it clocks.
+# From the north edge the tree builder put its upper buffers at the mouths of
+# the channels above the partitions, and the registers were clocked 1 ns late.
+lappend west clk_core
 foreach output {0 1} {
   lappend west upd${output}_valid {*}[port_bits upd${output}_data*]
 }
@@ -91,13 +95,6 @@ lappend north {*}[port_bits apb_prdata*] apb_pready apb_pslverr
 lappend north rst_core_n pwr_good test_mode scan_en
 lappend north {*}[port_bits scan_in*] {*}[port_bits scan_out*]
 spread_pins $north north [expr { $control_low + 0.5 }] [expr { $control_high - 0.5 }] {M5 M7}
-
-# NORTH EDGE, CLOCK
-# clk_core enters above the channel at the domain boundary, where its root
-# buffers stand.
-set boundary_low [expr { [ord::dbu_to_microns [$die xMin]] + $margin + 2 * $part_width + $channel }]
-set boundary_centre [expr { $boundary_low + $channel / 2 }]
-spread_pins {clk_core} north [expr { $boundary_centre - 0.5 }] [expr { $boundary_centre + 0.5 }] {M5}
 
 # A port left out of the lists above stops the flow here.
 foreach bterm [$block getBTerms] {
