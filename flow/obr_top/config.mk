@@ -105,6 +105,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/legalizer.tcl
 # misses timing by 400 ps on its return paths, so this pass routes without a
 # second repair.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Sixty rounds of rip-up left 188 overflows on the horizontal layers (M2,
+# M4, M6) and took 30 minutes (GRT-0116). This pass takes the routes after
+# five rounds and leaves the rest to the detailed router, which stops after
+# ten rounds so that the top reaches sign-off with whatever it leaves.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # REPORTS
 export PWR_NETS_VOLTAGES = VDD $(VOLTAGE) VDD_SW $(VOLTAGE)
