@@ -30,7 +30,7 @@ ci-part-function:
 	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_part_function
 
 ci-top-function:
-	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_top_function
+	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
 # PARTITION FLOW, EARLY SIGN-OFF AT BOTH LEVELS
 ci-flow:

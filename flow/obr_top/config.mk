@@ -100,17 +100,20 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/legalizer.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/grt_pre.tcl
 # The tree stage's repair stops at its buffer limit (RSZ-0060) while the top
 # misses timing by 400 ps on its return paths, so this pass routes without a
 # second repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Sixty rounds of rip-up left 188 overflows on the horizontal layers (M2,
-# M4, M6) and took 30 minutes (GRT-0116). This pass takes the routes after
-# five rounds and leaves the rest to the detailed router, which stops after
-# ten rounds so that the top reaches sign-off with whatever it leaves.
+# M4, M6) and took 30 minutes (GRT-0116), fifteen left 211 in 12 minutes,
+# and five left 695 in 4. This pass takes the routes after five rounds and
+# leaves the rest to the detailed router, which stops after five rounds so
+# that the top reaches sign-off with whatever it leaves. Antenna repair on the
+# congested routes dropped them (EST-0005), so it is left out.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 10
+export SKIP_ANTENNA_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # REPORTS
 export PWR_NETS_VOLTAGES = VDD $(VOLTAGE) VDD_SW $(VOLTAGE)
