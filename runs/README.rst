@@ -119,3 +119,28 @@ means the stage did not produce that figure.
      - --
      - --
      - cells 3,022, taps 6,050
+   * - part_route_1
+     - d107077
+     - obr_part
+     - scan, clock tree, routing
+     - +6.5 (tree, est.)
+     - 0
+     - +15.0 (tree, est.)
+     - 0
+     - 0 (detailed route)
+     - see record
+   * - top_route_1
+     - d107077, flows of b054be0
+     - obr_top
+     - scan, clock tree, global route
+     - -192.2 (tree, est.)
+     - -2,966
+     - +15.0 (tree, est.)
+     - 695
+     - --
+     - see record
+
+Beside the layout runs, three records cover the project's own checks:
+verification_1 (coverage and mutant survivors), simulation_1 (the scan shift
+and four-state simulations) and phys_scripts_1 (utilization, SLVT share,
+clock latency, IR drop and flat timing).

@@ -20,71 +20,91 @@ Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Both levels are built through placement; clock
-trees, routing, GDS and a full sign-off run are not done yet.
+The design is not signed off. This pass took both levels through scan
+insertion and clock trees. The partition is routed with no DRC violation;
+its GDS and its full sign-off run are recorded in `runs/` where they
+completed. The top reached global routing with overflow, and its detailed
+routing, GDS and sign-off run are not done. RTL freeze is not declared,
+because two RTL changes found in this pass are still to be made (see below).
 
 Figures are from the commit and run named; the runs are recorded in `runs/`.
-Timing at placement is at SS (0.63 V, 100 C) with 5% OCV, the 10% derate on the
-typical-only SRAM views and 33 ps of setup uncertainty, on placement
-parasitics with ideal clocks.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, the 10% derate on the
+typical-only SRAM views and 33 ps of setup uncertainty; hold is at FF. Figures
+marked "est." use placement parasitics.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| obr_part setup at placement | within 5% of 1.111 ns (WNS no worse than -56 ps) | WNS -19.0 ps, TNS -27.4 ps | 30e494a, part_place_3 |
-| obr_top setup at placement | within 5% of 1.111 ns | WNS -162.6 ps, TNS -3,691 ps (no scan flops at the top yet) | 8c7f826 with the top flow of eb871e4, top_place_6 run 10 |
-| events per venue, peak load | one every 4 cycles | 4.00 cycles (obr_part_tb and obr_top_tb workload, all eight venues, every own slot live) | 30e494a, signoff bench |
-| back-to-back events on one level | one every 8 cycles | 4.00 cycles (both levels) | 30e494a, signoff bench |
-| own-order latency | at most 16 cycles | 15 cycles (venues 4 to 7; 12 for venues 0 to 3) | 30e494a, obr_top_tb own_latency |
-| partition cells (estimate) | 24,000 | 49,228 synthesized, 47,401 placed, at OWN_SLOTS = 8 | 30e494a, part_place_3 |
-| top cells (estimate) | 12,000 | 18,144 synthesized, 21,382 placed (without taps) | top_place_5 and top_place_6 run 10 |
-| partition utilization | 54% | 54.1% in 220 x 110 um | 30e494a, part_place_3 |
-| SLVT share | at most 32% of cells | 7.7% (partition) | 30e494a, part_place_3 |
-| static IR drop at 1.25 times peak load | 3% per rail | not run | |
-| line and branch coverage | 90% | 100% and 100% (obr_part) | 30e494a, signoff coverage |
-| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 19 of 20; obr_top 29 of 30 and 15 of 20 | signoff mutants at both levels |
+| obr_part setup | 1.111 ns at SS | WNS +13.3 ps at placement, +6.5 ps after the tree (est.) | d107077, part_route_1 |
+| obr_part hold | met at FF | +15.0 ps after the tree and repair (est.), 3,522 hold buffers | d107077, part_route_1 |
+| obr_part routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations (first pass 11,691, 2 h at 6 threads) | d107077, part_route_1 |
+| obr_top setup | 1.111 ns at SS | WNS -192.2 ps, TNS -2,966 ps after the tree (est.), all in u_return_3 | d107077 with the flows of b054be0, top_route_1 |
+| obr_top hold | met at FF | +15.0 ps after repair (est.), 1,529 hold buffers | top_route_1 |
+| obr_top routing | no overflow, no DRC | global route overflow 695 (5 rounds), 188 at best (60 rounds); not detailed-routed | top_route_1 |
+| events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels, every own slot live | d107077, signoff bench |
+| back-to-back events on one level | one every 8 cycles | 4.00 cycles at both levels | d107077, signoff bench |
+| own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3) | d107077, obr_top_tb own_latency |
+| partition cells (estimate) | 24,000 | 49,303 synthesized, 51,281 after the tree (OWN_SLOTS = 8) | d107077, part_route_1 |
+| top cells (estimate) | 12,000 | 22,493 placed with scan | top_route_1 |
+| partition utilization | 54% | 54.22% placed, 56.03% after the tree (cells, taps and SRAMs over the 220 x 110 um core) | phys_scripts_1 |
+| SLVT share | at most 32% of cells | 8.12% (partition after the tree), 0% (top placed), 7.70% over the chip | phys_scripts_1 |
+| static IR drop at 1.25 times peak load | 3% per rail, 0.75% of it the partition's | partition VDD 0.735%, top VDD_SW 3.87% against 2.25% (est., tree and placed databases) | phys_scripts_1 |
+| line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.3% and 99.5% | 3c392e2, verification_1 |
+| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 19 of 20; obr_top 29 of 30 and 17 of 20 | 3c392e2, verification_1 |
+| scan chains | every chain flushes, rail on and off | partition 4 chains (1,744, 1,744, 1,744, 1,741); top 36 chains with VDD_SW on, 20 live with it off | simulation_1 |
+| four-state simulation | no control output unknown after reset | not run: Icarus 13 cannot compile the RTL | simulation_1 |
 
+CI (`make test`) passed on b054be0 from a clean clone with an empty HOME in
+38 minutes.
 
 ## What is open
 
-- Sign-off has not been run in full at either level. Clock trees, routing,
-  GDS, the abstracts' final views, flat timing, scan shift simulation, the
-  four-state simulation, IR drop and `make signoff` are the next work.
+- Top routing. Global routing overflows at the edge of the keep-out around
+  the domain boundary (gcells with no capacity) and at the west feed pins.
+  The top has no detailed route, GDS or sign-off run (top_route_1).
+- Top setup: u_return_3 misses by 192 ps on the east partitions' cfg_ack and
+  credit returns, which cross about 450 um through the clamps and the return
+  OR tree in one cycle. The fix is RTL: a register behind the east clamps.
+- Four-state simulation: Icarus 13 rejects five constructs in the RTL (a loop
+  variable selecting a packed array's outer dimension followed by a second
+  select, and an enum ternary). The equivalent rewrite is in
+  `sim/fourstate/icarus_rtl.patch`, and both levels pass the four-state
+  simulation with it. It changes the partition's netlist (48,512 against
+  49,303 cells), so it waits for the next full run. `make fourstate` fails
+  until then.
+- Top VDD_SW drop is over its share on the estimate (3.87% against 2.25%).
 - The partition is about twice the specification's estimate of 24,000 cells,
-  and the top about one and a half times its 12,000, with OWN_SLOTS at 8, the
-  lowest accepted value; no function is cut. The locked limits give
-  cells = 48000 and 24000, twice the estimates; both are listed in
-  signoff/pending.
+  and the top nearly twice its 12,000, with OWN_SLOTS at 8, the lowest accepted
+  value; no function is cut. The locked limits give cells = 48000 and 24000;
+  both are listed in signoff/pending.
 - Event rate in bank-bound cases: 4.6 cycles per event with only even nodes
   live, and 5.6 to 7.5 on runs of re-queues whose neighbours share one node
   bank (review findings S6 and C6).
-- The outlines follow the measured area: 220 x 110 um for the partition,
-  against the plan's 190 x 95 um start, and a 926 x 290 um die for the top.
-- obr_top misses the placement aim by 107 ps (WNS -162.6 ps against -56 ps).
-  The worst paths start at the taps' reset registers and end in the third
-  return stage and at the partitions' rst_n pins, whose view asks for 427 ps of
-  setup because rst_n fans out inside the partition unregistered. The fixes
-  are RTL changes: a register on rst_n at the partition's pin, regional copies
-  of the core reset in the top, and a register behind the east clamps before
-  merge 1 (record top_place_6). The top's registers are not yet scan flops.
-- The partition misses hold by 1.9 ps at FF with ideal clocks, at the SRAM
-  write-data pins, before any hold repair.
-
+- The partition's utilization after the tree (56.03%) is outside the 54%
+  window. At the measured cell and SRAM area of the tree stage the 54%
+  outline is about 224 x 112 um, which gives a die of about 942 x 294 um.
+- Flat timing across the hierarchy, the clock skew report and IR drop on the
+  final databases have not run, since the top has no final database.
+- Mutant survivors argued equivalent or unreachable are listed in
+  verification_1; they stay survivors.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off
 (only SIGNOFF PASS counts), OpenROAD-flow-scripts with OpenROAD and Yosys
-(`$FLOW_HOME`, the ASAP7 platform), Verilator, Icarus Verilog and Python 3.
+(`$FLOW_HOME`, the ASAP7 platform), OpenSTA (`sta`), Verilator, Icarus Verilog and Python 3.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: model and cases, SRAM model test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks, the floorplan check, and `signoff run --early` at both levels |
-| `make part-place` | partition synthesis, floorplan, scan, placement under `build/obr_part/` |
-| `make part-abstract` | the partition's LEF and Liberty views for the top |
-| `make top-place` | top synthesis, floorplan and placement under `build/obr_top/` |
+| `make test` | the CI checks: model and cases, SRAM model test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks, the floorplan check, the reset copy check, and `signoff run --early` at both levels |
+| `make signoff` | both levels rebuilt to GDS (`part-final`, the partition's final views, `top-final`), the full `signoff run` at each level, and the project's own checks; it fails at the end if any step failed |
+| `make part-place`, `part-cts`, `part-route`, `part-final` | partition stages under `build/obr_part/` |
+| `make part-abstract` | the partition's LEF and one Liberty view a corner, from `PART_ABSTRACT_SOURCE` (default 6_final) |
+| `make top-place`, `top-cts`, `top-route`, `top-final` | top stages under `build/obr_top/` |
 | `make part-check-floorplan`, `make top-check-floorplan` | the project's floorplan and scan checks on the placed databases |
+| `make phys`, `make phys-selftest` | utilization, SLVT share, clock latency, IR drop and flat timing, and their self-test |
+| `make scan-sim`, `make fourstate` | the scan shift simulation and the four-state simulation, each with a `-selftest` target |
 | `make sram_model` | the test of the project's SRAM model |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
