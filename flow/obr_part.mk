@@ -154,3 +154,9 @@ $(PART_WORK)/obr_part_fast.lib: $(PART_ABSTRACT_INPUTS)
 
 $(PART_WORK)/obr_part_typical.lib: $(PART_ABSTRACT_INPUTS)
 	$(call part_view,typical)
+
+# PICTURE
+.PHONY: part-final-image
+part-final-image: $(PART_RESULTS)/6_final.odb
+	PART_ODB=$(PART_RESULTS)/6_final.odb PART_IMAGE=$(PART_WORK)/obr_part_final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -gui -exit flow/obr_part/image.tcl

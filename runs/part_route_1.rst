@@ -57,9 +57,52 @@ SRAMs over the core)
 routing overflow             --            --            0
 ============================ ============= ============= =============
 
+Detailed routing converged to no violation in 7,139 s at 6 threads (the
+first pass left 11,691). The flow then spent about an hour in
+``check_antennas`` on the routed design, called three times around antenna
+repair, which has no diode cell to insert in ASAP7::
+
+  Completing 100% with 0 violations.
+  Took 7139 seconds: detailed_route ...
+  [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+  [INFO ANT-0002] Found 0 net violations.
+
+The final report, on extracted parasitics with both corners loaded::
+
+  tns max -209.34
+  wns max -18.43
+  clk_core period_min = 1129.43 fmax = 885.40
+  setup violation count 30
+  hold violation count 7
+  max slew violation count 6982
+  Design area 13482 um^2 56% utilization.
+
+The worst hold path is an SRAM input at the fast corner (``u_l.u_macro``
+from the level write queue, -9.8 ps). The 6,982 slew violations are the
+scan enable: ``scan_en`` reaches all 6,974 scan flops unbuffered, because
+the functional mode holds it by case analysis, so repair never sees it
+switch (206 ns of transition at the farthest SE pin).
+
+============================ ============= ============= ============= =============
+figure                       placement     clock tree    global route  final
+============================ ============= ============= ============= =============
+setup WNS (SS)               +13.3 ps      +6.5 ps       --            -18.4 ps
+setup TNS                    0             0             --            -209 ps
+hold WNS (FF)                ideal clocks  +15.0 ps      +15.0 ps      -9.8 ps
+hold buffers                 0             3,037         3,522         3,522
+utilization (design area     54%           55%           --            56%
+over the core)
+routing overflow, DRC        --            --            0             0 violations
+============================ ============= ============= ============= =============
+
 Left open
 ---------
 
-Detailed routing was slow: its first pass left 11,691 violations and took
-about 40 minutes at 6 threads. The figures of the routed and final database
-are in the sign-off record when it has run.
+- ``scan_en`` needs a buffer tree. The flow must repair it in a mode in which
+  it switches, after the chains are stitched.
+- Setup misses by 18.4 ps on 30 endpoints and hold by 9.8 ps on 7, at the
+  final report. An ECO stage on the routed database is the next step.
+- The utilization after routing (56%) is above the 54% target. At the routed
+  area of 13,482 um2 the 54% core is about 224 x 112 um.
+- ORFS's antenna loop after routing cost an hour. ``SKIP_ANTENNA_REPAIR_POST_DRT``
+  should be set, since the kit has no diode, and the check left to sign-off.
