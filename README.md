@@ -10,6 +10,8 @@ and the own-order stream to the partitions over a credited spine, merges the
 updates onto two outputs, holds the APB registers and sequences the switched
 rail VDD_SW of venues 4 to 7.
 
+![obr_part routed: the SRAM columns H0, H1, N0, N1 and L with the logic east of them](runs/obr_part_route.png)
+
 ![obr_part placed: the SRAM columns H0, H1, N0, N1 and L with the hash and node channels, pins along the south edge](runs/obr_part_place.png)
 
 ![obr_top placed: eight partitions in two rows around the spine, with the keep-out at the domain boundary](runs/obr_top_place.png)
@@ -21,9 +23,8 @@ Run records are in `runs/`.
 ## Status
 
 The design is not signed off. This pass took both levels through scan
-insertion and clock trees. The partition is routed with no DRC violation;
-its GDS and its full sign-off run are recorded in `runs/` where they
-completed. The top reached global routing with overflow, and its detailed
+insertion and clock trees. The partition is routed with no routing violation
+and its GDS is written; no full sign-off run was made at either level. The top reached global routing with overflow, and its detailed
 routing, GDS and sign-off run are not done. RTL freeze is not declared,
 because two RTL changes found in this pass are still to be made (see below).
 
@@ -34,9 +35,10 @@ marked "est." use placement parasitics.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| obr_part setup | 1.111 ns at SS | WNS +13.3 ps at placement, +6.5 ps after the tree (est.) | d107077, part_route_1 |
-| obr_part hold | met at FF | +15.0 ps after the tree and repair (est.), 3,522 hold buffers | d107077, part_route_1 |
-| obr_part routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations (first pass 11,691, 2 h at 6 threads) | d107077, part_route_1 |
+| obr_part setup | 1.111 ns at SS | routed: WNS -18.4 ps, TNS -209 ps on 30 endpoints (fmax 885 MHz); +6.5 ps after the tree (est.) | d107077, part_route_1 (ORFS final report, extracted) |
+| obr_part hold | met at FF | routed: -9.8 ps on 7 endpoints (SRAM inputs); 3,522 hold buffers | d107077, part_route_1 |
+| obr_part routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations (first pass 11,691, 2 h at 6 threads); GDS written | d107077, part_route_1 |
+| obr_part electrical | Liberty limits met | 6,982 slew violations: scan_en reaches 6,974 scan flops unbuffered | d107077, part_route_1 |
 | obr_top setup | 1.111 ns at SS | WNS -192.2 ps, TNS -2,966 ps after the tree (est.), all in u_return_3 | d107077 with the flows of b054be0, top_route_1 |
 | obr_top hold | met at FF | +15.0 ps after repair (est.), 1,529 hold buffers | top_route_1 |
 | obr_top routing | no overflow, no DRC | global route overflow 695 (5 rounds), 188 at best (60 rounds); not detailed-routed | top_route_1 |
@@ -45,7 +47,7 @@ marked "est." use placement parasitics.
 | own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3) | d107077, obr_top_tb own_latency |
 | partition cells (estimate) | 24,000 | 49,303 synthesized, 51,281 after the tree (OWN_SLOTS = 8) | d107077, part_route_1 |
 | top cells (estimate) | 12,000 | 22,493 placed with scan | top_route_1 |
-| partition utilization | 54% | 54.22% placed, 56.03% after the tree (cells, taps and SRAMs over the 220 x 110 um core) | phys_scripts_1 |
+| partition utilization | 54% | 54.22% placed, 56.03% after the tree (cells, taps and SRAMs over the 220 x 110 um core); 56% routed (design area 13,482 um2) | phys_scripts_1, part_route_1 |
 | SLVT share | at most 32% of cells | 8.12% (partition after the tree), 0% (top placed), 7.70% over the chip | phys_scripts_1 |
 | static IR drop at 1.25 times peak load | 3% per rail, 0.75% of it the partition's | partition VDD 0.735%, top VDD_SW 3.87% against 2.25% (est., tree and placed databases) | phys_scripts_1 |
 | line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.3% and 99.5% | 3c392e2, verification_1 |
@@ -79,9 +81,14 @@ CI (`make test`) passed on b054be0 from a clean clone with an empty HOME in
 - Event rate in bank-bound cases: 4.6 cycles per event with only even nodes
   live, and 5.6 to 7.5 on runs of re-queues whose neighbours share one node
   bank (review findings S6 and C6).
-- The partition's utilization after the tree (56.03%) is outside the 54%
-  window. At the measured cell and SRAM area of the tree stage the 54%
-  outline is about 224 x 112 um, which gives a die of about 942 x 294 um.
+- The partition's utilization after routing (56%) is outside the 54%
+  window. At the routed area of 13,482 um2 the 54% outline is about
+  224 x 112 um, which gives a die of about 942 x 294 um.
+- The partition misses setup by 18.4 ps and hold by 9.8 ps at the final
+  report, and scan_en needs a buffer tree (repaired in a mode in which it
+  switches). A full `signoff run` of the partition has not run: routing
+  finished at the end of the session, after an hour of the flow's antenna
+  loop.
 - Flat timing across the hierarchy, the clock skew report and IR drop on the
   final databases have not run, since the top has no final database.
 - Mutant survivors argued equivalent or unreachable are listed in
