@@ -81,3 +81,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and the SRAM inputs need 50 ps, so hold is repaired with 15 ps to spare.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+# The kit has no antenna diode, so the loop after detailed routing only checks
+# the antennas, three times at 20 minutes each here. The check is left to
+# sign-off.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

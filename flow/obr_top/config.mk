@@ -114,6 +114,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 5
+# The kit has no antenna diode, so the loop after detailed routing only
+# checks the antennas, at 20 minutes a time on the partition. The check is
+# left to sign-off.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # REPORTS
 export PWR_NETS_VOLTAGES = VDD $(VOLTAGE) VDD_SW $(VOLTAGE)
