@@ -140,6 +140,10 @@ means the stage did not produce that figure.
      - --
      - see record
 
+signoff_part_1 records the sign-off command's layout, logic and timing
+checks on the routed partition (10 of 14 passed; slack, clocks, electrical
+and structure failed, structure then passed with its allow list).
+
 Beside the layout runs, three records cover the project's own checks:
 verification_1 (coverage and mutant survivors), simulation_1 (the scan shift
 and four-state simulations) and phys_scripts_1 (utilization, SLVT share,

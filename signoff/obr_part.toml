@@ -40,6 +40,20 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# Registers are word aligned, reserved message bits are ignored, and the
+# stream's pair bit and the own order's venue field were used by the top to
+# steer the transfer here.
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "ev_data[120]", "ev_data[121]", "ev_data[122]", "ev_data[123]", "ev_data[124]", "ev_data[125]", "ev_data[126]", "ev_data[127]", "ev_data[7]", "ev_data[2]", "own_data[51]", "own_data[52]", "own_data[53]", "own_data[54]", "own_data[55]", "own_data[56]", "own_data[57]", "own_data[58]", "own_data[59]", "own_data[60]", "own_data[61]", "own_data[62]", "own_data[63]", "own_data[2]", "own_data[3]", "own_data[4]"]
+reason = "byte address bits, reserved fields, and the steering fields that the top has already used"
+
+# A partition reports itself as venue 0, and the top fills in the venue field.
+[[allow]]
+what = "constant_output"
+names = ["upd_data[0]", "upd_data[1]", "upd_data[2]"]
+reason = "the update's venue field is 0 at the partition and set by the top's merge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -35,10 +35,11 @@ marked "est." use placement parasitics.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| obr_part setup | 1.111 ns at SS | routed: WNS -18.4 ps, TNS -209 ps on 30 endpoints (fmax 885 MHz); +6.5 ps after the tree (est.) | d107077, part_route_1 (ORFS final report, extracted) |
-| obr_part hold | met at FF | routed: -9.8 ps on 7 endpoints (SRAM inputs); 3,522 hold buffers | d107077, part_route_1 |
+| obr_part setup | 1.111 ns at SS | routed: WNS -18.4 ps, TNS -209 ps on 30 of 14,528 endpoints | d107077, signoff_part_1 (signoff slack) |
+| obr_part hold | met at FF | routed: -8.0 ps on 4 endpoints (L SRAM write data), func and shift; 3,522 hold buffers | d107077, signoff_part_1 |
+| obr_part sign-off checks | SIGNOFF PASS | 10 of 14 checks run passed (placement, macros, grid, routing, parasitics, corners, size, sdc, constrained, exceptions); slack, clocks (64.5 ps clock transition on 3 pins against 60), electrical and structure failed; structure passed after its allow list; antenna, drc, lvs, power, ir, gatesim, equiv, rtl, crossings not run | d107077, signoff_part_1 |
 | obr_part routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations (first pass 11,691, 2 h at 6 threads); GDS written | d107077, part_route_1 |
-| obr_part electrical | Liberty limits met | 6,982 slew violations: scan_en reaches 6,974 scan flops unbuffered | d107077, part_route_1 |
+| obr_part electrical | Liberty limits met | scan_en reaches 6,974 scan flops unbuffered (292 ns transition) | d107077, signoff_part_1 |
 | obr_top setup | 1.111 ns at SS | WNS -192.2 ps, TNS -2,966 ps after the tree (est.), all in u_return_3 | d107077 with the flows of b054be0, top_route_1 |
 | obr_top hold | met at FF | +15.0 ps after repair (est.), 1,529 hold buffers | top_route_1 |
 | obr_top routing | no overflow, no DRC | global route overflow 695 (5 rounds), 188 at best (60 rounds); not detailed-routed | top_route_1 |
@@ -88,7 +89,9 @@ CI (`make test`) passed on b054be0 from a clean clone with an empty HOME in
   report, and scan_en needs a buffer tree (repaired in a mode in which it
   switches). A full `signoff run` of the partition has not run: routing
   finished at the end of the session, after an hour of the flow's antenna
-  loop.
+  loop, and only the layout, logic and timing checks that finish in minutes
+  were run (signoff_part_1). antenna, drc, lvs, power, ir, gatesim, equiv,
+  rtl and crossings are not run at either level.
 - Flat timing across the hierarchy, the clock skew report and IR drop on the
   final databases have not run, since the top has no final database.
 - Mutant survivors argued equivalent or unreachable are listed in
