@@ -87,9 +87,9 @@ routes dropped them, so it is left out of this pass.
 Left open
 ---------
 
-- Detailed routing was bounded at five rounds. Its first round left 1,993
-  violations, and it was stopped halfway through a later round at 817, when
-  the session's runs were ended, so the top has no routed database, GDS or
+- Detailed routing was bounded at five rounds. Its rounds left 7,959, 1,993
+  and 1,308 violations, and it was stopped halfway through the fourth at 817,
+  when the session's runs were ended, so the top has no routed database, GDS or
   sign-off run yet.
 - The overflow at the keep-out edge needs the floorplan's attention: cells or
   pins whose access lies under the M1 to M7 blockage.
