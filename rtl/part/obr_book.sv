@@ -598,6 +598,8 @@ module obr_book
     for (int bank = 0; bank < 2; bank++) begin
       logic [7:0] read_addr;
       logic queued;
+      logic [3:0] held;
+      logic [3:0][7:0] held_addr;
       node_read_issue[bank] = READ_NONE;
       read_addr = source_prev[NODE_W-1:1];
       if (select_prev && source_prev[0] == 1'(bank)) begin
@@ -625,8 +627,10 @@ module obr_book
 
       // An entry opened in the last cycle is filled before this read returns.
       queued = 1'b0;
+      held = bank_held[bank];
+      held_addr = bank_held_addr[bank];
       for (int index = 0; index < 4; index++) begin
-        if (bank_held[bank][index] && bank_held_addr[bank][index] == read_addr) begin
+        if (held[index] && held_addr[index] == read_addr) begin
           queued = 1'b1;
         end
       end
@@ -729,7 +733,7 @@ module obr_book
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (refill_req[bank] && !refill_pending[bank] && !refill_valid[bank]) begin
-        refill_addr[bank] <= refill_node[bank][NODE_W-1:1];
+        refill_addr[bank] <= 8'(refill_node[bank] >> 1);
       end
     end
   end

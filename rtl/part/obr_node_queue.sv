@@ -88,12 +88,15 @@ module obr_node_queue #(
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
       if (close && entry_valid[index] && !entry_closed[index]) begin
+        logic [WIDTH-1:0] closed;
+        closed = entry_data[index];
         if (close_prev_set[entry_role[index]]) begin
-          entry_data[index][PREV_LSB +: 9] <= close_prev[entry_role[index]];
+          closed[PREV_LSB +: 9] = close_prev[entry_role[index]];
         end
         if (close_next_set[entry_role[index]]) begin
-          entry_data[index][8:0] <= close_next[entry_role[index]];
+          closed[8:0] = close_next[entry_role[index]];
         end
+        entry_data[index] <= closed;
       end
       if (fill_valid && fill_slot == 2'(index)) begin
         entry_data[index] <= fill_data;

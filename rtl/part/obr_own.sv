@@ -139,9 +139,11 @@ module obr_own
       logic [TOTAL_W:0] difference;
       logic borrow;
       logic older;
-      borrow = slot_seq[slot][SEQ_W-2:0] < next_seq[SEQ_W-2:0];
-      older = slot_seq[slot] != next_seq
-              && !(slot_seq[slot][SEQ_W-1] ^ next_seq[SEQ_W-1] ^ borrow);
+      logic [SEQ_W-1:0] seq;
+      seq = slot_seq[slot];
+      borrow = seq[SEQ_W-2:0] < next_seq[SEQ_W-2:0];
+      older = seq != next_seq
+              && !(seq[SEQ_W-1] ^ next_seq[SEQ_W-1] ^ borrow);
       next_match[slot] = slot_valid[slot] && slot_level[slot] == next_level && older
                          && next_amount != '0;
       difference = {1'b0, slot_ahead[slot]} - {{(TOTAL_W-QTY_W+1){1'b0}}, current.amount[QTY_W-1:0]};

@@ -165,7 +165,7 @@ module obr_apb_core (
   // its data are held until the request is seen low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q <= acknowledge ? ACKNOWLEDGE : IDLE;
+      state_q <= state_e'(acknowledge ? ACKNOWLEDGE : IDLE);
       withdrawn_q <= 1'b0;
       if (!acknowledge) begin
         response_rdata <= '0;
