@@ -577,7 +577,8 @@ leaves a register in one and enters a register in the next.
   north pins, and the taps of venues 0 to 3.
 - Stage 2 west of the keep-out and stage 3 east of it, which carry the east
   half's signals through the corridor in both directions.
-- East spine: taps of venues 4 to 7, clamps, clock gates and merge 1.
+- East spine: taps of venues 4 to 7, clamps, clock gates, merge 1, and one
+  return register beside each east tap.
 
 Steering is decided on the head of each input buffer, and its result loads
 stage 1, so it takes no cycle of its own. The registers on each path are:
@@ -592,9 +593,21 @@ venues      inward                  outward
 =========== ======================= ============================================
 
 Merge 1's output crosses the corridor to return stage 2, which drives the upd1
-port register 375 um away with no stage at x = 200. Credits, configuration
-answers and rejects of venues 4 to 7 take return stages 3 and 2. Update
-credits of merge 0 go out through stage 1, and merge 1 drives its own taps.
+port register 375 um away with no stage at x = 200. Credits and configuration
+answers of venues 4 to 7 leave the partition through the clamps and the tap
+into the venue's return register beside the tap, then take return stages 3
+and 2; acknowledge and error pass that register together. Rejects of venues
+4 to 7 take return stages 3 and 2 only, since they are decided from stage 3
+and the tap's live register. Without the return register the path from a
+partition's cfg_ack through the clamp, the tap and the OR of four venues to
+return stage 3 ran about 450 um in one cycle and missed setup by 192 ps at
+the tree stage. Update credits of merge 0 go out through stage 1, and merge 1
+drives its own taps.
+
+The return register adds one cycle to the credit round trip of venues 4 to 7
+and to their configuration answers, and none to own-order latency. The top
+bench measures an event interval of 4.00 cycles and an own-order latency of
+15 cycles with it in.
 
 Own-order latency, in cycles from the transfer at own_valid and own_ready to
 the update at the output, with no other traffic:

@@ -339,6 +339,13 @@ module obr_top (
   logic [7:0]        tap_ready;
   logic [3:0]        merge1_credit;
 
+  // Answers of venues 4 to 7, one cycle after their taps
+  logic [3:0]        east_ev_credit;
+  logic [3:0]        east_own_credit;
+  logic [3:0]        east_cfg_ack;
+  logic [3:0]        east_cfg_error;
+  logic [3:0][31:0]  east_cfg_rdata;
+
   for (genvar venue = 0; venue < 8; venue++) begin : g_venue
     logic ev_valid_in;
     logic own_valid_in;
@@ -346,6 +353,7 @@ module obr_top (
     logic upd_credit_in;
     logic clock_enable;
     logic test_enable;
+    logic tap_rst_n;
 
     if (venue < 4) begin : g_west
       assign ev_valid_in = stage1_ev_valid[venue];
@@ -402,6 +410,8 @@ module obr_top (
       end
     end
 
+    assign tap_rst_n = venue < 4 ? rst_taps_west_q : rst_east_q;
+
     obr_clock_gate u_clock_gate (
       .clk(clk_core),
       .enable(clock_enable),
@@ -411,7 +421,7 @@ module obr_top (
 
     obr_tap u_tap (
       .clk(clk_core),
-      .rst_n((venue < 4 ? rst_taps_west_q : rst_east_q)),
+      .rst_n(tap_rst_n),
       .hold(hold[venue]),
       .ev_valid_in(ev_valid_in),
       .own_valid_in(own_valid_in),
@@ -436,6 +446,21 @@ module obr_top (
       .cfg_ack(venue_cfg_ack[venue]),
       .cfg_rdata(venue_cfg_rdata[venue])
     );
+
+    // EAST RETURN REGISTER
+    // The answers of venues 4 to 7 are registered beside their taps, so that
+    // no path runs from a partition's output through the clamps and across
+    // the east half in one cycle. Acknowledge and error move together.
+    if (venue >= 4) begin : g_east_return
+      obr_spine_stage #(.WIDTH(1 + 1 + 1 + 1 + 32)) u_return_q (
+        .clk(clk_core),
+        .rst_n(rst_east_q),
+        .stage_in({tap_ev_credit[venue], tap_own_credit[venue], tap_cfg_ack[venue], tap_cfg_error[venue],
+                   tap_cfg_rdata[venue]}),
+        .stage_out({east_ev_credit[venue - 4], east_own_credit[venue - 4], east_cfg_ack[venue - 4],
+                    east_cfg_error[venue - 4], east_cfg_rdata[venue - 4]})
+      );
+    end
 
     assign scan_out[4*venue +: 4] = venue_scan_out[venue];
   end
@@ -572,7 +597,7 @@ module obr_top (
   // and level, one a cycle at most.
   logic        east_reject_valid;
   logic [15:0] east_reject_data;
-  logic [31:0] east_cfg_rdata;
+  logic [31:0] east_cfg_rdata_any;
   logic [3:0]  return3_ev_credit;
   logic [3:0]  return3_own_credit;
   logic        return3_reject_valid;
@@ -593,13 +618,13 @@ module obr_top (
   assign east_reject_valid = stage3_own_reject || (|tap_own_reject[7:4]);
   assign east_reject_data = {stage3_own_data[12:10], stage3_own_data[18:14], stage3_own_data[9:5],
                              stage3_own_data[4:2]};
-  assign east_cfg_rdata = tap_cfg_rdata[4] | tap_cfg_rdata[5] | tap_cfg_rdata[6] | tap_cfg_rdata[7];
+  assign east_cfg_rdata_any = east_cfg_rdata[0] | east_cfg_rdata[1] | east_cfg_rdata[2] | east_cfg_rdata[3];
 
   obr_spine_stage #(.WIDTH(4 + 4 + 1 + 16 + 1 + 1 + 32)) u_return_3 (
     .clk(clk_core),
     .rst_n(rst_east_q),
-    .stage_in({tap_ev_credit[7:4], tap_own_credit[7:4], east_reject_valid, east_reject_data,
-               |tap_cfg_ack[7:4], |tap_cfg_error[7:4], east_cfg_rdata}),
+    .stage_in({east_ev_credit, east_own_credit, east_reject_valid, east_reject_data,
+               |east_cfg_ack, |east_cfg_error, east_cfg_rdata_any}),
     .stage_out({return3_ev_credit, return3_own_credit, return3_reject_valid, return3_reject_data,
                 return3_cfg_ack, return3_cfg_error, return3_cfg_rdata})
   );
