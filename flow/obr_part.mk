@@ -19,7 +19,7 @@ PART_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=
 # Each stage hashes its own part of the configuration, so that a new outline
 # does not synthesize the design again.
 PART_RTL       = $(sort $(wildcard rtl/part/*.sv rtl/lib/obr_sram_*.sv))
-PART_SYNTH     = flow/constraints/obr_part.sdc $(PART_RTL)
+PART_SYNTH     = flow/constraints/obr_part_flow.sdc flow/constraints/obr_part.sdc $(PART_RTL)
 PART_FLOORPLAN = $(addprefix flow/obr_part/,sram_columns.tcl macros.tcl taps.tcl pdn.tcl scan_replace.tcl)
 PART_GPL       = $(addprefix flow/obr_part/,pins.tcl scan_stitch.tcl supply.tcl)
 PART_CTS       = $(addprefix flow/obr_part/,cts_pre.tcl cts_post.tcl)
@@ -134,7 +134,7 @@ part-check-floorplan: $(PART_CHECK_ODB)
 # The top is first built on views of the partition's tree stage, and signed
 # off on views of its final layout (PART_ABSTRACT_SOURCE = 6_final).
 PART_ABSTRACT_SOURCE ?= 6_final
-PART_ABSTRACT_INPUTS = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb flow/obr_part/abstract.tcl flow/constraints/obr_part.sdc
+PART_ABSTRACT_INPUTS = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb flow/obr_part/abstract.tcl flow/constraints/obr_part_flow.sdc flow/constraints/obr_part.sdc
 
 define part_view
 	ABSTRACT_CORNER=$(1) ABSTRACT_DIR=$(PART_WORK) ABSTRACT_STAGE=$(PART_ABSTRACT_SOURCE) $(PART_ORFS) run \

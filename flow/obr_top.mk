@@ -21,7 +21,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # STAGE INPUTS
 TOP_SYNTH_INPUTS = $(TOP_CONFIG) flow/obr_top.mk $(TOP_RTL) \
-	flow/constraints/obr_top.sdc \
+	flow/constraints/obr_top_flow.sdc flow/constraints/obr_top.sdc \
 	$(TOP_PART_ABSTRACT)/obr_part_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.sum \
 	flow/obr_top/pins.tcl flow/obr_top/floorplan.tcl flow/obr_top/anchors.tcl flow/obr_top/pdn.tcl \

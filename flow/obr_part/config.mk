@@ -9,7 +9,10 @@ PROJECT_ROOT  := $(abspath $(PART_FLOW_DIR)/../..)
 export VERILOG_FILES  = $(PROJECT_ROOT)/rtl/part/obr_pkg.sv \
                         $(filter-out %/obr_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv))) \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/obr_sram_*.sv))
-export SDC_FILE       = $(PROJECT_ROOT)/flow/constraints/obr_part.sdc
+# The flow reads the functional mode with scan_en left free, so that repair
+# buffers the scan enable; sign-off reads the mode files.
+export SDC_FILE       = $(PROJECT_ROOT)/flow/constraints/obr_part_flow.sdc
+export PART_MODE_SDC  = $(PROJECT_ROOT)/flow/constraints/obr_part.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -75,12 +78,18 @@ export GPL_ROUTABILITY_DRIVEN        = 0
 # against the built tree.
 export PRE_CTS_TCL            = $(PART_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(PART_FLOW_DIR)/cts_post.tcl
-export PART_FLOW_SDC          = $(PROJECT_ROOT)/flow/constraints/obr_part.sdc
+export PART_FLOW_SDC          = $(PROJECT_ROOT)/flow/constraints/obr_part_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# Flat timing read hold inside a block 4 to 6 ps worse than the block alone,
-# and the SRAM inputs need 50 ps, so hold is repaired with 15 ps to spare.
-export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+# The first routed run lost 25 ps of setup and 23 ps of hold from the tree
+# stage's estimate to sign-off's extracted timing (setup +6.5 to -18.4 ps in
+# the book's lookup cut, hold +15 to -8 ps at the level SRAM's write data),
+# and flat timing reads hold inside a block 4 to 6 ps worse than the block
+# alone. Both are repaired with that much to spare.
+export HOLD_SLACK_MARGIN      = 30
+export SETUP_SLACK_MARGIN     = 25
+# The first run's leaves reached 64.5 ps of clock transition at typical
+# (limit 60) on a leaf with many sinks; smaller clusters keep leaves lighter.
+export CTS_CLUSTER_SIZE       = 20
 
 # ROUTING
 # The kit has no antenna diode, so the loop after detailed routing only checks

@@ -14,6 +14,11 @@ proc edge { name side } {
 # of the isolation and clock enables east of it, and merge 0 with the update
 # 1 port register at the west end. Left free, the east copies settle near
 # the sequencer, 200 um west of the keep-out.
+# The stages either side of the keep-out take only the rows beside the
+# corridor above it. Spread over the whole spine, half of their crossings
+# started level with the keep-out, and global routing took them over the
+# south partitions, whose views leave no track there (439 of the first run's
+# 695 overflows).
 set spine_bottom [edge u_part_2 yMax]
 set spine_top [edge u_part_0 yMin]
 set west_end [edge u_part_0 xMin]
@@ -21,16 +26,17 @@ set control_centre [expr { ([edge u_part_0 xMax] + [edge u_part_1 xMin]) / 2 }]
 set boundary_centre [expr { ([edge u_part_1 xMax] + [edge u_part_4 xMin]) / 2 }]
 set keepout_left [expr { $boundary_centre - 20.0 }]
 set keepout_right [expr { $boundary_centre + 20.0 }]
+set corridor_bottom [expr { $spine_bottom + 40.0 }]
 set anchors [list \
-  [list $west_end [expr { $west_end + 60.0 }]] {u_merge_0.* u_upd1_port.*} \
-  [list [expr { $control_centre - 20.0 }] [expr { $control_centre + 20.0 }]] {u_stage_1.*} \
-  [list [expr { $keepout_left - 45.0 }] [expr { $keepout_left - 5.0 }]] {u_stage_2.* u_return_2.*} \
-  [list [expr { $keepout_right + 5.0 }] [expr { $keepout_right + 45.0 }]] \
+  [list $west_end [expr { $west_end + 60.0 }] $spine_bottom $spine_top] {u_merge_0.* u_upd1_port.*} \
+  [list [expr { $control_centre - 20.0 }] [expr { $control_centre + 20.0 }] $spine_bottom $spine_top] {u_stage_1.*} \
+  [list [expr { $keepout_left - 45.0 }] [expr { $keepout_left - 5.0 }] $corridor_bottom $spine_top] \
+    {u_stage_2.* u_return_2.*} \
+  [list [expr { $keepout_right + 5.0 }] [expr { $keepout_right + 45.0 }] $corridor_bottom $spine_top] \
     {u_stage_3.* u_return_3.* iso_east_q* group_clk_en_east_q* venue_clk_en_east_q*}]
 
 # Rows of the spine that overlap a span, from south to north.
-proc spine_rows { left right } {
-  upvar spine_bottom bottom spine_top top
+proc spine_rows { left right bottom top } {
   set rows {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -48,7 +54,7 @@ proc spine_rows { left right } {
 # keeps its own width free beside it, because repair may upsize it later
 # and the legalizer does not move firm cells.
 foreach {span patterns} $anchors {
-  lassign [lmap value $span { ord::microns_to_dbu $value }] left right
+  lassign [lmap value [lrange $span 0 1] { ord::microns_to_dbu $value }] left right
   set rows [spine_rows {*}$span]
   set taken {}
   foreach inst [$block getInsts] {

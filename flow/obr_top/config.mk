@@ -14,7 +14,10 @@ export VERILOG_FILES = $(TOP_ROOT)/rtl/part/obr_pkg.sv \
                        $(TOP_ROOT)/rtl/lib/obr_sync.sv \
                        $(TOP_ROOT)/rtl/lib/obr_keep_flop.sv \
                        $(TOP_ROOT)/rtl/lib/obr_reset_copy.sv
-export SDC_FILE = $(TOP_ROOT)/flow/constraints/obr_top.sdc
+# The flow reads the functional mode with scan_en left free, so that repair
+# buffers the scan enable; sign-off reads the mode files.
+export SDC_FILE = $(TOP_ROOT)/flow/constraints/obr_top_flow.sdc
+export TOP_MODE_SDC = $(TOP_ROOT)/flow/constraints/obr_top.sdc
 export TOP_UPF = $(TOP_ROOT)/flow/obr_top.upf
 
 # PARTITION ABSTRACT
@@ -87,15 +90,17 @@ export TOP_LEGALIZER_ARGS = $(DETAIL_PLACEMENT_ARGS)
 export PRE_CTS_TCL = $(TOP_HOOKS)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/cts_post.tcl
 export TOP_HOOKS
-export TOP_FLOW_SDC = $(TOP_ROOT)/flow/constraints/obr_top.sdc
+export TOP_FLOW_SDC = $(TOP_ROOT)/flow/constraints/obr_top_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 # Obstruction-aware tree building pushed buffers that fell over a partition
 # out to the die edge, up to 110 um from any row, and the dummy loads with
 # them. Left where they fall, the legalizer moves them into the nearest spine
 # or channel rows.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -dont_use_dummy_load
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Extraction after routing cost the partition 25 ps of setup and 23 ps of
+# hold against the tree stage's estimate, so the top repairs with a margin.
+export HOLD_SLACK_MARGIN = 25
+export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
