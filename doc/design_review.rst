@@ -379,3 +379,44 @@ requirements gave these findings.
      - minor
      - The specification names the exception and the taps' source.
      - ``obr_top_tb`` reset_core and reset_apb
+
+Review of the east return register
+----------------------------------
+
+The top's timing at the tree stage put a register between the east clamps and
+the return path (a return register beside each east tap). A fresh reading of
+the changed spine against the requirements worked the credit loops, the
+configuration answers, power-down of the switched group, rejects and scan
+cycle by cycle, and gave one finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - E1
+     - With the register in front of return stage 3, the own-credit round trip
+       of venues 4 to 7 grew from 9 to 10 cycles. With 2 own credits, a venue
+       then takes one own order per 5 cycles, and orders sent to one east
+       venue every 4 cycles wait for credits and exceed 16 cycles from the
+       third order on.
+     - serious
+     - Credits and configuration answers now go from the return register
+       straight to return stage 2, so the round trip is 9 cycles as before.
+     - ``obr_top_tb`` bench figures (event interval 4.00, own-order latency
+       15); top timing runs
+   * - E2
+     - Already before the change, 2 own credits over a 9-cycle round trip
+       serve one own order per 4.5 cycles to a single east venue, so orders
+       sent to one venue every 4 cycles queue from the fifth order on. The
+       specification gives the 16-cycle latency without contention and no
+       own-order rate per venue.
+     - open
+     - Three own credits, with a 3-entry own FIFO in the partition, would
+       cover the loop. The partition is frozen for this pass, so the rate is
+       listed as open.
+     - not covered by a test yet (listed in signoff/pending)

@@ -595,19 +595,16 @@ venues      inward                  outward
 Merge 1's output crosses the corridor to return stage 2, which drives the upd1
 port register 375 um away with no stage at x = 200. Credits and configuration
 answers of venues 4 to 7 leave the partition through the clamps and the tap
-into the venue's return register beside the tap, then take return stages 3
-and 2; acknowledge and error pass that register together. Rejects of venues
-4 to 7 take return stages 3 and 2 only, since they are decided from stage 3
-and the tap's live register. Without the return register the path from a
+into the venue's return register beside the tap, and go from there straight
+to return stage 2, with acknowledge and error side by side. Rejects of venues
+4 to 7 take return stages 3 and 2, since they are decided from stage 3 and
+the tap's live register. Without the return register the path from a
 partition's cfg_ack through the clamp, the tap and the OR of four venues to
 return stage 3 ran about 450 um in one cycle and missed setup by 192 ps at
-the tree stage. Update credits of merge 0 go out through stage 1, and merge 1
-drives its own taps.
-
-The return register adds one cycle to the credit round trip of venues 4 to 7
-and to their configuration answers, and none to own-order latency. The top
-bench measures an event interval of 4.00 cycles and an own-order latency of
-15 cycles with it in.
+the tree stage. The register takes the place of return stage 3 on these
+paths, so the credit round trip and the answer latency stay as they were.
+Update credits of merge 0 go out through stage 1, and merge 1 drives its own
+taps.
 
 Own-order latency, in cycles from the transfer at own_valid and own_ready to
 the update at the output, with no other traffic:

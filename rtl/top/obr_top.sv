@@ -594,17 +594,14 @@ module obr_top (
 
   // RETURN STAGES 3 AND 2, EITHER SIDE OF THE KEEP-OUT
   // Every own-order reject leaves stage 3 here, with the order's venue, slot
-  // and level, one a cycle at most.
+  // and level, one a cycle at most. Credits and configuration answers skip
+  // return stage 3: they leave the east return registers for return stage 2
+  // directly, so that the register adds no cycle to their round trip.
   logic        east_reject_valid;
   logic [15:0] east_reject_data;
   logic [31:0] east_cfg_rdata_any;
-  logic [3:0]  return3_ev_credit;
-  logic [3:0]  return3_own_credit;
   logic        return3_reject_valid;
   logic [15:0] return3_reject_data;
-  logic        return3_cfg_ack;
-  logic        return3_cfg_error;
-  logic [31:0] return3_cfg_rdata;
   logic [3:0]  return2_ev_credit;
   logic [3:0]  return2_own_credit;
   logic        return2_reject_valid;
@@ -620,20 +617,18 @@ module obr_top (
                              stage3_own_data[4:2]};
   assign east_cfg_rdata_any = east_cfg_rdata[0] | east_cfg_rdata[1] | east_cfg_rdata[2] | east_cfg_rdata[3];
 
-  obr_spine_stage #(.WIDTH(4 + 4 + 1 + 16 + 1 + 1 + 32)) u_return_3 (
+  obr_spine_stage #(.WIDTH(1 + 16)) u_return_3 (
     .clk(clk_core),
     .rst_n(rst_east_q),
-    .stage_in({east_ev_credit, east_own_credit, east_reject_valid, east_reject_data,
-               |east_cfg_ack, |east_cfg_error, east_cfg_rdata_any}),
-    .stage_out({return3_ev_credit, return3_own_credit, return3_reject_valid, return3_reject_data,
-                return3_cfg_ack, return3_cfg_error, return3_cfg_rdata})
+    .stage_in({east_reject_valid, east_reject_data}),
+    .stage_out({return3_reject_valid, return3_reject_data})
   );
 
   obr_spine_stage #(.WIDTH(4 + 4 + 1 + 16 + 1 + 1 + 32 + 1 + 64)) u_return_2 (
     .clk(clk_core),
     .rst_n(rst_mid_q),
-    .stage_in({return3_ev_credit, return3_own_credit, return3_reject_valid, return3_reject_data,
-               return3_cfg_ack, return3_cfg_error, return3_cfg_rdata, merge1_valid, merge1_data}),
+    .stage_in({east_ev_credit, east_own_credit, return3_reject_valid, return3_reject_data,
+               |east_cfg_ack, |east_cfg_error, east_cfg_rdata_any, merge1_valid, merge1_data}),
     .stage_out({return2_ev_credit, return2_own_credit, return2_reject_valid, return2_reject_data,
                 return2_cfg_ack, return2_cfg_error, return2_cfg_rdata, return2_upd1_valid,
                 return2_upd1_data})
