@@ -97,6 +97,25 @@ part-cts: $(PART_RESULTS)/4_cts.odb
 part-route: $(PART_RESULTS)/5_route.odb
 part-final: $(PART_RESULTS)/6_final.odb
 
+# ECO
+# The last setup and hold misses are repaired on the routed database, against
+# sign-off's extraction of it (the parasitics folder of a sign-off run), and
+# the finishing stage runs again on the result.
+PART_ECO_PARASITICS ?= $(CURDIR)/build/signoff/part_eco/parasitics
+
+# Flat timing read hold inside a block 4 to 6 ps worse than the block alone.
+PART_ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+
+.PHONY: part-eco
+part-eco:
+	test -s $(PART_ECO_PARASITICS)/SS.spef && test -s $(PART_ECO_PARASITICS)/FF.spef
+	cp $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route_pre_eco.odb
+	ECO_PARASITICS=$(PART_ECO_PARASITICS) $(PART_ECO_MARGINS) $(PART_ORFS) NUM_CORES=$(PART_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/obr_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(PART_ORFS) clean_finish
+	$(PART_ORFS) NUM_CORES=$(PART_ROUTE_CORES) do-finish
+	$(PART_ORFS) do-gds
+
 # CI
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an
 # illegal macro or a supply pin off the grid, in either mode.

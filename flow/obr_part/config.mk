@@ -80,12 +80,12 @@ export PRE_CTS_TCL            = $(PART_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(PART_FLOW_DIR)/cts_post.tcl
 export PART_FLOW_SDC          = $(PROJECT_ROOT)/flow/constraints/obr_part_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# The first routed run lost 25 ps of setup and 23 ps of hold from the tree
-# stage's estimate to sign-off's extracted timing (setup +6.5 to -18.4 ps in
-# the book's lookup cut, hold +15 to -8 ps at the level SRAM's write data),
-# and flat timing reads hold inside a block 4 to 6 ps worse than the block
-# alone. Both are repaired with that much to spare.
-export HOLD_SLACK_MARGIN      = 30
+# The first routed run lost 25 ps of setup from the tree stage's estimate to
+# sign-off's extracted timing (+6.5 to -18.4 ps in the book's lookup cut), so
+# setup is repaired with that much to spare. Its hold misses were 4 SRAM
+# write-data pins (-8 ps); a 30 ps margin here put 7,416 endpoints under
+# repair, so hold keeps 15 ps and the ECO stage takes the rest.
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 25
 # The first run's leaves reached 64.5 ps of clock transition at typical
 # (limit 60) on a leaf with many sinks; smaller clusters keep leaves lighter.

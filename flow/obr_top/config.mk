@@ -97,9 +97,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # them. Left where they fall, the legalizer moves them into the nearest spine
 # or channel rows.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -dont_use_dummy_load
-# Extraction after routing cost the partition 25 ps of setup and 23 ps of
-# hold against the tree stage's estimate, so the top repairs with a margin.
-export HOLD_SLACK_MARGIN = 25
+# Extraction after routing cost the partition 25 ps of setup against the tree
+# stage's estimate, so the top repairs setup with a margin.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 
 # ROUTING
