@@ -13,6 +13,8 @@ signoff: signoff-own
 signoff-part:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) part-final
+	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/part_eco
+	$(MAKE) part-eco PART_ECO_PARASITICS=$(CURDIR)/build/signoff/part_eco/parasitics
 	$(MAKE) part-abstract PART_ABSTRACT_SOURCE=6_final
 	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) \
 	  && echo "PASS signoff obr_part" > $(SIGNOFF_STATUS)/part.txt \

@@ -54,6 +54,12 @@ what = "constant_output"
 names = ["upd_data[0]", "upd_data[1]", "upd_data[2]"]
 reason = "the update's venue field is 0 at the partition and set by the top's merge"
 
+# Each stash entry's valid bit is written 1 with every entry and never cleared
+# (stash_valid says which entries hold a key), so synthesis ties it to 1.
+[[retimed]]
+registers = ["u_hash.stash_way[57]", "u_hash.stash_way[115]", "u_hash.stash_way[173]", "u_hash.stash_way[231]"]
+reason = "the stash entries' valid bits are always written 1, and synthesis ties them to 1"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

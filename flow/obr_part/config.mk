@@ -34,7 +34,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the mapper for the paths that need it.
 export ASAP7_USE_VT       = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS         = -noabc
+# Registers keep their RTL names and encodings, so that sign-off can pair them
+# with the RTL. Arrays inferred as memories came out of synthesis with their
+# unread bits dropped and the rest renumbered (the ingress FIFOs), and the
+# mover's recoded state machine had new state bits.
+export SYNTH_ARGS         = -noabc -nofsm
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
 export ADDER_MAP_FILE     =
 
 # FLOORPLAN

@@ -35,6 +35,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_ABSTRACT)/obr_part_fast.lib
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = obr_part
 export SYNTH_HIERARCHICAL = 0
+# Registers keep their RTL names and encodings, so that sign-off can pair them
+# with the RTL. Arrays inferred as memories came out of synthesis with their
+# unread bits dropped and the rest renumbered, and recoded state machines had
+# new state bits.
+export SYNTH_ARGS = -nofsm
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 # The kit's adder map turns every event counter into a ripple chain of half
 # adders, 30 cells deep. Without it ABC builds the carry for the clock.
 export ADDER_MAP_FILE =
