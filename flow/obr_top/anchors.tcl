@@ -121,3 +121,67 @@ foreach {span patterns} $anchors {
   }
   utl::info FLW 914 "Anchored [llength $flops] registers of $patterns."
 }
+
+# CLOCK GATES
+# Each partition's clock gate stands in the spine row next to the partition's
+# clock pin. Left free, the placer put the east gates beside the enable
+# registers at the keep-out, and the gated clocks of venues 5 and 7 ran 300 um.
+foreach inst [$block getInsts] {
+  if { ![regexp {^g_venue\\?\[(\d+)\\?\]\.u_clock_gate\.} [$inst getName] -> venue] } {
+    continue
+  }
+  if { ![[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [[$block findInst u_part_$venue] findITerm clk_core]
+  set pin_box [$pin getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+
+  # The spine row that touches the pin's edge of the partition
+  set best ""
+  set best_distance 1e18
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] > $pin_x || [$box xMax] < $pin_x } {
+      continue
+    }
+    set distance [expr { min(abs([$box yMin] - $pin_y), abs([$box yMax] - $pin_y)) }]
+    if { $distance < $best_distance } {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 915 "No row beside the clock pin of u_part_$venue."
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set origin [$box xMin]
+  set width [[$inst getMaster] getWidth]
+  set x [expr { $origin + (($pin_x - $width / 2 - $origin) / $site) * $site }]
+
+  # Step away from taps and anchored cells in that row
+  set moved 1
+  while { $moved } {
+    set moved 0
+    foreach other [$block getInsts] {
+      if { $other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED} } {
+        continue
+      }
+      set other_box [$other getBBox]
+      if { [$other_box yMin] != [$box yMin] } {
+        continue
+      }
+      if { $x < [$other_box xMax] && [$other_box xMin] < $x + $width } {
+        set x [expr { $origin + (([$other_box xMax] - $origin + $site - 1) / $site) * $site }]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 916 [format "Clock gate of venue %d at %.2f %.2f, beside the pin at %.2f %.2f." $venue \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+}
