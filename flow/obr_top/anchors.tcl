@@ -11,8 +11,8 @@ proc edge { name side } {
 # spreads a stage along the whole path, and its region fences diverge here.
 # Stage 1 stands below the control pins, stage 2 and the second return stage
 # west of the keep-out, stage 3, the third return stage and the east copies
-# of the isolation and clock enables east of it, and merge 0 with the update
-# 1 port register at the west end. Left free, the east copies settle near
+# of the isolation and clock enables east of it, and merge 0, the update 1
+# port register and the input buffers at the west end. Left free, the east copies settle near
 # the sequencer, 200 um west of the keep-out.
 # The stages either side of the keep-out take only the rows beside the
 # corridor above it. Spread over the whole spine, half of their crossings
@@ -28,7 +28,8 @@ set keepout_left [expr { $boundary_centre - 20.0 }]
 set keepout_right [expr { $boundary_centre + 20.0 }]
 set corridor_bottom [expr { $spine_bottom + 40.0 }]
 set anchors [list \
-  [list $west_end [expr { $west_end + 60.0 }] $spine_bottom $spine_top] {u_merge_0.* u_upd1_port.*} \
+  [list $west_end [expr { $west_end + 80.0 }] $spine_bottom $spine_top] \
+    {u_merge_0.* u_upd1_port.* g_feed*.u_feed_steer.entry_q* u_own_steer.entry_q*} \
   [list [expr { $control_centre - 20.0 }] [expr { $control_centre + 20.0 }] $spine_bottom $spine_top] {u_stage_1.*} \
   [list [expr { $keepout_left - 45.0 }] [expr { $keepout_left - 5.0 }] $corridor_bottom $spine_top] \
     {u_stage_2.* u_return_2.*} \
@@ -80,6 +81,12 @@ foreach {span patterns} $anchors {
   if { [llength $flops] == 0 } {
     utl::error FLW 912 "No registers match $patterns to anchor."
   }
+  # Registers are spread over the span's width, a few to each row, so that
+  # the stage does not pack against the span's west end. Packed there, merge 0
+  # and the feed buffers put 4,249 cells in the first 25 um of the spine, and
+  # global routing overflowed at the west pins.
+  set per_row [expr { int(ceil(double([llength $flops]) / [llength $rows])) }]
+  set step [expr { int(0.95 * ($right - $left) / $per_row) }]
   set index 0
   foreach inst $flops {
     set width [[$inst getMaster] getWidth]
@@ -108,7 +115,7 @@ foreach {span patterns} $anchors {
           $inst setLocation $x $y
           $inst setPlacementStatus FIRM
           lappend taken [list $x $y [expr { $x + $footprint }]]
-          dict set cursor $row [expr { $x + $footprint }]
+          dict set cursor $row [expr { $x + max($footprint, $step) }]
           set placed 1
           break
         }
