@@ -120,15 +120,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/grt_pre.tcl
 # misses timing by 400 ps on its return paths, so this pass routes without a
 # second repair.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Sixty rounds of rip-up left 188 overflows on the horizontal layers (M2,
-# M4, M6) and took 30 minutes (GRT-0116), fifteen left 211 in 12 minutes,
-# and five left 695 in 4. This pass takes the routes after five rounds and
-# leaves the rest to the detailed router, which stops after five rounds so
-# that the top reaches sign-off with whatever it leaves. Antenna repair on the
-# congested routes dropped them (EST-0005), so it is left out.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -allow_congestion -verbose
+# The overflow came from crossings routed over the south partitions beside
+# the keep-out and from registers packed at the west pins; both are placed
+# apart now. Global routing keeps what little is left after twenty rounds,
+# and detailed routing is bounded so that the top reaches sign-off with
+# whatever it leaves. Antenna repair on congested routes dropped them
+# (EST-0005), and the kit has no antenna rules, so it is left out.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 15
 # The kit has no antenna diode, so the loop after detailed routing only
 # checks the antennas, at 20 minutes a time on the partition. The check is
 # left to sign-off.
