@@ -86,6 +86,23 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
 	$(TOP_ORFS) do-gds
 	touch $@
 
+# ECO
+# The last setup and hold misses are repaired on the routed database, against
+# sign-off's extraction of it (the parasitics folder of a sign-off run), and
+# the finishing stage runs again on the result.
+TOP_ECO_PARASITICS ?= $(CURDIR)/build/signoff/top_eco/parasitics
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc
+
+.PHONY: top-eco
+top-eco:
+	test -s $(TOP_ECO_PARASITICS)/SS.spef && test -s $(TOP_ECO_PARASITICS)/FF.spef
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+	ECO_PARASITICS=$(TOP_ECO_PARASITICS) $(TOP_ECO_SETTINGS) $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/obr_part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-finish
+	$(TOP_ORFS) do-gds
+
 # BUMP MAP
 # The map is committed, so regenerate it whenever the partition outline, and
 # with it the die, changes.

@@ -22,6 +22,8 @@ signoff-part:
 
 signoff-top: signoff-part
 	$(MAKE) top-final
+	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/top_eco
+	$(MAKE) top-eco TOP_ECO_PARASITICS=$(CURDIR)/build/signoff/top_eco/parasitics
 	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) \
 	  && echo "PASS signoff obr_top" > $(SIGNOFF_STATUS)/top.txt \
 	  || echo "FAIL signoff obr_top" > $(SIGNOFF_STATUS)/top.txt

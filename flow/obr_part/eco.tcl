@@ -3,7 +3,7 @@ load_design 5_route.odb 5_route.sdc
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-source $::env(PART_FLOW_SDC)
+source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
