@@ -63,7 +63,7 @@ global_route -end_incremental -allow_congestion
 
 # ROUTING
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
