@@ -865,7 +865,7 @@ each bump fed at the M9 fingers of its net under its 16 um pad.
 Power
 -----
 
-The partition grid has M1 rails and M5 and M6 straps, with pins on M6. The top
+The partition grid has M1 and M2 rails and M5 and M6 straps, with pins on M6. The top
 has rails and M5 and M6 straps in the spine, M7 straps joining the partitions'
 M6 pins, and an M8 and M9 mesh fed from bumps on a 50 um pitch. VDD_SW bumps
 and straps are over the east half only; VDD reaches the east spine too.
