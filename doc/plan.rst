@@ -853,6 +853,13 @@ boundary channel, put the tree's upper buffers at the channel mouths and
 clocked the spine registers about 1 ns after the pin. The top routes to M7, and M8 and M9 carry
 power only.
 
+The spine's stage registers are placed by script and spread evenly over their
+spans: merge 0, the upd1 port register and the input buffers over the first
+80 um of the spine, stage 1 around the control channel, and stages 2 and 3
+with the return stages either side of the keep-out, in the rows beside the
+corridor only, so that their crossings pass through it. Each partition's
+clock gate stands in the spine row next to the partition's clock pin.
+
 The bumps form a grid on a 50 um pitch, centred on the die with every centre
 at least 20 um from its edge. The column count is kept even, so the boundary
 runs midway between two columns and no pad overhangs it. Supply and ground
