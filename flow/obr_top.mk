@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 'DONT_USE_CELLS=$(TOP_DONT_USE)'
 
 # STAGE INPUTS
-TOP_SYNTH_INPUTS = $(TOP_CONFIG) flow/obr_top.mk $(TOP_RTL) \
+TOP_SYNTH_INPUTS = $(TOP_RTL) \
 	flow/constraints/obr_top_flow.sdc flow/constraints/obr_top.sdc \
 	$(TOP_PART_ABSTRACT)/obr_part_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.sum \
@@ -34,27 +34,35 @@ TOP_CTS_INPUTS = $(TOP_BUILD)/place.sum flow/obr_top/cts_pre.tcl flow/obr_top/ct
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.sum
 
 # A stage reruns when the content of its inputs changes, never on a new
-# date alone, so a fresh checkout reuses a build that matches it.
+# date alone, so a fresh checkout reuses a build that matches it. Each stage
+# hashes its own section of the configuration, so that a routing setting
+# does not synthesize the design again.
 define top-sum
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1); $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+TOP_SYNTH_HASH = echo '$(TOP_DONT_USE)'; awk '/^\# FLOORPLAN$$/ { exit } { print }' $(TOP_CONFIG)
+TOP_FLOORPLAN_HASH = awk '/^\# FLOORPLAN$$/ { on = 1 } /^\# PLACEMENT$$/ { on = 0 } on' $(TOP_CONFIG)
+TOP_PLACE_HASH = awk '/^\# PLACEMENT$$/ { on = 1 } /^\# CLOCK TREE$$/ { on = 0 } on' $(TOP_CONFIG)
+TOP_CTS_HASH = awk '/^\# CLOCK TREE$$/ { on = 1 } /^\# ROUTING$$/ { on = 0 } on' $(TOP_CONFIG)
+TOP_ROUTE_HASH = awk '/^\# ROUTING$$/ { on = 1 } on' $(TOP_CONFIG)
+
 $(TOP_BUILD)/synth.sum: FORCE
-	$(call top-sum,$(TOP_SYNTH_INPUTS))
+	$(call top-sum,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_HASH))
 
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.sum FORCE
-	$(call top-sum,$(TOP_FLOORPLAN_INPUTS))
+	$(call top-sum,$(TOP_FLOORPLAN_INPUTS),$(TOP_FLOORPLAN_HASH))
 
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.sum FORCE
-	$(call top-sum,$(TOP_PLACE_INPUTS))
+	$(call top-sum,$(TOP_PLACE_INPUTS),$(TOP_PLACE_HASH))
 
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.sum FORCE
-	$(call top-sum,$(TOP_CTS_INPUTS))
+	$(call top-sum,$(TOP_CTS_INPUTS),$(TOP_CTS_HASH))
 
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.sum FORCE
-	$(call top-sum,$(TOP_ROUTE_INPUTS))
+	$(call top-sum,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_HASH))
 
 # STAGES
 $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sum

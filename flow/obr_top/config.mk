@@ -122,13 +122,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # The overflow came from crossings routed over the south partitions beside
 # the keep-out and from registers packed at the west pins; both are placed
-# apart now. Global routing keeps what little is left after twenty rounds,
-# and detailed routing is bounded so that the top reaches sign-off with
-# whatever it leaves. Antenna repair on congested routes dropped them
-# (EST-0005), and the kit has no antenna rules, so it is left out.
+# apart now, and global routing ends with none. A detailed routing round takes
+# 20 to 30 minutes at this size, so routing is bounded at three rounds and the
+# top reaches sign-off with whatever they leave. Antenna repair on congested
+# routes dropped them (EST-0005), and the kit has no antenna rules, so it is
+# left out.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 15
+export DETAILED_ROUTE_END_ITERATION = 3
 # The kit has no antenna diode, so the loop after detailed routing only
 # checks the antennas, at 20 minutes a time on the partition. The check is
 # left to sign-off.
