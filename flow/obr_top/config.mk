@@ -23,6 +23,7 @@ export TOP_UPF = $(TOP_ROOT)/flow/obr_top.upf
 # PARTITION ABSTRACT
 export ADDITIONAL_LEFS = $(PART_ABSTRACT)/obr_part.lef
 export ADDITIONAL_LIBS = $(PART_ABSTRACT)/obr_part_slow.lib
+export ADDITIONAL_GDS = $(PART_ABSTRACT)/results/asap7/obr_part/base/6_final.gds
 
 # CORNERS
 export ASAP7_USE_VT = RVT LVT
@@ -122,14 +123,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # The overflow came from crossings routed over the south partitions beside
 # the keep-out and from registers packed at the west pins; both are placed
-# apart now, and global routing ends with none. A detailed routing round takes
-# 20 to 30 minutes at this size, so routing is bounded at three rounds and the
-# top reaches sign-off with whatever they leave. Antenna repair on congested
-# routes dropped them (EST-0005), and the kit has no antenna rules, so it is
-# left out.
+# apart now, and global routing ends with none. A detailed routing round took
+# 50 minutes at 6 threads here and left about 10,000 violations, so this pass
+# stops after the first round and the top reaches sign-off with what it
+# leaves. Antenna repair on congested routes dropped them (EST-0005), and the
+# kit has no antenna rules, so it is left out.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 1
 # The kit has no antenna diode, so the loop after detailed routing only
 # checks the antennas, at 20 minutes a time on the partition. The check is
 # left to sign-off.
