@@ -123,10 +123,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # The overflow came from crossings routed over the south partitions beside
 # the keep-out and from registers packed at the west pins; both are placed
-# apart now, and global routing ends with none. A detailed routing round took
-# 50 minutes at 6 threads here and left about 10,000 violations, so this pass
-# stops after the first round and the top reaches sign-off with what it
-# leaves. Antenna repair on congested routes dropped them (EST-0005), and the
+# apart now, and global routing ends with none. The first detailed routing
+# round took 40 minutes at 9 threads here and left 12,755 violations, so this
+# pass stops after the second round (iterations 0 and 1) and the top reaches
+# sign-off with what it leaves. Antenna repair on congested routes dropped them (EST-0005), and the
 # kit has no antenna rules, so it is left out.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR = 1
