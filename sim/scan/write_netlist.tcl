@@ -38,4 +38,11 @@ if {[info exists ::env(SCAN_SWAP_SI)] && $::env(SCAN_SWAP_SI)} {
   puts "Scan inputs of [[lindex $chain 9] getName] and [[lindex $chain 19] getName] swapped"
 }
 
-write_verilog $::env(SCAN_NETLIST)
+# Fill and decap cells of a routed database have no simulation model.
+set physical {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+  if { [regexp {^(DECAP|FILLER)} $master] } {
+    lappend physical $master
+  }
+}
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
