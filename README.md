@@ -22,80 +22,80 @@ Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. This pass took both levels through scan
-insertion and clock trees. The partition is routed with no routing violation
-and its GDS is written; no full sign-off run was made at either level. The top reached global routing with overflow, and its detailed
-routing, GDS and sign-off run are not done. RTL freeze is not declared,
-because two RTL changes found in this pass are still to be made (see below).
+The design is not signed off. Both levels are routed to GDS at full size on
+the frozen RTL, and each has had a full sign-off run.
+
+RTL freeze is declared at bd8dfdf (the partition's files last changed in
+48dde35). Later commits change flows, constraints, records and documents only.
 
 Figures are from the commit and run named; the runs are recorded in `runs/`.
 Timing is at SS (0.63 V, 100 C) with 5% OCV, the 10% derate on the
-typical-only SRAM views and 33 ps of setup uncertainty; hold is at FF. Figures
-marked "est." use placement parasitics.
+typical-only SRAM views and 33 ps of setup uncertainty; hold is at FF.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| obr_part setup | 1.111 ns at SS | routed: WNS -18.4 ps, TNS -209 ps on 30 of 14,528 endpoints | d107077, signoff_part_1 (signoff slack) |
-| obr_part hold | met at FF | routed: -8.0 ps on 4 endpoints (L SRAM write data), func and shift; 3,522 hold buffers | d107077, signoff_part_1 |
-| obr_part sign-off checks | SIGNOFF PASS | 10 of 14 checks run passed (placement, macros, grid, routing, parasitics, corners, size, sdc, constrained, exceptions); slack, clocks (64.5 ps clock transition on 3 pins against 60), electrical and structure failed; structure passed after its allow list; antenna, drc, lvs, power, ir, gatesim, equiv, rtl, crossings not run | d107077, signoff_part_1 |
-| obr_part routing | no overflow, no DRC | global route 0 overflow; detailed route 0 violations (first pass 11,691, 2 h at 6 threads); GDS written | d107077, part_route_1 |
-| obr_part electrical | Liberty limits met | scan_en reaches 6,974 scan flops unbuffered (292 ns transition) | d107077, signoff_part_1 |
-| obr_top setup | 1.111 ns at SS | WNS -192.2 ps, TNS -2,966 ps after the tree (est.), all in u_return_3 | d107077 with the flows of b054be0, top_route_1 |
-| obr_top hold | met at FF | +15.0 ps after repair (est.), 1,529 hold buffers | top_route_1 |
-| obr_top routing | no overflow, no DRC | global route overflow 695 (5 rounds), 188 at best (60 rounds); not detailed-routed | top_route_1 |
-| events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels, every own slot live | d107077, signoff bench |
-| back-to-back events on one level | one every 8 cycles | 4.00 cycles at both levels | d107077, signoff bench |
-| own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3) | d107077, obr_top_tb own_latency |
-| partition cells (estimate) | 24,000 | 49,303 synthesized, 51,281 after the tree (OWN_SLOTS = 8) | d107077, part_route_1 |
-| top cells (estimate) | 12,000 | 22,493 placed with scan | top_route_1 |
-| partition utilization | 54% | 54.22% placed, 56.03% after the tree (cells, taps and SRAMs over the 220 x 110 um core); 56% routed (design area 13,482 um2) | phys_scripts_1, part_route_1 |
-| SLVT share | at most 32% of cells | 8.12% (partition after the tree), 0% (top placed), 7.70% over the chip | phys_scripts_1 |
-| static IR drop at 1.25 times peak load | 3% per rail, 0.75% of it the partition's | partition VDD 0.735%, top VDD_SW 3.87% against 2.25% (est., tree and placed databases) | phys_scripts_1 |
-| line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.3% and 99.5% | 3c392e2, verification_1 |
-| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 19 of 20; obr_top 29 of 30 and 17 of 20 | 3c392e2, verification_1 |
-| scan chains | every chain flushes, rail on and off | partition 4 chains (1,744, 1,744, 1,744, 1,741); top 36 chains with VDD_SW on, 20 live with it off | simulation_1 |
-| four-state simulation | no control output unknown after reset | not run: Icarus 13 cannot compile the RTL | simulation_1 |
+| obr_part sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; ir fails (0.651% against 0.6%); electrical open (26 pins up to 32 ps over the 320 ps slew limit) | b65dc0d (layout of 9fa3bae), signoff_part_2 |
+| obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +9.1 ps, hold +2.7 ps, func and shift, every corner (sign-off, extracted) | signoff_part_2 |
+| obr_part routing | no overflow, no DRC | 0 overflow; 0 detailed-routing violations (70 min at 10 threads); sign-off drc passes | part_route_2, signoff_part_2 |
+| obr_part outline | 54% utilization | 54.13% placed (220 x 110 um), 56% routed (13,481 um2 design area) | phys_2, part_route_2 |
+| obr_top sign-off | SIGNOFF PASS | FAIL: 16 checks pass (lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, placement, grid, parasitics, corners, power, exceptions, sdc); structure, crossings, electrical, slack, macros, clocks, constrained and ir fail; routing, drc, lvs, levels and goals had not finished when the session's runs ended (see the record) | 315614e (layout of 4aff6b5), signoff_top_1 |
+| obr_top setup and hold | 1.111 ns at SS, hold at FF | setup -161 ps (611 endpoints, from the west reset copy into merge 0); hold -36 ps func FF at own_ready, -60 ps shift at pready/SI (sign-off, extracted) | signoff_top_1 |
+| obr_top routing | no overflow, no DRC | 0 global overflow (695 before); 3,057 detailed-routing violations after two rounds, 2,532 at the west pins; GDS written | top_route_2 |
+| flat timing | setup and hold met across the hierarchy | script ran at both modes and corners and fails: 1,731 drivers without parasitics | phys_2 |
+| events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels | signoff bench, signoff_part_2, signoff_top_1 |
+| back-to-back events on one level | one every 8 cycles | 4.00 cycles | signoff bench |
+| own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3) | obr_top_tb own_latency |
+| partition cells (estimate) | 24,000 | 49,070 synthesized | signoff_part_2 |
+| static IR drop at 1.25 times peak load | 3% per rail, 0.75% of it the partition's | partition VDD 0.813% (own script; sign-off 0.651% at the workload against 0.6%), top VDD_SW 3.83%, VDD 3.55% (own script); sign-off at the workload VDD_SW 3.26%, VDD 2.97%, VSS 3.41% against 1.8% | phys_2, signoff_part_2, signoff_top_1 |
+| clock latency and skew | not specified | partition 0.253 to 0.296 ns at SS, 0.150 to 0.192 ns at FF, 43 ps of skew (own script); top port skew 58.6 ps against 55.6 ps on 25 port registers (sign-off) | phys_2 |
+| line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | signoff_part_2, signoff_top_1 |
+| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20 | signoff_part_2, signoff_top_1 |
+| scan chains | every chain flushes, rail on and off | partition 4 chains; top 36 chains with VDD_SW on, 20 live with it off | simulation_1 (layouts of the first pass) |
+| four-state simulation | no control output unknown after reset | passes at both levels on the RTL (Icarus 13) | 48dde35, `make fourstate` |
 
-CI (`make test`) passed on b054be0 from a clean clone with an empty HOME in
-38 minutes.
+CI (`make test`) passed on 43f8104 from a clean clone with an empty HOME in
+38 minutes. It passed again on 4aff6b5 (40 minutes); later commits change records, pending rows, documents, a configuration comment and the scan simulation's netlist writer.
 
 ## What is open
 
-- Top routing. Global routing overflows at the edge of the keep-out around
-  the domain boundary (gcells with no capacity) and at the west feed pins.
-  The top has no detailed route, GDS or sign-off run (top_route_1).
-- Top setup: u_return_3 misses by 192 ps on the east partitions' cfg_ack and
-  credit returns, which cross about 450 um through the clamps and the return
-  OR tree in one cycle. The fix is RTL: a register behind the east clamps.
-- Four-state simulation: Icarus 13 rejects five constructs in the RTL (a loop
-  variable selecting a packed array's outer dimension followed by a second
-  select, and an enum ternary). The equivalent rewrite is in
-  `sim/fourstate/icarus_rtl.patch`, and both levels pass the four-state
-  simulation with it. It changes the partition's netlist (48,512 against
-  49,303 cells), so it waits for the next full run. `make fourstate` fails
-  until then.
-- Top VDD_SW drop is over its share on the estimate (3.87% against 2.25%).
-- The partition is about twice the specification's estimate of 24,000 cells,
-  and the top nearly twice its 12,000, with OWN_SLOTS at 8, the lowest accepted
-  value; no function is cut. The locked limits give cells = 48000 and 24000;
-  both are listed in signoff/pending.
-- Event rate in bank-bound cases: 4.6 cycles per event with only even nodes
-  live, and 5.6 to 7.5 on runs of re-queues whose neighbours share one node
-  bank (review findings S6 and C6).
-- The partition's utilization after routing (56%) is outside the 54%
-  window. At the routed area of 13,482 um2 the 54% outline is about
-  224 x 112 um, which gives a die of about 942 x 294 um.
-- The partition misses setup by 18.4 ps and hold by 9.8 ps at the final
-  report, and scan_en needs a buffer tree (repaired in a mode in which it
-  switches). A full `signoff run` of the partition has not run: routing
-  finished at the end of the session, after an hour of the flow's antenna
-  loop, and only the layout, logic and timing checks that finish in minutes
-  were run (signoff_part_1). antenna, drc, lvs, power, ir, gatesim, equiv,
-  rtl and crossings are not run at either level.
-- Flat timing across the hierarchy, the clock skew report and IR drop on the
-  final databases have not run, since the top has no final database.
-- Mutant survivors argued equivalent or unreachable are listed in
-  verification_1; they stay survivors.
+- obr_part: static IR drop is 0.651% against 0.6% at the workload, at a clock
+  leaf buffer in the channel between the H0 and H1 SRAM columns; straps in the
+  SRAM channels are the next grid change. 26 pins exceed the slew limit by up
+  to 32 ps after extraction; the ECO stage does not yet run repair_design.
+- obr_part utilization after routing is 56% at the 220 x 110 um outline. At
+  the routed design area of 13,481 um2, a 54% outline is about 224 x 112 um,
+  which gives a die of about 940 x 293 um (5 um margins, 12 um channels, 60 um
+  spine).
+- obr_top detailed routing was bounded at two rounds and left 3,057
+  violations, 2,532 of them at the west pins. The pins need more room or more
+  layers.
+- obr_top was placed and routed on the partition's tree-stage views and
+  signed off with the final views; sign-off's macros check finds the LEF
+  obstructions changed. The top must be rebuilt on the final views.
+- obr_top timing: setup -161 ps from the west reset copy into merge 0, hold
+  misses at the own-order input and the scan inputs, and 404 pins over the
+  slew limit. The top had no repair after its tree and no ECO.
+- obr_top configuration: the unread inputs (APB byte-address bits, reserved
+  fields) are not yet listed under [[allow]], and the crossings (synchronizers,
+  the APB handshake, resets, scan) have no [[crossing]] entries yet.
+- obr_top static IR: VDD_SW 3.26%, VDD 2.97% and VSS 3.41% against 1.8% at
+  the workload. The mesh over the partitions needs more metal or more feeds.
+- obr_top clock tree: 25 port registers over the port-skew limit and 68 clock
+  pins over 60 ps of transition. A scan input (scan_in[35], the clk_apb
+  chain) is budgeted against clk_core in the SDC.
+- Scan shift simulation on the routed top and the SLVT share on the routed
+  layouts were started but had not finished when the session's runs ended.
+- Flat timing across the hierarchy ran but fails: 1,731 drivers were left
+  without parasitics when the partitions' SPEF was read by instance path, so
+  its slack figures are not usable yet.
+- The own-order rate of one east venue on its 2 own credits (review finding
+  E2), and the bank-bound event rates (S6 and C6).
+- Cells are about twice the estimates (49,070 partition, 22,049 top). The
+  locked cell limits misstate the specification; they stay listed
+  (limits_cells_*).
+- Mutant survivors: partition 25 (argued in Verification 1); top 14, 97, 105
+  and 109 (argued in Verification 1) and 19 and 25 (argued equivalent in
+  signoff_top_1).
 
 ## Tools
 
