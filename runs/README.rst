@@ -148,3 +148,11 @@ Beside the layout runs, three records cover the project's own checks:
 verification_1 (coverage and mutant survivors), simulation_1 (the scan shift
 and four-state simulations) and phys_scripts_1 (utilization, SLVT share,
 clock latency, IR drop and flat timing).
+
+The second pass, on the frozen RTL: part_route_2 (the partition routed to
+GDS with no violation) and signoff_part_2 (its full sign-off run: 26 checks
+pass, ir fails at 0.651% against 0.6%, electrical open); top_route_2 (the top
+to GDS with no global overflow and 3,057 detailed-routing violations after
+two rounds) and signoff_top_1 (its first full sign-off run, which had not
+finished routing, drc, lvs, levels and goals when the session's runs ended);
+phys_2 (the project's own scripts and flat timing on the routed layouts).

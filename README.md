@@ -41,7 +41,7 @@ typical-only SRAM views and 33 ps of setup uncertainty; hold is at FF.
 | obr_top sign-off | SIGNOFF PASS | FAIL: 16 checks pass (lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, placement, grid, parasitics, corners, power, exceptions, sdc); structure, crossings, electrical, slack, macros, clocks, constrained and ir fail; routing, drc, lvs, levels and goals had not finished when the session's runs ended (see the record) | 315614e (layout of 4aff6b5), signoff_top_1 |
 | obr_top setup and hold | 1.111 ns at SS, hold at FF | setup -161 ps (611 endpoints, from the west reset copy into merge 0); hold -36 ps func FF at own_ready, -60 ps shift at pready/SI (sign-off, extracted) | signoff_top_1 |
 | obr_top routing | no overflow, no DRC | 0 global overflow (695 before); 3,057 detailed-routing violations after two rounds, 2,532 at the west pins; GDS written | top_route_2 |
-| flat timing | setup and hold met across the hierarchy | script ran at both modes and corners and fails: 1,731 drivers without parasitics | phys_2 |
+| flat timing | setup and hold met across the hierarchy | script ran (func at SS and FF, shift at SS) and fails: 1,731 drivers without parasitics | phys_2 |
 | events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels | signoff bench, signoff_part_2, signoff_top_1 |
 | back-to-back events on one level | one every 8 cycles | 4.00 cycles | signoff bench |
 | own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3) | obr_top_tb own_latency |
