@@ -15,6 +15,10 @@ IR, VDD              top, final                 2.842%, 3.553% at 1.25 times    
 IR, VDD_SW           top, final                 3.062%, 3.827% at 1.25 times           FAIL, over 2.25%
 flat timing, func    both final netlists, SPEF  1,731 drivers without parasitics       FAIL
 scan shift           partition, final           4 chains of 1,741 flops flush          PASS
+scan shift           top, final, VDD_SW on      all chains flush (14,184 shift cycles)  PASS
+SLVT share           both levels, final         partition 7.90%, top 0.00%, chip 7.43%  PASS
+clock, SS            top, final                 clk_core 0.872 to 0.999 ns, 126 ps     PASS
+clock, FF            top, final                 clk_core 0.518 to 0.622 ns, 104 ps     PASS
 ==================== ========================== ====================================== ========
 
 The partition's figures agree with sign-off's (0.651% drop at the workload,
@@ -29,6 +33,5 @@ figures are not usable yet (-665 ps setup at upd1_data[28] and -804 ps hold
 at own_ready in func at SS, which sign-off at the top does not see at that
 size). The unannotated drivers are the next thing to look at.
 
-Not finished when the session's runs ended: the SLVT share on the routed
-layouts, the top's clock latency script, the shift corners of flat timing
-and the scan shift simulation of the routed top.
+Not finished when the session's runs ended: flat timing in shift at FF,
+and the top's scan shift simulation with VDD_SW off.

@@ -43,9 +43,13 @@ macros       FAIL     the partition's final LEF differs from the tree-stage LEF 
 clocks       FAIL     port skew 58.6 ps against 55.6 on 25 of 1,204 port registers; clock transition up to 143 ps at TT on 68 pins
 constrained  FAIL     clk_core to clk_apb into u_apb_slave.pready/SI has no bound (scan_in[35] is budgeted against clk_core)
 ir           FAIL     VDD_SW 3.26%, VDD 2.97%, VSS 3.41% against 1.8%, worst over the north partitions
+routing      FAIL     4 of 32 items; cut spacing on V2 to V5 and the rest of the 3,057 router violations, most at the west pins
+lvs          FAIL     228 shorts, most between feed or update pins and their neighbours at the west edge; 3,800 n-wells reach no tap
 ============ ======== ===================================================
 
-CHECKS_LATE
+Not finished when the session's runs ended, so the run has no verdict: drc,
+levels, goals and record. The top's row in runs/signoff.csv is therefore not
+written.
 
 Mutant survivors 19 and 25 are new to the top's draw. Both are equivalent:
 

@@ -37,8 +37,9 @@ typical-only SRAM views and 33 ps of setup uncertainty; hold is at FF.
 | obr_part sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; ir fails (0.651% against 0.6%); electrical open (26 pins up to 32 ps over the 320 ps slew limit) | b65dc0d (layout of 9fa3bae), signoff_part_2 |
 | obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +9.1 ps, hold +2.7 ps, func and shift, every corner (sign-off, extracted) | signoff_part_2 |
 | obr_part routing | no overflow, no DRC | 0 overflow; 0 detailed-routing violations (70 min at 10 threads); sign-off drc passes | part_route_2, signoff_part_2 |
+| SLVT share | at most 32% of cells | partition 7.90%, top 0.00%, chip 7.43% (routed) | phys_2 |
 | obr_part outline | 54% utilization | 54.13% placed (220 x 110 um), 56% routed (13,481 um2 design area) | phys_2, part_route_2 |
-| obr_top sign-off | SIGNOFF PASS | FAIL: 16 checks pass (lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, placement, grid, parasitics, corners, power, exceptions, sdc); structure, crossings, electrical, slack, macros, clocks, constrained and ir fail; routing, drc, lvs, levels and goals had not finished when the session's runs ended (see the record) | 315614e (layout of 4aff6b5), signoff_top_1 |
+| obr_top sign-off | SIGNOFF PASS | FAIL: 16 checks pass (lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, placement, grid, parasitics, corners, power, exceptions, sdc); structure, crossings, electrical, slack, macros, clocks, constrained, ir, routing and lvs fail; drc, levels and goals had not finished when the session's runs ended, so the run has no verdict | 315614e (layout of 4aff6b5), signoff_top_1 |
 | obr_top setup and hold | 1.111 ns at SS, hold at FF | setup -161 ps (611 endpoints, from the west reset copy into merge 0); hold -36 ps func FF at own_ready, -60 ps shift at pready/SI (sign-off, extracted) | signoff_top_1 |
 | obr_top routing | no overflow, no DRC | 0 global overflow (695 before); 3,057 detailed-routing violations after two rounds, 2,532 at the west pins; GDS written | top_route_2 |
 | flat timing | setup and hold met across the hierarchy | script ran (func at SS and FF, shift at SS) and fails: 1,731 drivers without parasitics | phys_2 |
@@ -47,10 +48,10 @@ typical-only SRAM views and 33 ps of setup uncertainty; hold is at FF.
 | own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3) | obr_top_tb own_latency |
 | partition cells (estimate) | 24,000 | 49,070 synthesized | signoff_part_2 |
 | static IR drop at 1.25 times peak load | 3% per rail, 0.75% of it the partition's | partition VDD 0.813% (own script; sign-off 0.651% at the workload against 0.6%), top VDD_SW 3.83%, VDD 3.55% (own script); sign-off at the workload VDD_SW 3.26%, VDD 2.97%, VSS 3.41% against 1.8% | phys_2, signoff_part_2, signoff_top_1 |
-| clock latency and skew | not specified | partition 0.253 to 0.296 ns at SS, 0.150 to 0.192 ns at FF, 43 ps of skew (own script); top port skew 58.6 ps against 55.6 ps on 25 port registers (sign-off) | phys_2 |
+| clock latency and skew | not specified | partition 0.253 to 0.296 ns at SS, 0.150 to 0.192 ns at FF, 43 ps of skew; top clk_core 0.872 to 0.999 ns at SS, 126 ps of skew (own script); top port skew 58.6 ps against 55.6 ps on 25 port registers (sign-off) | phys_2 |
 | line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | signoff_part_2, signoff_top_1 |
 | mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20 | signoff_part_2, signoff_top_1 |
-| scan chains | every chain flushes, rail on and off | partition 4 chains; top 36 chains with VDD_SW on, 20 live with it off | simulation_1 (layouts of the first pass) |
+| scan chains | every chain flushes, rail on and off | routed partition 4 chains of 1,741; routed top all chains with VDD_SW on (off not rerun) | phys_2; simulation_1 for VDD_SW off on the first pass |
 | four-state simulation | no control output unknown after reset | passes at both levels on the RTL (Icarus 13) | 48dde35, `make fourstate` |
 
 CI (`make test`) passed on 43f8104 from a clean clone with an empty HOME in
@@ -83,8 +84,10 @@ CI (`make test`) passed on 43f8104 from a clean clone with an empty HOME in
 - obr_top clock tree: 25 port registers over the port-skew limit and 68 clock
   pins over 60 ps of transition. A scan input (scan_in[35], the clk_apb
   chain) is budgeted against clk_core in the SDC.
-- Scan shift simulation on the routed top and the SLVT share on the routed
-  layouts were started but had not finished when the session's runs ended.
+- obr_top routing and lvs: 228 shorts at the west pins and 3,800 n-wells
+  without a tap; drc, levels and goals of the top's run did not finish.
+- The top's scan shift simulation with VDD_SW off did not finish on the
+  routed top (it passes with VDD_SW on).
 - Flat timing across the hierarchy ran but fails: 1,731 drivers were left
   without parasitics when the partitions' SPEF was read by instance path, so
   its slack figures are not usable yet.
