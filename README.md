@@ -23,7 +23,10 @@ Run records are in `runs/`.
 ## Status
 
 The design is not signed off. Both levels are routed to GDS at full size on
-the frozen RTL, and each has had a full sign-off run.
+the frozen RTL. The partition's full sign-off run finished (FAIL on ir alone,
+electrical open). The top's full run reported every check but drc, levels
+and goals before the session's runs ended, so it has no verdict, and the top
+still has routing violations at its west pins.
 
 RTL freeze is declared at bd8dfdf (the partition's files last changed in
 48dde35). Later commits change flows, constraints, records and documents only.
