@@ -104,7 +104,7 @@ part-final: $(PART_RESULTS)/6_final.odb
 PART_ECO_PARASITICS ?= $(CURDIR)/build/signoff/part_eco/parasitics
 
 # Flat timing read hold inside a block 4 to 6 ps worse than the block alone.
-PART_ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_part_flow.sdc
+PART_ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_part_flow.sdc
 
 .PHONY: part-eco
 part-eco:

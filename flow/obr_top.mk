@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 TOP_CONFIG ?= flow/obr_top/config.mk
 TOP_BUILD ?= build/obr_top
-TOP_ROUTE_CORES ?= 6
+TOP_ROUTE_CORES ?= 8
 TOP_PART_ABSTRACT ?= build/obr_part
 TOP_RTL ?= rtl/part/obr_pkg.sv $(sort $(wildcard rtl/top/*.sv)) \
 	rtl/lib/obr_clamp.sv rtl/lib/obr_clock_gate.sv rtl/lib/obr_sync.sv \
@@ -99,7 +99,7 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
 # sign-off's extraction of it (the parasitics folder of a sign-off run), and
 # the finishing stage runs again on the result.
 TOP_ECO_PARASITICS ?= $(CURDIR)/build/signoff/top_eco/parasitics
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc
 
 .PHONY: top-eco
 top-eco:

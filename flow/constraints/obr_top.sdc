@@ -42,13 +42,28 @@ set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # SCAN PORTS
 # Scan ports reach partition pins and top registers in every mode, so they
-# keep the feed and update budgets here.
+# keep the feed and update budgets here. Chains 0 to 34 are clocked by
+# clk_core; chain 35 holds the clk_apb registers, so its ports are budgeted
+# against clk_apb, as in shift mode.
+set apb_edge [at_mean_arrival clk_apb]
+set core_bits {}
+for { set bit 0 } { $bit < 35 } { incr bit } {
+  lappend core_bits $bit
+}
+set core_scan_in [get_ports [lmap bit $core_bits { format {scan_in[%d]} $bit }]]
+set core_scan_out [get_ports [lmap bit $core_bits { format {scan_out[%d]} $bit }]]
+set apb_scan_in [get_ports {scan_in[35]}]
+set apb_scan_out [get_ports {scan_out[35]}]
+set_input_delay {*}$core_edge -max 500 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 445 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$apb_edge -max 500 $apb_scan_in
+set_input_delay {*}$apb_edge -min 0 $apb_scan_in
+set_output_delay {*}$apb_edge -max 445 $apb_scan_out
+set_output_delay {*}$apb_edge -min 0 $apb_scan_out
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_edge -max 500 $scan_inputs
-set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max 445 $scan_outputs
-set_output_delay {*}$core_edge -min 0 $scan_outputs
 
 # Chains run from the north pins to partitions up to 600 um away without a
 # register. They carry data only in shift mode, whose 10 ns period times
@@ -58,8 +73,6 @@ set_false_path -setup -from $scan_inputs
 set_false_path -setup -to $scan_outputs
 
 # CLK_APB PORTS
-set apb_edge [at_mean_arrival clk_apb]
-
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_input_delay {*}$apb_edge -max 5000 $apb_inputs
 set_input_delay {*}$apb_edge -min 0 $apb_inputs

@@ -29,7 +29,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Slew and capacitance first: the flow repaired them against its own
+# estimates, and after extraction 26 of the partition's pins exceeded the
+# 320 ps slew limit by up to 32 ps (signoff_part_2).
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
 detailed_placement
@@ -71,6 +75,7 @@ global_connect
 # RESULT
 estimate_parasitics -global_routing
 puts "ECO: after repair, on global-route estimates"
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

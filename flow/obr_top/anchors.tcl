@@ -11,9 +11,13 @@ proc edge { name side } {
 # spreads a stage along the whole path, and its region fences diverge here.
 # Stage 1 stands below the control pins, stage 2 and the second return stage
 # west of the keep-out, stage 3, the third return stage and the east copies
-# of the isolation and clock enables east of it, and merge 0, the update 1
-# port register and the input buffers at the west end. Left free, the east copies settle near
-# the sequencer, 200 um west of the keep-out.
+# of the isolation and clock enables east of it. The port registers (feed and
+# own-order skid entries, the update 1 port register) take the first 90 um of
+# the spine from the west edge, and merge 0 the next 90 um. Left free, the
+# east copies settle near the sequencer, 200 um west of the keep-out.
+# With merge 0 and the port registers together in the first 80 um, that
+# stretch held half of the spine's cells at up to 49% of its area, and
+# detailed routing left 2,659 of its 3,057 violations there (top_route_2).
 # The stages either side of the keep-out take only the rows beside the
 # corridor above it. Spread over the whole spine, half of their crossings
 # started level with the keep-out, and global routing took them over the
@@ -28,8 +32,9 @@ set keepout_left [expr { $boundary_centre - 20.0 }]
 set keepout_right [expr { $boundary_centre + 20.0 }]
 set corridor_bottom [expr { $spine_bottom + 40.0 }]
 set anchors [list \
-  [list $west_end [expr { $west_end + 80.0 }] $spine_bottom $spine_top] \
-    {u_merge_0.* u_upd1_port.* g_feed*.u_feed_steer.entry_q* u_own_steer.entry_q*} \
+  [list $west_end [expr { $west_end + 90.0 }] $spine_bottom $spine_top] \
+    {u_upd1_port.* g_feed*.u_feed_steer.entry_q* u_own_steer.entry_q*} \
+  [list [expr { $west_end + 90.0 }] [expr { $west_end + 180.0 }] $spine_bottom $spine_top] {u_merge_0.*} \
   [list [expr { $control_centre - 20.0 }] [expr { $control_centre + 20.0 }] $spine_bottom $spine_top] {u_stage_1.*} \
   [list [expr { $keepout_left - 45.0 }] [expr { $keepout_left - 5.0 }] $corridor_bottom $spine_top] \
     {u_stage_2.* u_return_2.*} \

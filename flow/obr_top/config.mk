@@ -117,20 +117,19 @@ export SETUP_SLACK_MARGIN = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/grt_pre.tcl
-# The tree stage's repair stops at its buffer limit (RSZ-0060) while the top
-# misses timing by 400 ps on its return paths, so this pass routes without a
-# second repair.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing repairs slew, setup and hold again on its own estimates:
+# the top met setup after its tree (top_route_2), and sign-off then found
+# setup, hold and slew misses that no later stage had repaired.
 # The overflow came from crossings routed over the south partitions beside
 # the keep-out and from registers packed at the west pins; both are placed
-# apart now, and global routing ends with none. The first detailed routing
-# round took 40 minutes at 9 threads here and left 12,755 violations, so this
-# pass stops after the second round (iterations 0 and 1) and the top reaches
-# sign-off with what it leaves. Antenna repair on congested routes dropped them (EST-0005), and the
-# kit has no antenna rules, so it is left out.
+# apart now, and global routing ends with none. Antenna repair on congested
+# routes dropped them (EST-0005), and the kit has no antenna rules, so it is
+# left out.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing is bounded, so that a run that does not converge still
+# reaches a database; its log gives the rounds it took and what it left.
+export DETAILED_ROUTE_END_ITERATION = 14
 # The kit has no antenna diode, so the loop after detailed routing only
 # checks the antennas, at 20 minutes a time on the partition. The check is
 # left to sign-off.
