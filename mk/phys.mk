@@ -203,6 +203,7 @@ phys-selftest:
 	  $(PHYS_SELFTEST_SAIF) > $(PHYS_SELFTEST)/partial.saif
 	$(call phys_expect_fail,partial_activity,phys-ir,PHYS_IR_LEVELS=part PHYS_IR_PART=$(PHYS_SELFTEST_IR) PHYS_PART_ACTIVITY=$(PHYS_SELFTEST)/partial.saif,^FAIL ir: the activity covers)
 	$(call phys_expect_fail,missing_netlist,flat-timing,FLAT_PART_NETLIST=$(PHYS_SELFTEST)/missing.v,^FAIL flat .* FLAT_PART_NETLIST .* does not exist)
+	$(call phys_expect_fail,no_partition_nets,flat-timing,FLAT_PART_SPEF=tests/cases/flat_no_nets.spef,^FAIL flat .* drivers with loads have no parasitics)
 	@echo "phys-selftest: every check fails on its bad input"
 
 # PLACED NETLISTS

@@ -28,6 +28,55 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# CLOCK BUFFERS AT ROW ENDS
+# Rows that end at an SRAM's halo are fed only by the M5 straps over them. A
+# clock buffer past the last strap draws its current through microns of M1
+# and M2 rail: clkbuf_leaf_29, 3.3 um from its strap, dropped 0.65% against
+# 0.6% (signoff_part_2). Such buffers move onto the nearest strap.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if { [$box isVia] || [[$box getTechLayer] getName] ne "M5" } {
+      continue
+    }
+    lappend straps [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMin] [$box yMax]]
+  }
+}
+set row_end [ord::microns_to_dbu 3.0]
+set reach [ord::microns_to_dbu 1.5]
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf* [$inst getName]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] != [$box yMin] || [$row_box xMin] > $centre || [$row_box xMax] < $centre } {
+      continue
+    }
+    if { [$row_box xMax] - [$box xMax] > $row_end && [$box xMin] - [$row_box xMin] > $row_end } {
+      break
+    }
+    set nearest ""
+    foreach strap $straps {
+      lassign $strap x low high
+      if { $low > [$box yMin] || $high < [$box yMax] || $x < [$row_box xMin] || $x > [$row_box xMax] } {
+        continue
+      }
+      if { $nearest eq "" || abs($x - $centre) < abs($nearest - $centre) } {
+        set nearest $x
+      }
+    }
+    if { $nearest ne "" && abs($nearest - $centre) > $reach } {
+      $inst setLocation [expr { [$box xMin] + $nearest - $centre }] [$box yMin]
+      $inst setPlacementStatus PLACED
+      puts "ECO: [$inst getName] moves onto the strap at [ord::dbu_to_microns $nearest] um"
+    }
+    break
+  }
+}
+
 # REPAIR
 # Slew and capacitance first: the flow repaired them against its own
 # estimates, and after extraction 26 of the partition's pins exceeded the
@@ -41,7 +90,7 @@ check_placement -verbose
 
 # CHANGED NETS
 # Nets on a new, moved or resized cell lose their wires, so that the router
-# connects them again. Supply and clock nets keep theirs.
+# connects them again. Supply nets keep theirs.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -51,7 +100,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] in {SIGNAL} } {
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
       dict set changed [$net getName] $net
     }
   }

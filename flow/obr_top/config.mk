@@ -103,11 +103,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # out to the die edge, up to 110 um from any row, and the dummy loads with
 # them. Left where they fall, the legalizer moves them into the nearest spine
 # or channel rows.
-# Clusters by capacitance alone gave leaves that drove registers 110 um apart,
-# and repair left hold at -59 ps behind them. With clusters of 20 sinks and a
-# 25 um diameter and balanced levels, hold repair closed at the tree stage.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
-                  -balance_levels -repair_clock_nets -no_obstruction_aware -dont_use_dummy_load
+# Clusters of 20 sinks within 25 um (top_route_2) still gave leaves that
+# spanned up to 218 um where the spine holds few registers, and sign-off then
+# read 143 ps of clock transition at their sinks. On the same placed database
+# the tree builder's own clustering gave 182 leaves against 232, 8 of them
+# over 50 um across against 16, the widest 168 um. Hold repair after it
+# stopped at one scan input, at -28 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -dont_use_dummy_load
 # Extraction after routing cost the partition 25 ps of setup against the tree
 # stage's estimate, so the top repairs setup with a margin.
 export HOLD_SLACK_MARGIN = 15

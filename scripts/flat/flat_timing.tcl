@@ -77,11 +77,50 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_propagated_clock [all_clocks]
 
 # ANNOTATION
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-if {$with_spef && ![regexp {Found 0 unannotated drivers} $annotation]} {
-  set unannotated [regexp -inline {Found \d+ unannotated drivers} $annotation]
-  puts "FAIL flat $label: $unannotated"
+# A driver with no load (an unread input, an SRAM's unused data bits, a
+# dummy clock load) has no net in an extraction, and the timer lists it as
+# unannotated. Only drivers with a load count.
+proc leaf_loads {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return -1
+  }
+  set count 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {$other ne $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr count
+    }
+  }
+  $connected finish
+  return $count
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unloaded 0
+set loaded {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set loads [leaf_loads $name]
+  if {$loads < 0} {
+    stop "the timer lists $name as unannotated, and it is no pin"
+  }
+  if {$loads == 0} {
+    incr unloaded
+  } else {
+    lappend loaded $name
+  }
+}
+puts "Unannotated drivers: [llength $loaded] with loads, $unloaded without"
+if {$with_spef && [llength $loaded] > 0} {
+  foreach name [lrange $loaded 0 19] {
+    puts "  unannotated: $name"
+  }
+  puts "FAIL flat $label: [llength $loaded] drivers with loads have no parasitics"
   set annotation_failed 1
 }
 
