@@ -130,14 +130,18 @@ phys-ir:
 	done
 
 # FLAT TIMING
-# One sta session for each mode and corner. The final netlists and their
-# extracted parasitics are required. For a development run on placed
-# netlists, set FLAT_TOP_SPEF and FLAT_PART_SPEF empty; that run fails.
+# One sta session for each mode and corner, on the netlists and the
+# extraction of each level's sign-off run, the slow corner's parasitics for
+# the slow libraries and the fast corner's for the fast ones. For a
+# development run on placed netlists, set FLAT_TOP_SPEF and FLAT_PART_SPEF
+# empty; that run fails.
 FLAT_OUT          ?= $(PHYS_OUT)/flat
-FLAT_TOP_NETLIST  ?= $(PHYS_TOP_V)
-FLAT_PART_NETLIST ?= $(PHYS_PART_V)
-FLAT_TOP_SPEF     ?= $(PHYS_TOP_SPEF)
-FLAT_PART_SPEF    ?= $(PHYS_PART_SPEF)
+FLAT_TOP_NETLIST  ?= build/signoff/obr_top/layout/final.v
+FLAT_PART_NETLIST ?= build/signoff/obr_part/layout/final.v
+FLAT_TOP_SPEF     ?= build/signoff/obr_top/parasitics/CORNER.spef
+FLAT_PART_SPEF    ?= build/signoff/obr_part/parasitics/CORNER.spef
+FLAT_EXTRACTION_slow = SS
+FLAT_EXTRACTION_fast = FF
 FLAT_PATHS        ?= 20
 FLAT_ENDPOINTS    ?= 2000
 FLAT_SDC_func     ?= flow/constraints/obr_top.sdc
@@ -146,7 +150,8 @@ FLAT_SDC_shift    ?= flow/constraints/obr_top_shift.sdc
 define flat_run
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_LIBS="$(PHYS_LIBS_$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
-	  FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF="$(FLAT_PART_SPEF)" \
+	  FLAT_TOP_SPEF="$(subst CORNER,$(FLAT_EXTRACTION_$(2)),$(FLAT_TOP_SPEF))" \
+	  FLAT_PART_SPEF="$(subst CORNER,$(FLAT_EXTRACTION_$(2)),$(FLAT_PART_SPEF))" \
 	  FLAT_PATHS=$(FLAT_PATHS) FLAT_ENDPOINTS=$(FLAT_ENDPOINTS) FLAT_REPORTS=$(FLAT_OUT) \
 	  $(PHYS_STA) scripts/flat/flat_timing.tcl > $(FLAT_OUT)/$(1).$(2).log 2>&1 || true
 	@grep -E '^(Linked|Worst setup|  m(ax|in):|PASS|FAIL|Error)' $(FLAT_OUT)/$(1).$(2).log || echo "FAIL flat $(1) $(2): no verdict"

@@ -69,7 +69,16 @@ if {$with_spef} {
 # partitions by 10% as timing views, which does not apply to their cells
 # here, so they go back to the 5% of the partition's own SDC. The SRAMs keep
 # their 10%, as they have a typical view only.
+# The SDC budgets its ports against the clock's mean arrival, which it
+# measures on the built tree. In the flat netlist that mean takes in the
+# partitions' registers too, about a partition's insertion delay later than
+# the top's own registers that the top's sign-off counts from. Port paths are
+# therefore left to the top's own timing, and flat timing judges the paths
+# between registers, across the hierarchy.
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
 set_timing_derate -early -cell_delay 0.95 $copies
 set_timing_derate -late -cell_delay 1.05 $copies
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
