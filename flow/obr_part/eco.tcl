@@ -85,7 +85,24 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
+
+# LEGALIZATION
+# Cells that neither moved nor changed size stay where they are. Moved under
+# the wires of untouched nets, a flop lost its pins' access points, and the
+# router stopped (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # CHANGED NETS
@@ -115,8 +132,45 @@ puts "ECO: [dict size $changed] nets lost their wires"
 global_route -end_incremental -allow_congestion
 
 # ROUTING
+# A pin left without an access point stops the router (DRT-1231). The nets of
+# every cell within 2 um of a changed cell then lose their wires as well,
+# and the router runs once more.
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+if { [catch { detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1 } message] } {
+  puts "ECO: detailed routing stopped: $message"
+  set margin [ord::microns_to_dbu 2.0]
+  set areas {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      set box [$inst getBBox]
+      lappend areas [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
+                          [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
+    }
+  }
+  set nearby {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area left bottom right top
+      if { [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+            dict set nearby [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  foreach net [dict values $nearby] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: [dict size $nearby] nets beside the changed cells lost their wires"
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
