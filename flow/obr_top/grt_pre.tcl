@@ -10,3 +10,14 @@ proc global_route {args} {
   }
   orfs_global_route {*}$args
 }
+
+# HOLD REPAIR LIMIT
+# After global routing, hold repair spent 130 rounds on one endpoint that it
+# could not close (-2.3 ps), inserting buffers and gaining nothing. Setup is
+# repaired as before, and hold stops after 250 rounds; the ECO stage repairs
+# what is left against the extraction.
+rename repair_timing_helper orfs_repair_timing_helper
+proc repair_timing_helper { args } {
+  orfs_repair_timing_helper -setup {*}$args
+  orfs_repair_timing_helper -hold -max_iterations 250 {*}$args
+}
