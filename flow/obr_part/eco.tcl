@@ -132,10 +132,13 @@ puts "ECO: [dict size $changed] nets lost their wires"
 global_route -end_incremental -allow_congestion
 
 # ROUTING
-# A pin left without an access point stops the router (DRT-1231). The nets of
-# every cell within 2 um of a changed cell then lose their wires as well,
+# Access points are found for every pin on the new placement first, as the
+# flow's routing stage does. Without that, the router stopped twice on a scan
+# flop's SE pin with no access point (DRT-1231). If it stops so anyway, the
+# nets of every cell within 2 um of a changed cell lose their wires as well,
 # and the router runs once more.
 set_propagated_clock [all_clocks]
+pin_access
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 if { [catch { detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1 } message] } {
   puts "ECO: detailed routing stopped: $message"
