@@ -11,13 +11,13 @@ proc global_route {args} {
   orfs_global_route {*}$args
 }
 
-# HOLD REPAIR LIMIT
-# After global routing, hold repair spent 130 rounds on one endpoint that it
-# could not close (-2.3 ps), inserting buffers and gaining nothing. Setup is
-# repaired as before, and hold stops after 250 rounds; the ECO stage repairs
-# what is left against the extraction.
+# SETUP REPAIR ONLY
+# After global routing, hold repair spent over 130 rounds on one endpoint
+# that it could not close (-2.3 ps), inserting buffers and gaining nothing,
+# and -max_iterations did not bound it. This stage repairs setup only; hold
+# was repaired after the tree and is repaired again by the ECO stage against
+# the extraction.
 rename repair_timing_helper orfs_repair_timing_helper
 proc repair_timing_helper { args } {
   orfs_repair_timing_helper -setup {*}$args
-  orfs_repair_timing_helper -hold -max_iterations 250 {*}$args
 }
