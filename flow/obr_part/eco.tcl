@@ -132,47 +132,57 @@ puts "ECO: [dict size $changed] nets lost their wires"
 global_route -end_incremental -allow_congestion
 
 # ROUTING
-# Access points are found for every pin on the new placement first, as the
-# flow's routing stage does. Without that, the router stopped twice on a scan
-# flop's SE pin with no access point (DRT-1231). If it stops so anyway, the
-# nets of every cell within 2 um of a changed cell lose their wires as well,
-# and the router runs once more.
+# The router can stop on a pin that has no access point (DRT-1231), also on
+# cells that the ECO did not touch: it did so on SE pins of scan flops. The
+# stage then reads the pins that its log names, frees the wires of every net
+# on those cells and on their neighbours within 1 um, and routes again, five
+# times at most. The router's own log of this stage is 5_4_eco_route.log.
 set_propagated_clock [all_clocks]
-pin_access
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-if { [catch { detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1 } message] } {
-  puts "ECO: detailed routing stopped: $message"
-  set margin [ord::microns_to_dbu 2.0]
-  set areas {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]] } {
-      set box [$inst getBBox]
-      lappend areas [list [expr { [$box xMin] - $margin }] [expr { [$box yMin] - $margin }] \
-                          [expr { [$box xMax] + $margin }] [expr { [$box yMax] + $margin }]]
-    }
+set route_log $::env(LOG_DIR)/5_4_eco_route.log
+file delete $route_log
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { tee -file $route_log -append \
+                      [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1] } message] } {
+    break
   }
-  set nearby {}
-  foreach inst [$block getInsts] {
+  puts "ECO: detailed routing stopped: $message"
+  if { $attempt == 5 || ![file exists $route_log] } {
+    error "ECO: detailed routing stopped $attempt times: $message"
+  }
+  set log [open $route_log]
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does} [read $log]]]
+  close $log
+  if { [llength $pins] == 0 } {
+    error "ECO: detailed routing stopped, and its log names no pin without access: $message"
+  }
+  set margin [ord::microns_to_dbu 1.0]
+  set nets {}
+  foreach match $pins {
+    regexp {Pin (\S+) does} $match -> pin
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "ECO: the router names $pin, which is on no cell"
+    }
     set box [$inst getBBox]
-    foreach area $areas {
-      lassign $area left bottom right top
-      if { [$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top } {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
-            dict set nearby [$net getName] $net
-          }
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if { [$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+           || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin } {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+          dict set nets [$net getName] $net
         }
-        break
       }
     }
   }
-  foreach net [dict values $nearby] {
+  foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "ECO: [dict size $nearby] nets beside the changed cells lost their wires"
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+  puts "ECO: [llength $pins] pins without access, [dict size $nets] nets around them lost their wires"
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
