@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 # Rows that end at an SRAM's halo are fed only by the M5 straps over them. A
 # clock buffer past the last strap draws its current through microns of M1
 # and M2 rail: clkbuf_leaf_29, 3.3 um from its strap, dropped 0.65% against
-# 0.6% (signoff_part_2). Such buffers move onto the nearest strap.
+# 0.6% (signoff_part_2). Such leaf buffers move onto the nearest strap.
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -45,7 +45,7 @@ foreach swire [[$block findNet VDD] getSWires] {
 set row_end [ord::microns_to_dbu 3.0]
 set reach [ord::microns_to_dbu 1.5]
 foreach inst [$block getInsts] {
-  if { ![string match clkbuf* [$inst getName]] } {
+  if { ![string match clkbuf_leaf_* [$inst getName]] } {
     continue
   }
   set box [$inst getBBox]
@@ -83,8 +83,10 @@ foreach inst [$block getInsts] {
 # 320 ps slew limit by up to 32 ps (signoff_part_2).
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+# Buffer removal merges nets that incremental global routing then cannot
+# find (GRT-0013 on the top), so repair keeps the buffers it has.
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -repair_tns 100 -verbose
+  -repair_tns 100 -skip_buffer_removal -verbose
 
 # LEGALIZATION
 # Cells that neither moved nor changed size stay where they are. Moved under
