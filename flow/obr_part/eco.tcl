@@ -101,7 +101,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# The top's repair buffers can fall over a partition, so the level's own
+# legalizer reach applies.
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
