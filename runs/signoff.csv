@@ -7,15 +7,15 @@ obr_part,bench_same_level_interval_cycles,4
 obr_part,bench_same_order_interval_cycles,7.89
 obr_part,bench_workload_end_ns,7147.9
 obr_part,bench_workload_start_ns,1823.7
-obr_part,cell_area_um2,7072.7
+obr_part,cell_area_um2,7078.17
 obr_part,core_area_um2,23997.6
 obr_part,die_area_um2,24200
 obr_part,excepted_endpoints,0
 obr_part,exceptions,2
-obr_part,hold_slack_ns,0.002735
+obr_part,hold_slack_ns,0.00351
 obr_part,period_ns,1.111
-obr_part,power_mw,39.7031
-obr_part,setup_slack_ns,0.009112
+obr_part,power_mw,39.7035
+obr_part,setup_slack_ns,0.022743
 obr_part,synth_cells,49070
 obr_part,timed_endpoints,29222
-obr_part,wire_length_um,358446
+obr_part,wire_length_um,358336
