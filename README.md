@@ -16,17 +16,19 @@ rail VDD_SW of venues 4 to 7.
 
 ![obr_top placed: eight partitions in two rows around the spine, with the keep-out at the domain boundary](runs/obr_top_place.png)
 
+![obr_top routed: signal wiring of the spine's west 300 um](runs/obr_top_route.png)
+
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface note
 (`doc/interface.rst`) and the design review table (`doc/design_review.rst`).
 Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS at full size on
-the frozen RTL. The partition's full sign-off run finished (FAIL on ir alone,
-electrical open). The top's full run reported every check but drc, levels
-and goals before the session's runs ended, so it has no verdict, and the top
-still has routing violations at its west pins.
+obr_part is signed off: its full sign-off run on the routed layout after the
+ECO stage ends in SIGNOFF PASS (signoff_part_3, 28 checks). obr_top is not
+signed off. It was rebuilt on the partition's final views and routed to GDS
+with no router violation (top_route_3); its sign-off run on that layout
+(signoff_top_2) was stopped before a verdict, and its open items are below.
 
 RTL freeze is declared at bd8dfdf (the partition's files last changed in
 48dde35). Later commits change flows, constraints, records and documents only.
@@ -37,63 +39,53 @@ typical-only SRAM views and 33 ps of setup uncertainty; hold is at FF.
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| obr_part sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; ir fails (0.651% against 0.6%); electrical open (26 pins up to 32 ps over the 320 ps slew limit) | b65dc0d (layout of 9fa3bae), signoff_part_2 |
-| obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +9.1 ps, hold +2.7 ps, func and shift, every corner (sign-off, extracted) | signoff_part_2 |
-| obr_part routing | no overflow, no DRC | 0 overflow; 0 detailed-routing violations (70 min at 10 threads); sign-off drc passes | part_route_2, signoff_part_2 |
-| SLVT share | at most 32% of cells | partition 7.90%, top 0.00%, chip 7.43% (routed) | phys_2 |
-| obr_part outline | 54% utilization | 54.13% placed (220 x 110 um), 56% routed (13,481 um2 design area) | phys_2, part_route_2 |
-| obr_top sign-off | SIGNOFF PASS | FAIL: 16 checks pass (lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl, placement, grid, parasitics, corners, power, exceptions, sdc); structure, crossings, electrical, slack, macros, clocks, constrained, ir, routing and lvs fail; drc, levels and goals had not finished when the session's runs ended, so the run has no verdict | 315614e (layout of 4aff6b5), signoff_top_1 |
-| obr_top setup and hold | 1.111 ns at SS, hold at FF | setup -161 ps (611 endpoints, from the west reset copy into merge 0); hold -36 ps func FF at own_ready, -60 ps shift at pready/SI (sign-off, extracted) | signoff_top_1 |
-| obr_top routing | no overflow, no DRC | 0 global overflow (695 before); 3,057 detailed-routing violations after two rounds, 2,532 at the west pins; GDS written | top_route_2 |
-| flat timing | setup and hold met across the hierarchy | script ran (func at SS and FF, shift at SS) and fails: 1,731 drivers without parasitics | phys_2 |
-| events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels | signoff bench, signoff_part_2, signoff_top_1 |
+| obr_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | 4ecea28 (layout of part_eco_1, ECO of 49a3a5e), signoff_part_3 |
+| obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +22.7 ps (SS), +239.4 (TT), +279.6 (FF); hold +3.5 ps (FF), +14.9 (TT), +35.3 (SS); shift setup +4.60 ns, hold as func (sign-off, extracted) | signoff_part_3 |
+| obr_part routing | no overflow, no DRC | 0 overflow; 0 detailed-routing violations; sign-off drc and routing pass | part_route_2, part_eco_1, signoff_part_3 |
+| obr_part static IR at the workload | 0.6% | 0.354% (2.48 mV) | signoff_part_3 |
+| obr_part outline | 54% utilization | 54.13% placed (220 x 110 um), 56.2% routed | phys_2, signoff_part_3 |
+| obr_top sign-off | SIGNOFF PASS | no verdict: stopped after 25 checks; 20 pass; electrical, slack, clocks and lvs open; ir and power not usable (the partition's run was being repeated) | d40c0b4 (layout of top_route_3), signoff_top_2 |
+| obr_top setup and hold | 1.111 ns at SS, hold at FF | setup -36.0 ps (7 endpoints, TNS -0.113 ns), output setup -18.3 ps; hold -49.1 ps FF (105 endpoints, TNS -0.862 ns), -25.7 ps TT; the top had no ECO (sign-off, extracted) | signoff_top_2 |
+| obr_top routing | no overflow, no DRC | global overflow 9; 0 detailed-routing violations in 10 rounds; sign-off routing passes, no short | top_route_3, signoff_top_2 |
+| flat timing | setup and hold met across the hierarchy | see phys_3 | phys_3 |
+| SLVT share | at most 32% of cells | partition 7.90%, top 0.00%, chip 7.40% (routed) | phys_3 |
+| events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels | signoff bench, signoff_part_3 |
 | back-to-back events on one level | one every 8 cycles | 4.00 cycles | signoff bench |
 | own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3) | obr_top_tb own_latency |
-| partition cells (estimate) | 24,000 | 49,070 synthesized | signoff_part_2 |
-| static IR drop at 1.25 times peak load | 3% per rail, 0.75% of it the partition's | partition VDD 0.813% (own script; sign-off 0.651% at the workload against 0.6%), top VDD_SW 3.83%, VDD 3.55% (own script); sign-off at the workload VDD_SW 3.26%, VDD 2.97%, VSS 3.41% against 1.8% | phys_2, signoff_part_2, signoff_top_1 |
-| clock latency and skew | not specified | partition 0.253 to 0.296 ns at SS, 0.150 to 0.192 ns at FF, 43 ps of skew; top clk_core 0.872 to 0.999 ns at SS, 126 ps of skew (own script); top port skew 58.6 ps against 55.6 ps on 25 port registers (sign-off) | phys_2 |
-| line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | signoff_part_2, signoff_top_1 |
-| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20 | signoff_part_2, signoff_top_1 |
-| scan chains | every chain flushes, rail on and off | routed partition 4 chains of 1,741; routed top all chains with VDD_SW on (off not rerun) | phys_2; simulation_1 for VDD_SW off on the first pass |
+| partition cells (estimate) | 24,000 | 49,070 synthesized, 51,930 placed | signoff_part_3 |
+| static IR drop at 1.25 times peak load | 3% per rail, 0.75% of it the partition's | partition 0.354% at the workload (sign-off); top VDD_SW 3.26%, VDD 2.97%, VSS 3.41% at the workload on top_route_2 (sign-off, against 1.8%); own script VDD_SW 3.83%, VDD 3.55% at 1.25x on top_route_2 | signoff_part_3, signoff_top_1, phys_2 |
+| clock latency and skew | not specified | partition 0.255 to 0.296 ns at SS, 41 ps of skew; top clk_core 0.841 to 0.985 ns at SS (144 ps), 0.490 to 0.618 ns at FF (own script); top port skew up to 73.8 ps against 55.6 ps on 253 port registers (sign-off) | phys_3, signoff_top_2 |
+| line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | signoff_part_3, signoff_top_1 |
+| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20 | signoff_part_3, signoff_top_1 |
+| scan chains | every chain flushes, rail on and off | routed partition and top: every chain flushes with VDD_SW on and with it off | phys_3 |
 | four-state simulation | no control output unknown after reset | passes at both levels on the RTL (Icarus 13) | 48dde35, `make fourstate` |
 
-CI (`make test`) passed on 43f8104 from a clean clone with an empty HOME in
-38 minutes. It passed again on 4aff6b5 (40 minutes); later commits change records, pending rows, documents, a configuration comment and the scan simulation's netlist writer.
+CI (`make test`) passed on 8080bd7 from a clean clone with an empty HOME in
+38 minutes. Later commits change the ECO stage, the top's routing hook,
+records, pending rows and documents.
 
 ## What is open
 
-- obr_part: static IR drop is 0.651% against 0.6% at the workload, at a clock
-  leaf buffer in the channel between the H0 and H1 SRAM columns; straps in the
-  SRAM channels are the next grid change. 26 pins exceed the slew limit by up
-  to 32 ps after extraction; the ECO stage does not yet run repair_design.
-- obr_part utilization after routing is 56% at the 220 x 110 um outline. At
-  the routed design area of 13,481 um2, a 54% outline is about 224 x 112 um,
-  which gives a die of about 940 x 293 um (5 um margins, 12 um channels, 60 um
-  spine).
-- obr_top detailed routing was bounded at two rounds and left 3,057
-  violations, 2,532 of them at the west pins. The pins need more room or more
-  layers.
-- obr_top was placed and routed on the partition's tree-stage views and
-  signed off with the final views; sign-off's macros check finds the LEF
-  obstructions changed. The top must be rebuilt on the final views.
-- obr_top timing: setup -161 ps from the west reset copy into merge 0, hold
-  misses at the own-order input and the scan inputs, and 404 pins over the
-  slew limit. The top had no repair after its tree and no ECO.
-- obr_top configuration: the unread inputs (APB byte-address bits, reserved
-  fields) are not yet listed under [[allow]], and the crossings (synchronizers,
-  the APB handshake, resets, scan) have no [[crossing]] entries yet.
-- obr_top static IR: VDD_SW 3.26%, VDD 2.97% and VSS 3.41% against 1.8% at
-  the workload. The mesh over the partitions needs more metal or more feeds.
-- obr_top clock tree: 25 port registers over the port-skew limit and 68 clock
-  pins over 60 ps of transition. A scan input (scan_in[35], the clk_apb
-  chain) is budgeted against clk_core in the SDC.
-- obr_top routing and lvs: 228 shorts at the west pins and 3,800 n-wells
-  without a tap; drc, levels and goals of the top's run did not finish.
-- The top's scan shift simulation with VDD_SW off did not finish on the
-  routed top (it passes with VDD_SW on).
-- Flat timing across the hierarchy ran but fails: 1,731 drivers were left
-  without parasitics when the partitions' SPEF was read by instance path, so
-  its slack figures are not usable yet.
+- obr_top timing: setup -36 ps on 7 feed input endpoints, output setup
+  -18 ps, hold -49 ps on scan inputs of merge 0's entries, and 191 pins over
+  the slew limit. The ECO stage, which repairs these against sign-off's
+  extraction, has not yet produced a top layout. scan_in[35] meets a scan
+  flop with no port buffer.
+- obr_top clock tree: 253 port registers sit up to 73.8 ps from the mean
+  arrival (at most 55.6); merge 0's output registers, now 90 to 180 um from
+  the west edge, are late. One clock pin sees 67 ps of transition at TT.
+- obr_top static IR: the last valid sign-off figures are VDD_SW 3.26%, VDD
+  2.97% and VSS 3.41% against 1.8% (top_route_2). Sign-off feeds each
+  partition's load into one node at its centre, so the partitions' own M6
+  pins take 1.13% before the top's grid carries any current; larger via
+  arrays between M7, M8 and M9 give 2.59% in the project's own analysis
+  (top_ir_2), and are the next grid change.
+- obr_top lvs: 3,800 n-wells reach no tap at the east partitions' positions.
+- obr_top sign-off run with a verdict: drc, mutants, levels, goals and record
+  of signoff_top_2 were not reached.
+- The router can stop on SE pins of untouched scan flops during an ECO
+  (DRT-1231); the ECO stage frees the nets around the named cells and routes
+  again, and the cause is not known.
 - The own-order rate of one east venue on its 2 own credits (review finding
   E2), and the bank-bound event rates (S6 and C6).
 - Cells are about twice the estimates (49,070 partition, 22,049 top). The
