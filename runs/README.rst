@@ -156,3 +156,14 @@ to GDS with no global overflow and 3,057 detailed-routing violations after
 two rounds) and signoff_top_1 (its first full sign-off run, which had not
 finished routing, drc, lvs, levels and goals when the session's runs ended);
 phys_2 (the project's own scripts and flat timing on the routed layouts).
+
+The third pass: part_eco_1 (the ECO stage on the routed partition: slew and
+hold repair against sign-off's extraction, nine leaf clock buffers moved onto
+the M5 straps at the SRAM channels' row ends, routed with no violation) and
+signoff_part_3 (SIGNOFF PASS, 28 checks, IR 0.354%); top_route_3 (the top
+rebuilt on the partition's final views, the west spine spread over two 90 um
+spans, routed to GDS with no violation in ten rounds) and signoff_top_2 (its
+sign-off run, stopped after 25 checks with slack, electrical, clocks and lvs
+open); top_ir_2 (where the top's static drop comes from); phys_3 (the
+project's own scripts, the scan flush of both routed levels with VDD_SW on
+and off, and flat timing).
