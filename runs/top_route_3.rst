@@ -79,9 +79,25 @@ GDS                          yes            yes
 The picture (runs/obr_top_route.png, written by flow/obr_top/image_route.tcl)
 shows the signal wiring of the spine's west 300 um.
 
+ECO attempt
+-----------
+
+The ECO stage (flow/obr_part/eco.tcl of ac827c2, 6 threads) ran on a copy of
+this layout against signoff_top_2's extraction. Before repair it read setup
+-48.0 ps and hold -49.1 ps. repair_design found 353 slew violations with its
+10% margin (94 buffers on 207 nets, 147 cells resized), setup repair closed
+45 endpoints (+10.4 ps on global-route estimates) and hold repair ended at
++8.5 ps; 1,197 nets lost their wires. Two earlier tries stopped, one in
+incremental global routing after buffer removal (GRT-0013), one in
+legalization of repair buffers over a partition (DPL-0036); the stage now
+keeps buffers and uses the top's legalizer reach. Detailed routing stopped
+once on an SE pin without access (DRT-1231), freed 57 nets around it, and
+was at 4,996 violations halfway through its first round after 20 minutes
+when it was stopped to leave the machine to the top's sign-off run. No ECO
+layout of the top exists yet.
+
 Left open
 ---------
 
-- The top's ECO stage (hold and slew against sign-off's extraction) did not
-  run.
+- The top's ECO: routing its 1,254 changed nets.
 - The grid is that of pdn.tcl; top_ir_2 gives the next change.
