@@ -68,14 +68,25 @@ bad input: the run must fail on its unannotated drivers.
 Inputs: the top of top_route_3 (signoff_top_2's export and extraction) and
 the partition of part_eco_1 (signoff_part_3's).
 
-======== ======== ==================================================== ==============
-mode     corner   setup                                                hold
-======== ======== ==================================================== ==============
-func     slow     -116.0 ps at u_part_7/u_ingress.ev_in[47], TNS       +20.6 ps
-                  -150.8 ps; partitions' own paths and the top's met
-======== ======== ==================================================== ==============
+======== ======== ============================================ =======================================
+mode     corner   setup                                        hold
+======== ======== ============================================ =======================================
+func     slow     -116.0 ps at u_part_7/u_ingress.ev_in[47],   +20.6 ps
+                  TNS -150.8 ps; the top's own paths +13.1 ps
+func     fast     met (partitions +238.6 ps)                   -49.1 ps at merge 0's scan inputs, TNS
+                                                               -1,204 ps; partitions -26.4 ps at
+                                                               u_part_2/rst_q
+shift    slow     met                                          +20.6 ps
+shift    fast     met                                          -49.1 ps (merge 0), TNS -716.5 ps;
+                                                               partitions +10.1 ps
+======== ======== ============================================ =======================================
 
-The setup miss is the event bus of stream 3 into u_part_7: place16012, a
+The flat run fails (``make flat-timing`` exit 2). The setup miss is the event bus of stream 3 into u_part_7: place16012, a
 BUFx3 after u_stage_3, drives 70.6 fF and reaches the partition's input
 buffer with 1.49 ns of transition. Sign-off's slew item of the top reports
 the same nets (191 pins at SS); the ECO stage's slew repair is the fix.
+
+The top's hold misses are those of its own sign-off (signoff_top_3). The
+partitions' -26.4 ps at FF is at u_part_2's reset register, whose input
+comes from the top's reset tree; inside the partition alone hold is +3.5 ps
+(signoff_part_3).
