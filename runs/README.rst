@@ -164,6 +164,7 @@ signoff_part_3 (SIGNOFF PASS, 28 checks, IR 0.354%); top_route_3 (the top
 rebuilt on the partition's final views, the west spine spread over two 90 um
 spans, routed to GDS with no violation in ten rounds) and signoff_top_2 (its
 sign-off run, stopped after 25 checks with slack, electrical, clocks and lvs
-open); top_ir_2 (where the top's static drop comes from); phys_3 (the
+open) and signoff_top_3 (the same layout again, with the partition's run in
+place, stopped with the machine during drc, no verdict); top_ir_2 (where the top's static drop comes from); phys_3 (the
 project's own scripts, the scan flush of both routed levels with VDD_SW on
 and off, and flat timing).
