@@ -13,7 +13,11 @@ proc edge { name side } {
 # west of the keep-out, stage 3, the third return stage and the east copies
 # of the isolation and clock enables east of it. The port registers (feed and
 # own-order skid entries, the update 1 port register) take the first 90 um of
-# the spine from the west edge, and merge 0 the next 90 um. Left free, the
+# the spine from the west edge, and merge 0 the next 90 um. Merge 0's output
+# registers, which drive the update 0 port, stand with the port registers:
+# 90 to 180 um from the west edge they were clocked up to 74 ps after the
+# mean of the port registers, against 55.6 ps allowed (signoff_top_2), and
+# their output path missed setup by 18 ps. Left free, the
 # east copies settle near the sequencer, 200 um west of the keep-out.
 # With merge 0 and the port registers together in the first 80 um, that
 # stretch held half of the spine's cells at up to 49% of its area, and
@@ -33,7 +37,7 @@ set keepout_right [expr { $boundary_centre + 20.0 }]
 set corridor_bottom [expr { $spine_bottom + 40.0 }]
 set anchors [list \
   [list $west_end [expr { $west_end + 90.0 }] $spine_bottom $spine_top] \
-    {u_upd1_port.* g_feed*.u_feed_steer.entry_q* u_own_steer.entry_q*} \
+    {u_upd1_port.* g_feed*.u_feed_steer.entry_q* u_own_steer.entry_q* u_merge_0.out_*} \
   [list [expr { $west_end + 90.0 }] [expr { $west_end + 180.0 }] $spine_bottom $spine_top] {u_merge_0.*} \
   [list [expr { $control_centre - 20.0 }] [expr { $control_centre + 20.0 }] $spine_bottom $spine_top] {u_stage_1.*} \
   [list [expr { $keepout_left - 45.0 }] [expr { $keepout_left - 5.0 }] $corridor_bottom $spine_top] \
@@ -59,6 +63,8 @@ proc spine_rows { left right bottom top } {
 # after another, so that the stage fills the spine's height evenly. Each
 # keeps its own width free beside it, because repair may upsize it later
 # and the legalizer does not move firm cells.
+# A register anchored by an earlier span keeps its place.
+set anchored [dict create]
 foreach {span patterns} $anchors {
   lassign [lmap value [lrange $span 0 1] { ord::microns_to_dbu $value }] left right
   set rows [spine_rows {*}$span]
@@ -78,7 +84,11 @@ foreach {span patterns} $anchors {
   set flops {}
   foreach pattern $patterns {
     foreach inst [$block getInsts] {
+      if { [dict exists $anchored [$inst getName]] } {
+        continue
+      }
       if { [string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] } {
+        dict set anchored [$inst getName] 1
         lappend flops $inst
       }
     }

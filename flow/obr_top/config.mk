@@ -83,6 +83,11 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# Repair keeps 20% below the slew and capacitance limits: 191 pins of
+# top_route_3 exceeded the slew limit at sign-off after repair on the flow's
+# estimates had passed them.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Repair drops repeaters along a long net's Steiner path, also over a
 # partition or a margin, so the legalizer must be free to move a cell past a
 # whole partition row (up to 115 um so far). The limits are in um.
@@ -111,7 +116,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # stopped at one scan input, at -28 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -dont_use_dummy_load
 # Extraction after routing cost the partition 25 ps of setup against the tree
-# stage's estimate, so the top repairs setup with a margin.
+# stage's estimate, so the top repairs setup with a margin. A hold margin of
+# 30 ps put up to ten hold buffers (330 ps at SS) on input port paths, and
+# setup at global routing then missed by 62 ps.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 

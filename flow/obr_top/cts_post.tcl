@@ -69,6 +69,17 @@ source $::env(TOP_FLOW_SDC)
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SCAN INPUT HOLD
+# Hold repair stalled for 1,800 rounds at a scan input of merge 0 (-40 ps)
+# and left the input ports' paths unrepaired, and sign-off read hold up to
+# 25 ps worse at scan inputs than this stage's estimate (top_route_3,
+# signoff_top_2). Scan paths have over a nanosecond of setup slack, so each
+# scan input is first held to 30 ps by a buffer of its own.
+source $::env(TOP_HOOKS)/scan_hold.tcl
+set ::scan_hold_parasitics -placement
+repair_scan_hold 30 4
+
 # Repair stops at its buffer limit (RSZ-0060) while the return paths miss by
 # 400 ps. The stage then goes on with what repair has done, and the log says so.
 if {[catch {repair_timing_helper} message]} {

@@ -48,15 +48,32 @@ lappend chains [serpentine $apb_flops $core_west $strip]
 
 # STITCHING
 # SDFHx1 has only QN, so every stage inverts the shifted data.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
 set chain 0
 foreach flops $chains {
   set port [expr {$first_port + $chain}]
   set scan_in [$block findBTerm "scan_in\[$port\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$port\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$port\]"]
+    $scan_in connect $port_net
   }
+
+  # PORT BUFFER
+  # Port buffering ran before the chains existed, so each scan input gets
+  # its buffer here, at the core's edge beside the pin. Without it the first
+  # flop of chain 35, a few um from its pin, was driven by the port alone
+  # (signoff_top_2, electrical).
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$port"]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_buffered_$port"]
+  [$buffer findITerm Y] connect $net
+  set pin_box [$scan_in getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer_master getWidth], ([$pin_box xMin] + [$pin_box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer_master getHeight], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 
   foreach flop $flops {
     [$flop findITerm SI] connect $net
