@@ -168,3 +168,9 @@ open) and signoff_top_3 (the same layout again, with the partition's run in
 place, stopped with the machine during drc, no verdict); top_ir_2 (where the top's static drop comes from); phys_3 (the
 project's own scripts, the scan flush of both routed levels with VDD_SW on
 and off, and flat timing).
+
+The fourth pass, on a new machine after the build folder was lost:
+signoff_part_4 (the partition rebuilt from a clean checkout, which repeated
+part_route_2, part_eco_1 and signoff_part_3 exactly: SIGNOFF PASS, 28
+checks) and top_route_4 (the top with scan input hold buffers ahead of hold
+repair, scan port buffers and a second slew pass at global routing).
