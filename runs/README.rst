@@ -139,6 +139,66 @@ means the stage did not produce that figure.
      - 695
      - --
      - see record
+   * - part_route_2
+     - 9fa3bae (RTL of 48dde35)
+     - obr_part
+     - GDS, sign-off extraction
+     - +9.1
+     - 0
+     - +2.7
+     - 0
+     - 0 (detailed route)
+     - 13,481 (design area)
+   * - part_eco_1
+     - 49a3a5e
+     - obr_part
+     - ECO on the routed partition, GDS
+     - +22.7 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - --
+     - 0 (sign-off drc)
+     - see record
+   * - top_route_2
+     - 4aff6b5
+     - obr_top
+     - GDS, 2 detailed-routing rounds
+     - -161 (sign-off)
+     - -25,100
+     - -36 (sign-off)
+     - 0
+     - 3,057 (router)
+     - see record
+   * - top_route_3
+     - 0962f4f to d19e960
+     - obr_top
+     - GDS
+     - -36.0 (sign-off)
+     - -113
+     - -49.1 (sign-off)
+     - 9
+     - 0 (router)
+     - see record
+   * - signoff_part_4
+     - 50f50cd, rebuilt from a clean checkout
+     - obr_part
+     - GDS, full sign-off
+     - +22.7 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 13,481 (design area)
+   * - top_route_4
+     - d854b2a
+     - obr_top
+     - GDS, 15 detailed-routing rounds
+     - +10.4 (sign-off)
+     - 0
+     - -36.8 (sign-off)
+     - 0
+     - 256 (router), 22 (sign-off drc)
+     - see record
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -173,4 +233,7 @@ The fourth pass, on a new machine after the build folder was lost:
 signoff_part_4 (the partition rebuilt from a clean checkout, which repeated
 part_route_2, part_eco_1 and signoff_part_3 exactly: SIGNOFF PASS, 28
 checks) and top_route_4 (the top with scan input hold buffers ahead of hold
-repair, scan port buffers and a second slew pass at global routing).
+repair, scan port buffers and a second slew pass at global routing). signoff_top_4 is
+the top's first full sign-off run with a verdict (SIGNOFF FAIL: 22 checks
+pass, routing and drc fail at the west feed pins, five checks open), and
+phys_4 the project's own scripts and flat timing on both layouts.
