@@ -55,6 +55,18 @@ u_part_2's reset register, whose input comes from the top's reset tree, is
 the one that phys_3 found (-26.4 ps then). Flat timing judges paths between
 registers, so the input ports' hold of signoff_top_4 does not show here.
 
-Not run in this pass: the four-state simulation and the self-tests of these
-scripts, whose inputs did not change (phys_3, simulation_1). The top's
-Verilator build for the scan flush took 450 s.
+Self-tests and the four-state simulation
+----------------------------------------
+
+``make fourstate`` passes at both levels on the RTL, and
+``fourstate-selftest`` and ``scan-sim-selftest`` fail on their bad inputs
+as they must. ``phys-selftest`` failed at first on its last case: sta 3.1.0
+rejects the header-only partition SPEF of tests/cases as a syntax error, so
+flat timing failed, but not for the missing parasitics that the case is
+meant to show. The case now annotates only the clock port's net, and the
+self-test was run again. Every check failed on its bad input, flat timing
+with ``420949 drivers with loads have no parasitics``::
+
+  phys-selftest: every check fails on its bad input
+
+The top's Verilator build for the scan flush took 450 s.
