@@ -34,7 +34,8 @@ obr_top is not signed off. Its first full sign-off run with a verdict
 (signoff_top_4, on the layout of top_route_4) ends in SIGNOFF FAIL: 22
 checks pass, routing and drc fail in one 3.5 x 11 um box at the west feed
 pins, and ir, lvs, slack, clocks and electrical are open. Setup is met at
-every corner; hold misses at the feed inputs. The top has had no ECO.
+every corner; hold misses at the feed inputs. No ECO layout of the top
+exists yet.
 
 RTL freeze is declared at bd8dfdf (the partition's files last changed in
 48dde35). Later commits change flows, constraints, records and documents only.
