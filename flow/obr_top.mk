@@ -30,8 +30,9 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.sum \
 	$(TOP_PART_ABSTRACT)/obr_part.lef \
 	$(TOP_PART_ABSTRACT)/obr_part_slow.lib $(TOP_PART_ABSTRACT)/obr_part_fast.lib
 TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.sum flow/obr_top/scan_stitch.tcl
-TOP_CTS_INPUTS = $(TOP_BUILD)/place.sum flow/obr_top/cts_pre.tcl flow/obr_top/cts_post.tcl flow/obr_top/scan_hold.tcl
-TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.sum flow/obr_top/grt_pre.tcl flow/obr_top/legalizer.tcl
+TOP_CTS_INPUTS = $(TOP_BUILD)/place.sum flow/obr_top/cts_pre.tcl flow/obr_top/cts_post.tcl flow/obr_top/scan_hold.tcl flow/obr_top/port_registers.tcl
+TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.sum flow/obr_top/grt_pre.tcl flow/obr_top/legalizer.tcl \
+	flow/obr_top/scan_hold.tcl flow/obr_top/port_registers.tcl
 
 # A stage reruns when the content of its inputs changes, never on a new
 # date alone, so a fresh checkout reuses a build that matches it. Each stage
@@ -99,7 +100,8 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
 # sign-off's extraction of it (the parasitics folder of a sign-off run), and
 # the finishing stage runs again on the result.
 TOP_ECO_PARASITICS ?= $(CURDIR)/build/signoff/top_eco/parasitics
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc \
+	ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/obr_top/eco_pre.tcl
 
 .PHONY: top-eco
 top-eco:

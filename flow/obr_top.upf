@@ -29,12 +29,13 @@ if {[llength [info commands create_supply_net]] > 0} {
 
 # ISOLATION
 # The clamps are AND gates instantiated in the top's RTL (obr_clamp), whose
-# second input is the inverted isolation register.
+# second input is the inverted east copy of the sequencer's isolation
+# register. That copy follows iso_q one cycle later.
 set_isolation iso_sw \
   -domain PD_SW \
   -applies_to outputs \
   -clamp_value 0 \
-  -isolation_signal u_power_seq/iso_q \
+  -isolation_signal iso_east_q \
   -isolation_sense high \
   -location parent
 use_interface_cell iso_sw_clamp -domain PD_SW -strategy iso_sw -lib_cells {AND2x2_ASAP7_75t_R}

@@ -83,6 +83,10 @@ foreach inst [$block getInsts] {
 # 320 ps slew limit by up to 32 ps (signoff_part_2).
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+# A level can put its own hold repair first (ECO_PRE_REPAIR_TCL).
+if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 # Buffer removal merges nets that incremental global routing then cannot
 # find (GRT-0013 on the top), so repair keeps the buffers it has.
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \

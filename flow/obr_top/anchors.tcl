@@ -12,8 +12,12 @@ proc edge { name side } {
 # Stage 1 stands below the control pins, stage 2 and the second return stage
 # west of the keep-out, stage 3, the third return stage and the east copies
 # of the isolation and clock enables east of it. The port registers (feed and
-# own-order skid entries, the update 1 port register) take the first 90 um of
-# the spine from the west edge, and merge 0 the next 90 um. Merge 0's output
+# own-order skid entries, the update 1 port register) take 90 um of the
+# spine from 20 um east of the west edge, and merge 0 the next 90 um. The
+# first 20 um hold only the port buffers, so that the 716 west pins on M4
+# and M6 can reach them: with registers and hold buffers up to the edge,
+# detailed routing left 256 violations within 10 um of the pins
+# (top_route_4). Merge 0's output
 # registers, which drive the update 0 port, stand with the port registers:
 # 90 to 180 um from the west edge they were clocked up to 74 ps after the
 # mean of the port registers, against 55.6 ps allowed (signoff_top_2), and
@@ -36,9 +40,9 @@ set keepout_left [expr { $boundary_centre - 20.0 }]
 set keepout_right [expr { $boundary_centre + 20.0 }]
 set corridor_bottom [expr { $spine_bottom + 40.0 }]
 set anchors [list \
-  [list $west_end [expr { $west_end + 90.0 }] $spine_bottom $spine_top] \
+  [list [expr { $west_end + 20.0 }] [expr { $west_end + 110.0 }] $spine_bottom $spine_top] \
     {u_upd1_port.* g_feed*.u_feed_steer.entry_q* u_own_steer.entry_q* u_merge_0.out_*} \
-  [list [expr { $west_end + 90.0 }] [expr { $west_end + 180.0 }] $spine_bottom $spine_top] {u_merge_0.*} \
+  [list [expr { $west_end + 110.0 }] [expr { $west_end + 200.0 }] $spine_bottom $spine_top] {u_merge_0.*} \
   [list [expr { $control_centre - 20.0 }] [expr { $control_centre + 20.0 }] $spine_bottom $spine_top] {u_stage_1.*} \
   [list [expr { $keepout_left - 45.0 }] [expr { $keepout_left - 5.0 }] $corridor_bottom $spine_top] \
     {u_stage_2.* u_return_2.*} \

@@ -65,17 +65,24 @@ export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 export BUMP_MAP = $(TOP_HOOKS)/bumps.toml
 export POST_TAPCELL_TCL = $(TOP_HOOKS)/anchors.tcl
 export POST_PDN_TCL = $(TOP_HOOKS)/pdn_check.tcl
+# The partitions are tapped with the LVT tap cell. With the RVT tap at the
+# top, sign-off's well check counted 475 untapped wells in each of the eight
+# partitions (signoff_top_4), and a recount that takes the LVT tap as a tap
+# found none.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # SCAN
 # The partition's flop swap serves the top too. The sequencers, the east
-# copies of their enables and the synchronizers' first stages stay plain, so
-# shifting never switches a clamp, a clock gate or a venue's reset. The
+# copies of their enables, the venue enables, the taps' partition reset
+# registers and the synchronizers' first stages stay plain, so shifting
+# never switches a clamp, a clock gate or a venue's reset. The
 # asynchronously cleared reset registers have no scan twin and stay plain as
 # well.
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/obr_part/scan_replace.tcl
-export SCAN_EXCLUDE = u_power_seq.* g_venue_seq* iso_east_q* group_clk_en_east_q* venue_clk_en_east_q* *.meta_q*
+export SCAN_EXCLUDE = u_power_seq.* g_venue_seq* iso_east_q* group_clk_en_east_q* venue_clk_en_east_q* \
+  u_apb_core.venue_enable* g_venue*.u_tap.u_part_rst.* *.meta_q*
 export TOP_SCAN_CHAINS = 4
 
 # PLACEMENT

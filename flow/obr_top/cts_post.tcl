@@ -62,6 +62,50 @@ foreach leaf $leaves {
     [$nearest getName] [ord::dbu_to_microns [distance $leaf $nearest]]]
 }
 
+# DISTANT SINKS
+# The builder's clusters take in stragglers: one leaf of merge 1 also
+# clocked an enable register 170 um away, at 186 ps of transition. A
+# register over 30 um from its leaf buffer moves to the nearest leaf buffer
+# of the same tree.
+set leaf_buffers [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> tree] } {
+    dict lappend leaf_buffers $tree $inst
+  }
+}
+set limit [ord::microns_to_dbu 30]
+set moved 0
+dict for {tree buffers} $leaf_buffers {
+  foreach leaf $buffers {
+    set leaf_net [[$leaf findITerm Y] getNet]
+    foreach iterm [$leaf_net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set sink [$iterm getInst]
+      if { [distance $sink $leaf] <= $limit } {
+        continue
+      }
+      set nearest $leaf
+      foreach candidate $buffers {
+        if { [distance $sink $candidate] < [distance $sink $nearest] } {
+          set nearest $candidate
+        }
+      }
+      if { $nearest eq $leaf } {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      incr moved
+      utl::info FLW 919 [format "Sink %s moves from %s (%.0f um) to %s (%.0f um)." [$sink getName] \
+        [$leaf getName] [ord::dbu_to_microns [distance $sink $leaf]] \
+        [$nearest getName] [ord::dbu_to_microns [distance $sink $nearest]]]
+    }
+  }
+}
+utl::info FLW 920 "$moved distant sinks moved to nearer leaves."
+
 # TIMING REPAIR
 # Port budgets follow the built tree, so the SDC is read again before repair.
 set ::clock_tree_built 1
@@ -79,6 +123,68 @@ estimate_parasitics -placement
 source $::env(TOP_HOOKS)/scan_hold.tcl
 set ::scan_hold_parasitics -placement
 repair_scan_hold 30 4
+
+# PORT BRANCH LATENCY
+# The builder balances the port branch against the partitions' insertion
+# delay, which left the port registers 33 ps before the mean of the top's
+# registers at the slow corner and 5 ps at the fast one. Ports count from
+# that mean, so buffers go ahead of the branch root until it is within half
+# a buffer of the mean at the slow corner.
+source $::env(TOP_HOOKS)/port_registers.tcl
+proc late_arrival { pin } {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if { $path eq "NULL" } {
+    return ""
+  }
+  return [expr { [$path arrival] * 1e12 }]
+}
+proc port_branch_offset {} {
+  set block [ord::get_db_block]
+  set ports [dict create]
+  foreach name [dict keys [port_registers $block [port_names inputs] [port_names outputs]]] {
+    dict set ports [string map {\\ {}} $name] 1
+  }
+  set port_sum 0.0
+  set port_count 0
+  set all_sum 0.0
+  set all_count 0
+  report_checks -path_delay max -group_path_count 1 > /dev/null
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set arrival [late_arrival $pin]
+    if { $arrival eq "" } {
+      continue
+    }
+    set all_sum [expr { $all_sum + $arrival }]
+    incr all_count
+    if { [dict exists $ports [string map {\\ {}} [$inst getName]]] } {
+      set port_sum [expr { $port_sum + $arrival }]
+      incr port_count
+    }
+  }
+  return [expr { $all_sum / $all_count - $port_sum / $port_count }]
+}
+for { set step 0 } { $step < 3 } { incr step } {
+  set offset [port_branch_offset]
+  utl::info FLW 921 [format "Port branch %.1f ps before the mean at the slow corner." $offset]
+  if { $offset < 17 } {
+    break
+  }
+  set root [$block findInst clkbuf_port_root]
+  lassign [$root getLocation] x y
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins [get_pins clkbuf_port_root/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_port_delay_$step -net_name clknet_port_delay_$step
+  estimate_parasitics -placement
+}
+
+# PORT INPUT HOLD
+# Ahead of hold repair, which would put its buffers on the input nets at
+# the pins.
+repair_port_hold [port_input_pins] 20 4
 
 # Repair stops at its buffer limit (RSZ-0060) while the return paths miss by
 # 400 ps. The stage then goes on with what repair has done, and the log says so.

@@ -15,7 +15,8 @@ proc global_route {args} {
 # After global routing, hold repair spent over 130 rounds on one endpoint
 # that it could not close (-2.3 ps), inserting buffers and gaining nothing,
 # and -max_iterations did not bound it. This stage repairs setup, and hold
-# only at scan inputs, where a buffer in front of the pin cannot cost setup.
+# only at scan inputs and at the port registers' D pins, where a cell in
+# front of the pin cannot cost setup.
 #
 # SLEW AFTER LEGALIZATION
 # The stage repairs slew once, before legalization, which moves repeaters
@@ -31,6 +32,8 @@ proc repair_timing_helper { args } {
   source $::env(TOP_HOOKS)/scan_hold.tcl
   set ::scan_hold_parasitics -global_routing
   repair_scan_hold 20 3
+  source $::env(TOP_HOOKS)/port_registers.tcl
+  repair_port_hold [port_input_pins] 15 2
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
