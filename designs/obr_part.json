@@ -51,6 +51,7 @@
       "+test=replace_window",
       "+test=neighbour_hazard",
       "+test=reset",
+      "+test=reset_boundary",
       "+test=mixed_traffic"
     ],
     "timescale": "1ns/1ps"

@@ -76,6 +76,7 @@
       "+test=venue_disable",
       "+test=reset_core",
       "+test=reset_apb",
+      "+test=reset_traffic",
       "+test=update_burst"
     ],
     "timescale": "1ns/1ps"

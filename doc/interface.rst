@@ -2,9 +2,9 @@ Nyons-OBR interface
 ===================
 
 Nyons-OBR rebuilds the order books of eight venues and reports the queue
-position of our own resting orders. This note gives what is seen at the ports
-and registers of the two levels, ``obr_top`` and ``obr_part``, fully enough to
-verify from. The internal structure is in the plan.
+position of our own resting orders. What is seen at the ports and registers
+of the two levels, ``obr_top`` and ``obr_part``, is specified here, and the
+internal structure is in the plan.
 
 Conventions
 -----------
@@ -15,6 +15,8 @@ Conventions
 - A transfer on a valid/ready pair happens in a cycle in which both are 1. A
   transfer on a valid/credit pair happens in every cycle in which valid is 1.
 - No ready, credit or acknowledge is 1 while the logic behind it is in reset.
+  The edges on which each reset takes hold and ends are given under Reset
+  (partition) and Resets (top).
 
 Message formats
 ---------------
@@ -291,31 +293,136 @@ node's own index. A free node has valid 0 and its next gives the following free
 node of its bank.
 
 A write to BASE changes the level of later messages only. Orders already in the
-book keep their level.
+book keep their level. Which events see a new BASE is given under Contention.
+
+Reset
+~~~~~
+
+rst_n is registered once at the pin, and the partition's logic takes that
+register. The logic therefore enters reset on the clock edge after the first
+edge at which rst_n is low, also when rst_n is low for that one edge only,
+and ev_credit, own_credit, upd_valid or cfg_ack may still be 1 in the cycle
+between the two edges. From the second edge until the reset ends they are
+0. The own table, the counters, BASE, STATUS, the operation
+number and the sequence counter return to 0, the init sweep empties the book
+after the reset, and the partition holds no credits of either kind.
+
+Transfers on ev_valid and own_valid are lost while rst_n is low and in the
+first cycle after it rises. A sender that keeps to its credits sends none
+then, because the partition grants its first credits only after the init
+sweep. A cfg_req while rst_n is low is lost and gets no cfg_ack. The
+configuration request register and the update credit register take the pin
+itself, so a cfg_req or an upd_credit in the first cycle after rst_n rises is
+kept. The first request is answered like any other, and a BOOK_SEL write made
+then waits for the end of the sweep.
 
 Contention
 ~~~~~~~~~~
 
-=================================================== ========================================
-requests that meet                                  outcome
-=================================================== ========================================
-event and own order in one cycle                    event first
-two events on the same order ID                     in order, the second sees the first
-two events on one hash set                          in order, the second sees the first
-two events on one level                             in order; the interval may grow to 8
-                                                    cycles
-events on neighbouring nodes of one level           in order, links stay consistent
-an add and a delete in flight on one node bank      in order; a freed node may be reused by
-                                                    the next add
-own order and events on its level                   the own order sees every earlier
-                                                    event and no later one
-two own orders for one slot                         in order; each sends its update
-event that changes a slot whose update is pending   the event waits for the update to leave
-configuration and events                            a BOOK_SEL read waits for a gap between
-                                                    operations; a BASE write is seen by the
-                                                    first operation taken after its
-                                                    acknowledge
-=================================================== ========================================
+The files named are under rtl/part/ unless another path is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - requests that meet
+     - outcome
+     - rests on
+   * - an event and an own order at the ports in one cycle
+     - the event is taken first
+     - obr_ingress.sv: ``next_order``, ``head_is_own``
+   * - a BOOK_SEL read and waiting operations
+     - the read takes the next issue turn ahead of them, once the book's link
+       stage is empty, and takes no operation number
+     - obr_ingress.sv: ``ev_issue``, ``own_select``, ``book_select``;
+       obr_book.sv: ``serial_wait``
+   * - two events on one hash word (one ID, or one set)
+     - in order, the second sees the first. An event writes H0 and H1 in
+       cycle 3 of its slot and the next event reads them in cycle 1 of its own
+     - obr_hash.sv: ``phase``, ``port_ce``, ``port_we``
+   * - an event and the mover on one hash word
+     - the event's write stands. The mover reads in cycle 2, takes the
+       event's cycle-3 write in place of the SRAM data, and writes in cycle 0,
+       before the next event's read
+     - obr_mover.sv: ``forward``, ``word``; obr_hash.sv: ``port_out``
+   * - an event and the mover on the stash in one cycle
+     - both apply: the event only fills a free entry and the mover only clears
+       valid ones. An event that removes the mover's stash entry or resident
+       ends the move, and no second copy of an ID outlives it
+     - obr_hash.sv: ``next_stash_valid``; obr_mover.sv: ``killed``,
+       ``entry_alive``, ``event_is_resident``
+   * - an event on the hash indices of an unsettled execute
+     - held in E2 and repeated until the execute is settled (a partial one by
+       its answer, a whole one when the mover has removed its ID). Another ID
+       with the same indices only waits longer
+     - obr_exec_queue.sv: ``hit``, ``match``; obr_hash.sv: ``exec_hold``,
+       ``repeat_slot``
+   * - an execute with four executes unsettled
+     - held in E2 until one is settled
+     - obr_hash.sv: ``exec_full_hold``
+   * - an add with room in the hash while no bank can give a node, but a node
+       is free or a delete or execute is still in the book
+     - held in E2 and repeated, never dropped
+     - obr_hash.sv: ``node_wait``, ``removals``
+   * - reads and writes on one node bank
+     - one access a cycle, in this order: link reads, the free-list refill
+       read, the lookup read, a drain of the write queue. Every read takes the
+       newest queued word of its address in place of the SRAM word
+     - obr_book.sv: ``node_read_issue``, ``bank_drain``, ``node_return``;
+       obr_node_queue.sv: ``search_hit``
+   * - a lookup read of a node or level that the link-stage operation writes
+     - waits for that operation's commit, and may go out in the commit cycle
+     - obr_book.sv: ``link_writes_node``, ``link_writes_level``
+   * - two events on one level, or on neighbouring nodes of one level
+     - in order, the second sees the first's links and total. The interval
+       may grow to 8 cycles
+     - obr_book.sv: ``link_writes_level``, ``level_read_issue``;
+       obr_write_queue.sv: ``search_hit``
+   * - a free-list push and pop on one bank in one cycle
+     - the pop takes the node chosen in E2 and the freed node becomes the head.
+       A node freed in the cycle of an add's E2 may be given to that add
+     - obr_freelist.sv: ``push``, ``pop``, ``take_node``, ``book_head``
+   * - a refill answer and a push on one bank
+     - the answer is dropped as stale and the successor comes from the push
+     - obr_freelist.sv: ``refill_stale``
+   * - an own order and events on its level
+     - the own order sees every earlier event and no later one. It waits for
+       the link stage to empty and for room in the record FIFO
+     - obr_book.sv: ``serial_wait``, ``rec_ready``; obr_ingress.sv:
+       ``own_select``
+   * - a record for a slot whose update is still pending
+     - the record waits at the head of the record FIFO until the update has
+       left. The book goes on until the FIFO holds 4 records, and then a
+       commit with a record waits
+     - obr_own.sv: ``removal_wait``, ``own_wait``, ``apply``, ``rec_ready``
+   * - a removal record right after an own record has been applied
+     - waits one cycle for a fresh compare
+     - obr_own.sv: ``match_fresh``
+   * - two own orders for one slot
+     - in order, each sends its update
+     - obr_own.sv: ``target_pending``
+   * - a refused own order while the reject register is full
+     - waits until the reject update has left
+     - obr_own.sv: ``reject_valid``
+   * - pending updates of different slots and the reject register
+     - one a cycle while a credit is held, round-robin from the one after the
+       last sent, so the order between slots is free
+     - obr_own.sv: ``grant``, ``last_grant``
+   * - a BASE write and events
+     - an event sees the new value when its E0 cycle follows the register
+       update, which is every event taken from the cycle before cfg_ack is 1
+       onward. A repeated slot keeps the level of its first pass
+     - obr_cfg.sv: ``base_price``, ``cfg_ack``; obr_hash.sv: ``slot_first``,
+       ``level``
+   * - a STATUS write of 1 and the event that sets the same bit, in one cycle
+     - the bit stays set
+     - obr_cfg.sv: ``status_sticky``
+   * - a counter read and a count in one cycle
+     - the read returns the count before it
+     - obr_cfg.sv: ``read_value``, ``counter``
+   * - a BOOK_SEL write during the init sweep
+     - waits for the end of the sweep
+     - obr_ingress.sv: ``book_select``
 
 Top ``obr_top``
 ---------------
@@ -336,8 +443,8 @@ feedk_ready      out  1      stream k ready
 own_valid        in   1      own order valid
 own_data         in   64     own order
 own_ready        out  1      own order ready
-upd0_valid       out  1      updates of venues 0 to 3, and rejects of venues 4 to 7
-                             while they are off
+upd0_valid       out  1      updates of venues 0 to 3, and the top's REJECT updates
+                             of every venue
 upd0_data        out  64
 upd1_valid       out  1      updates of venues 4 to 7
 upd1_data        out  64
@@ -391,8 +498,9 @@ credit in between. Otherwise the order is free.
 Updates
 ~~~~~~~
 
-Update output 0 merges venues 0 to 3 and output 1 venues 4 to 7, each
-round-robin, one update a cycle at most. The merge sets the venue field.
+Update output 0 merges venues 0 to 3 and the top's rejects, and output 1
+venues 4 to 7, each round-robin, one update a cycle at most. The merge sets the
+venue field. A partition's own REJECT updates leave on its venue's output.
 
 Own-order latency
 ~~~~~~~~~~~~~~~~~
@@ -437,7 +545,7 @@ registers; apb_paddr[1:0] is ignored.
    * - 0x010
      - FEED_DROPS
      - RO
-     - feed events dropped for venues that are not live
+     - feed events dropped at the west edge for venues that are off
    * - 0x014
      - OWN_REJECTS
      - RO
@@ -482,22 +590,163 @@ group.
 Resets
 ~~~~~~
 
-======================= ===============================================================
-reset                   effect
-======================= ===============================================================
-rst_core_n alone        every clk_core register, every partition and the sequencer
-                        return to their reset state: books emptied, switched group off,
-                        VENUE_EN = 0x0F. feed and own ready are 0 until the reset is
-                        released. An APB access already answered in clk_core completes
-                        with that answer; one not yet answered is performed after the
-                        reset ends, on the reset registers.
-rst_apb_n alone         the APB slave returns to idle with apb_pready 0 while in reset.
-                        Books, configuration and power state are kept. An access whose
-                        request was withdrawn by the reset ends in clk_core without an
-                        acknowledge.
-======================= ===============================================================
+Each row is one reset alone. The files named are under rtl/top/ unless
+another path is given.
 
-The first access or transfer after either reset ends is served normally.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 26 24
+
+   * - reset
+     - what is in flight
+     - the first access or transfer after it ends
+     - rests on
+   * - rst_core_n
+     - Every clk_core register, every partition and the sequencer return to
+       their reset state: books emptied, switched group OFF, VENUE_EN = 0x0F,
+       PWR_CTRL = 0, FEED_DROPS and OWN_REJECTS 0. Events and own orders in
+       the top or in a partition are lost without an update. feedk_ready and
+       own_ready are 0 from the first clk_core edge after the assertion. An
+       APB access already answered in clk_core completes with that answer
+       during the reset, also for a write whose register the reset then
+       clears. One not yet answered is started after the reset ends, on the
+       reset registers, and in partition space it ends with PSLVERR, since no
+       venue is live then.
+     - The domain leaves reset on the third clk_core edge after the release,
+       and feedk_ready and own_ready rise on the next. Transfers offered from
+       the first cycle are taken then. Events for venues 0 to 3 wait for their
+       credits and own orders for them are rejected until their first own
+       credit. Events for venues 4 to 7 are dropped and their own orders
+       rejected. The first APB access is served normally.
+     - obr_reset_sync.sv: ``rst_out_n``; rtl/lib/obr_reset_copy.sv;
+       obr_apb_core.sv: ``acknowledge``, ``state_q``, ``settle_q``;
+       obr_venue_seq.sv: ``hold_q``
+   * - rst_apb_n
+     - The APB slave returns to idle with apb_pready 0 and drops its request.
+       An access that clk_core has already started runs to its end there, so
+       a write takes effect, and its answer, if any, is dropped. One not yet
+       started is never performed. Which of the two happens depends on the
+       cycle of the reset, and the master gets no answer in either case.
+       Books, configuration, power state and clk_core traffic are kept.
+     - The first access waits in clk_core until a withdrawn access has
+       finished there (a BOOK_SEL write to a venue in its init sweep waits for
+       the end of the sweep), and is then served normally.
+     - obr_apb_slave.sv: ``request``, ``state_q``, ``acknowledge_sync``;
+       obr_apb_core.sv: ``withdrawn_q``, ``request_sync``
+   * - one venue's VENUE_EN bit cleared
+     - The venue's reset is held with its clock running for 16 cycles, and
+       then its clock stops. From the edge on which its reset is held, its tap
+       passes nothing. An event that reaches the tap is dropped and not
+       counted, an own order becomes a REJECT, a configuration access pending
+       there ends with PSLVERR (a write may or may not have reached the
+       partition), and the venue's upd_valid, credits and cfg_ack are masked.
+       Updates that passed the tap before still leave. Own orders inside the
+       partition and its loaded slots are lost without an update. The west
+       edge clears the venue's credits and, one cycle earlier, starts to drop
+       its events and count them. Other venues are not affected.
+     - After the bit is set again, the reset is held with the clock running
+       for 16 cycles and then released. A configuration access in the first
+       live cycle reaches the partition and is kept. Events wait and own
+       orders are rejected until the venue grants its first credits after the
+       init sweep. The merge then grants its update credits.
+     - obr_venue_seq.sv: ``state_q``, ``hold_q``, ``clk_en_q``; obr_tap.sv:
+       ``live``, ``part_rst_n``, ``pending_q``, ``cfg_error``, ``own_reject``,
+       ``ready``; obr_top.sv: ``u_off_west``, ``u_live_west``;
+       obr_feed_steer.sv: ``credit_q``; obr_own_steer.sv: ``credit_q``,
+       ``ready_q``; obr_merge.sv: ``owed_q``, ``count_q``
+   * - the switched group, by a PWR_CTRL write of 0 or a loss of pwr_good
+     - Isolation and reset reach venues 4 to 7 on the same edge, one cycle
+       after the sequencer's registers. The clocks stop 16 cycles later after
+       a write, and on that same edge after a loss of pwr_good. The four taps
+       then act as for a cleared VENUE_EN bit, and while the group is OFF or
+       in DRAIN the west edge drops their events and counts them.
+     - As for a VENUE_EN bit set again, once the sequencer is in ON. Before
+       that, in CLOCK and RELEASE, events for the group wait and own orders
+       are rejected.
+     - obr_power_seq.sv: ``state_q``, ``iso_q``, ``clk_en_q``,
+       ``rst_hold_q``; obr_top.sv: ``iso_east_q``, ``group_clk_en_east_q``,
+       ``hold``, ``group_off``; obr_tap.sv: ``live``
+
+Contention
+~~~~~~~~~~
+
+The order between a feed event and an own order for one venue is given under
+Own orders. The files named are under rtl/top/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - requests that meet
+     - outcome
+     - rests on
+   * - events of the two venues of one stream
+     - taken in order. An event that waits at the head for its venue's credit
+       holds up the other venue
+     - obr_feed_steer.sv: ``head``, ``send``, ``credit_q``
+   * - an event for a venue that is off, or one that is coming up
+     - off: taken, dropped and counted. Coming up: it waits
+     - obr_feed_steer.sv: ``drop``, ``send``; obr_top.sv: ``off_west``,
+       ``live_west``
+   * - own orders for several venues
+     - taken in order. The head waits for its venue's own credit and holds up
+       the stream. A head for a venue that is not live or not yet ready is
+       answered with a REJECT. Any head waits while the reject FIFO lacks room
+       for it and the orders still on their way there
+     - obr_own_steer.sv: ``head_accepted``, ``send``, ``bounce``,
+       ``reject_room``
+   * - an event or own order reaching the tap of a venue that stopped being
+       live after it left the west edge
+     - the event is dropped and not counted. The own order becomes a REJECT
+     - obr_tap.sv: ``ev_valid``, ``own_reject``
+   * - rejects from the west edge and from the taps
+     - one a cycle at most, in the order of their orders in the own input
+       buffer, into merge 0's reject FIFO
+     - obr_top.sv: ``east_reject_valid``, ``u_return_3``, ``u_return_2``
+   * - updates of the venues of one output, and merge 0's rejects
+     - one a cycle, round-robin from the input after the last one sent, so the
+       order between venues, and between a venue and the rejects, is free.
+       Each venue's updates and the rejects keep their own order
+     - obr_merge.sv: ``request``, ``chosen``, ``last_q``
+   * - an update that passed its tap before the venue stopped being live
+     - still sent
+     - obr_merge.sv: ``count_q``
+   * - a configuration access and the fall of its venue's live state
+     - PSLVERR = 1 and PRDATA = 0 when the venue is not live at the request,
+       stops being live while the request is pending, or answers in the cycle
+       in which it stops being live
+     - obr_tap.sv: ``cfg_error``, ``cfg_ack_out``, ``pending_q``
+   * - a PWR_CTRL write of 0 in CLOCK or RELEASE
+     - the sequence runs on to ON, where the group's reset is released for one
+       cycle, and then enters DRAIN
+     - obr_power_seq.sv: ``state_next``, ``rst_hold_q``
+   * - a PWR_CTRL write of 1 in DRAIN
+     - DRAIN runs its 16 cycles, OFF lasts one cycle with the clocks stopped,
+       and the sequence starts again at CLOCK
+     - obr_power_seq.sv: ``state_next``, ``clk_en_q``
+   * - a PWR_CTRL write of 1 while the synchronized pwr_good is 0
+     - kept. The group powers up when pwr_good is seen high
+     - obr_power_seq.sv: ``power_request``, ``state_next``
+   * - a PWR_CTRL write and a fall of the synchronized pwr_good in one cycle
+     - the fall wins, and PWR_CTRL[0] is 0
+     - obr_power_seq.sv: ``pwr_good_fall``, ``power_request``
+   * - a write of 1 to PWR_STATUS[7] and a fall of pwr_good outside OFF, in
+       one cycle
+     - the power-lost bit is set
+     - obr_power_seq.sv: ``power_lost``, ``lost_clear``
+   * - a VENUE_EN bit cleared while its venue is coming up, or set while it is
+       stopping
+     - cleared: the venue holds its reset for 16 cycles with the clock
+       running, and stops. Set: the stop runs its 16 cycles, the clock stops
+       for one cycle, and the venue comes up again
+     - obr_venue_seq.sv: ``state_next``
+   * - a write to VENUE_EN or PWR_CTRL while test_mode is 1
+     - ignored, and answered without an error
+     - obr_apb_core.sv: ``power_write``, ``venue_enable``
+   * - an APB access during a power or venue sequence
+     - a top register is read or written at once. Partition space of a venue
+       that is not live ends with PSLVERR, as above
+     - obr_apb_core.sv: ``start``, ``top_rdata``; obr_tap.sv: ``cfg_error``
 
 Scan
 ~~~~
@@ -505,5 +754,7 @@ Scan
 scan_in and scan_out bits 4v to 4v+3 are the four chains of u_part_v. Bits 32
 to 34 are the top's clk_core chains and bit 35 its clk_apb chain. Chains shift
 on the rising edge with scan_en = 1 and test_mode = 1. The chains of u_part_4
-to u_part_7 shift only while the switched group is on; while it is off their
-scan_out bits read 0.
+to u_part_7 get shift clocks only while the group's clock enable is on (CLOCK,
+RELEASE, ON and DRAIN), and their scan_out bits read 0 while isolation is on
+(OFF, CLOCK and DRAIN). Because test_mode holds the sequencer's state, they
+shift only if the group is ON when test_mode rises.

@@ -48,6 +48,11 @@ FIG_DELETE_REPLACE = 3
 FIG_DROP_FULL = 4
 FIG_SAME_ORDER = 5
 
+# RESET FLAGS
+RESET_CREDIT_LOST = 1
+RESET_CREDIT_FIRST = 2
+RESET_AGAIN = 4
+
 MAX_RECORDS = 16384
 STATUS_DEFINED = MASK32 & ~ST_STASH_USED
 
@@ -192,8 +197,8 @@ class Script:
     def hold(self):
         self._record(K_HOLD, 0, 1)
 
-    def release(self):
-        self._record(K_RELEASE)
+    def release(self, credits_used=False):
+        self._record(K_RELEASE, 0, 1 if credits_used else 0)
 
     def grant(self, credits):
         self._record(K_GRANT, credits)
@@ -212,8 +217,8 @@ class Script:
             if level is not None:
                 self.touched.add(level)
 
-    def reset(self, low_cycles, base1):
-        self._record(K_RESET, (base1 << 32) | low_cycles)
+    def reset(self, low_cycles, base1, flags=0, again=0):
+        self._record(K_RESET, (again << 64) | (base1 << 32) | low_cycles, flags)
         self.model = Partition()
         self.model.write_base(1, base1)
         self.touched = set()
@@ -1283,6 +1288,54 @@ def reset():
     return script, "two resets in mid-traffic"
 
 
+def reset_boundary():
+    script = Script("reset_boundary", 1212)
+    script.bases(STANDARD_BASES)
+    rng = script.random
+    level = level_of(3, 7)
+    other = level_of(3, 8)
+    levels = [level_of(3, offset) for offset in range(4, 12)]
+    ahead = [script.add(level, 100 + index) for index in range(4)]
+    for slot in range(4):
+        script.own(NEW, slot, level, 10 + slot)
+    for _ in range(30):
+        script.add(rng.choice(levels), rng.randrange(1, 500))
+    script.check()
+
+    # one-cycle reset with events, own orders and updates in flight
+    for index in range(3):
+        script.execute(ahead[index], 7)
+        script.own(MODIFY, index, level, 5, separate=True)
+        script.add(other, 20 + index)
+    script.delete(ahead[3])
+    script.reset(1, 4_000, flags=RESET_CREDIT_LOST | RESET_CREDIT_FIRST)
+
+    # the own order goes with the first own credit, and one update credit is all the partition holds
+    script.own(NEW, 0, level, 9)
+    script.add(level, 50)
+    script.own(NEW, 1, level, 8)
+    script.own(NEW, 2, other, 7)
+    script.idle(80)
+    script.release(credits_used=True)
+    script.add(level, 60)
+    script.own(MODIFY, 0, level, 0)
+    script.read(A_BASE, 0)
+    script.read(A_BASE + 4, 4_000)
+    script.check(levels="all", nodes=True)
+
+    # a reset that cuts the init sweep short
+    script.bases(STANDARD_BASES[:1] + [4_000] + STANDARD_BASES[2:])
+    for _ in range(12):
+        script.add(rng.choice(levels), rng.randrange(1, 500))
+    script.own(NEW, 3, level, 4)
+    script.reset(3, 5_000, flags=RESET_AGAIN, again=120)
+    script.add(level_of(1, 2), 70)
+    script.own(NEW, 3, level_of(1, 2), 4)
+    script.add(level_of(1, 2), 80)
+    script.check(levels="all", nodes=True)
+    return script, "one-cycle reset, update credits at the reset's edges, reset during the init sweep"
+
+
 def mixed_traffic():
     script = Script("mixed_traffic", 1111)
     script.bases(STANDARD_BASES)
@@ -1347,6 +1400,7 @@ RUNS = {
     "replace_window": replace_window,
     "neighbour_hazard": neighbour_hazard,
     "reset": reset,
+    "reset_boundary": reset_boundary,
     "mixed_traffic": mixed_traffic,
 }
 

@@ -811,6 +811,112 @@ def reset_apb(own_slots):
     return case
 
 
+def reset_traffic(own_slots):
+    """Traffic waiting across the end of each clk_core reset: rst_core_n, a venue's enable, the switched group."""
+    case = Case("reset_traffic", own_slots, 19, power_up=True)
+    always = case.venues[:4]
+    switched = case.venues[4:]
+    first = level_of(2, 6)
+
+    case.segment()
+    for venue in case.venues:
+        write_bases(case, venue, {2: 3000 + 16 * venue.number})
+        venue.levels = spread_levels(venue, (2,), range(2, 30, 4))
+        build_book(venue, 12)
+        load_slots(venue, min(own_slots, 4))
+    for venue in case.venues:
+        venue.check_counters()
+
+    # Presented while rst_core_n is low and held until the ports take them.
+    case.segment()
+    case.feed_drops = 0
+    case.own_rejects = 0
+    for venue in case.venues:
+        venue.restart(SWEEP if venue.number < 4 else OFF)
+    case.venues[1].own(model.NEW, 0, first, 10)
+    for quantity in (11, 12, 13):
+        case.venues[0].add(first, quantity)
+    for quantity in (21, 22):
+        case.venues[2].add(first, quantity)
+    case.venues[5].add(first, 31)
+    case.venues[6].own(model.NEW, 1, first, 10)
+    for venue in always:
+        venue.check_counters()
+        venue.check_levels([first], walk=[first] if venue.number in (0, 2) else [])
+    for venue in switched:
+        venue.check_unreachable()
+    case.check_top()
+
+    # The group is powered again, and venue 1 is disabled in mid-traffic.
+    case.segment(lossy=[1])
+    for venue in always:
+        venue.state = READY
+    for venue in switched:
+        venue.restart(READY)
+    for venue in case.venues:
+        venue.levels = spread_levels(venue, (0, 1), range(1, 31, 5))
+        build_book(venue, 16)
+        if venue.number != 1:
+            load_slots(venue, min(own_slots, 4))
+            mixed_traffic(venue, 40, own_every=8)
+    for _ in range(60):
+        case.venues[1].random_event()
+    case.venues[1].restart(OFF)
+    for venue in case.venues:
+        if venue.number != 1:
+            venue.check_counters()
+    case.venues[1].check_unreachable()
+
+    # Venue 1 enabled again. An own order in its reset or sweep is refused, and its events wait for credits.
+    case.segment()
+    before = case.top_counts()
+    target = case.venues[1]
+    target.restart(SWEEP)
+    target.flag(1)
+    target.own(model.NEW, 0, target.levels[0], 10)
+    for _ in range(6):
+        target.add()
+    target.state = READY
+    target.own(model.NEW, 1, target.levels[0], 20)
+    for venue in case.venues[2:4]:
+        mixed_traffic(venue, 30, own_every=8)
+    for venue in case.venues[:4]:
+        venue.check_counters()
+    target.check_levels(target.busy_levels(2), walk=target.busy_levels(1))
+    case.check_top(delta_from=before)
+
+    # The switched group powered down in mid-traffic.
+    case.segment(lossy=range(4, 8))
+    for venue in switched:
+        for _ in range(80):
+            venue.random_event()
+        venue.restart(OFF)
+    for venue in always:
+        mixed_traffic(venue, 40, own_every=8)
+    for venue in always:
+        venue.check_counters()
+    for venue in switched:
+        venue.check_unreachable()
+
+    # Powered up again with traffic waiting across the end of the group's reset.
+    case.segment()
+    before = case.top_counts()
+    for venue in switched:
+        venue.restart(SWEEP)
+        venue.flag(2)
+        if venue.number in (4, 6):
+            venue.own(model.NEW, 2, venue.levels[1], 15)
+        for _ in range(4):
+            venue.add()
+        venue.state = READY
+    case.venues[5].own(model.NEW, 3, case.venues[5].levels[1], 25)
+    for venue in switched:
+        venue.check_counters()
+        venue.check_levels(venue.busy_levels(2), walk=venue.busy_levels(1))
+    case.check_top(delta_from=before)
+    return case
+
+
 # HASH AND NODE PRESSURE
 class VenueScript:
     """A venue seen through the partition generator's script calls, for its mover set-ups."""
@@ -1118,6 +1224,7 @@ RUNS = {
     "venue_disable": venue_disable,
     "reset_core": reset_core,
     "reset_apb": reset_apb,
+    "reset_traffic": reset_traffic,
     "update_burst": update_burst,
 }
 

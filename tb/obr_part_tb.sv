@@ -29,6 +29,10 @@ module obr_part_tb;
   localparam logic [7:0] CHECK_NODES = 8'h02;
   localparam logic [7:0] CHECK_LISTED = 8'h04;
 
+  localparam logic [7:0] RESET_CREDIT_LOST = 8'h01;   // upd_credit in every cycle of the reset
+  localparam logic [7:0] RESET_CREDIT_FIRST = 8'h02;  // one upd_credit in the first cycle after it, then held
+  localparam logic [7:0] RESET_AGAIN = 8'h04;         // reset again during the init sweep
+
   localparam int FIG_EVENT_INTERVAL = 1;
   localparam int FIG_SAME_LEVEL = 2;
   localparam int FIG_DELETE_REPLACE = 3;
@@ -549,53 +553,73 @@ module obr_part_tb;
   endtask
 
   // RESET
-  task automatic reset_partition(input int low_cycles, input logic first_write, input logic [31:0] base1);
+  task automatic reset_partition(input int low_cycles, input logic first_write, input logic [31:0] base1,
+                                 input logic [7:0] flags, input int again_cycles);
     logic [31:0] value;
     int start;
+    int passes;
 
-    rst_n = 1'b0;
-    phase = PH_RESET;
-    grace = RESET_GRACE;
-    credits_enabled = 1'b0;
-    upd_hold = 1'b0;
-    upd_debt = 0;
-    for (int count = 0; count < low_cycles; count++) begin
-      tick();
-      if (count == low_cycles - 2) begin
-        // Made in the last cycle of the reset, so it is lost and no acknowledge may follow
-        cfg_req = 1'b1;
-        cfg_we = 1'b0;
-        cfg_addr = A_ID;
+    // A second pass cuts the init sweep of the first short, and the sweep must start over
+    passes = (flags & RESET_AGAIN) != 0 ? 2 : 1;
+    for (int pass = 0; pass < passes; pass++) begin
+      if (pass > 0) begin
+        while (cycle - release_cycle < again_cycles) begin
+          tick();
+        end
       end
-    end
 
-    ev_credits = 0;
-    own_credits = 0;
-    segment_ops = 0;
-    credits_given = 0;
-    updates_seen = 0;
-    rejects_seen = 0;
-    clear_expectations();
+      rst_n = 1'b0;
+      phase = PH_RESET;
+      grace = RESET_GRACE;
+      credits_enabled = 1'b0;
+      upd_hold = 1'b0;
+      upd_debt = 0;
+      // Credits given while rst_n is low must be lost; the one in the first cycle after it must be kept.
+      upd_credit = (flags & RESET_CREDIT_LOST) != 0;
+      for (int count = 0; count < low_cycles; count++) begin
+        tick();
+        if (count == low_cycles - 2) begin
+          // Made in the last cycle of the reset, so it is lost and no acknowledge may follow
+          cfg_req = 1'b1;
+          cfg_we = 1'b0;
+          cfg_addr = A_ID;
+        end
+        if (count < low_cycles - 1) begin
+          upd_credit = (flags & RESET_CREDIT_LOST) != 0;
+        end else begin
+          upd_credit = (flags & RESET_CREDIT_FIRST) != 0;
+        end
+      end
 
-    // An access in the first cycle after the reset
-    rst_n = 1'b1;
-    phase = PH_SWEEP;
-    release_cycle = cycle;
-    if (first_write) begin
-      cfg_write(A_BASE + 8'd4, base1);
-    end
-    cfg_read(A_ID, value);
-    if (value[15:8] != 8'd1 || value[31:16] != 16'd0 || value[7:0] < 8 || value[7:0] > 32) begin
-      fail($sformatf("ID reads 0x%08h: version 1 and OWN_SLOTS 8 to 32 expected", value));
-    end else if (own_slots != 0 && int'(value[7:0]) != own_slots) begin
-      fail("OWN_SLOTS changed across a reset");
-    end
-    own_slots = int'(value[7:0]);
-    if (first_write) begin
-      expect_register(A_BASE + 8'd4, base1, 32'hFFFF_FFFF);
-    end
-    if (cycle - release_cycle < SWEEP_CYCLES - 20) begin
-      expect_register(A_STATUS, 32'h0, 32'h1);
+      ev_credits = 0;
+      own_credits = 0;
+      segment_ops = 0;
+      credits_given = longint'(upd_credit);
+      updates_seen = 0;
+      rejects_seen = 0;
+      clear_expectations();
+
+      // An access in the first cycle after the reset, whose acknowledge is judged even after a one-cycle reset
+      rst_n = 1'b1;
+      phase = PH_SWEEP;
+      grace = 0;
+      release_cycle = cycle;
+      if (first_write) begin
+        cfg_write(A_BASE + 8'd4, base1);
+      end
+      cfg_read(A_ID, value);
+      if (value[15:8] != 8'd1 || value[31:16] != 16'd0 || value[7:0] < 8 || value[7:0] > 32) begin
+        fail($sformatf("ID reads 0x%08h: version 1 and OWN_SLOTS 8 to 32 expected", value));
+      end else if (own_slots != 0 && int'(value[7:0]) != own_slots) begin
+        fail("OWN_SLOTS changed across a reset");
+      end
+      own_slots = int'(value[7:0]);
+      if (first_write) begin
+        expect_register(A_BASE + 8'd4, base1, 32'hFFFF_FFFF);
+      end
+      if (cycle - release_cycle < SWEEP_CYCLES - 20) begin
+        expect_register(A_STATUS, 32'h0, 32'h1);
+      end
     end
 
     // A book read made during the sweep waits for its end
@@ -618,13 +642,17 @@ module obr_part_tb;
       tick();
     end
     credits_enabled = 1'b1;
-    upd_debt = MERGE_FIFO;
+    upd_debt = MERGE_FIFO - int'(credits_given);
+    upd_hold = (flags & RESET_CREDIT_FIRST) != 0;
     load_segment(position + 1);
 
-    // An event and an access in the first cycle after the sweep
+    // An event or own order and an access in the first cycle after the sweep
     if (first_write && script[position + 1][143:136] == K_EVENT) begin
       position++;
       send_event(script[position][127:0]);
+    end else if (first_write && script[position + 1][143:136] == K_OWN) begin
+      position++;
+      send_own(script[position][63:0], script[position][128]);
     end
     expect_register(A_STATUS, 32'h1, 32'h1);
   endtask
@@ -960,7 +988,7 @@ module obr_part_tb;
     end
     $display("case %s: %0d records", path, script[0][63:32]);
 
-    reset_partition(10, 1'b0, '0);
+    reset_partition(10, 1'b0, '0, '0, 0);
     $display("OWN_SLOTS %0d", own_slots);
     position = 1;
 
@@ -991,9 +1019,16 @@ module obr_part_tb;
           end
           upd_hold = 1'b1;
         end
-        K_RELEASE: upd_hold = 1'b0;
+        K_RELEASE: begin
+          // Updates were waiting, so every credit given must have been used
+          if (record[128] && updates_seen != credits_given) begin
+            fail($sformatf("%0d updates sent on %0d update credits while more were waiting", updates_seen,
+                           credits_given));
+          end
+          upd_hold = 1'b0;
+        end
         K_GRANT: upd_debt += int'(payload[7:0]);
-        K_RESET: reset_partition(int'(payload[31:0]), 1'b1, payload[63:32]);
+        K_RESET: reset_partition(int'(payload[31:0]), 1'b1, payload[63:32], record[135:128], int'(payload[95:64]));
         K_MARK_START: mark_start(int'(payload[7:0]));
         K_MARK_END: mark_end(int'(payload[7:0]));
         // The next payload[63:32] records, events only, run payload[31:0] times

@@ -194,6 +194,7 @@ module obr_top_tb;
   int own_venue = 0;
   int core_reset_age = 0;
   int apb_reset_age = 0;
+  bit present_in_reset = 1'b0;  // offer traffic while rst_core_n is low and hold it until it is taken
 
   longint beats [8];
   longint last_beat_cycle = 0;
@@ -614,9 +615,15 @@ module obr_top_tb;
       if (outputs_judged && core_reset_age >= 2 && (feed_ready != '0 || own_ready)) begin
         fail($sformatf("ready while rst_core_n is asserted: feed %b, own %b", feed_ready, own_ready));
       end
-      drop_traffic();
-      feed_valid <= '0;
-      own_valid <= 1'b0;
+      if (present_in_reset) begin
+        advance_venues();
+        present_feed();
+        present_own();
+      end else begin
+        drop_traffic();
+        feed_valid <= '0;
+        own_valid <= 1'b0;
+      end
     end else begin
       core_reset_age = 0;
       take_transfers();
@@ -1787,6 +1794,76 @@ module obr_top_tb;
     end
   endtask
 
+  // RUN: TRAFFIC ACROSS THE END OF A RESET
+  task automatic run_reset_traffic();
+    logic [31:0] data;
+    logic error;
+    longint released;
+    prologue();
+    segment(0);
+
+    // rst_core_n with events and own orders offered from its fourth cycle and held until they are taken
+    set_core_reset(1'b0);
+    core_wait(4);
+    present_in_reset = 1'b1;
+    begin_segment(1);
+    core_wait(20);
+    if (!feed_valid[0] || !feed_valid[1] || !feed_valid[2] || !own_valid) begin
+      fail($sformatf("traffic not offered while rst_core_n is low: feed valid %b, own valid %b", feed_valid,
+                     own_valid));
+    end
+    set_core_reset(1'b1);
+    released = cycle;
+    present_in_reset = 1'b0;
+    wait_segment();
+    $display("after rst_core_n rose: feed0 transfer in cycle %0d, feed2 in cycle %0d, own in cycle %0d",
+             last_feed_transfer[0] - released, last_feed_transfer[5] - released, last_own_transfer[1] - released);
+    end_segment();
+
+    power_up_group();
+    wait_init(8'hFF);
+
+    // venue 1 disabled in mid-traffic
+    begin_segment(2);
+    core_wait(150);
+    write_checked(VENUE_EN, 32'hFD);
+    wait_segment();
+    end_segment();
+    poll(PWR_STATUS, 32'hFD00, 32'hFF00, "venue 1 not live");
+
+    // venue 1 enabled again, with an own order, events and an access offered at once
+    begin_segment(3);
+    write_checked(VENUE_EN, 32'hFF);
+    flags[1] = 1'b1;
+    apb_read(register_address(1, 12'h0), data, error);
+    $display("venue 1 ID read right after its enable: PSLVERR %0d data 0x%08x", error, data);
+    if (error ? data != 32'h0 : data != {16'h0, 8'h01, 8'(own_slots)}) begin
+      fail($sformatf("venue 1 ID read right after its enable: PSLVERR %0d data 0x%08x", error, data));
+    end
+    wait_segment();
+    end_segment();
+
+    // the switched group powered down in mid-traffic
+    begin_segment(4);
+    core_wait(150);
+    write_checked(PWR_CTRL, 32'h0);
+    wait_segment();
+    end_segment();
+    poll(PWR_STATUS, 32'h0F50, 32'hFF77, "switched group off");
+
+    // powered up again, with own orders, events and an access offered at once
+    begin_segment(5);
+    write_checked(PWR_CTRL, 32'h1);
+    flags[2] = 1'b1;
+    apb_read(register_address(5, 12'h0), data, error);
+    $display("venue 5 ID read right after the power-up write: PSLVERR %0d data 0x%08x", error, data);
+    if (error ? data != 32'h0 : data != {16'h0, 8'h01, 8'(own_slots)}) begin
+      fail($sformatf("venue 5 ID read right after the power-up write: PSLVERR %0d data 0x%08x", error, data));
+    end
+    wait_segment();
+    end_segment();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%0s", test_name)) begin
@@ -1802,6 +1879,7 @@ module obr_top_tb;
         "venue_disable": run_venue_disable();
         "reset_core": run_reset_core();
         "reset_apb": run_reset_apb();
+        "reset_traffic": run_reset_traffic();
         "update_burst": run_update_burst();
         default: begin
           fail({"unknown test ", test_name});
