@@ -420,3 +420,86 @@ cycle by cycle, and gave one finding.
        cover the loop. The partition is frozen for this pass, so the rate is
        listed as open.
      - not covered by a test yet (listed in signoff/pending)
+
+Review of the closure changes
+-----------------------------
+
+The top's clock tree, its west edge, its grid and its scan exclusions changed
+during closure. A fresh reading of the changed plan against the requirements,
+a reading of the interface note against the RTL and new reset tests at both
+levels gave these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - F1
+     - A full node store (512 live orders) with alternating delete and add,
+       or execute and add, runs at 6.00 cycles per event, against 4.00 with
+       511 live orders or fewer. The rate exceptions of the plan name only the
+       bank-bound patterns.
+     - open
+     - Listed with its figure. The partition is frozen for this pass.
+     - not covered by a committed test (cases written outside the
+       repository, Verification 2)
+   * - F2
+     - The UPF named ``u_power_seq/iso_q`` as the isolation signal, while the
+       clamps read its east copy ``iso_east_q``, one cycle later, so a
+       power-aware tool saw isolation one cycle early on both edges.
+     - serious
+     - The UPF names ``iso_east_q``.
+     - none in the flow: sign-off does not read the UPF
+   * - F3
+     - The UPF names RTL objects. In the netlists ``iso_east_q`` is a flop
+       with an inverted output only, whose net (named after a clamp's
+       ``isolate_n`` port) drives the 404 clamps, so no net of the netlist
+       carries the UPF's name.
+     - minor
+     - Open: the UPF is written against the RTL, and the integration note
+       names the netlist's isolation net and its sense.
+     - none
+   * - F4
+     - The venue enable register and each tap's partition reset register were
+       in the top's scan chains, so shifting changed VENUE_EN and toggled the
+       partitions' rst_n, against the plan.
+     - serious
+     - Both stay out of the chains (112 plain registers in the top).
+     - scan shift simulation on the next routed top; the placement log's
+       plain count
+   * - F5
+     - The plan said the group is isolated three cycles after pwr_good falls.
+       With the clamps on the east copy it is four, and a bench written from
+       the plan would force the switched outputs unknown one cycle early.
+     - minor
+     - Plan corrected to four cycles.
+     - ``obr_top_tb`` power (pwr_good loss); the netlist four-state
+       simulation
+   * - F6
+     - The rule that moves registers far from their leaf saw only registers
+       on a leaf net: a tap's reset register hung 364 um from its leaf behind
+       two long-wire repair buffers, at 138 ps of clock transition at TT
+       (limit 60 ps), and a sequencer's clock enable behind one.
+     - serious
+     - A register behind repair buffers moves to the nearest leaf of its
+       tree and the buffers go, after the tree and in the top's ECO.
+     - sign-off clocks check on the top
+   * - F7
+     - The plan's west-edge figures were not those of the tree stage: the
+       reference and capture clocks lie up to 88 ps apart at FF (not 55),
+       HB4xp67 gives 52 ps at FF (not 35), up to three cells go on one input,
+       72 of them on enable inputs, and the first 20 um hold hold cells and
+       gates as well as the port buffers.
+     - minor
+     - Plan corrected to the measured figures.
+     - top_route_5 and sign-off timing of the top
+   * - F8
+     - The SRAMs' 10% derate applies to cell delays only, so the setup and
+       hold checks at their inputs stay at typical values.
+     - minor
+     - Open: adding the derate to the checks needs a partition rebuild.
+     - not covered

@@ -738,8 +738,11 @@ cycle, so a rail that was never good keeps the group off whatever the other
 registers hold. A fall of the synchronized pwr_good clears PWR_CTRL[0], and
 sets the power-lost bit if the state is not OFF. The isolation, clock enable
 and reset hold registers are loaded with the outputs of the next state, on the
-same edge as the state, so the group is isolated, held in reset and stopped
-three cycles after pwr_good falls at the pin. The board must drop pwr_good
+same edge as the state, on the third edge after pwr_good falls at the pin.
+Their east copies, which drive the clamps, the clock gates' enables and the
+taps' reset registers, follow on the fourth, so the group is isolated, held
+in reset and stopped four cycles after the fall, the clock gate blocking the
+fifth edge. The board must drop pwr_good
 before VDD_SW leaves its range.
 
 Each venue has an enable sequencer for its VENUE_EN bit. It holds the reset
@@ -775,7 +778,8 @@ Power intent
 
 Two domains: PD_AON on VDD (the top and u_part_0 to u_part_3) and PD_SW on
 VDD_SW (u_part_4 to u_part_7), with clamp-to-0 isolation on PD_SW's outputs,
-enabled by the sequencer's isolation register. The UPF is flow/obr_top.upf.
+enabled by the east copy of the sequencer's isolation register, which the
+clamps read. The UPF is flow/obr_top.upf.
 OpenROAD's read_upf has no supply commands, so the UPF gives its supplies and
 power states in a block that only tools which have those commands read. The
 flow connects VDD and VDD_SW to the domains in pdngen.
@@ -854,11 +858,65 @@ clocked the spine registers about 1 ns after the pin. The top routes to M7, and 
 power only.
 
 The spine's stage registers are placed by script and spread evenly over their
-spans: merge 0, the upd1 port register and the input buffers over the first
-80 um of the spine, stage 1 around the control channel, and stages 2 and 3
+spans: the port registers (feed and own-order entries, merge 0's output
+registers and the upd1 port register) from 20 to 110 um east of the
+partitions' west edge, merge 0 over the next 90 um, stage 1 around the
+control channel, and stages 2 and 3
 with the return stages either side of the keep-out, in the rows beside the
 corridor only, so that their crossings pass through it. Each partition's
 clock gate stands in the spine row next to the partition's clock pin.
+
+West edge
+~~~~~~~~~
+
+The west edge carries 716 pins in the spine's 60 um, alternating between M4
+and M6, so each layer has a pin every 0.17 um. The port registers start 20 um
+east of the partitions' edge, so that the first 20 um of the spine hold the
+port buffers, one for each pin, and the logic that the placer puts beside
+them, but no registers. Input ports count from the mean
+clock arrival with a hold budget of 0, and with 5% OCV on a clock tree about
+550 ps deep at the fast corner the early reference and the late capture
+clock of a port register lie up to 88 ps apart (the port registers sit
+about 13 ps after the mean at FF, and no clock pessimism is removed on an
+input-delay path). That hold is met beside the registers, by one to three
+hold cells (HB1xp67, 12 ps at FF, or HB4xp67, 52 ps at FF and 129 ps at SS)
+in front of the gate input that the short path enters, and not by buffers on
+the input nets. The enable decode of each skid entry shares the register's D
+pin and has little setup to spare at the slow corner, which is why the cells
+do not go on D. Where the short path is the enable itself, the cell goes on
+the enable input: 72 cells did so at the tree stage, and the worst setup
+through any hold cell was then 43.5 ps at SS. The ECO stage repairs the same
+way, ahead of the resizer's own hold repair. The strip is not a blockage:
+hold cells stand at their gate, and at the tree stage 99 of them and about
+150 gates of the port logic lay 15 to 25 um in.
+
+Clock tree
+~~~~~~~~~~
+
+clk_core enters at the middle of the west edge. The tree builder gets three
+groups:
+
+- the eight partition clock gates and the root of the port branch, on one
+  H-tree along the spine (the builder's macro tree), which it balances
+  against the partitions' insertion delay with delay buffers at its root;
+- the 1,204 port registers, on a branch of their own with a root buffer at
+  their centroid, so that its leaves are drawn only within the port
+  registers' 90 x 60 um;
+- the other 3,416 registers of the top, on the spine's register tree.
+
+The port branch root takes buffers ahead of it until the port registers'
+mean arrival is within half a buffer of the mean of all the top's registers
+at the slow corner, since ports count from that mean. After the build, a
+register more than 30 um from its leaf buffer moves to the nearest leaf
+buffer of its tree, a register that the builder's long-wire repair left
+behind plain buffers moves to the nearest leaf buffer of its tree, and a
+leaf more than 120 um from its branch buffer moves to the nearest branch. With the builder's own clustering, one leaf of merge 1
+also clocked an enable register 170 um away (186 ps of clock transition),
+and the port registers behind the west branches spread over 81 ps at the
+slow corner.
+
+Bumps
+~~~~~
 
 The bumps form a grid on a 50 um pitch, centred on the die with every centre
 at least 20 um from its edge. The column count is kept even, so the boundary
@@ -877,6 +935,13 @@ has rails and M5 and M6 straps in the spine, M7 straps joining the partitions'
 M6 pins, and an M8 and M9 mesh fed from bumps on a 50 um pitch. VDD_SW bumps
 and straps are over the east half only; VDD reaches the east spine too.
 
+Sign-off's solver draws a partition's current at one node tied to the middle
+of each of its M6 supply pins, so the pins carry much of the top's drop. The
+top's M7 pitch is therefore the partitions' column pitch over 21 (11.05 um),
+which puts a strap group on every partition's centre line: VDD and VSS 5.4
+um apart, with VDD_SW between them on the line over the east half. The V7
+and V8 arrays fill each crossing, at cut pitches of 0.078 and 0.114 um.
+
 Static IR: 3% per rail at 1.25 times peak load, shared as 0.75% for the
 partition and 2.25% for the top. Drop scales with load, so at the workload's
 own power the limits are 0.6% and 1.8%, provided the workload is the peak load:
@@ -890,8 +955,10 @@ Each partition brings four chains to top ports, and the top's own registers
 form three clk_core chains and one clk_apb chain. No chain crosses a power
 domain, a clock or a partition. The isolation, clock enable and reset hold
 registers and the pwr_good synchronizer stay out of the chains, and so do
-the whole power and venue sequencers, the east copies of their enables and
-the first stage of every synchronizer. The asynchronously cleared reset
+the whole power and venue sequencers, the east copies of their enables, the
+venue enable register, each tap's partition reset register and the first
+stage of every synchronizer, so that shifting never changes a venue's
+enable, reset or clock. The asynchronously cleared reset
 registers have no scan twin and stay plain. The scan shift
 simulation flushes every chain with the rail on and again with it off.
 

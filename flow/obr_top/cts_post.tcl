@@ -106,6 +106,9 @@ dict for {tree buffers} $leaf_buffers {
 }
 utl::info FLW 920 "$moved distant sinks moved to nearer leaves."
 
+source $::env(TOP_HOOKS)/clock_sinks.tcl
+attach_stray_sinks 0
+
 # TIMING REPAIR
 # Port budgets follow the built tree, so the SDC is read again before repair.
 set ::clock_tree_built 1
