@@ -29,6 +29,6 @@ signoff-top: signoff-part
 	  || echo "FAIL signoff obr_top" > $(SIGNOFF_STATUS)/top.txt
 
 signoff-own: signoff-top
-	@for target in phys-activity-part phys-activity-top phys scan-sim fourstate phys-selftest scan-sim-selftest fourstate-selftest; do \
+	@for target in phys-activity-part phys-activity-top phys scan-sim fourstate netsim phys-selftest scan-sim-selftest fourstate-selftest netsim-selftest; do \
 	  if $(MAKE) $$target; then echo "PASS $$target"; else echo "FAIL $$target"; fi >> $(SIGNOFF_STATUS)/own.txt; \
 	done

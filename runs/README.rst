@@ -199,6 +199,16 @@ means the stage did not produce that figure.
      - 0
      - 256 (router), 22 (sign-off drc)
      - see record
+   * - netsim_1
+     - edecf24, netlists of top_route_4 and signoff_part_4
+     - obr_top
+     - four-state simulation of the final netlists, passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - see record
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
