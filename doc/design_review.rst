@@ -503,3 +503,13 @@ levels gave these findings.
      - minor
      - Open: adding the derate to the checks needs a partition rebuild.
      - not covered
+   * - F9
+     - The plan keeps every net from a switched partition's output to its
+       clamp free of buffers, but repair put 217 always-on buffers on 142 of
+       the 404 clamp inputs of the routed top (top_route_4), each of which
+       sees a floating input while VDD_SW is off.
+     - serious
+     - The floorplan stage marks those 416 nets dont-touch, so no repair
+       buffers them.
+     - the netlist four-state simulation's probe count on the next routed
+       top

@@ -211,3 +211,20 @@ foreach inst [$block getInsts] {
   utl::info FLW 916 [format "Clock gate of venue %d at %.2f %.2f, beside the pin at %.2f %.2f." $venue \
     [ord::dbu_to_microns $x] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
 }
+
+# CLAMP INPUTS
+# The net from each output of a switched partition to its clamp carries no
+# buffer, so that no always-on cell sees the floating pin while VDD_SW is
+# off. Repair put 217 buffers on 142 of the 404 clamp inputs of top_route_4.
+set held 0
+foreach part {u_part_4 u_part_5 u_part_6 u_part_7} {
+  foreach iterm [[$block findInst $part] getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 926 "$held switched partition outputs held unbuffered to their clamps."
