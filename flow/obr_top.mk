@@ -122,7 +122,7 @@ TOP_BUMPS ?= flow/obr_top/bumps.toml
 top-bumps:
 	python3 flow/obr_top/bumps.py $$($(TOP_ORFS) print-DIE_AREA | awk '/^DIE_AREA:/ { print $$4, $$5 }') > $(TOP_BUMPS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-check-floorplan top-place-image
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-check-floorplan top-place-image top-final-image
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
 top-place: $(TOP_BUILD)/place.done
@@ -134,6 +134,12 @@ top-final: $(TOP_BUILD)/final.done
 top-check-floorplan: $(TOP_BUILD)/place.done
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_CONFIG=$(TOP_CONFIG) \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan_top.tcl
+
+top-final-image: $(TOP_BUILD)/final.done
+	TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_BUILD)/obr_top_route_die.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -gui -exit flow/obr_top/image_die.tcl
+	TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_BUILD)/obr_top_route.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -gui -exit flow/obr_top/image_route.tcl
 
 top-place-image: $(TOP_BUILD)/place.done
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_IMAGE=$(TOP_BUILD)/obr_top_place.png \

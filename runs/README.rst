@@ -209,6 +209,36 @@ means the stage did not produce that figure.
      - --
      - --
      - see record
+   * - top_ir_3
+     - da25a1e, floorplan databases
+     - obr_top
+     - grid study, DRC and IR of the new grid against the old
+     - --
+     - --
+     - --
+     - --
+     - no new class (platform deck, 14 windows and M6 to M9 die-wide)
+     - see record
+   * - top_route_5
+     - da25a1e
+     - obr_top
+     - GDS, 7 detailed-routing rounds
+     - -6.6 (sign-off)
+     - -17.9
+     - -2.2 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off drc)
+     - 197,710 (design area)
+   * - signoff_top_5
+     - da25a1e, layout of top_route_5 before its ECO
+     - obr_top
+     - GDS, full sign-off
+     - -6.6 (sign-off)
+     - -17.9
+     - -2.2 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - see record
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -247,3 +277,12 @@ repair, scan port buffers and a second slew pass at global routing). signoff_top
 the top's first full sign-off run with a verdict (SIGNOFF FAIL: 22 checks
 pass, routing and drc fail at the west feed pins, five checks open), and
 phys_4 the project's own scripts and flat timing on both layouts.
+
+The fifth pass: verification_2 (reset tests at both levels and the mutant
+survivors argued in full), top_ir_3 (the new top grid checked by DRC and
+solved against the old one), top_route_5 (the port registers on a clock
+branch of their own, input hold met beside the registers, the port
+registers 20 um in from the west pins: detailed routing converged in seven
+rounds) and signoff_top_5 (its sign-off before the ECO: routing, drc and lvs
+clean, port skew met, input hold met; setup -6.6 ps, hold -2.2 ps, clock
+slew, slew and IR open).
