@@ -239,6 +239,26 @@ means the stage did not produce that figure.
      - 0
      - 0 (sign-off drc)
      - see record
+   * - phys_5
+     - da25a1e and 85f2546, top_route_5 after its ECO, signoff_part_4
+     - both
+     - own scripts and flat timing
+     - -130.6 (flat)
+     - -390.9 (flat)
+     - +10.1 (flat)
+     - --
+     - --
+     - see record
+   * - signoff_top_6
+     - 85f2546, layout of top_route_5 after its ECO
+     - obr_top
+     - GDS, full sign-off
+     - -2.2 (sign-off)
+     - -10.8
+     - +9.9 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - see record
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -285,4 +305,7 @@ branch of their own, input hold met beside the registers, the port
 registers 20 um in from the west pins: detailed routing converged in seven
 rounds) and signoff_top_5 (its sign-off before the ECO: routing, drc and lvs
 clean, port skew met, input hold met; setup -6.6 ps, hold -2.2 ps, clock
-slew, slew and IR open).
+slew, slew and IR open), phys_5 (the own scripts and flat timing on the top
+after its ECO) and signoff_top_6 (the top after its ECO: SIGNOFF OPEN, 25
+checks pass, with setup -2.2 ps, clock transition on 2 pins, slew on 21
+pins and IR open).
