@@ -249,6 +249,16 @@ means the stage did not produce that figure.
      - --
      - --
      - see record
+   * - netsim_2
+     - netlists of top_route_5 after its ECO and signoff_part_4
+     - obr_top
+     - four-state simulation of the final netlists, passed after a bench fix
+     - --
+     - --
+     - --
+     - --
+     - --
+     - see record
    * - signoff_top_6
      - 85f2546, layout of top_route_5 after its ECO
      - obr_top
@@ -308,4 +318,5 @@ clean, port skew met, input hold met; setup -6.6 ps, hold -2.2 ps, clock
 slew, slew and IR open), phys_5 (the own scripts and flat timing on the top
 after its ECO) and signoff_top_6 (the top after its ECO: SIGNOFF OPEN, 25
 checks pass, with setup -2.2 ps, clock transition on 2 pins, slew on 21
-pins and IR open).
+pins and IR open), and netsim_2 (the final netlists' four-state simulation
+on that top).

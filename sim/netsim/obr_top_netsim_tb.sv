@@ -615,6 +615,7 @@ module obr_top_netsim_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     release_aon_preload();
+    load_aon_read_words();
     core_wait(RESET_CYCLES);
     #1.3;
     rst_apb_n = 1'b1;
@@ -673,6 +674,7 @@ module obr_top_netsim_tb;
         end
         release_switched_preload();
         load_switched_memories();
+        load_switched_read_words();
         sample_switched();
         $display("NETSIM obr_top: %0d of %0d registers of u_part_4 to u_part_7 unknown after their first clock edges at %t",
                  switched_unknowns(), SWITCHED_REGISTERS, $realtime);

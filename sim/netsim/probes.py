@@ -242,6 +242,23 @@ def write_include(out, top, part, seed):
                 lines.append("    %s.mem[word] = %d'(%s);" % (macro, width, random_word))
         lines.append("endtask\n")
 
+        # The model's read register starts unknown and goes unknown again on
+        # every edge without a read, so a macro that is idle at the end of the
+        # preload still gives an unknown word. It gets a random word once the
+        # preload ends, as the macro's output holds some value after power-up.
+        # Otherwise a register without reset can take the unknown on the first
+        # edge under reset, as the book's link stage does when the preloaded
+        # state has a transfer pending.
+        lines.append("task automatic load_%s_read_words();" % group)
+        for path in paths:
+            if path == "dut":
+                continue
+            for name, words, width in memories:
+                random_word = "{%s}" % ", ".join(["$urandom"] * ((width + 31) // 32))
+                macro = "%s.%s%s" % (path, name, " " if name.startswith("\\") else "")
+                lines.append("  %s.rd_out = %d'(%s);" % (macro, width, random_word))
+        lines.append("endtask\n")
+
     lines.append("task automatic force_switched_outputs();")
     for index in SWITCHED:
         for port, width in outputs:

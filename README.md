@@ -67,7 +67,7 @@ estimates (`doc/estimates.rst`).
 | line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | signoff_part_4, signoff_top_6 |
 | mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20; every survivor argued (verification_2) | signoff_part_4, signoff_top_6 |
 | scan chains | every chain flushes, rail on and off | the partition's chains, and the top's with VDD_SW on and with it off, flush (top chains 1,504, 1,504, 1,503 and 81 flops) | phys_5 |
-| four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists: NETSIM_RESULT | phys_5, netsim_2 |
+| four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of top_route_5 after its ECO and signoff_part_4: every always-on register, clock gate pin, output and clamp known in all 1,211 cycles with the clamps on, and traffic on all eight venues matches the model after power-up; the self-test's bypassed clamp fails | phys_5, netsim_2 |
 
 CI (`make test`) passed on 9417558 from a clean clone with an empty HOME in
 25 minutes. CI_LINE
@@ -91,7 +91,7 @@ Open, each listed in `signoff/pending`:
 - obr_top IR: VDD_SW 2.08%, VDD 2.48%, VSS 2.92% against 1.8% after the grid
   change of top_ir_3. The partitions' M6 pins carry about half the VDD and
   VSS drop in sign-off's model; a partition with wider M6 pins is the next
-  change (PART_LINE).
+  change (0.288 to 0.544 um pins, top_ir_3).
 - Flat setup: -130.6 ps at SS from the top's stage 3 into u_part_5's
   configuration write data, a path that the top's own timing against the
   partition's view met. The view and the flat path disagree by about 130 ps
