@@ -63,8 +63,8 @@ written are the cause to settle; the partition's next build changes both.
 Not run here
 ------------
 
-- The four-state simulation of the final netlists (netsim) failed on this
-  top netlist, with unknowns from 67.8 ns in u_part_2's u_book.enter; its
-  cause is recorded with its next run.
+- The four-state simulation of the final netlists failed on this top
+  netlist at first, through the bench's unknown SRAM read words, and passed
+  once the bench gave them a value (netsim_2).
 - The self-tests (phys-selftest, scan-sim-selftest, fourstate-selftest) were
   not run again on these layouts; they last ran in phys_4.
