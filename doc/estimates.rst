@@ -7,7 +7,7 @@ timing views, the partition's timing views as the top sees them, the SRAM
 power, the workload as the peak load, and the partition as one node in the
 top's IR solver. We list here each figure that rests on them and what it
 affects. The partition
-is signed off (signoff_part_4). The top is not (signoff_top_4), so its
+is signed off (signoff_part_4). The top is not (signoff_top_6), so its
 figures are open whatever their estimates.
 
 SRAM timing views
@@ -45,8 +45,8 @@ makes 240 ps.
      - written from the same database
      - signoff_part_4
    * - flat timing of both levels
-     - -37.5 ps setup (SS), -27.7 ps hold (FF)
-     - phys_4
+     - -130.6 ps setup (SS), hold met (+10.1 ps at FF)
+     - phys_5, open
 
 These figures affect the partition's sign-off at SS and FF on every path
 that starts at an SRAM output or ends at an SRAM input, and through the views
@@ -74,25 +74,26 @@ partition's port budget of 555 ps on each side.
      - value
      - record
    * - top setup, func
-     - +10.4 ps (SS), +163.9 ps (TT), +234.4 ps (FF)
-     - signoff_top_4, open
+     - -2.2 ps (SS) on 10 endpoints, +151.6 ps (TT), +230.4 ps (FF)
+     - signoff_top_6, open
    * - top hold, func
-     - -36.8 ps (FF), -14.3 ps (TT), at the feed inputs
-     - signoff_top_4, open
+     - +9.9 ps (FF), +15.9 ps (TT), met, the input ports included
+     - signoff_top_6
    * - top output setup
-     - +209 ps
-     - signoff_top_4, open
+     - +209 ps, before top_route_5 and not recorded since
+     - signoff_top_4
 
 The project's clock check also takes each partition's clock insertion from
-the clock-tree arcs of its view (phys_scripts_1). The top's worst setup and
-hold lie on its own paths, so the views set the boundary paths' slack only
-above those figures. The flat run, which reads
-both levels' netlists and extractions instead of the views, finds misses at
-the boundary that neither level's run sees: -37.5 ps of setup into
-u_part_7's event inputs at SS and -27.7 ps of hold at u_part_2's reset
-register at FF (phys_4). The views and the half-period budgets are thus the
-estimate that decides the top's boundary timing, and the flat result is the
-check on it that is still open.
+the clock-tree arcs of its view (phys_scripts_1). The top's worst setup
+lies on its own paths (own_valid into the own-order skid entries), so the
+views set the boundary paths' slack only above that figure. The flat run,
+which reads both levels' netlists and extractions instead of the views,
+finds a setup miss at the boundary that neither level's run sees: -130.6 ps
+at SS from the top's stage 3 into u_part_5's configuration write data
+(phys_5), a path that the top's own timing against the view met. Flat hold
+is met. The views and the half-period budgets are thus the estimate that
+decides the top's boundary timing, and the flat result is the check on it
+that is still open.
 
 SRAM power
 ----------
@@ -115,14 +116,14 @@ of SRAM power, and the top carries 56 mW in its eight copies.
      - signoff_part_4
    * - partition static IR at the workload
      - 0.354% (sign-off), 0.336% and 0.420% at 1.25 times (own script)
-     - signoff_part_4, phys_4
+     - signoff_part_4, phys_5
    * - top power at the workload
-     - 332.3 mW (sign-off), 329.9 mW (own script)
-     - signoff_top_4, phys_4, open
+     - 332.0 mW (sign-off), 329.6 mW (own script)
+     - signoff_top_6, phys_5, open
    * - top static IR at the workload
-     - VDD_SW 3.26%, VDD 2.97%, VSS 3.41% (sign-off); VDD_SW 3.062%, VDD
-       2.842% (own script)
-     - signoff_top_4, phys_4, open
+     - VDD_SW 2.08%, VDD 2.48%, VSS 2.92% (sign-off); VDD_SW 1.930%, VDD
+       2.346% (own script)
+     - signoff_top_5, phys_5, open
    * - top IR study with 39.7 mW per partition
      - variants V0 to V3
      - top_ir_2
@@ -150,16 +151,16 @@ can take and keeps every slot live.
      - record
    * - events per venue in the workload
      - one every 4.00 cycles at both levels
-     - signoff_part_4, signoff_top_4
+     - signoff_part_4, signoff_top_6
    * - own slots live
      - 8 in the partition, 64 in the top
-     - signoff_part_4, signoff_top_4
+     - signoff_part_4, signoff_top_6
    * - power window
      - 1,823.7 to 7,147.9 ns (partition), 5,808.5 to 10,317.7 ns (top)
-     - signoff_part_4, signoff_top_4
+     - signoff_part_4, signoff_top_6
    * - power and IR figures
      - as in the table above
-     - signoff_part_4, signoff_top_4, phys_4
+     - signoff_part_4, signoff_top_5, signoff_top_6, phys_5
    * - the IR limits at the workload
      - 0.6% (partition), 1.8% (top)
      - the plan, Power
@@ -188,14 +189,15 @@ sets each partition's power on its instance.
      - value
      - record
    * - top static IR at the workload
-     - VDD_SW 3.26%, VDD 2.97%, VSS 3.41% against 1.8%
-     - signoff_top_4, open
+     - VDD_SW 2.08%, VDD 2.48%, VSS 2.92% against 1.8%
+     - signoff_top_5, open
    * - top static IR, own script
-     - VDD_SW 3.062% (3.827% at 1.25 times), VDD 2.842% (3.553%)
-     - phys_4, open
-   * - share of the VDD_SW drop in the partitions' M6 pins
-     - 45% (9.45 of 21.2 mV mean)
-     - top_ir_2
+     - VDD_SW 1.930% (2.412% at 1.25 times), VDD 2.346% (2.933%)
+     - phys_5, open
+   * - share of the drop in the partitions' M6 pins, present grid
+     - VDD_SW 14% (1.58 mV), VDD 55% (8.33 mV), VSS 51% (8.63 mV) of the
+       mean
+     - top_ir_3
    * - VDD_SW drop with M7, M8, M9 and every via ideal
      - 1.13%
      - top_ir_2
@@ -203,10 +205,11 @@ sets each partition's power on its instance.
      - 1.31% (0.72% mean)
      - top_ir_2
    * - VDD_SW with grid variants V1, V2 and V3
-     - 2.59%, 2.63%, 2.08%, against 3.08% for the present grid
+     - 2.59%, 2.63%, 2.08%, against 3.08% for the grid before V1 and V2
      - top_ir_2
 
 This model affects the top's IR verdict and the choice among its grid
 levers. The strap placement of variant V2 suits the single node more than it
-suits the chip (1.20% against 1.31% with the load spread), which is why the
-larger via arrays of V1 are the next grid change.
+suits the chip (1.20% against 1.31% with the load spread). The present grid
+takes both V1 and V2, and the next change is wider partition M6 pins
+(0.288 to 0.544 um), which top_ir_3 predicts would halve the M6 share.

@@ -9,9 +9,12 @@ may cut. The ports, registers and message formats are specified in the
 interface note. Here we give what the chip needs around the block.
 
 The partition is signed off (signoff_part_4). The top is not: its last full
-sign-off run (signoff_top_4) ends in SIGNOFF FAIL with routing and drc failed
-and ir, lvs, slack, clocks and electrical open. Every top figure below that
-comes from that run or from phys_4 is open and is named with its record.
+sign-off run, on the layout of top_route_5 after its ECO (signoff_top_6),
+ends in SIGNOFF OPEN with ir, slack, clocks and electrical open. Setup misses
+by 2.2 ps on 10 endpoints at SS, 2 clock pins exceed the clock transition
+limit, 21 pins exceed the slew limit and static IR is over its limit on every
+rail. The flat timing of both levels misses setup by 130.6 ps at SS
+(phys_5). Every top figure below is named with its record.
 
 Pin map
 -------
@@ -187,9 +190,8 @@ The west edge holds 717 pins in 59 um, a step of 82 nm, so neighbours on
 one layer are 165 nm apart. The north edge holds 159 pins in 11 um, a step
 of 69 nm and 138 nm on one layer. The north-row streams (0 and 2) sit at the
 top of the spine and the south-row streams (1 and 3) at its bottom, with the
-own-order and update ports between them. Note that the open routing and drc
-failures of the top lie at these pins, in the box x 7 to 10 um, y 154 to
-165 um (signoff_top_4).
+own-order and update ports between them. Routing and drc pass at these pins
+(signoff_top_6).
 
 Partition
 ~~~~~~~~~
@@ -272,9 +274,10 @@ the mean. The SDCs read the reference from sign-off's ``at_mean_arrival`` and
 set exactly those delays against it, with a BUFx2 as the driver of every
 input and 10 fF on every output. The chip must therefore clock the registers
 that drive and receive these ports at the same time as that mean arrival, not
-at the clk_core pin. The mean of the top's port
-registers is 0.838 ns after the pin at SS (signoff_top_4). No TT or FF mean
-has been recorded.
+at the clk_core pin. The mean arrival at the top's
+clk_core port registers is 0.858 ns after the pin at SS, 0.639 ns at TT and
+0.511 ns at FF, and at its clk_apb port registers 0.160, 0.115 and 0.090 ns
+(signoff_top_6).
 
 .. list-table::
    :header-rows: 1
@@ -344,9 +347,10 @@ its pin.
 
 Sign-off requires every port register to lie within 5% of the period
 (55.6 ps) of the mean at every corner. The partition meets it (16.5 ps at SS,
-signoff_part_4). The top does not, which is open: 88.6 ps at SS, 82.9 ps at
-TT and 78.5 ps at FF on 285, 285 and 260 of its 1,204 port registers, and the
-feed inputs miss hold by 36.8 ps at FF (signoff_top_4).
+signoff_part_4). The top meets it as well, with 31.4 ps at SS after its ECO
+(signoff_top_6) and 17.9 ps at TT and 19.5 ps at FF before it
+(signoff_top_5). The input ports' hold is met, and the worst hold of the
+whole top is +9.9 ps at FF (signoff_top_6).
 
 Clocks and resets
 -----------------
@@ -360,14 +364,16 @@ Clocks and resets
      - use and measured latency
    * - clk_core
      - 1.111 ns
-     - everything but the APB slave. Top registers 0.836 to 0.994 ns after
-       the pin at SS and 0.490 to 0.629 ns at FF (phys_4, open).
+     - everything but the APB slave. Top registers 0.881 to 0.962 ns after
+       the pin at SS and 0.509 to 0.583 ns at FF (phys_5).
        Partition registers 0.255 to 0.296 ns after its pin at SS and 0.152
-       to 0.192 ns at FF (phys_4).
+       to 0.192 ns at FF (phys_5).
    * - clk_apb
      - 10 ns
      - APB slave and its side of the crossing, asynchronous to clk_core.
-       21 ps of skew at SS (phys_4).
+       28 ps of skew at SS (phys_5). The clock transition exceeds 60 ps
+       at TT on 2 pins of the top, the worst (80.4 ps) at the first stage
+       of its reset synchronizer, which is open (signoff_top_6).
    * - shift
      - 10 ns
      - both clocks, with scan_en = 1 and test_mode = 1
@@ -547,7 +553,8 @@ the clk_apb chain may shift from one source, since no chain crosses a clock.
      - 81
      - clk_apb
 
-Chain lengths are those of the partition's routed layout (phys_3) and of the top's placement at da25a1e. A full
+Chain lengths are those of the partition's routed layout (phys_3) and of
+the top's routed layout after its ECO (phys_5). A full
 load takes 1,741 shift cycles, or 17.4 us at 100 MHz. No chain crosses a
 partition, a power domain or a clock.
 
@@ -581,7 +588,7 @@ In capture (scan_en = 0) a partition is clocked only if its venue clock
 enable, and for venues 4 to 7 the group's, was on when test_mode rose.
 
 The scan shift simulation flushed every chain of both routed levels with
-VDD_SW on and with it off (phys_3, phys_4).
+VDD_SW on and with it off (phys_5).
 
 Bumps and power grid
 --------------------
@@ -633,9 +640,10 @@ on top of them.
      - 0.288 um straps in the spine, 5.4 um pitch
      - 0.288 um straps, 5.4 um pitch, which are the supply pins
    * - M7
-     - 0.544 um VDD and VSS straps at 10.8 um over the whole die, which join
-       the partitions' M6 pins, and VDD_SW straps between them over the east
-       half
+     - 0.544 um straps at 11.05 um, the partitions' column pitch over 21,
+       VDD and VSS over the whole die and VDD_SW between them over the east
+       half. A group lies on every partition's centre line, and the straps
+       join the partitions' M6 pins
      -
    * - M8
      - 2 um straps of VDD, VSS and VDD_SW side by side, the group
@@ -646,7 +654,7 @@ on top of them.
        VSS and VDD every 10 um over the east half
      -
 
-The V7 and V8 arrays are capped at 4 x 4 cuts. The partitions' VDD pins of
+The V7 and V8 arrays fill every crossing. The partitions' VDD pins of
 u_part_4 to u_part_7 join VDD_SW, the others VDD.
 
 IR drop
@@ -672,17 +680,18 @@ Percentages are of 0.7 V.
      - 0.6%
      - 0.354% (VSS, 2.48 mV) by sign-off. Own script VDD 0.336%, 0.420% at
        1.25 times
-     - signoff_part_4, phys_4, met
+     - signoff_part_4, phys_5, met
    * - obr_top
      - 2.25%
      - 1.8%
-     - VDD_SW 3.26% (22.8 mV at u_part_5), VDD 2.97% (20.8 mV at u_part_1),
-       VSS 3.41% (23.9 mV at u_part_4) by sign-off. Own script VDD_SW
-       3.062%, VDD 2.842%
-     - signoff_top_4, phys_4, open
+     - VDD_SW 2.08%, VDD 2.48%, VSS 2.92% by sign-off, unchanged by the
+       ECO. Own script VDD_SW 1.930%, VDD 2.346%
+     - signoff_top_5, phys_5, open
 
 The top's figure rests on a model that draws each partition's current at one
-node on its M6 pins (top_ir_2). In that study larger V7 and V8 arrays gave
-2.59%, 2.36% and 2.65% against 3.08%, 2.86% and 3.23% for the present grid,
-and they have not yet been checked by DRC. The assumptions behind these
-figures are listed in the note of estimated figures.
+node on its M6 pins (top_ir_2). The present grid was checked with the kit's
+DRC deck die-wide on M6 to M9 before a routed layout used it, and in that
+model about half of its VDD and VSS drop lies along the partitions' M6 pins
+(top_ir_3). Wider partition M6 pins (0.288 to 0.544 um) are the next change.
+The assumptions behind these figures are listed in the note of estimated
+figures.
