@@ -69,8 +69,9 @@ estimates (`doc/estimates.rst`).
 | scan chains | every chain flushes, rail on and off | the partition's chains, and the top's with VDD_SW on and with it off, flush (top chains 1,504, 1,504, 1,503 and 81 flops) | phys_5 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of top_route_5 after its ECO and signoff_part_4: every always-on register, clock gate pin, output and clamp known in all 1,211 cycles with the clamps on, and traffic on all eight venues matches the model after power-up; the self-test's bypassed clamp fails | phys_5, netsim_2 |
 
-CI (`make test`) passed on 9417558 from a clean clone with an empty HOME in
-25 minutes. CI_LINE
+CI (`make test`) passed on 7c858c2 from a clean clone with an empty HOME in
+22 minutes, beside other runs. Later commits change the netlist
+simulation's bench, records and documents, which CI does not run.
 
 ## What is closed and what is open
 
