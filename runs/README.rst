@@ -259,6 +259,16 @@ means the stage did not produce that figure.
      - --
      - --
      - see record
+   * - part_route_3
+     - 3e3af42 with the changes of its record, built aside, not landed
+     - obr_part
+     - GDS, ECO and full sign-off: SIGNOFF FAIL on clocks
+     - +4.6 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - see record
    * - signoff_top_6
      - 85f2546, layout of top_route_5 after its ECO
      - obr_top
@@ -319,4 +329,6 @@ slew, slew and IR open), phys_5 (the own scripts and flat timing on the top
 after its ECO) and signoff_top_6 (the top after its ECO: SIGNOFF OPEN, 25
 checks pass, with setup -2.2 ps, clock transition on 2 pins, slew on 21
 pins and IR open), and netsim_2 (the final netlists' four-state simulation
-on that top).
+on that top). part_route_3 is a partition built aside with wider M6 pins
+and new input budgets, which failed sign-off on clock-pin slew and did not
+land.
