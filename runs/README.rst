@@ -279,6 +279,16 @@ means the stage did not produce that figure.
      - 0
      - 0 (sign-off drc)
      - see record
+   * - signoff_part_5
+     - views of this record's commit, layout of signoff_part_4
+     - obr_part
+     - full sign-off, new timing views with an input transition limit
+     - +22.7 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - see record
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical

@@ -19,12 +19,22 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # BOUNDARY
-# write_timing_model would count the clock's driving cell into every arc of
-# the block's views, so the sessions that write them set writing_views.
-if {![info exists ::writing_views]} {
+# write_timing_model counts a port's driving cell into every arc of the
+# block's views, on the clock and on data inputs alike (up to 34 ps on a data
+# input at SS, which made the views' hold arcs that much too easy). The
+# sessions that write the views set writing_views. They take the clock with
+# an ideal edge, and the data inputs with a bare transition: the 320 ps that
+# the views allow at their inputs for setup, and a sharp edge for hold. The
+# views' check arcs are scalars, taken at that one transition, so each view
+# also states the 320 ps limit on its input pins (abstract session).
+set data_inputs [all_inputs -no_clocks]
+if {[info exists ::writing_views]} {
+  set_input_transition -max 320 $data_inputs
+  set_input_transition -min 0 $data_inputs
+} else {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk_core]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
