@@ -814,6 +814,14 @@ frame), each under the unit it feeds, with the clock pin at the middle. The
 first and last 15 um of that edge hold no pins, because the keep-out faces them
 in two copies. The partition routes M1 to M6; its supply pins are on M6.
 
+The top sees the partition through its LEF and one Liberty view a corner. The
+views' check arcs are single values, taken at one input transition, so they
+are written with a 320 ps edge at every data input (0 ps for hold) and no
+driving cell, and each view sets a 320 ps max_transition on its input pins.
+The top then repairs and checks the edges it delivers to the partitions.
+Without the limit, the top's timing met a path that flat timing missed by
+131 ps, behind a 1,115 ps edge at u_part_5's configuration inputs.
+
 Top
 ~~~
 
@@ -854,7 +862,11 @@ APB, pwr_good, test_mode, resets and scan are on the north edge above the
 control channel. clk_core enters on the west edge in the middle of the spine,
 among the registers it clocks. Entering from the north edge, above the
 boundary channel, put the tree's upper buffers at the channel mouths and
-clocked the spine registers about 1 ns after the pin. The top routes to M7, and M8 and M9 carry
+clocked the spine registers about 1 ns after the pin. Each partition scan
+port's net passes a buffer placed at the mouth of the control channel, on
+the spine's top edge, so that its run to the partitions lies in the spine.
+Without it, repair put the repeaters of the east chains on the north margin
+over u_part_1, and their edges reached 757 ps. The top routes to M7, and M8 and M9 carry
 power only.
 
 The spine's stage registers are placed by script and spread evenly over their

@@ -99,10 +99,12 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
 # ECO
 # The last setup and hold misses are repaired on the routed database, against
 # sign-off's extraction of it (the parasitics folder of a sign-off run), and
-# the finishing stage runs again on the result.
+# the finishing stage runs again on the result. The setup margin is 25 ps:
+# with 10 ps the ECO's own estimate read +11.9 ps on the own-order entries,
+# and sign-off's extraction of its result -2.2 ps (signoff_top_6).
 TOP_ECO_PARASITICS ?= $(CURDIR)/build/signoff/top_eco/parasitics
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc \
-	ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/obr_top/eco_pre.tcl
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc \
+	ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/obr_top/eco_pre.tcl ECO_REPAIR_TIMING_ARGS='-skip_pin_swap -skip_gate_cloning'
 
 .PHONY: top-eco
 top-eco:

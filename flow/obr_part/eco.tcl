@@ -90,7 +90,7 @@ if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
 # Buffer removal merges nets that incremental global routing then cannot
 # find (GRT-0013 on the top), so repair keeps the buffers it has.
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -repair_tns 100 -skip_buffer_removal -verbose
+  -repair_tns 100 -skip_buffer_removal {*}[env_var_or_empty ECO_REPAIR_TIMING_ARGS] -verbose
 
 # LEGALIZATION
 # Cells that neither moved nor changed size stay where they are. Moved under

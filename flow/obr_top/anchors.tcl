@@ -228,3 +228,88 @@ foreach part {u_part_4 u_part_5 u_part_6 u_part_7} {
   }
 }
 utl::info FLW 926 "$held switched partition outputs held unbuffered to their clamps."
+
+# SCAN PORT BUFFERS
+# The partitions' scan ports sit on the north edge above the control channel,
+# and their nets run to every partition's spine edge. Repair dropped their
+# repeaters along a Steiner path on the die's north margin, over u_part_1,
+# where the rows hold no cell; legalized to both ends of that run, the
+# repeaters left 226 um of wire between them and the worst slews of
+# signoff_top_6 (757 ps, scan_in[28] to [30] and the east clamps' scan
+# outputs). Each of these nets gets a buffer at the spine's top edge below
+# the control channel, so that the vertical part runs in the channel and the
+# rest along the spine. The buffers keep their place; their nets stay free
+# for repair (a dont-touch buffer stops the resizer on its input net,
+# RSZ-3006).
+set mouth_ports {}
+foreach bterm [$block getBTerms] {
+  if { [regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction bit] && $bit < 32 } {
+    lappend mouth_ports [list $bterm $direction $bit]
+  }
+}
+set mouth_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set mouth_width [expr { 2 * [$mouth_master getWidth] }]
+set mouth_left [ord::microns_to_dbu [expr { $control_centre - 15.0 }]]
+set mouth_right [ord::microns_to_dbu [expr { $control_centre + 15.0 }]]
+set mouth_taken {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] ni {NONE UNPLACED} } {
+    set box [$inst getBBox]
+    if { [$box xMax] > $mouth_left && [$box xMin] < $mouth_right } {
+      lappend mouth_taken [list [$box xMin] [$box yMin] [$box xMax]]
+    }
+  }
+}
+# Free sites from the spine's top row down, each twice the buffer's width
+set mouth_sites {}
+foreach row [lreverse [spine_rows [expr { $control_centre - 15.0 }] [expr { $control_centre + 15.0 }] \
+                         [expr { $spine_top - 6.0 }] $spine_top]] {
+  set y [[$row getBBox] yMin]
+  set site [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set x [expr { $origin + ((max($mouth_left, $origin) - $origin + $site - 1) / $site) * $site }]
+  set end [expr { min($mouth_right, [[$row getBBox] xMax]) }]
+  while { $x + $mouth_width <= $end && [llength $mouth_sites] < [llength $mouth_ports] } {
+    set clear 1
+    foreach box $mouth_taken {
+      lassign $box other_left other_bottom other_right
+      if { $other_bottom == $y && $x < $other_right && $other_left < $x + $mouth_width } {
+        set clear 0
+        set x [expr { $origin + (($other_right - $origin + $site - 1) / $site) * $site }]
+        break
+      }
+    }
+    if { $clear } {
+      lappend mouth_sites [list $x $y [$row getOrient]]
+      set x [expr { $x + $mouth_width }]
+    }
+  }
+}
+if { [llength $mouth_sites] < [llength $mouth_ports] } {
+  utl::error FLW 927 "[llength $mouth_sites] free sites below the control channel for [llength $mouth_ports] scan port buffers."
+}
+foreach port $mouth_ports site $mouth_sites {
+  lassign $port bterm direction bit
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    utl::error FLW 928 "Scan port [$bterm getName] has no net."
+  }
+  set buffer [odb::dbInst_create $block $mouth_master "scan_port_buffer_$direction$bit"]
+  set new_net [odb::dbNet_create $block "scan_port_buffered_$direction$bit"]
+  if { $direction eq "in" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  lassign $site x y orient
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+}
+utl::info FLW 929 "[llength $mouth_ports] scan port buffers below the control channel."

@@ -128,6 +128,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_awa
 # setup at global routing then missed by 62 ps.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
+# The clamp inputs are dont-touch nets, and timing repair at global routing
+# stopped on a pin swap at a clamp's AND gate (ODB-0372, an attempt to
+# disconnect its A pin). Pin swaps and gate cloning are left out of every
+# repair from the tree on.
+export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

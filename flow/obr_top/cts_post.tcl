@@ -66,10 +66,12 @@ foreach leaf $leaves {
 # The builder's clusters take in stragglers: one leaf of merge 1 also
 # clocked an enable register 170 um away, at 186 ps of transition. A
 # register over 30 um from its leaf buffer moves to the nearest leaf buffer
-# of the same tree.
+# of the same tree. A small tree's last level is named *__f_TREE rather than
+# clkbuf_leaf_*: clk_apb's reset synchronizer, on such a buffer, read 80 ps
+# of clock transition (signoff_top_6).
 set leaf_buffers [dict create]
 foreach inst [$block getInsts] {
-  if { [regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> tree] } {
+  if { [regexp {^clkbuf_(?:leaf_\d+|\d+(?:_\d+)*__f)_(.*)$} [$inst getName] -> tree] } {
     dict lappend leaf_buffers $tree $inst
   }
 }
@@ -83,7 +85,7 @@ dict for {tree buffers} $leaf_buffers {
         continue
       }
       set sink [$iterm getInst]
-      if { [distance $sink $leaf] <= $limit } {
+      if { ![[$sink getMaster] isSequential] || [distance $sink $leaf] <= $limit } {
         continue
       }
       set nearest $leaf
