@@ -950,9 +950,16 @@ and straps are over the east half only; VDD reaches the east spine too.
 Sign-off's solver draws a partition's current at one node tied to the middle
 of each of its M6 supply pins, so the pins carry much of the top's drop. The
 top's M7 pitch is therefore the partitions' column pitch over 21 (11.05 um),
-which puts a strap group on every partition's centre line: VDD and VSS 5.4
-um apart, with VDD_SW between them on the line over the east half. The V7
-and V8 arrays fill each crossing, at cut pitches of 0.078 and 0.114 um.
+which puts a strap group on every partition's centre line. A group holds
+seven straps 0.7 um apart: VSS on the line and 1.4 um either side of it, and
+the partition's own supply (VDD in the west half, VDD_SW in the east) 0.7
+and 2.1 um either side. Over the east half VDD keeps one strap 2.8 um west
+of each group for the spine. With VDD and VSS 2.7 um off the line, the M6
+pins carried about half of the VDD and VSS drop, and the solver put the top
+at 2.32% (VDD) and 2.72% (VSS); with the groups above it reads 1.40% and
+1.70%, and VDD_SW 1.72% (top_ir_4). The straps take about half of the M7
+tracks. The V7 and V8 arrays fill each crossing, at cut pitches of 0.078
+and 0.114 um.
 
 Static IR: 3% per rail at 1.25 times peak load, shared as 0.75% for the
 partition and 2.25% for the top. Drop scales with load, so at the workload's

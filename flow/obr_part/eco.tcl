@@ -11,11 +11,22 @@ set_propagated_clock [all_clocks]
 # routed database does not keep in full (RSZ-0074), so the design is routed
 # globally again first. Sign-off's own extraction of the routed layout, one
 # file per corner, then stands for every net that the repair leaves alone.
+# At the top, crowded port logic left nets whose global routes the resizer
+# could not follow to every pin (RSZ-0074 on dozens of nets), so that level
+# estimates the changed nets from placement instead (ECO_ESTIMATE).
+set estimate [expr { [env_var_exists_and_non_empty ECO_ESTIMATE] ? $::env(ECO_ESTIMATE) : "global_routing" }]
 remove_fillers
 global_route -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -$estimate
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes from the timing it finds when it is read. Read before the
+# extraction, it picked another reference, and the ECO saw +4.5 ps where
+# sign-off saw -33.2 ps on the same layout (top_route_6).
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 puts "ECO: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -81,8 +92,33 @@ foreach inst [$block getInsts] {
 # Slew and capacitance first: the flow repaired them against its own
 # estimates, and after extraction 26 of the partition's pins exceeded the
 # 320 ps slew limit by up to 32 ps (signoff_part_2).
+# A level can adjust its database first (ECO_PRE_DESIGN_TCL).
+if { [env_var_exists_and_non_empty ECO_PRE_DESIGN_TCL] } {
+  source $::env(ECO_PRE_DESIGN_TCL)
+}
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+# With global-route estimates the resizer stops on a net whose route it
+# cannot follow to every pin (RSZ-0074). Such a net is held as it is for
+# this ECO, and repair starts again, ten times at most.
+set design_log $::env(LOG_DIR)/5_4_eco_repair_design.log
+set held_nets {}
+for { set attempt 1 } { 1 } { incr attempt } {
+  file delete $design_log
+  if { ![catch { tee -file $design_log [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) \
+                                          -cap_margin $::env(ECO_SLEW_MARGIN) -verbose] } message] } {
+    break
+  }
+  set log [open $design_log]
+  set text [read $log]
+  close $log
+  if { $attempt == 10 || ![regexp {RSZ-0074\] .* and net '([^']+)'} $text -> name] } {
+    error "ECO: repair_design stopped: $message"
+  }
+  set net [$block findNet $name]
+  $net setDoNotTouch 1
+  lappend held_nets $net
+  puts "ECO: $name has no usable global route and is held"
+}
 # A level can put its own hold repair first (ECO_PRE_REPAIR_TCL).
 if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
   source $::env(ECO_PRE_REPAIR_TCL)
@@ -91,6 +127,9 @@ if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
 # find (GRT-0013 on the top), so repair keeps the buffers it has.
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns 100 -skip_buffer_removal {*}[env_var_or_empty ECO_REPAIR_TIMING_ARGS] -verbose
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # LEGALIZATION
 # Cells that neither moved nor changed size stay where they are. Moved under
@@ -197,8 +236,8 @@ check_placement -verbose
 global_connect
 
 # RESULT
-estimate_parasitics -global_routing
-puts "ECO: after repair, on global-route estimates"
+estimate_parasitics -$estimate
+puts "ECO: after repair, on $estimate estimates"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

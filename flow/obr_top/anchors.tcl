@@ -260,10 +260,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Free sites from the spine's top row down, each twice the buffer's width
+# Free sites from the spine's top row down, each twice the buffer's width.
+# The rows within the partitions' 2 um halo are left out: their rails reach
+# the grid only through the channel, and the solver read over 100 mV of drop
+# at buffers placed there (top_ir_4).
 set mouth_sites {}
 foreach row [lreverse [spine_rows [expr { $control_centre - 15.0 }] [expr { $control_centre + 15.0 }] \
-                         [expr { $spine_top - 6.0 }] $spine_top]] {
+                         [expr { $spine_top - 8.0 }] [expr { $spine_top - 2.5 }]]] {
   set y [[$row getBBox] yMin]
   set site [[$row getSite] getWidth]
   set origin [[$row getBBox] xMin]
@@ -304,6 +307,7 @@ foreach port $mouth_ports site $mouth_sites {
   } else {
     $bterm disconnect
     $bterm connect $new_net
+    $net rename "scan_port_raw_out$bit"
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net

@@ -8,5 +8,21 @@ attach_stray_sinks 1
 source $::env(TOP_HOOKS)/scan_hold.tcl
 source $::env(TOP_HOOKS)/port_registers.tcl
 set ::scan_hold_parasitics ""
+
+# HOLD CELLS ON SETUP PATHS
+# An HB4xp67 whose path has less setup slack than the ECO's margin becomes an
+# HB1xp67, and the hold repair below makes up the rest with setup in view.
+set small [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match port_hold_* [$inst getName]] || [[$inst getMaster] getName] ne "HB4xp67_ASAP7_75t_R" } {
+    continue
+  }
+  if { [get_property [get_pins [$inst getName]/Y] slack_max] < $::env(ECO_SETUP_MARGIN) } {
+    $inst swapMaster $small
+    incr swapped
+  }
+}
+utl::info FLW 936 "$swapped port hold cells on setup paths made HB1xp67."
 repair_scan_hold [expr { $::env(ECO_HOLD_MARGIN) + 5 }] 2
-repair_port_hold [port_input_pins] [expr { $::env(ECO_HOLD_MARGIN) + 5 }] 2
+repair_port_hold [port_input_pins] [expr { $::env(ECO_HOLD_MARGIN) + 5 }] 2 $::env(ECO_SETUP_MARGIN)

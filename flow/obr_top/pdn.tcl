@@ -80,17 +80,28 @@ lassign [finger_pattern east $east_nets $east_period $east_step [expr { $boundar
 # M7 STRAPS
 # Sign-off's solver draws each partition's current at the middle of its M6
 # pins, so the M7 pitch is set to put a strap group on every partition's
-# centre line: 21 pitches between neighbouring centres. Within a group VDD
-# and VSS stand 5.4 um apart, and VDD_SW, over the east half only, between
-# them on the centre line.
+# centre line: 21 pitches between neighbouring centres. A group is seven
+# straps, VSS on the line and 1.4 um either side of it, and the partition's
+# own supply 0.7 and 2.1 um either side. With VDD and VSS 2.7 um off the
+# line the partitions' M6 pins carried 55% of the VDD drop and 51% of the
+# VSS drop, and each further pair of straps beside the line took 0.9 to
+# 1.5 mV off its net's drop, mostly in M8 and M9.
+# Over the east half VDD keeps a strap 2.8 um west of each group for the
+# spine.
+# The straps of a group stand 0.156 um apart. pdngen drops a strap that
+# comes within about 0.145 um of another net's strap, twice the LEF's M7
+# spacing, and gives no message.
 set centre [expr { ([ord::dbu_to_microns [[[$block findInst u_part_0] getBBox] xMin]]
                     + [ord::dbu_to_microns [[[$block findInst u_part_0] getBBox] xMax]]) / 2 - $core_left }]
 set centre_step [expr { [ord::dbu_to_microns [[[$block findInst u_part_1] getBBox] xMin]]
                         - [ord::dbu_to_microns [[[$block findInst u_part_0] getBBox] xMin]] }]
-set m7_pitch [expr { $centre_step / 21.0 }]
-set m7_offset [expr { $centre - 2.7 - floor(($centre - 2.7) / $m7_pitch) * $m7_pitch }]
-set m7_first [expr { ceil(($boundary - $core_left - $m7_offset - 2.7) / $m7_pitch) }]
-set m7_last [expr { floor(($core_right - $core_left - $m7_offset - 2.7 - 0.544) / $m7_pitch) }]
+# The pitch is rounded to the 1 nm grid, as pdngen rounds it, so that the
+# straps placed from the two halves' offsets stay 0.7 um apart.
+set m7_pitch [expr { round($centre_step / 21.0 * 1000) / 1000.0 }]
+set m7_offset [expr { $centre - floor(($centre - 2.7) / $m7_pitch) * $m7_pitch }]
+set m7_west [expr { int(floor(($boundary - $core_left - $m7_offset) / $m7_pitch)) + 1 }]
+set m7_east [expr { int(floor(($core_right - $core_left - $m7_offset - 0.544) / $m7_pitch)) - $m7_west + 1 }]
+set m7_spacing [expr { $m7_pitch - 0.544 }]
 
 # TOP GRID
 # Rails and M5 and M6 straps in the spine, M7 straps over the whole die that
@@ -104,11 +115,18 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
   -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5 \
   -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $m7_pitch -offset $m7_offset \
-  -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr { $m7_pitch - 0.544 }] -pitch $m7_pitch \
-  -offset [expr { $m7_offset + 2.7 + $m7_first * $m7_pitch }] \
-  -number_of_straps [expr { int($m7_last - $m7_first + 1) }] -nets {VDD_SW}
+foreach shift {-1.4 0 1.4} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch \
+    -offset [expr { $m7_offset + $shift }] -nets {VSS}
+}
+foreach shift {-2.1 -0.7 0.7 2.1} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch \
+    -offset [expr { $m7_offset + $shift }] -number_of_straps $m7_west -nets {VDD}
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch \
+    -offset [expr { $m7_offset + $m7_west * $m7_pitch + $shift }] -number_of_straps $m7_east -nets {VDD_SW}
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [expr { $m7_offset + $m7_west * $m7_pitch - 2.8 }] -number_of_straps $m7_east -nets {VDD}
 add_pdn_stripe -grid core -layer M8 -width $finger -spacing 1.0 -pitch 9.0 -offset 1.5 \
   -nets {VDD VSS VDD_SW}
 add_pdn_stripe -grid core -layer M9 -width $finger -spacing $west_spacing -pitch $west_period \

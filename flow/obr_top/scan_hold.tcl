@@ -36,9 +36,15 @@ proc repair_scan_hold { margin rounds } {
 # gives about 12 ps there and HB4xp67 about 35. Most port registers load
 # through a gate that also takes the valid's enable decode, which has no
 # setup slack to give, so the cell goes on the gate input that the short
-# path enters rather than on D.
-proc repair_port_hold { pins margin rounds } {
+# path enters rather than on D. A cell never takes more than the pin's setup
+# slack above setup_floor: HB4xp67 costs up to 140 ps at SS and HB1xp67
+# about 35, and an HB4xp67 put on the own-order enable decode left setup at
+# -33 ps (top_route_6). Where neither fits, the resizer's hold repair, which
+# weighs setup, takes the endpoint.
+proc repair_port_hold { pins margin rounds { setup_floor 20 } } {
+  set cost [dict create HB4xp67_ASAP7_75t_R 140 HB1xp67_ASAP7_75t_R 35]
   set added 0
+  set skipped 0
   for { set round 1 } { $round <= $rounds } { incr round } {
     set paths [find_timing_paths -path_delay min -to $pins -slack_max $margin \
                  -group_path_count 100000 -endpoint_path_count 1]
@@ -56,7 +62,18 @@ proc repair_port_hold { pins margin rounds } {
         }
       }
       set miss [expr { $margin - [get_property $path slack] }]
-      set master [expr { $miss > 12 ? "HB4xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R" }]
+      set setup [get_property $pin slack_max]
+      set master ""
+      foreach candidate [expr { $miss > 12 ? {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R} : {HB1xp67_ASAP7_75t_R} }] {
+        if { $setup - [dict get $cost $candidate] >= $setup_floor } {
+          set master $candidate
+          break
+        }
+      }
+      if { $master eq "" || [[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch] } {
+        incr skipped
+        continue
+      }
       set inst [[sta::sta_to_db_pin $pin] getInst]
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell $master -load_pins [list $pin] \
@@ -69,7 +86,7 @@ proc repair_port_hold { pins margin rounds } {
       estimate_parasitics {*}$::scan_hold_parasitics
     }
   }
-  utl::info FLW 933 "Port hold: $added hold cells."
+  utl::info FLW 933 "Port hold: $added hold cells, $skipped endpoint rounds left to the resizer for want of setup slack."
 }
 
 # D pins of the registers that capture the feed and own-order inputs
