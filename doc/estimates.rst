@@ -7,8 +7,8 @@ timing views, the partition's timing views as the top sees them, the SRAM
 power, the workload as the peak load, and the partition as one node in the
 top's IR solver. We list here each figure that rests on them and what it
 affects. The partition
-is signed off (signoff_part_4). The top is not (signoff_top_6), so its
-figures are open whatever their estimates.
+is signed off (signoff_part_4, signoff_part_5). The top is not
+(signoff_top_7), so its figures are open whatever their estimates.
 
 SRAM timing views
 -----------------
@@ -45,8 +45,8 @@ makes 240 ps.
      - written from the same database
      - signoff_part_4
    * - flat timing of both levels
-     - -130.6 ps setup (SS), hold met (+10.1 ps at FF)
-     - phys_5, open
+     - setup met (+22.7 ps at SS), hold met (+10.1 ps at FF)
+     - phys_7
 
 These figures affect the partition's sign-off at SS and FF on every path
 that starts at an SRAM output or ends at an SRAM input, and through the views
@@ -66,6 +66,15 @@ with no corner of their own. Every top path that starts or ends at a
 partition pin is therefore timed against the view's arcs and the
 partition's port budget of 555 ps on each side.
 
+The views' setup and hold arcs are single values, taken at one input
+transition. They are written with a 320 ps edge at every data input for
+setup and a sharp one for hold, without a driving cell, and each view sets
+max_transition 320 on its inputs, so the top must deliver no slower edge.
+Before that, the views had been taken with the flow's BUFx2 driving cell and
+stated no limit: the top delivered up to 1,115 ps at u_part_5's
+configuration inputs, and flat timing missed by 130.6 ps on a path that the
+top met against the view (phys_5, signoff_part_5).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -74,26 +83,23 @@ partition's port budget of 555 ps on each side.
      - value
      - record
    * - top setup, func
-     - -2.2 ps (SS) on 10 endpoints, +151.6 ps (TT), +230.4 ps (FF)
-     - signoff_top_6, open
+     - +12.4 ps (SS), +172.2 ps (TT), +249.0 ps (FF)
+     - signoff_top_7
    * - top hold, func
-     - +9.9 ps (FF), +15.9 ps (TT), met, the input ports included
-     - signoff_top_6
-   * - top output setup
-     - +209 ps, before top_route_5 and not recorded since
-     - signoff_top_4
+     - +8.0 ps (FF), +17.8 ps (TT), +20.5 ps (SS)
+     - signoff_top_7
+   * - flat setup, func SS
+     - +22.7 ps in the partitions, +30.6 ps in the top
+     - phys_7
+   * - flat hold, FF
+     - +10.1 ps in the partitions, +13.6 ps in the top
+     - phys_7
 
 The project's clock check also takes each partition's clock insertion from
-the clock-tree arcs of its view (phys_scripts_1). The top's worst setup
-lies on its own paths (own_valid into the own-order skid entries), so the
-views set the boundary paths' slack only above that figure. The flat run,
-which reads both levels' netlists and extractions instead of the views,
-finds a setup miss at the boundary that neither level's run sees: -130.6 ps
-at SS from the top's stage 3 into u_part_5's configuration write data
-(phys_5), a path that the top's own timing against the view met. Flat hold
-is met. The views and the half-period budgets are thus the estimate that
-decides the top's boundary timing, and the flat result is the check on it
-that is still open.
+the clock-tree arcs of its view (phys_scripts_1). Flat timing, which reads
+both levels' netlists and extractions instead of the views, now agrees with
+the views on the boundary paths: its worst setup is the partition's own
+path, as in the partition's sign-off.
 
 SRAM power
 ----------
@@ -121,9 +127,9 @@ of SRAM power, and the top carries 56 mW in its eight copies.
      - 332.0 mW (sign-off), 329.6 mW (own script)
      - signoff_top_6, phys_5, open
    * - top static IR at the workload
-     - VDD_SW 2.08%, VDD 2.48%, VSS 2.92% (sign-off); VDD_SW 1.930%, VDD
-       2.346% (own script)
-     - signoff_top_5, phys_5, open
+     - VDD_SW 1.90%, VDD 1.99%, VSS 1.89% (sign-off); VDD_SW 1.777%, VDD
+       1.994% (own script)
+     - signoff_top_7, phys_7, open
    * - top IR study with 39.7 mW per partition
      - variants V0 to V3
      - top_ir_2
@@ -189,15 +195,15 @@ sets each partition's power on its instance.
      - value
      - record
    * - top static IR at the workload
-     - VDD_SW 2.08%, VDD 2.48%, VSS 2.92% against 1.8%
-     - signoff_top_5, open
+     - VDD_SW 1.90%, VDD 1.99%, VSS 1.89% against 1.8%
+     - signoff_top_7, open
    * - top static IR, own script
-     - VDD_SW 1.930% (2.412% at 1.25 times), VDD 2.346% (2.933%)
-     - phys_5, open
+     - VDD_SW 1.777% (2.221% at 1.25 times), VDD 1.994% (2.493%)
+     - phys_7, open
    * - share of the drop in the partitions' M6 pins, present grid
-     - VDD_SW 14% (1.58 mV), VDD 55% (8.33 mV), VSS 51% (8.63 mV) of the
+     - VDD_SW 26% (2.65 mV), VDD 27% (2.33 mV), VSS 15% (1.50 mV) of the
        mean
-     - top_ir_3
+     - top_ir_4
    * - VDD_SW drop with M7, M8, M9 and every via ideal
      - 1.13%
      - top_ir_2

@@ -8,13 +8,11 @@ u_part_0 to u_part_3, and VDD_SW for u_part_4 to u_part_7, which the board
 may cut. The ports, registers and message formats are specified in the
 interface note. Here we give what the chip needs around the block.
 
-The partition is signed off (signoff_part_4). The top is not: its last full
-sign-off run, on the layout of top_route_5 after its ECO (signoff_top_6),
-ends in SIGNOFF OPEN with ir, slack, clocks and electrical open. Setup misses
-by 2.2 ps on 10 endpoints at SS, 2 clock pins exceed the clock transition
-limit, 21 pins exceed the slew limit and static IR is over its limit on every
-rail. The flat timing of both levels misses setup by 130.6 ps at SS
-(phys_5). Every top figure below is named with its record.
+The partition is signed off (signoff_part_4, signoff_part_5). The top is
+not: its last full sign-off run, on the layout of top_route_7
+(signoff_top_7), leaves the slew at 177 clamp inputs and static IR open.
+Setup and hold are met at every corner, and so is the flat timing of both
+levels (phys_7). Every top figure below is named with its record.
 
 Pin map
 -------
@@ -191,7 +189,7 @@ one layer are 165 nm apart. The north edge holds 159 pins in 11 um, a step
 of 69 nm and 138 nm on one layer. The north-row streams (0 and 2) sit at the
 top of the spine and the south-row streams (1 and 3) at its bottom, with the
 own-order and update ports between them. Routing and drc pass at these pins
-(signoff_top_6).
+(signoff_top_6, signoff_top_7).
 
 Partition
 ~~~~~~~~~
@@ -275,9 +273,9 @@ set exactly those delays against it, with a BUFx2 as the driver of every
 input and 10 fF on every output. The chip must therefore clock the registers
 that drive and receive these ports at the same time as that mean arrival, not
 at the clk_core pin. The mean arrival at the top's
-clk_core port registers is 0.858 ns after the pin at SS, 0.639 ns at TT and
-0.511 ns at FF, and at its clk_apb port registers 0.160, 0.115 and 0.090 ns
-(signoff_top_6).
+clk_core port registers is 0.872 ns after the pin at SS, 0.651 ns at TT and
+0.522 ns at FF, and at its clk_apb port registers 0.190, 0.135 and 0.103 ns
+(signoff_top_7).
 
 .. list-table::
    :header-rows: 1
@@ -347,10 +345,9 @@ its pin.
 
 Sign-off requires every port register to lie within 5% of the period
 (55.6 ps) of the mean at every corner. The partition meets it (16.5 ps at SS,
-signoff_part_4). The top meets it as well, with 31.4 ps at SS after its ECO
-(signoff_top_6) and 17.9 ps at TT and 19.5 ps at FF before it
-(signoff_top_5). The input ports' hold is met, and the worst hold of the
-whole top is +9.9 ps at FF (signoff_top_6).
+signoff_part_4). The top meets it as well, with 28.1 ps at SS, 16.1 ps at TT
+and 10.1 ps at FF (signoff_top_7). The input ports' hold is met, and the
+worst hold of the whole top is +8.0 ps at FF (signoff_top_7).
 
 Clocks and resets
 -----------------
@@ -364,16 +361,15 @@ Clocks and resets
      - use and measured latency
    * - clk_core
      - 1.111 ns
-     - everything but the APB slave. Top registers 0.881 to 0.962 ns after
-       the pin at SS and 0.509 to 0.583 ns at FF (phys_5).
+     - everything but the APB slave. Top registers 0.899 to 0.971 ns after
+       the pin at SS and 0.524 to 0.589 ns at FF (phys_7).
        Partition registers 0.255 to 0.296 ns after its pin at SS and 0.152
        to 0.192 ns at FF (phys_5).
    * - clk_apb
      - 10 ns
      - APB slave and its side of the crossing, asynchronous to clk_core.
-       28 ps of skew at SS (phys_5). The clock transition exceeds 60 ps
-       at TT on 2 pins of the top, the worst (80.4 ps) at the first stage
-       of its reset synchronizer, which is open (signoff_top_6).
+       20 ps of skew at SS (phys_7). The worst clock transition of the top
+       is 53.9 ps at TT, within 60 ps (signoff_top_7).
    * - shift
      - 10 ns
      - both clocks, with scan_en = 1 and test_mode = 1
@@ -684,14 +680,15 @@ Percentages are of 0.7 V.
    * - obr_top
      - 2.25%
      - 1.8%
-     - VDD_SW 2.08%, VDD 2.48%, VSS 2.92% by sign-off, unchanged by the
-       ECO. Own script VDD_SW 1.930%, VDD 2.346%
-     - signoff_top_5, phys_5, open
+     - VDD_SW 1.90%, VDD 1.99%, VSS 1.89% by sign-off. Own script VDD_SW
+       1.777% (2.221% at 1.25 times, met), VDD 1.994% (2.493%)
+     - signoff_top_7, phys_7, open
 
 The top's figure rests on a model that draws each partition's current at one
-node on its M6 pins (top_ir_2). The present grid was checked with the kit's
-DRC deck die-wide on M6 to M9 before a routed layout used it, and in that
-model about half of its VDD and VSS drop lies along the partitions' M6 pins
-(top_ir_3). Wider partition M6 pins (0.288 to 0.544 um) are the next change.
+node on its M6 pins (top_ir_2). The present grid puts VSS and each
+partition's own supply beside the partition's centre line, where that node
+lies, and was checked with the kit's DRC deck die-wide on M6 to M9 before a
+routed layout used it (top_ir_4). The worst VDD point is a clock buffer of
+the spine in the boundary channel's rows above the spine (signoff_top_7).
 The assumptions behind these figures are listed in the note of estimated
 figures.
