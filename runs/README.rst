@@ -289,6 +289,66 @@ means the stage did not produce that figure.
      - 0
      - 0 (sign-off drc)
      - see record
+   * - top_ir_4
+     - 838e229, floorplan database of top_route_6
+     - obr_top
+     - grid study, ten M7 strap groups solved and three checked by DRC
+     - --
+     - --
+     - --
+     - --
+     - no new class (platform deck, 13 windows and M6 to M9 die-wide)
+     - see record
+   * - top_route_6
+     - dda2ef7, views of signoff_part_5
+     - obr_top
+     - GDS and two ECO rounds, not signed off
+     - -33.2 (sign-off timing group, first ECO)
+     - -458
+     - +8.2 (sign-off timing group)
+     - 0
+     - 0 (router)
+     - see record
+   * - top_route_7
+     - cd674c1, views of signoff_part_5
+     - obr_top
+     - GDS, 5 detailed-routing rounds, one ECO round
+     - +12.4 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0 (router)
+     - see record
+   * - signoff_top_7
+     - cd674c1, layout of top_route_7
+     - obr_top
+     - GDS, full sign-off
+     - +12.4 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - see record
+   * - phys_7
+     - cd674c1, top_route_7, signoff_part_4 with the views of signoff_part_5
+     - both
+     - own scripts and flat timing
+     - +22.7 (flat)
+     - 0 (flat)
+     - +10.1 (flat)
+     - --
+     - --
+     - see record
+   * - netsim_3
+     - netlists of top_route_7 and signoff_part_4
+     - obr_top
+     - four-state simulation of the final netlists, passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - see record
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical

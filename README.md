@@ -10,7 +10,7 @@ and the own-order stream to the partitions over a credited spine, merges the
 updates onto two outputs, holds the APB registers and sequences the switched
 rail VDD_SW of venues 4 to 7.
 
-![obr_top routed after its ECO (top_route_5): eight partitions in two rows around the spine, the keep-out at the domain boundary](runs/obr_top_route_die.png)
+![obr_top routed after its ECO (top_route_7): eight partitions in two rows around the spine, the keep-out at the domain boundary](runs/obr_top_route_die.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface note
 (`doc/interface.rst`), the integration note (`doc/integration.rst`), the note
@@ -21,15 +21,18 @@ of estimated figures (`doc/estimates.rst`) and the design review table
 ## Status
 
 obr_part is signed off: SIGNOFF PASS on the layout of part_eco_1
-(signoff_part_3), repeated exactly from a clean checkout on a new machine
-(signoff_part_4, at 50f50cd).
+(signoff_part_3), repeated from a clean checkout (signoff_part_4, at
+50f50cd) and again with the partition SDC of 838e229, whose only change is
+in how the timing views are written (signoff_part_5).
 
-obr_top is not signed off. Its layout of top_route_5 after the ECO stage
-(flows of da25a1e, ECO script of 85f2546, partition views of signoff_part_4)
-is judged by signoff_top_6: SIGNOFF OPEN, 25 checks pass and ir, slack, clocks and electrical are open. Routing, drc, lvs, port skew and
-hold pass; setup misses by 2.2 ps on 10 endpoints, 21 pins exceed the slew
-limit, 2 clock pins exceed the 60 ps clock transition, and static IR is over
-1.8% on every rail. Before the ECO the same layout gave signoff_top_5.
+obr_top is not signed off. Its layout of top_route_7 (flows of cd674c1 with
+the grid of top_ir_4, partition views of signoff_part_5, one ECO round) is
+judged by signoff_top_7: SIGNOFF OPEN, 27 checks pass and ir and electrical
+are open. Setup and hold are met at every corner in both modes, port skew
+and clock transition are met, and flat timing across the hierarchy is met.
+Open are 177 clamp inputs over the slew limit, at the end of the dont-touch
+nets from the switched partitions' outputs, and static IR, 0.09 to 0.19%
+over 1.8% on each rail.
 
 RTL freeze is declared at bd8dfdf. Later commits change flows, constraints,
 benches, records and documents only. Figures below are from the commit and
@@ -42,65 +45,67 @@ estimates (`doc/estimates.rst`).
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| obr_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 50f50cd, signoff_part_4 |
-| obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +22.7 ps (SS), +239.4 (TT), +279.6 (FF); hold +3.5 ps (FF), +14.9 (TT), +35.3 (SS); shift setup +4.60 ns | signoff_part_4 |
-| obr_part routing and DRC | no overflow, no DRC | 0 overflow, 0 router violations, 0 drc markers (49 of 242 windows) | part_route_2, signoff_part_4 |
-| obr_part static IR at the workload | 0.6% | 0.354% (2.48 mV); own script 0.420% at 1.25 times peak | signoff_part_4, phys_5 |
-| obr_part outline | 54% utilization | 54.13% placed on a 218.9 x 109.6 um core (220 x 110 um), 56.2% routed | phys_5, signoff_part_4 |
-| obr_top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass; ir, slack, clocks, electrical open | f3cf800 and dd5a108 pending rows, signoff_top_6 |
-| obr_top setup | 1.111 ns at SS | -2.2 ps at SS on 10 endpoints (TNS -10.8 ps), own_valid into the own-order skid entries; +151.6 ps (TT), +230.4 (FF); shift +3.48 ns (sign-off, extracted, after the ECO) | signoff_top_6 |
-| obr_top hold | met at FF | +9.9 ps (FF), +15.9 (TT), +21.5 (SS), func and shift; the input ports' hold is met beside the port registers | signoff_top_6 |
-| obr_top routing and DRC | no overflow, no DRC | 0 overflow; detailed routing converged in 7 rounds, the ECO's in 4; 0 router violations, 0 drc markers (540 of 2,697 windows); lvs passes | top_route_5, signoff_top_5, signoff_top_6 |
-| obr_top port skew | within 5% of the period of the mean | 31.3 ps (SS), 17.9 (TT), 19.5 (FF) against 55.6, none over | signoff_top_6 |
-| clock transition | 60 ps at TT | 80.4 ps on 2 of 4,704 pins (clk_apb reset synchronizer) | signoff_top_6 |
-| slew | 320 ps | 21 pins at SS, 7 at TT and FF, worst 757 ps at repeaters along the north margin | signoff_top_6 |
-| static IR at the workload, top | 1.8% | VDD_SW 2.08%, VDD 2.48%, VSS 2.92% (sign-off) | signoff_top_5 |
-| static IR at 1.25 times peak | 3% per rail, 0.75% of it the partition's | partition 0.420%; top VDD_SW 2.412%, VDD 2.933% against 2.25% (own script) | phys_5 |
-| flat timing | met across the hierarchy | hold met in func and shift at SS and FF (+10.1 ps worst); shift setup met; func SS setup -130.6 ps into u_part_5's configuration write data (TNS -390.9 ps), the top's own paths +11.9 ps | phys_5 |
-| die area | 268,540 um2 (goal) | 926 x 290 um, 268,540 um2, goal met | signoff_top_5 |
-| SLVT share | at most 32% of cells | partition 7.90%, top 0.00%, chip 7.39% | phys_5 |
+| obr_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 50f50cd, signoff_part_4; 838e229, signoff_part_5 |
+| obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +22.7 ps (SS), +239.4 (TT), +279.6 (FF); hold +3.5 ps (FF), +14.9 (TT), +35.3 (SS); shift setup +4.60 ns | signoff_part_5 |
+| obr_part routing and DRC | no overflow, no DRC | 0 overflow, 0 router violations, 0 drc markers (49 of 242 windows) | part_route_2, signoff_part_5 |
+| obr_part static IR at the workload | 0.6% | 0.354% (2.48 mV); own script 0.420% at 1.25 times peak | signoff_part_5, phys_7 |
+| obr_part outline | 54% utilization | 54.13% placed on a 218.9 x 109.6 um core (220 x 110 um), 56.2% routed | phys_7, signoff_part_5 |
+| obr_top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; ir, electrical open | cd674c1, signoff_top_7 |
+| obr_top setup | 1.111 ns at SS | +12.4 ps (SS), +172.2 (TT), +249.0 (FF), TNS 0; shift +3.55 ns (sign-off, extracted, after the ECO) | signoff_top_7 |
+| obr_top hold | met at FF | +8.0 ps (FF), +17.8 (TT), +20.5 (SS), func and shift | signoff_top_7 |
+| obr_top routing and DRC | no overflow, no DRC | 0 overflow; detailed routing converged in 5 rounds, the ECO's in 7; 0 router violations, 0 drc markers (540 of 2,697 windows); lvs passes | top_route_7, signoff_top_7 |
+| obr_top port skew | within 5% of the period of the mean | 28.1 ps (SS), 16.1 (TT), 10.1 (FF) against 55.6, none over | signoff_top_7 |
+| clock transition | 60 ps at TT | 53.9 ps worst of 4,704 clock pins | signoff_top_7 |
+| slew | 320 ps | 177 clamp inputs at SS (149 at TT, 130 at FF), up to 961 ps; no other pin | signoff_top_7 |
+| static IR at the workload, top | 1.8% | VDD_SW 1.90%, VDD 1.99%, VSS 1.89% (sign-off; 2.08, 2.48 and 2.92% before the grid of top_ir_4) | signoff_top_7 |
+| static IR at 1.25 times peak | 3% per rail, 0.75% of it the partition's | partition 0.420%; top VDD_SW 2.221% (met), VDD 2.493% against 2.25% (own script) | phys_7 |
+| flat timing | met across the hierarchy | met in func and shift at SS and FF: setup +22.7 ps (partitions) and +30.6 ps (top) at SS, hold +10.1 ps at FF | phys_7 |
+| die area | 268,540 um2 (goal) | 926 x 290 um, 268,540 um2, goal met | signoff_top_7 |
+| SLVT share | at most 32% of cells | partition 7.90%, top 0.00%, chip 7.38% | phys_7 |
 | events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels on the workload; 4.6 cycles with only even nodes live and 5.6 to 7.5 on re-queues whose neighbours and new tail share a node bank (findings S6, C6); 6.00 with a full node store on delete-and-add (finding F1) | signoff bench, verification_2 |
 | back-to-back events on one level | one every 8 cycles | 4.00 cycles | signoff bench |
-| own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3); one east venue takes one own order per 4.5 cycles on its 2 credits (finding E2) | obr_top_tb own_latency, signoff_top_6 |
-| partition cells | estimate 24,000 | 49,070 synthesized, 51,930 placed | signoff_part_4 |
-| top cells | estimate 12,000 | 22,041 synthesized, 34,249 placed after the ECO | signoff_top_6 |
-| line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | signoff_part_4, signoff_top_6 |
-| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20; every survivor argued (verification_2) | signoff_part_4, signoff_top_6 |
-| scan chains | every chain flushes, rail on and off | the partition's chains, and the top's with VDD_SW on and with it off, flush (top chains 1,504, 1,504, 1,503 and 81 flops) | phys_5 |
-| four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of top_route_5 after its ECO and signoff_part_4: every always-on register, clock gate pin, output and clamp known in all 1,211 cycles with the clamps on, and traffic on all eight venues matches the model after power-up; the self-test's bypassed clamp fails | phys_5, netsim_2 |
+| own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3); one east venue takes one own order per 4.5 cycles on its 2 credits (finding E2) | obr_top_tb own_latency, signoff_top_7 |
+| partition cells | estimate 24,000 | 49,070 synthesized, 51,930 placed | signoff_part_5 |
+| top cells | estimate 12,000 | 22,041 synthesized, 35,167 standard cells in the flow's count after the ECO | signoff_top_7, top_route_7 |
+| line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | signoff_part_5, signoff_top_7 |
+| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20; every survivor argued (verification_2) | signoff_part_5, signoff_top_7 |
+| scan chains | every chain flushes, rail on and off | the partition's chains, and the routed top's with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition on their chains) | phys_5, phys_7 |
+| four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of top_route_7 and signoff_part_4: every always-on register, clock gate pin, output and clamp known in every cycle with the clamps on, no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up | phys_5, netsim_3 |
 
-CI (`make test`) passed on 7c858c2 from a clean clone with an empty HOME in
-22 minutes, beside other runs. Later commits change the netlist
-simulation's bench, records and documents, which CI does not run.
+CI (`make test`) passed on f557843 from a clean clone with an empty HOME in
+16 minutes, beside other runs. Later commits change records and documents
+only.
 
 ## What is closed and what is open
 
-Closed in this pass: the top's clock tree (port skew met at every corner),
-the input hold at the west pins without delay cells at the pins, routing and
-drc at the top, lvs at the top (the top now places the partitions' LVT tap
-cell), the scan exclusions of the plan, and the top's ECO stage, which now
-converges (463 nets rerouted in 4 rounds).
+Closed in this pass:
+
+- Flat timing across the hierarchy. The partition's views charged nothing
+  for a slow edge at its inputs (their check arcs are single values), so the
+  top delivered up to 1,115 ps there and flat timing missed by 130.6 ps. The
+  views now state a 320 ps limit on every input, the top repairs to it, and
+  flat timing meets setup and hold (signoff_part_5, phys_7).
+- obr_top setup and hold at every corner. The ECO read its SDC before the
+  extraction, so its port budgets took another reference than sign-off's;
+  it now reads it again after (top_route_6, top_route_7).
+- Clock transition and port skew at the top, the north-margin repeaters (the
+  partitions' scan nets now pass a buffer at the control channel's mouth),
+  and the always-on buffers on the clamp inputs (finding F9: none in the
+  routed top, netsim_3).
 
 Open, each listed in `signoff/pending`:
 
-- obr_top setup: -2.2 ps at SS on 10 own-order entry inputs after the ECO.
-- obr_top slew: 21 pins, repeaters at the two ends of a 226 um run along the
-  die's north margin from the control channel to the boundary channel.
-  Their repeaters belong in the spine.
-- obr_top clock transition: 80.4 ps on 2 clock pins at TT, the worst at the
-  clk_apb reset synchronizer's first stage.
-- obr_top IR: VDD_SW 2.08%, VDD 2.48%, VSS 2.92% against 1.8% after the grid
-  change of top_ir_3. The partitions' M6 pins carry about half the VDD and
-  VSS drop in sign-off's model; a partition with wider M6 pins is the next
-  change (0.288 to 0.544 um pins, top_ir_3).
-- Flat setup: -130.6 ps at SS from the top's stage 3 into u_part_5's
-  configuration write data, a path that the top's own timing against the
-  partition's view met. The view and the flat path disagree by about 130 ps
-  on the partition's inputs; the partition's input budgets and how its views
-  are written are the cause to settle.
-- The clamp inputs of the routed top carry always-on buffers (finding F9).
-  The floorplan now holds those nets unbuffered (293c433); no routed top
-  has that change yet.
+- obr_top slew at 177 clamp inputs. The nets from the switched partitions'
+  outputs to their clamps are dont-touch, and the placer left the clamps up
+  to 399 um from their pins. Moving them in the ECO broke the isolation
+  enable's buffer tree (top_route_6); they must be placed beside the pins
+  from the floorplan on, with that tree built to them.
+- obr_top IR: VDD_SW 1.90%, VDD 1.99% and VSS 1.89% at the workload
+  against 1.8% in sign-off (2.08, 2.48 and 2.92% before the grid of
+  top_ir_4). The worst VDD point is a clock buffer of the spine's tree in
+  the boundary channel's rows above the spine; why that point is worst was
+  not analysed. The project's own check now meets 2.25% at 1.25 times peak
+  on VDD_SW (2.221%) but not on VDD (2.493%).
 - The rates of findings S6, C6, E2 and F1, and the cell limits rows.
 - The UPF names RTL objects (finding F3).
 
