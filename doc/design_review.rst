@@ -510,6 +510,7 @@ levels gave these findings.
        sees a floating input while VDD_SW is off.
      - serious
      - The floorplan stage marks those 416 nets dont-touch, so no repair
-       buffers them.
-     - the netlist four-state simulation's probe count on the next routed
-       top
+       buffers them. The routed top of top_route_7 has no buffer between a
+       switched output and its clamp. The nets' edges are now over the slew
+       limit at 177 clamps, which must be placed at the pins (open).
+     - netsim_3 (probe count), signoff_top_7 (electrical)
