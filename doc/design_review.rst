@@ -511,6 +511,43 @@ levels gave these findings.
      - serious
      - The floorplan stage marks those 416 nets dont-touch, so no repair
        buffers them. The routed top of top_route_7 has no buffer between a
-       switched output and its clamp. The nets' edges are now over the slew
-       limit at 177 clamps, which must be placed at the pins (open).
-     - netsim_3 (probe count), signoff_top_7 (electrical)
+       switched output and its clamp. Their edges then broke the slew
+       limit at 177 clamps (signoff_top_7), so each clamp is now placed by
+       script beside its pin from the floorplan on.
+     - netsim_3 (probe count), signoff_top_8 (electrical)
+
+Review of the clamp places, channel rows and M8 tracks
+------------------------------------------------------
+
+The floorplan and grid changed after signoff_top_7: the clamps stand beside
+their pins, the boundary channel lost its rows outside the spine, each
+channel got a second M5 pair, and M8's tracks were given to each half's own
+nets. A fresh reading of the changed plan against the requirements worked
+the die and channel dimensions, the clamps' places against the keep-out and
+corridor, isolation with VDD_SW off, the east spine's VDD path, the extent
+of VDD_SW and the scan flush, and gave one finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - G1
+     - The boundary channel's second M5 pair stands at x = 461.8 um, inside
+       the keep-out's span (443 to 483 um). South of the spine it would have
+       to cross the keep-out to join the grid, and with the channel's rows
+       gone it feeds no cell.
+     - minor
+     - pdngen stops every strap at the keep-out's routing blockage, as it
+       does the pair of the 10.8 um pattern there (both run from 5.4 to
+       113.7 um and from 156.6 um up), and the pair joins the grid through
+       the channel's M6 straps and the M7 straps above them. It feeds no
+       row, which costs nothing but two M5 tracks in a channel that routes
+       no cell.
+     - top_route_8 (check_power_grid on every net at the floorplan),
+       signoff_top_8 (grid, drc)
+

@@ -877,6 +877,15 @@ control channel, and stages 2 and 3
 with the return stages either side of the keep-out, in the rows beside the
 corridor only, so that their crossings pass through it. Each partition's
 clock gate stands in the spine row next to the partition's clock pin.
+Each clamp of u_part_4 to u_part_7 is placed by script from the floorplan
+on, in the spine rows 2.5 to 5 um from its partition's edge and at most
+4.7 um from its pin, so that its input net, which carries no buffer, is a
+few microns long; its output net runs along the spine and is repaired like
+any other, and the isolation enable's tree is built to the clamps where
+they stand. Left to the placer, the clamps of u_part_5 and u_part_7 stood
+beside their loads up to 399 um from their pins, and 177 inputs slewed over
+320 ps (signoff_top_7). The boundary channel has no rows above or below the
+spine, so that no cell stands where only the channel's straps feed it.
 
 West edge
 ~~~~~~~~~
@@ -959,7 +968,27 @@ pins carried about half of the VDD and VSS drop, and the solver put the top
 at 2.32% (VDD) and 2.72% (VSS); with the groups above it reads 1.40% and
 1.70%, and VDD_SW 1.72% (top_ir_4). The straps take about half of the M7
 tracks. The V7 and V8 arrays fill each crossing, at cut pitches of 0.078
-and 0.114 um.
+and 0.114 um. Each channel between partition columns has a second M5 pair
+4.8 um from its west edge, besides the pair of the spine's 10.8 um pattern,
+since cells in the channel rows are fed only through the channel's M5
+straps: two BUFx24 clock buffers 2 um into the control channel read 1.82%
+of VDD drop, against less than 1.8% for the rest of the channel
+(signoff_top_7).
+
+M8 runs east to west over both halves, three nets in turn on a 9 um pitch
+(VDD, VSS, VDD_SW), 2 um wide with 1 um between straps, which is M8's
+widest. VDD_SW has nothing to join in the west, and VDD nothing over the east
+partitions, so after pdngen a script gives those tracks to the partitions:
+over the east partitions each VDD strap is cut in the middle of the boundary
+channel and its east part carries VDD_SW and VSS in turn; west of the
+channel each VDD_SW track gets a strap carrying VDD and VSS in turn. The
+spine's VDD straps in the east stay. Each moved or new part is joined to the
+M7 straps and M9 fingers of its new net with pdngen's V7 and V8 arrays. Two
+tracks at the die's north and south edges, which no strap of the new net
+crosses whole, stay as pdngen drew them. On the layout of top_route_7, sign-off's
+solver read VDD_SW 1.48% and VSS 1.48% with these tracks, against 1.90% and
+1.89% without them, and VDD 1.19 to 1.22% at the west partitions against
+1.55% (top_ir_5).
 
 Static IR: 3% per rail at 1.25 times peak load, shared as 0.75% for the
 partition and 2.25% for the top. Drop scales with load, so at the workload's

@@ -25,7 +25,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) \
 	$(TOP_PART_ABSTRACT)/obr_part_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.sum \
 	flow/obr_top/pins.tcl flow/obr_top/floorplan.tcl flow/obr_top/anchors.tcl flow/obr_top/pdn.tcl \
-	flow/obr_top/bumps.toml flow/obr_top/bumps.tcl flow/obr_top/pdn_check.tcl $(wildcard flow/obr_top.upf) \
+	flow/obr_top/bumps.toml flow/obr_top/bumps.tcl flow/obr_top/pdn_check.tcl flow/obr_top/m8_split.tcl $(wildcard flow/obr_top.upf) \
 	flow/obr_part/scan_replace.tcl \
 	$(TOP_PART_ABSTRACT)/obr_part.lef \
 	$(TOP_PART_ABSTRACT)/obr_part_slow.lib $(TOP_PART_ABSTRACT)/obr_part_fast.lib

@@ -339,6 +339,16 @@ means the stage did not produce that figure.
      - --
      - --
      - see record
+   * - top_ir_5
+     - 2bd177a, layout of top_route_7
+     - obr_top
+     - IR study, ten bump maps and the M8 split solved by sign-off's ir
+     - --
+     - --
+     - --
+     - --
+     - --
+     - see record
    * - netsim_3
      - netlists of top_route_7 and signoff_part_4
      - obr_top

@@ -229,6 +229,121 @@ foreach part {u_part_4 u_part_5 u_part_6 u_part_7} {
 }
 utl::info FLW 926 "$held switched partition outputs held unbuffered to their clamps."
 
+# CLAMP PLACES
+# Each clamp stands in the spine beside its partition output pin, so that its
+# unbuffered input net is a few microns long, and its output net, which repair
+# may buffer, carries the run along the spine. Left to the placer, the clamps
+# of u_part_5 and u_part_7 settled beside their loads up to 399 um from the
+# pins, and their inputs slewed up to 961 ps at SS (signoff_top_7); moved there
+# in an ECO, they left the isolation enable's tree behind (-1.0 ns of setup,
+# top_route_6). Fixed from the floorplan on, the enable's tree is built to
+# them by repair like any other fanout. The rows within 2.5 um of the
+# partition edge are left out for the reason given under scan port buffers.
+# Each clamp keeps its own width free beside it for a later resize.
+set clamp_master_width [[[ord::get_db] findMaster AND2x2_ASAP7_75t_R] getWidth]
+set clamps_by_part [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^g_venue\\?\[(\d+)\\?\]\.g_east\.g_clamp\\?\[(\d+)\\?\]\.u_clamp\.u_and$} [$inst getName] -> venue bit] } {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  set driver ""
+  if { $net ne "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [[$iterm getInst] getName] eq "u_part_$venue" } {
+        set driver $iterm
+      }
+    }
+  }
+  if { $driver eq "" } {
+    utl::error FLW 950 "Clamp [$inst getName] is not driven by a pin of u_part_$venue."
+  }
+  set pin_box [$driver getBBox]
+  dict lappend clamps_by_part $venue [list $inst [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] \
+                                            [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
+}
+set clamp_count 0
+set clamp_worst 0
+dict for {venue clamps} $clamps_by_part {
+  set part_box [[$block findInst u_part_$venue] getBBox]
+  set edge_y [ord::dbu_to_microns [$part_box yMin]]
+  set left [expr { [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap c $clamps {lindex $c 1}]]] - 10.0 }]
+  set right [expr { [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap c $clamps {lindex $c 1}]]] + 10.0 }]
+  if { abs($edge_y - $spine_top) < 0.01 } {
+    set band_rows [lreverse [spine_rows $left $right [expr { $spine_top - 5.0 }] [expr { $spine_top - 2.5 }]]]
+  } else {
+    set band_rows [spine_rows $left $right [expr { $spine_bottom + 2.5 }] [expr { $spine_bottom + 5.0 }]]
+  }
+  if { [llength $band_rows] == 0 } {
+    utl::error FLW 951 "No spine row beside the outputs of u_part_$venue."
+  }
+  # Sites taken in the band's rows
+  set taken [dict create]
+  foreach row $band_rows {
+    dict set taken [[$row getBBox] yMin] {}
+  }
+  foreach other [$block getInsts] {
+    if { [$other getPlacementStatus] in {NONE UNPLACED} || [[$other getMaster] isBlock] } {
+      continue
+    }
+    set box [$other getBBox]
+    if { [dict exists $taken [$box yMin]] } {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach clamp [lsort -integer -index 1 $clamps] {
+    lassign $clamp inst pin_x pin_y
+    set target [expr { $pin_x - $clamp_master_width / 2 }]
+    set best ""
+    set best_cost 1e18
+    set row_index 0
+    foreach row $band_rows {
+      set box [$row getBBox]
+      set y [$box yMin]
+      set site [[$row getSite] getWidth]
+      set origin [$box xMin]
+      set start [expr { $origin + (($target - $origin) / $site) * $site }]
+      # Nearest free place either side of the pin, within 20 um
+      foreach direction {1 -1} {
+        set x $start
+        while { abs($x - $target) < [ord::microns_to_dbu 20.0] } {
+          set clear [expr { $x >= $origin && $x + 2 * $clamp_master_width <= [$box xMax] }]
+          foreach interval [dict get $taken $y] {
+            lassign $interval other_left other_right
+            if { $x < $other_right && $other_left < $x + 2 * $clamp_master_width } {
+              set clear 0
+              break
+            }
+          }
+          if { $clear } {
+            set cost [expr { abs($x - $target) + $row_index * [$box dy] }]
+            if { $cost < $best_cost } {
+              set best [list $x $y [$row getOrient]]
+              set best_cost $cost
+            }
+            break
+          }
+          set x [expr { $x + $direction * $site }]
+        }
+      }
+      incr row_index
+    }
+    if { $best eq "" } {
+      utl::error FLW 952 "No free site beside the pin of [$inst getName]."
+    }
+    lassign $best x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr { $x + 2 * $clamp_master_width }]]
+    set distance [expr { abs($x + $clamp_master_width / 2 - $pin_x) + abs($y - $pin_y) }]
+    set clamp_worst [expr { max($clamp_worst, $distance) }]
+    incr clamp_count
+  }
+}
+utl::info FLW 953 [format "%d clamps beside their partition pins, the farthest %.2f um from its pin." \
+  $clamp_count [ord::dbu_to_microns $clamp_worst]]
+
 # SCAN PORT BUFFERS
 # The partitions' scan ports sit on the north edge above the control channel,
 # and their nets run to every partition's spine edge. Repair dropped their
@@ -317,3 +432,49 @@ foreach port $mouth_ports site $mouth_sites {
   $buffer setPlacementStatus FIRM
 }
 utl::info FLW 929 "[llength $mouth_ports] scan port buffers below the control channel."
+
+# BOUNDARY CHANNEL
+# The channel between u_part_1 and u_part_4 holds no logic of its own, and
+# its rows above and below the spine reach the grid only through the
+# channel's few M5 straps: two BUFx24 clock buffers that the tree builder
+# left in its first row above the spine read the top's worst VDD drop, 1.99%
+# against 1.8% (signoff_top_7). Those rows are removed, with their tap and
+# end cells, so that no cell can be placed there.
+set channel_left [ord::microns_to_dbu [expr { [edge u_part_1 xMax] - 0.01 }]]
+set channel_right [ord::microns_to_dbu [expr { [edge u_part_4 xMin] + 0.01 }]]
+set channel_bottom [ord::microns_to_dbu $spine_bottom]
+set channel_top [ord::microns_to_dbu $spine_top]
+set channel_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box xMin] >= $channel_left && [$box xMax] <= $channel_right
+       && ([$box yMin] >= $channel_top || [$box yMax] <= $channel_bottom) } {
+    lappend channel_rows $row
+  }
+}
+if { [llength $channel_rows] == 0 } {
+  utl::error FLW 954 "No row of the boundary channel outside the spine."
+}
+set channel_cells 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row $channel_rows {
+    set row_box [$row getBBox]
+    if { [$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] } {
+      if { ![string match {PHY_EDGE*} [$inst getName]] && ![string match {TAP*} [$inst getName]] } {
+        utl::error FLW 955 "[$inst getName] stands in a boundary channel row."
+      }
+      odb::dbInst_destroy $inst
+      incr channel_cells
+      break
+    }
+  }
+}
+foreach row $channel_rows {
+  odb::dbRow_destroy $row
+}
+utl::info FLW 956 [format "%d boundary channel rows outside the spine removed, with %d tap and end cells." \
+  [llength $channel_rows] $channel_cells]

@@ -115,6 +115,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offs
   -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5 \
   -nets {VDD VSS}
+# Each channel between partition columns gets one more M5 pair, 4.8 um from
+# its west edge, about midway between the 10.8 um pattern's straps in every
+# channel. With the one pair of that pattern 7.3 um into the control channel,
+# two BUFx24 clock buffers 2 um into it read 1.82% of VDD drop in a channel
+# whose other cells read less than 1.8% (signoff_top_7).
+set column_pitch [expr { [ord::dbu_to_microns [[[$block findInst u_part_1] getBBox] xMin]]
+                         - [ord::dbu_to_microns [[[$block findInst u_part_0] getBBox] xMin]] }]
+set channel_offset [expr { [ord::dbu_to_microns [[[$block findInst u_part_0] getBBox] xMax]] + 4.8 - $core_left }]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $column_pitch -offset $channel_offset \
+  -nets {VDD VSS}
 foreach shift {-1.4 0 1.4} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $m7_spacing -pitch $m7_pitch \
     -offset [expr { $m7_offset + $shift }] -nets {VSS}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] bumps.tcl]
+source [file join [file dirname [info script]] m8_split.tcl]
 
 set bumps [read_bumps $::env(BUMP_MAP)]
 

@@ -11,8 +11,9 @@ proc repair_scan_hold { margin rounds } {
     if { [llength $paths] == 0 } {
       break
     }
-    foreach path $paths {
-      set pin [get_property $path endpoint]
+    # Endpoints are read before the first buffer goes in (see repair_port_hold).
+    set endpoints [lmap path $paths { get_property $path endpoint }]
+    foreach pin $endpoints {
       set inst [[sta::sta_to_db_pin $pin] getInst]
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell $master -load_pins [list $pin] \
@@ -51,6 +52,10 @@ proc repair_port_hold { pins margin rounds { setup_floor 20 } } {
     if { [llength $paths] == 0 } {
       break
     }
+    # Every path is read before the first cell goes in: a path object read
+    # after insert_buffer has changed the netlist can crash the timer
+    # (signal 11 in PathExpanded at the tree stage of top_route_8).
+    set misses {}
     foreach path $paths {
       set pin [get_property $path endpoint]
       set path_pins [lmap point [get_property $path points] { get_property $point pin }]
@@ -61,7 +66,10 @@ proc repair_port_hold { pins margin rounds { setup_floor 20 } } {
           set pin $gate_input
         }
       }
-      set miss [expr { $margin - [get_property $path slack] }]
+      lappend misses [list $pin [expr { $margin - [get_property $path slack] }]]
+    }
+    foreach entry $misses {
+      lassign $entry pin miss
       set setup [get_property $pin slack_max]
       set master ""
       foreach candidate [expr { $miss > 12 ? {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R} : {HB1xp67_ASAP7_75t_R} }] {
