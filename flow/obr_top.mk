@@ -104,7 +104,8 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
 # and sign-off's extraction of its result -2.2 ps (signoff_top_6).
 TOP_ECO_PARASITICS ?= $(CURDIR)/build/signoff/top_eco/parasitics
 TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc \
-	ECO_PRE_DESIGN_TCL=$(CURDIR)/flow/obr_top/eco_pre_design.tcl ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/obr_top/eco_pre.tcl ECO_REPAIR_TIMING_ARGS='-skip_pin_swap -skip_gate_cloning' ECO_ESTIMATE=placement
+	ECO_PRE_DESIGN_TCL=$(CURDIR)/flow/obr_top/eco_pre_design.tcl ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/obr_top/eco_pre.tcl ECO_REPAIR_TIMING_ARGS='-skip_pin_swap -skip_gate_cloning' ECO_ESTIMATE=placement \
+	ECO_ROW_END_CLOCKS='clkbuf_*'
 
 .PHONY: top-eco
 top-eco:

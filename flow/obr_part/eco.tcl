@@ -44,6 +44,13 @@ foreach inst [$block getInsts] {
 # clock buffer past the last strap draws its current through microns of M1
 # and M2 rail: clkbuf_leaf_29, 3.3 um from its strap, dropped 0.65% against
 # 0.6% (signoff_part_2). Such leaf buffers move onto the nearest strap.
+# A level can widen the set (ECO_ROW_END_CLOCKS): the top's rows end at
+# the keep-out and the corridor, where two BUFx24 of its tree's fourth
+# level read 1.85% of VDD drop against 1.8% (top_route_8).
+set row_end_clocks clkbuf_leaf_*
+if { [env_var_exists_and_non_empty ECO_ROW_END_CLOCKS] } {
+  set row_end_clocks $::env(ECO_ROW_END_CLOCKS)
+}
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -56,7 +63,7 @@ foreach swire [[$block findNet VDD] getSWires] {
 set row_end [ord::microns_to_dbu 3.0]
 set reach [ord::microns_to_dbu 1.5]
 foreach inst [$block getInsts] {
-  if { ![string match clkbuf_leaf_* [$inst getName]] } {
+  if { ![string match $row_end_clocks [$inst getName]] } {
     continue
   }
   set box [$inst getBBox]

@@ -103,3 +103,55 @@ proc attach_stray_sinks { free_wires } {
   }
   utl::info FLW 925 "$moved stray clock sinks moved, $removed repair buffers removed."
 }
+
+# FAR CLOCK SINKS
+# A register that stays over 60 um from its leaf buffer, with no nearer
+# leaf of its tree, gets a buffer of its own beside it on the leaf's net.
+# The reset register of venue 5's tap hung 77 um from the last leaf of the
+# east spine and read 66 ps of clock transition at TT, against 60
+# (top_route_8 before its ECO).
+proc buffer_far_sinks { free_wires } {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^clkbuf_(?:leaf_\d+|\d+(?:_\d+)*__f)_(.*)$} [$inst getName] -> tree] } {
+      dict lappend leaves $tree $inst
+    }
+  }
+  set limit [ord::microns_to_dbu 60]
+  set far {}
+  dict for {tree buffers} $leaves {
+    foreach leaf $buffers {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if { ![$iterm isInputSignal] || ![[$sink getMaster] isSequential] } {
+          continue
+        }
+        lassign [$sink getLocation] x y
+        if { abs($x - $leaf_x) + abs($y - $leaf_y) > $limit } {
+          lappend far [list $iterm $leaf]
+        }
+      }
+    }
+  }
+  set added 0
+  foreach entry $far {
+    lassign $entry iterm leaf
+    set sink [$iterm getInst]
+    set net [$iterm getNet]
+    lassign [$sink getLocation] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R \
+      -load_pins [list "[$sink getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_far_$added -net_name clknet_far_$added
+    if { $free_wires && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 946 [format "Clock of %s, %.0f um from %s, takes a buffer of its own." [$sink getName] \
+      [ord::dbu_to_microns [expr { abs($x - [lindex [$leaf getLocation] 0]) + abs($y - [lindex [$leaf getLocation] 1]) }]] \
+      [$leaf getName]]
+    incr added
+  }
+  utl::info FLW 947 "$added far clock sinks buffered."
+}

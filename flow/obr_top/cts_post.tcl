@@ -110,6 +110,7 @@ utl::info FLW 920 "$moved distant sinks moved to nearer leaves."
 
 source $::env(TOP_HOOKS)/clock_sinks.tcl
 attach_stray_sinks 0
+buffer_far_sinks 0
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the SDC is read again before repair.

@@ -1,6 +1,7 @@
 # STRAY CLOCK SINKS
 source $::env(TOP_HOOKS)/clock_sinks.tcl
 attach_stray_sinks 1
+buffer_far_sinks 1
 
 # ECO HOLD AT SCAN INPUTS AND PORT REGISTERS
 # The sign-off extraction stays annotated, so the new cells' nets are
