@@ -10,7 +10,7 @@ and the own-order stream to the partitions over a credited spine, merges the
 updates onto two outputs, holds the APB registers and sequences the switched
 rail VDD_SW of venues 4 to 7.
 
-![obr_top routed after its ECO (top_route_7): eight partitions in two rows around the spine, the keep-out at the domain boundary](runs/obr_top_route_die.png)
+![obr_top routed after its ECO (top_route_8): eight partitions in two rows around the spine, the keep-out at the domain boundary](runs/obr_top_route_die.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface note
 (`doc/interface.rst`), the integration note (`doc/integration.rst`), the note
@@ -25,14 +25,12 @@ obr_part is signed off: SIGNOFF PASS on the layout of part_eco_1
 50f50cd) and again with the partition SDC of 838e229, whose only change is
 in how the timing views are written (signoff_part_5).
 
-obr_top is not signed off. Its layout of top_route_7 (flows of cd674c1 with
-the grid of top_ir_4, partition views of signoff_part_5, one ECO round) is
-judged by signoff_top_7: SIGNOFF OPEN, 27 checks pass and ir and electrical
-are open. Setup and hold are met at every corner in both modes, port skew
-and clock transition are met, and flat timing across the hierarchy is met.
-Open are 177 clamp inputs over the slew limit, at the end of the dont-touch
-nets from the switched partitions' outputs, and static IR, 0.09 to 0.19%
-over 1.8% on each rail.
+obr_top's layout of top_route_8 (clamps beside their pins from the
+floorplan on, the grid of top_ir_5, two ECO rounds) met setup (+15.2 ps)
+and hold (+9.9 ps), slew, clock transition, port skew and static IR in
+signoff_top_8, but that run's verdict was lost with its machine before it
+was read, so no sign-off of the top is claimed from it. The release run
+(`make signoff` from a clean checkout) rebuilds both levels and decides.
 
 RTL freeze is declared at bd8dfdf. Later commits change flows, constraints,
 benches, records and documents only. Figures below are from the commit and
