@@ -8,11 +8,11 @@ u_part_0 to u_part_3, and VDD_SW for u_part_4 to u_part_7, which the board
 may cut. The ports, registers and message formats are specified in the
 interface note. Here we give what the chip needs around the block.
 
-The partition is signed off (signoff_part_4, signoff_part_5). The top is
-not: its last full sign-off run, on the layout of top_route_7
-(signoff_top_7), leaves the slew at 177 clamp inputs and static IR open.
-Setup and hold are met at every corner, and so is the flat timing of both
-levels (phys_7). Every top figure below is named with its record.
+The partition is signed off (signoff_part_5, signoff_part_6). The top's
+layout of top_route_8 met setup, hold, slew, clock transition, port skew and
+static IR in sign-off (signoff_top_8), whose verdict was not read. The
+release run decides the top's sign-off, and the README gives its result.
+Every top figure below is named with its record.
 
 Pin map
 -------

@@ -359,6 +359,56 @@ means the stage did not produce that figure.
      - --
      - --
      - see record
+   * - signoff_part_6
+     - 2bd177a, clean checkout
+     - obr_part
+     - GDS, full sign-off, SIGNOFF PASS
+     - +22.8 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - see record
+   * - top_route_8
+     - 13cd7e9 with the ECO of 5c0ea05, views of signoff_part_5
+     - obr_top
+     - GDS, two ECO rounds
+     - +14.1 (sign-off, after round 1)
+     - 0
+     - +9.5 (sign-off, after round 1)
+     - 0
+     - 0 (router)
+     - see record
+   * - signoff_top_8
+     - 5c0ea05, layout of top_route_8
+     - obr_top
+     - GDS, full sign-off, verdict lost with the machine
+     - +15.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - not seen
+     - see record
+   * - phys_8
+     - layout of top_route_8, part_eco_1
+     - both
+     - own scripts; flat timing not run
+     - --
+     - --
+     - --
+     - --
+     - --
+     - see record
+   * - netsim_4
+     - netlists of top_route_8 and part_eco_1
+     - obr_top
+     - four-state simulation of the final netlists, passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - see record
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -412,3 +462,14 @@ pins and IR open), and netsim_2 (the final netlists' four-state simulation
 on that top). part_route_3 is a partition built aside with wider M6 pins
 and new input budgets, which failed sign-off on clock-pin slew and did not
 land.
+
+The sixth pass: top_route_6 and top_route_7 (the ECO reads the SDC again
+after the extraction; setup and hold met at every corner), signoff_top_7
+(SIGNOFF OPEN with the clamp-input slew and IR open), phys_7 (flat timing
+met) and netsim_3. top_ir_5 solved ten bump maps and the M8 split with
+sign-off's ir on the layout of top_route_7. top_route_8 placed each clamp
+beside its pin from the floorplan on, with the grid of top_ir_5, and
+signoff_top_8 judged it after two ECO rounds; that run's verdict was lost
+when the machine was replaced. signoff_part_6 repeated the partition from a
+clean checkout (SIGNOFF PASS), and phys_8 and netsim_4 are the own checks
+on top_route_8.
