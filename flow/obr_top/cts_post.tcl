@@ -110,7 +110,6 @@ utl::info FLW 920 "$moved distant sinks moved to nearer leaves."
 
 source $::env(TOP_HOOKS)/clock_sinks.tcl
 attach_stray_sinks 0
-buffer_far_sinks 0
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the SDC is read again before repair.
@@ -118,6 +117,11 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# FAR SINKS
+# insert_buffer needs the estimated parasitics (EST-0104 before them).
+buffer_far_sinks 0
 estimate_parasitics -placement
 
 # SCAN INPUT HOLD
