@@ -1,34 +1,41 @@
 # Full sign-off: both levels rebuilt to GDS, then the command and the
-# project's own checks. The top is built on the partition's final views.
-# Every step runs even when an earlier verdict is a failure, and the target
-# fails at the end if any of them did.
+# project's own checks. The top is built on the partition's final views, so
+# its flow runs beside the partition's sign-off run, and the top's run waits
+# for the partition's, whose results its levels check reads. Every step runs
+# even when an earlier verdict is a failure, and the target fails at the end
+# if any of them did.
 SIGNOFF_STATUS := build/signoff/status
 
-.PHONY: signoff signoff-part signoff-top signoff-own
+.PHONY: signoff signoff-part-views signoff-part signoff-top-layout signoff-top signoff-own
 
-signoff: signoff-own
+signoff:
+	$(MAKE) -j2 signoff-own
 	@cat $(SIGNOFF_STATUS)/*.txt
 	@! grep -q FAIL $(SIGNOFF_STATUS)/*.txt
 
-signoff-part:
+signoff-part-views:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) part-final
+	$(MAKE) -j1 part-final
 	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/part_eco
-	$(MAKE) part-eco PART_ECO_PARASITICS=$(CURDIR)/build/signoff/part_eco/parasitics
-	$(MAKE) part-abstract PART_ABSTRACT_SOURCE=6_final
+	$(MAKE) -j1 part-eco PART_ECO_PARASITICS=$(CURDIR)/build/signoff/part_eco/parasitics
+	$(MAKE) -j1 part-abstract PART_ABSTRACT_SOURCE=6_final
+
+signoff-part: signoff-part-views
 	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) \
 	  && echo "PASS signoff obr_part" > $(SIGNOFF_STATUS)/part.txt \
 	  || echo "FAIL signoff obr_part" > $(SIGNOFF_STATUS)/part.txt
 
-signoff-top: signoff-part
-	$(MAKE) top-final
+signoff-top-layout: signoff-part-views
+	$(MAKE) -j1 top-final
 	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/top_eco
-	$(MAKE) top-eco TOP_ECO_PARASITICS=$(CURDIR)/build/signoff/top_eco/parasitics
+	$(MAKE) -j1 top-eco TOP_ECO_PARASITICS=$(CURDIR)/build/signoff/top_eco/parasitics
+
+signoff-top: signoff-top-layout signoff-part
 	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) \
 	  && echo "PASS signoff obr_top" > $(SIGNOFF_STATUS)/top.txt \
 	  || echo "FAIL signoff obr_top" > $(SIGNOFF_STATUS)/top.txt
 
 signoff-own: signoff-top
 	@for target in phys-activity-part phys-activity-top phys scan-sim fourstate netsim phys-selftest scan-sim-selftest fourstate-selftest netsim-selftest; do \
-	  if $(MAKE) $$target; then echo "PASS $$target"; else echo "FAIL $$target"; fi >> $(SIGNOFF_STATUS)/own.txt; \
+	  if $(MAKE) -j1 $$target; then echo "PASS $$target"; else echo "FAIL $$target"; fi >> $(SIGNOFF_STATUS)/own.txt; \
 	done

@@ -118,7 +118,7 @@ The project needs the machine's `signoff` command, which is its sign-off
 | command | what it does |
 | --- | --- |
 | `make test` | the CI checks: model and cases, SRAM model test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks, the floorplan check, the reset copy check, and `signoff run --early` at both levels |
-| `make signoff` | both levels rebuilt to GDS (`part-final`, the partition's final views, `top-final`), the full `signoff run` at each level, and the project's own checks; it fails at the end if any step failed |
+| `make signoff` | both levels rebuilt to GDS (`part-final`, the partition's final views, `top-final`), the full `signoff run` at each level (the partition's beside the top's flow), and the project's own checks; it fails at the end if any step failed |
 | `make part-place`, `part-cts`, `part-route`, `part-final` | partition stages under `build/obr_part/` |
 | `make part-abstract` | the partition's LEF and one Liberty view a corner, from `PART_ABSTRACT_SOURCE` (default 6_final) |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | top stages under `build/obr_top/` |
