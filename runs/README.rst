@@ -409,6 +409,16 @@ means the stage did not produce that figure.
      - --
      - --
      - see record
+   * - release_1
+     - clean checkout of 29d34d2, then 29c26b2 for the top
+     - both
+     - make signoff; partition SIGNOFF PASS, top routing when recorded
+     - +22.8 (partition sign-off)
+     - 0
+     - +10.1 (partition sign-off)
+     - 0 (top global routing)
+     - 0 (partition drc)
+     - see record
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -473,3 +483,8 @@ signoff_top_8 judged it after two ECO rounds; that run's verdict was lost
 when the machine was replaced. signoff_part_6 repeated the partition from a
 clean checkout (SIGNOFF PASS), and phys_8 and netsim_4 are the own checks
 on top_route_8.
+
+The seventh pass: release_1, ``make signoff`` from a clean checkout on a new
+machine. Its partition half ended in SIGNOFF PASS with the figures of
+signoff_part_6; a derisking run found the top's tree stage stopping on
+EST-0104, fixed in 29c26b2 before the release run's top half began.

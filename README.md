@@ -21,16 +21,17 @@ of estimated figures (`doc/estimates.rst`) and the design review table
 ## Status
 
 obr_part is signed off: SIGNOFF PASS on the layout of part_eco_1
-(signoff_part_3), repeated from a clean checkout (signoff_part_4, at
-50f50cd) and again with the partition SDC of 838e229, whose only change is
-in how the timing views are written (signoff_part_5).
+(signoff_part_3, signoff_part_5) and from clean checkouts (signoff_part_4 at
+50f50cd, signoff_part_6 at 2bd177a, and the partition half of release_1, a
+`make signoff` of 29c26b2 on a new machine).
 
-obr_top's layout of top_route_8 (clamps beside their pins from the
-floorplan on, the grid of top_ir_5, two ECO rounds) met setup (+15.2 ps)
-and hold (+9.9 ps), slew, clock transition, port skew and static IR in
-signoff_top_8, but that run's verdict was lost with its machine before it
-was read, so no sign-off of the top is claimed from it. The release run
-(`make signoff` from a clean checkout) rebuilds both levels and decides.
+obr_top is not signed off. Its layout of top_route_8 (clamps beside their
+pins from the floorplan on, the grid of top_ir_5, two ECO rounds) met setup
+(+15.2 ps), hold (+9.9 ps), slew, clock transition, port skew and static IR
+in signoff_top_8, but that run's verdict was lost with its machine before it
+was read. The top half of release_1 reached detailed routing with no global
+overflow, and its ECO, sign-off run and the own checks had not run when these
+figures were written. Release 1.0 is not named.
 
 RTL freeze is declared at bd8dfdf. Later commits change flows, constraints,
 benches, records and documents only. Figures below are from the commit and
@@ -43,20 +44,21 @@ estimates (`doc/estimates.rst`).
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| obr_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 50f50cd, signoff_part_4; 838e229, signoff_part_5 |
+| obr_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 50f50cd, signoff_part_4; 838e229, signoff_part_5; 2bd177a, signoff_part_6; 29c26b2, release_1 |
 | obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +22.7 ps (SS), +239.4 (TT), +279.6 (FF); hold +3.5 ps (FF), +14.9 (TT), +35.3 (SS); shift setup +4.60 ns | signoff_part_5 |
 | obr_part routing and DRC | no overflow, no DRC | 0 overflow, 0 router violations, 0 drc markers (49 of 242 windows) | part_route_2, signoff_part_5 |
 | obr_part static IR at the workload | 0.6% | 0.354% (2.48 mV); own script 0.420% at 1.25 times peak | signoff_part_5, phys_7 |
 | obr_part outline | 54% utilization | 54.13% placed on a 218.9 x 109.6 um core (220 x 110 um), 56.2% routed | phys_7, signoff_part_5 |
-| obr_top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; ir, electrical open | cd674c1, signoff_top_7 |
-| obr_top setup | 1.111 ns at SS | +12.4 ps (SS), +172.2 (TT), +249.0 (FF), TNS 0; shift +3.55 ns (sign-off, extracted, after the ECO) | signoff_top_7 |
-| obr_top hold | met at FF | +8.0 ps (FF), +17.8 (TT), +20.5 (SS), func and shift | signoff_top_7 |
+| obr_top sign-off | SIGNOFF PASS | not decided: signoff_top_8 saw 26 checks pass (ir and electrical among them) and its verdict was lost; signoff_top_7 was SIGNOFF OPEN with ir and electrical open | 5c0ea05, signoff_top_8; cd674c1, signoff_top_7 |
+| obr_top setup (top_route_7) | 1.111 ns at SS | +12.4 ps (SS), +172.2 (TT), +249.0 (FF), TNS 0; shift +3.55 ns (sign-off, extracted, after the ECO) | signoff_top_7 |
+| obr_top hold (top_route_7) | met at FF | +8.0 ps (FF), +17.8 (TT), +20.5 (SS), func and shift | signoff_top_7 |
+| obr_top setup and hold (top_route_8) | 1.111 ns at SS, hold at FF | setup +14.1 ps (SS), +170.1 (TT), +250.8 (FF); hold +9.5 ps (FF), +15.6 (TT), +17.3 (SS); shift setup +3.21 ns, after the first ECO round; +15.2 and +9.9 ps after the second | top_route_8, signoff_top_8 |
 | obr_top routing and DRC | no overflow, no DRC | 0 overflow; detailed routing converged in 5 rounds, the ECO's in 7; 0 router violations, 0 drc markers (540 of 2,697 windows); lvs passes | top_route_7, signoff_top_7 |
 | obr_top port skew | within 5% of the period of the mean | 28.1 ps (SS), 16.1 (TT), 10.1 (FF) against 55.6, none over | signoff_top_7 |
 | clock transition | 60 ps at TT | 53.9 ps worst of 4,704 clock pins | signoff_top_7 |
-| slew | 320 ps | 177 clamp inputs at SS (149 at TT, 130 at FF), up to 961 ps; no other pin | signoff_top_7 |
-| static IR at the workload, top | 1.8% | VDD_SW 1.90%, VDD 1.99%, VSS 1.89% (sign-off; 2.08, 2.48 and 2.92% before the grid of top_ir_4) | signoff_top_7 |
-| static IR at 1.25 times peak | 3% per rail, 0.75% of it the partition's | partition 0.420%; top VDD_SW 2.221% (met), VDD 2.493% against 2.25% (own script) | phys_7 |
+| slew | 320 ps | no pin over at any corner after the first ECO round of top_route_8 (worst 316.8 ps); 177 clamp inputs up to 961 ps in signoff_top_7 | top_route_8, signoff_top_8 |
+| static IR at the workload, top | 1.8% | passes on each rail in signoff_top_8 (VDD_SW 1.485%, VSS 1.481% after the first ECO round of top_route_8); 1.90, 1.99 and 1.89% in signoff_top_7 | top_route_8, signoff_top_8 |
+| static IR at 1.25 times peak | 3% per rail, 0.75% of it the partition's | partition 0.420%; top VDD 1.404%, VDD_SW 1.763% against 2.25% (own script) | phys_8 |
 | flat timing | met across the hierarchy | met in func and shift at SS and FF: setup +22.7 ps (partitions) and +30.6 ps (top) at SS, hold +10.1 ps at FF | phys_7 |
 | die area | 268,540 um2 (goal) | 926 x 290 um, 268,540 um2, goal met | signoff_top_7 |
 | SLVT share | at most 32% of cells | partition 7.90%, top 0.00%, chip 7.38% | phys_7 |
@@ -70,41 +72,37 @@ estimates (`doc/estimates.rst`).
 | scan chains | every chain flushes, rail on and off | the partition's chains, and the routed top's with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition on their chains) | phys_5, phys_7 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of top_route_7 and signoff_part_4: every always-on register, clock gate pin, output and clamp known in every cycle with the clamps on, no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up | phys_5, netsim_3 |
 
-CI (`make test`) passed on f557843 from a clean clone with an empty HOME in
-16 minutes, beside other runs. Later commits change records and documents
-only.
+CI (`make test`) passed on 29c26b2 from a clean clone with an empty HOME in
+31 minutes, beside the release run. Later commits change mk/signoff.mk,
+records and documents, none of which CI runs.
 
 ## What is closed and what is open
 
-Closed in this pass:
+Closed in this pass, on the layout of top_route_8:
 
-- Flat timing across the hierarchy. The partition's views charged nothing
-  for a slow edge at its inputs (their check arcs are single values), so the
-  top delivered up to 1,115 ps there and flat timing missed by 130.6 ps. The
-  views now state a 320 ps limit on every input, the top repairs to it, and
-  flat timing meets setup and hold (signoff_part_5, phys_7).
-- obr_top setup and hold at every corner. The ECO read its SDC before the
-  extraction, so its port budgets took another reference than sign-off's;
-  it now reads it again after (top_route_6, top_route_7).
-- Clock transition and port skew at the top, the north-margin repeaters (the
-  partitions' scan nets now pass a buffer at the control channel's mouth),
-  and the always-on buffers on the clamp inputs (finding F9: none in the
-  routed top, netsim_3).
+- Slew at the clamp inputs. Each clamp is placed beside its partition pin
+  (at most 4.7 um) from the floorplan on, so the dont-touch nets from the
+  switched partitions' outputs are short, and no pin is over 320 ps after the
+  ECO.
+- Static IR at the workload. A second M5 pair in each boundary channel, no
+  rows there outside the spine, and M8 tracks given to each half's own nets
+  (top_ir_5) brought VDD_SW and VSS to 1.48%, and clock buffers at row ends
+  moved onto their straps closed VDD. The own check at 1.25 times peak meets
+  2.25% on both top rails (phys_8).
+- The top's tree stage buffers a register over 60 um from its leaf (the
+  clock transition of venue 5's tap reset register, 66.2 ps).
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- obr_top slew at 177 clamp inputs. The nets from the switched partitions'
-  outputs to their clamps are dont-touch, and the placer left the clamps up
-  to 399 um from their pins. Moving them in the ECO broke the isolation
-  enable's buffer tree (top_route_6); they must be placed beside the pins
-  from the floorplan on, with that tree built to them.
-- obr_top IR: VDD_SW 1.90%, VDD 1.99% and VSS 1.89% at the workload
-  against 1.8% in sign-off (2.08, 2.48 and 2.92% before the grid of
-  top_ir_4). The worst VDD point is a clock buffer of the spine's tree in
-  the boundary channel's rows above the spine; why that point is worst was
-  not analysed. The project's own check now meets 2.25% at 1.25 times peak
-  on VDD_SW (2.221%) but not on VDD (2.493%).
-- The rates of findings S6, C6, E2 and F1, and the cell limits rows.
+- The top's sign-off verdict. signoff_top_8 lost its verdict with the
+  machine, and the top half of release_1 was still routing. Flat timing was
+  not run on top_route_8.
+- Release 1.0 is not named: it needs `make signoff` of one commit to end
+  with SIGNOFF PASS at both levels and the own checks passing.
+- Two mutant survivors of the top (97 and 105) rest on written arguments
+  (verification_2), with no test that kills them.
+- The rates of findings S6, C6, E2 and F1, and the cell limits rows, each in
+  `signoff/pending`.
 - The UPF names RTL objects (finding F3).
 
 ## Tools
