@@ -488,3 +488,6 @@ The seventh pass: release_1, ``make signoff`` from a clean checkout on a new
 machine. Its partition half ended in SIGNOFF PASS with the figures of
 signoff_part_6; a derisking run found the top's tree stage stopping on
 EST-0104, fixed in 29c26b2 before the release run's top half began.
+
+Beside the passes, verification_3 adds two directed partition tests
+(``make mutant-tests``) that kill the top's mutant survivors 97 and 105.

@@ -137,7 +137,8 @@ simulation. A record's sequence is the counter after every older operation,
 and a slot's sequence comes only from an earlier record, so the mutant's
 match needs their difference to lie between 1 and 2^47 - 1 modulo 2^48. That
 takes more than 2^47 adds after the slot was loaded, about 7 days of device
-time.
+time. Verification 3 kills it with a partition test (sequence_window) that
+deposits the sequence counter 2^47 + 1 past the slot.
 
 Top 105 (obr_freelist.sv:68 in u_part_6, bank 0): not equivalent, and it
 differs only where the interface is silent. With one free node or none, the
@@ -147,7 +148,8 @@ free node. The interface gives a free node's next only where a following free
 node exists. Output traces of design and mutant compared cycle by cycle over
 5 runs at 500 to 512 live orders and 5 existing runs showed no difference. A
 test could kill it only by checking a field that the specification leaves
-undefined.
+undefined. Verification 3 kills it through timing (refill_timing), and shows
+that the next field written for the last free node does not in fact differ.
 
 Left open
 ---------

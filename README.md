@@ -68,7 +68,7 @@ estimates (`doc/estimates.rst`).
 | partition cells | estimate 24,000 | 49,070 synthesized, 51,930 placed | signoff_part_5 |
 | top cells | estimate 12,000 | 22,041 synthesized, 35,167 standard cells in the flow's count after the ECO | signoff_top_7, top_route_7 |
 | line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | signoff_part_5, signoff_top_7 |
-| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20; every survivor argued (verification_2) | signoff_part_5, signoff_top_7 |
+| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20; every survivor argued (verification_2); 97 and 105 killed by directed partition tests outside sign-off (verification_3) | signoff_part_5, signoff_top_7 |
 | scan chains | every chain flushes, rail on and off | the partition's chains, and the routed top's with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition on their chains) | phys_5, phys_7 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of top_route_7 and signoff_part_4: every always-on register, clock gate pin, output and clamp known in every cycle with the clamps on, no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up | phys_5, netsim_3 |
 
@@ -99,8 +99,11 @@ Open:
   not run on top_route_8.
 - Release 1.0 is not named: it needs `make signoff` of one commit to end
   with SIGNOFF PASS at both levels and the own checks passing.
-- Two mutant survivors of the top (97 and 105) rest on written arguments
-  (verification_2), with no test that kills them.
+- The top's mutant survivors 97 and 105 are killed by directed partition
+  tests (`make mutant-tests`, verification_3), which sign-off's bench does
+  not run, so sign-off still counts them as survivors. Survivors 14, 19 and
+  25 of the top and 25 of the partition rest on written proofs of
+  equivalence (verification_2), 109 likewise.
 - The rates of findings S6, C6, E2 and F1, and the cell limits rows, each in
   `signoff/pending`.
 - The UPF names RTL objects (finding F3).
@@ -127,6 +130,7 @@ The project needs the machine's `signoff` command, which is its sign-off
 | `make handoff` | the hand-off views under `build/handoff/` with a manifest |
 | `make top-final-image` | the routed top's layout pictures |
 | `make sram_model` | the test of the project's SRAM model |
+| `make mutant-tests` | two directed partition tests, run on the RTL and on copies with the top's mutant survivors 97 and 105, each of which must fail its test |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache folder.
