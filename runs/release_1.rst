@@ -33,7 +33,12 @@ drc                       0, 49 windows    0, 49 windows
 
 The record check compared 22 figures with runs/signoff.csv and passed.
 ``signoff run signoff/obr_part.toml --release -j 6`` then ran in the
-project's folder on the same build (lock compared against the locked files).
+project's folder on the same build, with the locked files beside it::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  SIGNOFF PASS obr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run needs the top's layout and has not run.
 
 Top half
 --------

@@ -23,7 +23,8 @@ of estimated figures (`doc/estimates.rst`) and the design review table
 obr_part is signed off: SIGNOFF PASS on the layout of part_eco_1
 (signoff_part_3, signoff_part_5) and from clean checkouts (signoff_part_4 at
 50f50cd, signoff_part_6 at 2bd177a, and the partition half of release_1, a
-`make signoff` of 29c26b2 on a new machine).
+`make signoff` of 29c26b2 on a new machine), where `signoff run --release`
+also passed (29 checks, the lock among them).
 
 obr_top is not signed off. Its layout of top_route_8 (clamps beside their
 pins from the floorplan on, the grid of top_ir_5, two ECO rounds) met setup
