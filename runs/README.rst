@@ -412,7 +412,7 @@ means the stage did not produce that figure.
    * - release_1
      - clean checkout of 29d34d2, then 29c26b2 for the top
      - both
-     - make signoff; partition SIGNOFF PASS, top routing when recorded
+     - make signoff; partition SIGNOFF PASS, top routed (0 violations), ECO and sign-off not reached
      - +22.8 (partition sign-off)
      - 0
      - +10.1 (partition sign-off)

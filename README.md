@@ -30,9 +30,9 @@ obr_top is not signed off. Its layout of top_route_8 (clamps beside their
 pins from the floorplan on, the grid of top_ir_5, two ECO rounds) met setup
 (+15.2 ps), hold (+9.9 ps), slew, clock transition, port skew and static IR
 in signoff_top_8, but that run's verdict was lost with its machine before it
-was read. The top half of release_1 reached detailed routing with no global
-overflow, and its ECO, sign-off run and the own checks had not run when these
-figures were written. Release 1.0 is not named.
+was read. The top half of release_1 routed with no global overflow and 0 detailed
+routing violations in eight rounds; its ECO, sign-off run and the own checks
+had not run when these figures were written. Release 1.0 is not named.
 
 RTL freeze is declared at bd8dfdf. Later commits change flows, constraints,
 benches, records and documents only. Figures below are from the commit and
