@@ -54,7 +54,7 @@ In the release run the top's tree stage buffered one far sink
 the port branch to 9.0 ps before the mean at the slow corner. Global routing
 ended with no overflow on any layer (30,232 nets, 916,990 um). Detailed
 routing went through 11,168, 1,839, 1,090, 17, 2, 1, 1 and 0 violations
-in eight rounds, about 65 minutes at 8 threads beside the partition's
+in eight rounds, 94 minutes at 8 threads beside the partition's
 release run. The finishing stage was running when this record was written;
 the top's ECO, its sign-off run, its release run and the project's own
 checks had not started. No verdict of the top comes from this run yet.
