@@ -4,14 +4,24 @@
 # for the partition's, whose results its levels check reads. Every step runs
 # even when an earlier verdict is a failure, and the target fails at the end
 # if any of them did.
-SIGNOFF_STATUS := build/signoff/status
+#
+# Each step writes one status line (PASS or FAIL and the step's name) to a
+# .txt file in the status folder, and the own checks' output goes to a .log
+# file of each target beside it. The verdict reads the status lines only:
+# the self-tests print FAIL lines for the bad inputs that they must reject.
+SIGNOFF_STATUS ?= build/signoff/status
 
-.PHONY: signoff signoff-part-views signoff-part signoff-top-layout signoff-top signoff-own
+.PHONY: signoff signoff-verdict signoff-part-views signoff-part signoff-top-layout signoff-top signoff-own
 
 signoff:
 	$(MAKE) -j2 signoff-own
+	$(MAKE) signoff-verdict
+
+signoff-verdict:
+	@test -s $(SIGNOFF_STATUS)/part.txt && test -s $(SIGNOFF_STATUS)/top.txt && test -s $(SIGNOFF_STATUS)/own.txt \
+	  || { echo "signoff: a status file is missing or empty in $(SIGNOFF_STATUS)"; exit 1; }
 	@cat $(SIGNOFF_STATUS)/*.txt
-	@! grep -q FAIL $(SIGNOFF_STATUS)/*.txt
+	@! grep -qv '^PASS ' $(SIGNOFF_STATUS)/*.txt
 
 signoff-part-views:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
@@ -37,5 +47,5 @@ signoff-top: signoff-top-layout signoff-part
 
 signoff-own: signoff-top
 	@for target in phys-activity-part phys-activity-top phys scan-sim fourstate netsim phys-selftest scan-sim-selftest fourstate-selftest netsim-selftest; do \
-	  if $(MAKE) -j1 $$target; then echo "PASS $$target"; else echo "FAIL $$target"; fi >> $(SIGNOFF_STATUS)/own.txt; \
+	  if $(MAKE) -j1 $$target > $(SIGNOFF_STATUS)/$$target.log 2>&1; then echo "PASS $$target"; else echo "FAIL $$target"; fi >> $(SIGNOFF_STATUS)/own.txt; \
 	done
