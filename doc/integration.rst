@@ -8,11 +8,11 @@ u_part_0 to u_part_3, and VDD_SW for u_part_4 to u_part_7, which the board
 may cut. The ports, registers and message formats are specified in the
 interface note. Here we give what the chip needs around the block.
 
-The partition is signed off (signoff_part_5, signoff_part_6). The top's
-layout of top_route_8 met setup, hold, slew, clock transition, port skew and
-static IR in sign-off (signoff_top_8), whose verdict was not read. The
-release run decides the top's sign-off, and the README gives its result.
-Every top figure below is named with its record.
+Both levels are signed off in release 1.0 (commit 84d8963, tag v1.0): its
+``make signoff`` from a clean checkout ended in SIGNOFF PASS at obr_part and
+at obr_top, and ``signoff run --release`` passed at both (record
+release_2). The hand-off views of this note come from that build
+(``make handoff``). Every top figure below is named with its record.
 
 Pin map
 -------
@@ -273,9 +273,9 @@ set exactly those delays against it, with a BUFx2 as the driver of every
 input and 10 fF on every output. The chip must therefore clock the registers
 that drive and receive these ports at the same time as that mean arrival, not
 at the clk_core pin. The mean arrival at the top's
-clk_core port registers is 0.872 ns after the pin at SS, 0.651 ns at TT and
-0.522 ns at FF, and at its clk_apb port registers 0.190, 0.135 and 0.103 ns
-(signoff_top_7).
+clk_core port registers is 0.879 ns after the pin at SS, 0.657 ns at TT and
+0.527 ns at FF, and at its clk_apb port registers 0.179, 0.125 and 0.096 ns
+(release_2).
 
 .. list-table::
    :header-rows: 1
@@ -345,9 +345,9 @@ its pin.
 
 Sign-off requires every port register to lie within 5% of the period
 (55.6 ps) of the mean at every corner. The partition meets it (16.5 ps at SS,
-signoff_part_4). The top meets it as well, with 28.1 ps at SS, 16.1 ps at TT
-and 10.1 ps at FF (signoff_top_7). The input ports' hold is met, and the
-worst hold of the whole top is +8.0 ps at FF (signoff_top_7).
+signoff_part_4). The top meets it as well, with 20.1 ps at SS, 18.6 ps at TT
+and 22.5 ps at FF (release_2). The input ports' hold is met, and the
+worst hold of the whole top is +10.1 ps at FF (release_2).
 
 Clocks and resets
 -----------------
@@ -361,15 +361,15 @@ Clocks and resets
      - use and measured latency
    * - clk_core
      - 1.111 ns
-     - everything but the APB slave. Top registers 0.899 to 0.971 ns after
-       the pin at SS and 0.524 to 0.589 ns at FF (phys_7).
+     - everything but the APB slave. Top registers 0.884 to 1.010 ns after
+       the pin at SS and 0.512 to 0.611 ns at FF (release_2).
        Partition registers 0.255 to 0.296 ns after its pin at SS and 0.152
        to 0.192 ns at FF (phys_5).
    * - clk_apb
      - 10 ns
      - APB slave and its side of the crossing, asynchronous to clk_core.
-       20 ps of skew at SS (phys_7). The worst clock transition of the top
-       is 53.9 ps at TT, within 60 ps (signoff_top_7).
+       6 ps of skew at SS (release_2). The worst clock transition of the top
+       is 34.8 ps at TT, within 60 ps (release_2).
    * - shift
      - 10 ns
      - both clocks, with scan_en = 1 and test_mode = 1
@@ -676,13 +676,13 @@ Percentages are of 0.7 V.
      - 0.6%
      - 0.354% (VSS, 2.48 mV) by sign-off. Own script VDD 0.336%, 0.420% at
        1.25 times
-     - signoff_part_4, phys_5, met
+     - release_2, met
    * - obr_top
      - 2.25%
      - 1.8%
-     - VDD_SW 1.90%, VDD 1.99%, VSS 1.89% by sign-off. Own script VDD_SW
-       1.777% (2.221% at 1.25 times, met), VDD 1.994% (2.493%)
-     - signoff_top_7, phys_7, open
+     - VDD_SW 1.485%, VDD 1.224%, VSS 1.481% by sign-off. Own script
+       VDD_SW 1.411% (1.763% at 1.25 times), VDD 1.123% (1.404%)
+     - release_2, met
 
 The top's figure rests on a model that draws each partition's current at one
 node on its M6 pins (top_ir_2). The present grid puts VSS and each

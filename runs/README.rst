@@ -419,6 +419,16 @@ means the stage did not produce that figure.
      - 0 (top global routing)
      - 0 (partition drc)
      - see record
+   * - release_2
+     - clean checkout of 84d8963 (v1.0)
+     - both
+     - make signoff; SIGNOFF PASS at obr_part and obr_top, own checks pass, --release passes at both levels
+     - +22.2 (top sign-off), +22.8 (partition)
+     - 0
+     - +10.1 (both levels)
+     - 0 (top global routing)
+     - 0 (drc at both levels)
+     - 268,540 (top die)
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -488,6 +498,12 @@ The seventh pass: release_1, ``make signoff`` from a clean checkout on a new
 machine. Its partition half ended in SIGNOFF PASS with the figures of
 signoff_part_6; a derisking run found the top's tree stage stopping on
 EST-0104, fixed in 29c26b2 before the release run's top half began.
+
+The eighth pass: release_2, ``make signoff`` of 84d8963 from a clean
+checkout on a new machine, with the partition's sign-off run beside the
+top's flow. It ended in SIGNOFF PASS at both levels with every own check
+passing, and ``signoff run --release`` passed at both; 84d8963 is release
+1.0 (tag v1.0). ``make handoff`` wrote its 22 views from that build.
 
 Beside the passes, verification_3 adds two directed partition tests
 (``make mutant-tests``) that kill the top's mutant survivors 97 and 105.

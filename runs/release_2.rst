@@ -125,3 +125,82 @@ The manifest names commit 84d8963 with no tracked file changed. The three
 SPEF files of each level are the same file: sign-off's extraction uses one
 set of RC rules for the slow and the fast corner (its note in the corners
 check). The views are not committed.
+
+Own checks
+----------
+
+The own checks ran after the top's sign-off run (22:46 to 23:50 UTC). Each
+target's status line, from build/signoff/status/own.txt::
+
+  PASS phys-activity-part
+  PASS phys-activity-top
+  PASS phys
+  PASS scan-sim
+  PASS fourstate
+  PASS netsim
+  PASS phys-selftest
+  PASS scan-sim-selftest
+  PASS fourstate-selftest
+  PASS netsim-selftest
+  PASS signoff obr_part
+  PASS signoff obr_top
+
+phys (the project's own scripts, on the final databases and the flow's
+extraction; the lines of clk_apb and of the partition's clock are left out
+here)::
+
+  PASS utilization 54.13% cells, taps and macros over the core (37.73% of the core less macros), within 53.5% to 54.5%
+  PASS slvt partition 7.89% of 51934 cells (6.45% of cell area), at most 32%
+  PASS slvt top 0.00% of 30005 cells (0.00% of cell area), at most 32%
+  PASS slvt chip 7.36% of 445477 cells (6.01% of cell area), at most 32%
+  PASS clock slow clk_core: register latency 0.884 to 1.010 ns, skew 0.126 ns (no budget in the specification)
+  PASS clock fast clk_core: register latency 0.512 to 0.611 ns, skew 0.099 ns (no budget in the specification)
+  PASS ir VDD 0.336% (2.3 mV) at the workload, 0.420% at 1.25 times, within the budget of 0.75%
+  PASS ir VDD 1.123% (7.9 mV) at the workload, 1.404% at 1.25 times, within the budget of 2.25%
+  PASS ir VDD_SW 1.411% (9.9 mV) at the workload, 1.763% at 1.25 times, within the budget of 2.25%
+  PASS flat func slow: WNS 0.0 ps, TNS 0.0 ps, worst hold 35.3 ps, hold TNS 0.0 ps
+  PASS flat func fast: WNS 0.0 ps, TNS 0.0 ps, worst hold 4.4 ps, hold TNS 0.0 ps
+  PASS flat shift slow: WNS 0.0 ps, TNS 0.0 ps, worst hold 35.3 ps, hold TNS 0.0 ps
+  PASS flat shift fast: WNS 0.0 ps, TNS 0.0 ps, worst hold 10.1 ps, hold TNS 0.0 ps
+
+WNS there is the worst negative slack, 0 when every path is met. Flat timing, worst endpoints (build/phys/flat/func.*.log):
+
+========== ============================================ ===========================================
+corner     partitions                                   top
+========== ============================================ ===========================================
+SS setup   +22.8 ps, u_part_5/u_hash.port_wdata[101]    +44.1 ps, u_stage_1.stage_out[310]
+SS hold    +35.3 ps, u_part_0 level queue entry (SI)    +60.3 ps, u_apb_reset_sync.rst_out_n
+FF hold    +4.4 ps, u_part_2/rst_q                      +23.1 ps, u_apb_reset_sync.rst_out_n
+========== ============================================ ===========================================
+
+The flat hold at u_part_2's reset register is 5.7 ps under the partition's
+own sign-off figure (+10.1 ps), inside the 4 to 6 ps by which a block's hold
+reads worse in flat timing than alone, and it is met.
+
+scan-sim: the partition's 4 chains (6,964 flops) and the routed top's 36
+chains (4,592 top flops and 6,964 in each partition) shift with 0
+mismatches, with VDD_SW on (PWR_STATUS 00000f2b) and with it off
+(00000050). fourstate: the RTL passes at both levels. netsim: on the
+release's final netlists, 32,560 always-on registers, 16 clock gate pins,
+205 output bits and 404 clamps were known in each of 2,215 clk_core cycles,
+1,211 of them with the clamps on; after power-up all 27,856 registers of
+u_part_4 to u_part_7 were known after their first clock edges, and traffic
+on all eight venues matched the model (72 feed and 20 own transfers, 44
+updates). Each self-test saw its bad input fail: the netlist with clamp
+g_venue[5].g_east.g_clamp[0] bypassed showed unknowns in 1,179 of 1,179
+cycles with the clamps on.
+
+The make target's exit status
+-----------------------------
+
+``make signoff`` itself ended with ``make: *** [mk/signoff.mk:14: signoff]
+Error 1``, although every status line above reads PASS. The recipe appended
+the whole output of each own target to own.txt, and its last step failed on
+any line holding FAIL: the self-tests print such lines for the bad inputs
+they must reject (all 22 FAIL lines of own.txt lie in the sections of
+phys-selftest, scan-sim-selftest, fourstate-selftest and netsim-selftest).
+c2d507d writes each target's output to a log of its own and has the verdict
+read only the status lines (signoff-verdict). On release_2's status lines
+it exits 0; on the release's own.txt as written, with one step set to FAIL,
+and with top.txt missing, it fails. A full ``make signoff`` of c2d507d has
+not run.
