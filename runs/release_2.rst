@@ -202,5 +202,16 @@ phys-selftest, scan-sim-selftest, fourstate-selftest and netsim-selftest).
 c2d507d writes each target's output to a log of its own and has the verdict
 read only the status lines (signoff-verdict). On release_2's status lines
 it exits 0; on the release's own.txt as written, with one step set to FAIL,
-and with top.txt missing, it fails. A full ``make signoff`` of c2d507d has
-not run.
+and with top.txt missing, it fails. The own-check loop of c2d507d then ran
+again on the release build (``make -o signoff-top signoff-own`` and
+``make signoff-verdict`` with their own status folder, 23:52 to 00:56 UTC):
+every target wrote PASS, its output went to the target's log, and
+signoff-verdict exited 0. A full ``make signoff`` of c2d507d from a clean
+checkout has not run.
+
+One more weakness of the recipe, seen while doing this: ``make -n`` still
+runs the recipe lines that name ``$(MAKE)``, so a dry run of signoff-own
+writes PASS lines for targets that only printed their commands. A real
+``make signoff`` empties the status folder first (signoff-part-views), so
+those lines do not reach its verdict, but ``make signoff-verdict`` on its
+own would read them.

@@ -74,8 +74,8 @@ estimates (`doc/estimates.rst`).
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of the release: 32,560 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed |  release_2 |
 
 CI (`.ci/run`, which calls `make test`) passed on 84d8963 from a clean clone
-with an empty HOME in 33 minutes. Later commits change mk/signoff.mk,
-records and documents; CI runs none of them.
+with an empty HOME in 33 minutes, and on 02cebff in 16 minutes, run the same
+way on this machine.
 
 ## What is closed and what is open
 
@@ -96,9 +96,11 @@ Open, or not run:
 
 - `make signoff` at 84d8963 exits 1 with every step passing (its status
   check read the self-tests' FAIL lines). The fix, c2d507d, was tried on
-  the release's status files; its own-check loop was running again on the
-  release build when this was written, and a full `make signoff` of it from
-  a clean checkout has not run.
+  the release's status files, and its own-check loop ran again on the
+  release build with every target passing and the verdict exiting 0; a full
+  `make signoff` of it from a clean checkout has not run. A dry run
+  (`make -n`) of signoff-own writes status lines, since recipe lines that
+  name `$(MAKE)` still run.
 
 - The top's mutant survivors 97 and 105 are killed by directed partition
   tests (`make mutant-tests`, verification_3), which sign-off's bench does
