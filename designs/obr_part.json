@@ -46,13 +46,13 @@
       "+test=delete_replace_heavy",
       "+test=free_reuse",
       "+test=hash_full",
-      "+test=own_burst",
-      "+test=own_order_between_events",
+      "+test=own_burst,own_order_between_events",
       "+test=replace_window",
       "+test=neighbour_hazard",
-      "+test=reset",
-      "+test=reset_boundary",
-      "+test=mixed_traffic"
+      "+test=reset,reset_boundary",
+      "+test=mixed_traffic",
+      "+test=full_store",
+      "+test=one_bank"
     ],
     "timescale": "1ns/1ps"
   },

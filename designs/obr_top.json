@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=same_level",
       "+test=own_latency",
+      "+test=own_rate",
       "+test=power",
       "+test=venue_disable",
       "+test=reset_core",

@@ -47,6 +47,11 @@ FIG_SAME_LEVEL = 2
 FIG_DELETE_REPLACE = 3
 FIG_DROP_FULL = 4
 FIG_SAME_ORDER = 5
+FIG_REQUEUE_NEIGHBOURS = 6
+FIG_REQUEUE_ONE_BANK = 7
+FIG_REQUEUE_IN_PLACE = 8
+FIG_EVEN_BOOK = 9
+FIG_REQUEUE_IN_PLACE_ONE_BANK = 10
 
 # RESET FLAGS
 RESET_CREDIT_LOST = 1
@@ -308,6 +313,100 @@ def hash_group(script, count, index0, index1):
 
 
 STANDARD_BASES = [10_000, 25_000, 40_000, 1_000_000, 7_000, 123_456, 500, 90_000]
+
+
+class PairIds:
+    """Fresh IDs with hash0 = hash1, dealt so that no hash index holds more than two at a time.
+
+    The two words of an index then hold only that index's IDs, so an insert never needs the stash.
+    A whole execute keeps its index held, since the mover clears its ID some slots later.
+    """
+
+    def __init__(self, script):
+        self.script = script
+        self.held = [0] * 256
+        self.turn = 0
+
+    def take(self):
+        for step in range(256):
+            index = (self.turn + step) % 256
+            if self.held[index] < 2:
+                break
+        else:
+            raise AssertionError("every hash index holds two IDs")
+        self.turn = index + 1
+        self.held[index] += 1
+        return hash_group(self.script, 1, index, index)[0]
+
+    def release(self, order_id):
+        self.held[hash0(order_id)] -= 1
+
+
+class NodeTracker:
+    """Node numbers of the live orders, from the free chains and the tail-bank table.
+
+    An add takes the head of the bank opposite its level's tail bank, or of the other bank when that
+    one is empty, and a freed node goes to the head of its bank's chain. The node is right only when
+    the add sees the tail-bank write of the add before it on its level and a refilled chain head, so
+    adds that matter are spaced with idle cycles.
+    """
+
+    def __init__(self, script):
+        self.script = script
+        self.chains = [list(range(0, NODES, 2)), list(range(1, NODES, 2))]
+        self.tail_bank = [0] * 256
+        self.node = {}
+
+    def bank(self, order_id):
+        return self.node[order_id] & 1
+
+    def neighbours(self, order_id):
+        queue = self.script.model.levels[self.script.model.orders[order_id].level]
+        position = queue.index(order_id)
+        before = queue[position - 1] if position > 0 else None
+        after = queue[position + 1] if position + 1 < len(queue) else None
+        return before, after
+
+    def add(self, level, quantity, order_id):
+        self.script.add(level, quantity, side=(level >> 4) & 1, order_id=order_id)
+        if order_id in self.script.model.orders:
+            bank = 1 - self.tail_bank[level]
+            if not self.chains[bank]:
+                bank = 1 - bank
+            self.node[order_id] = self.chains[bank].pop(0)
+            self.tail_bank[level] = self.node[order_id] & 1
+        return order_id
+
+    def delete(self, order_id):
+        level = self.script.model.orders[order_id].level
+        before, after = self.neighbours(order_id)
+        self.script.delete(order_id)
+        node = self.node.pop(order_id)
+        self.chains[node & 1].insert(0, node)
+        if after is None and before is not None:
+            self.tail_bank[level] = self.bank(before)
+
+    def requeue(self, order_id, level, quantity):
+        old_level = self.script.model.orders[order_id].level
+        before, after = self.neighbours(order_id)
+        self.script.replace(order_id, level, quantity, side=(level >> 4) & 1)
+        if level != old_level and after is None and before is not None:
+            self.tail_bank[old_level] = self.bank(before)
+        self.tail_bank[level] = self.bank(order_id)
+
+    def expect(self, levels):
+        """BOOK_SEL reads of each level's head and tail and of every node's links, level and valid bit."""
+        model = self.script.model
+        for level in levels:
+            nodes = [self.node[order_id] for order_id in model.levels[level]]
+            self.script.write(A_BOOK_SEL, level)
+            self.script.read(A_BOOK_DATA, (nodes[-1] << 9) | nodes[0], mask=0x3FFFF, barrier=False)
+            for position, node in enumerate(nodes):
+                before = nodes[position - 1] if position > 0 else node
+                after = nodes[position + 1] if position + 1 < len(nodes) else node
+                self.script.write(A_BOOK_SEL, (1 << 12) | node)
+                self.script.read(A_BOOK_DATA, (before << 9) | after, mask=0x3FFFF, barrier=False)
+                self.script.read(A_BOOK_DATA + 12, (1 << 11) | (level << 2), mask=0xBFC, barrier=False)
 
 
 # RUNS
@@ -1310,11 +1409,13 @@ def reset_boundary():
     script.delete(ahead[3])
     script.reset(1, 4_000, flags=RESET_CREDIT_LOST | RESET_CREDIT_FIRST)
 
-    # the own order goes with the first own credit, and one update credit is all the partition holds
+    # The own order goes with the first own credit, and one update credit is all the partition holds.
+    # The next three wait behind the add and hold every entry of the own FIFO.
     script.own(NEW, 0, level, 9)
     script.add(level, 50)
     script.own(NEW, 1, level, 8)
     script.own(NEW, 2, other, 7)
+    script.own(NEW, 3, other, 6)
     script.idle(80)
     script.release(credits_used=True)
     script.add(level, 60)
@@ -1389,6 +1490,311 @@ def mixed_traffic():
     return script, "events and own orders interleaved"
 
 
+def full_store():
+    script = Script("full_store", 1313)
+    script.bases(STANDARD_BASES)
+    rng = script.random
+    model = script.model
+    everything = MASK32
+    levels = [level_of(symbol, offset) for symbol in range(4) for offset in range(0, 32, 2)]
+    own_levels = levels[::4]
+
+    def side(level):
+        return (level >> 4) & 1
+
+    def other_level(*avoid):
+        return rng.choice([level for level in levels if level not in avoid])
+
+    def victim(avoid, usable=lambda order: True):
+        return rng.choice([order for order in model.orders.values() if order.level not in avoid and usable(order)])
+
+    # Two IDs for each hash index with hash0 = hash1 = index. The first goes to H0 and the second to H1,
+    # so every word holds one order and an ID of the same index always finds a way.
+    pairs = [hash_group(script, 2, index, index) for index in range(256)]
+    for member in range(2):
+        for index, pair in enumerate(pairs):
+            level = levels[(index + 5 * member) % len(levels)]
+            script.add(level, rng.randrange(1, 2000), side=side(level), order_id=pair[member])
+        if member == 0:
+            for slot in range(MAX_SLOTS):
+                level = own_levels[slot % len(own_levels)]
+                script.own(NEW, slot, level, 100 + slot, side=side(level))
+    assert model.live() == NODES
+    assert all(len(words) == 1 for table in model.hash.words for words in table)
+    script.check(levels="all", nodes=True, free=0, status_mask=everything)
+
+    # Delete and add in turn. The new ID shares the deleted one's hash index and takes its way.
+    script.mark_start(FIG_EVENT_INTERVAL)
+    last = set()
+    for _ in range(120):
+        order = victim(last)
+        index = hash0(order.order_id)
+        script.delete(order.order_id)
+        level = other_level(order.level)
+        script.add(level, rng.randrange(1, 2000), side=side(level), order_id=hash_group(script, 1, index, index)[0])
+        last = {level}
+    script.mark_end(FIG_EVENT_INTERVAL)
+    delete_rate = script.window_updates / script.window_events
+    assert model.live() == NODES
+    assert all(len(words) == 1 for table in model.hash.words for words in table)
+    script.check(levels=None, free=0, status_mask=everything)
+
+    # Whole execute and add in turn. The executed order is the H1 one of its index, so its H0 word has
+    # a free way whether or not the mover has cleared it yet. The new ID's hash1 lies in the upper half,
+    # whose H1 words keep their one order, so it always goes to H0 and never matches the execute's
+    # indices, which would hold it until the mover is done.
+    script.window_events = script.window_updates = 0
+    script.mark_start(FIG_EVENT_INTERVAL)
+    remaining = rng.sample(range(128), 120)
+    last = set()
+    while remaining:
+        index = next((index for index in remaining if model.orders[model.hash.words[1][index][0]].level not in last),
+                     remaining[0])
+        remaining.remove(index)
+        order = model.orders[model.hash.words[1][index][0]]
+        script.execute(order.order_id, order.quantity + rng.randrange(0, 50))
+        level = other_level(order.level)
+        fresh = hash_group(script, 1, index, index + 128)[0]
+        script.add(level, rng.randrange(1, 2000), side=side(level), order_id=fresh)
+        assert fresh in model.hash.words[0][index]
+        last = {level}
+    script.mark_end(FIG_EVENT_INTERVAL)
+    execute_rate = script.window_updates / script.window_events
+    assert max(delete_rate, execute_rate) <= 0.5
+    assert model.live() == NODES and model.counters["DROP_FULL"] == 0
+    script.check(levels="touched", free=0, status_mask=everything)
+
+    # DROPS AT A FULL STORE
+    # Indices executed above have an empty H1 word, so an add on them has a hash place and can only
+    # lack a node.
+    spare = [index for index in range(128) if not model.hash.words[1][index]]
+
+    def add_spare(*avoid):
+        level = other_level(*avoid)
+        order_id = hash_group(script, 1, spare[-1], spare[-1])[0]
+        script.add(level, rng.randrange(1, 2000), side=side(level), order_id=order_id)
+        if order_id in model.orders:
+            spare.pop()
+        return order_id
+
+    # no removal in flight
+    script.clear_status()
+    script.idle(40)
+    start = model.counters["DROP_FULL"]
+    lost = [add_spare() for _ in range(3)]
+    assert model.counters["DROP_FULL"] == start + 3
+    script.execute(lost[0], 1)
+    script.delete(lost[1])
+    assert model.counters["DROP_UNKNOWN"] == 2
+    script.check(levels=None, free=0, status_mask=everything)
+
+    # after a partial execute
+    script.clear_status()
+    start = model.counters["DROP_FULL"]
+    order = victim((), lambda order: order.quantity > 1)
+    script.execute(order.order_id, order.quantity - 1)
+    add_spare(order.level)
+    assert model.counters["DROP_FULL"] == start + 1
+    script.check(levels=None, free=0, status_mask=everything)
+
+    # after a whole execute, a delete and a replace out of the window
+    script.clear_status()
+    start = model.counters["DROP_FULL"]
+    order = victim(())
+    script.execute(order.order_id, order.quantity)
+    add_spare(order.level)
+    order = victim(())
+    script.delete(order.order_id)
+    add_spare(order.level)
+    order = victim(())
+    script.event(REPLACE, order.level >> 5, order.side, order.order_id, (model.base[order.level >> 5] + 40) & MASK32,
+                 order.quantity)
+    add_spare(order.level)
+    assert model.counters["DROP_FULL"] == start
+    script.check(levels=None, free=0, status_mask=everything)
+
+    # after events that free no node, and a second add behind the one that takes the freed node
+    script.clear_status()
+    start = model.counters["DROP_FULL"]
+    order = victim((), lambda order: order.quantity > 1)
+    script.replace(order.order_id, order.level, order.quantity - 1)
+    add_spare(order.level)
+    order = victim(())
+    target = other_level(order.level)
+    script.replace(order.order_id, target, order.quantity, side=side(target))
+    add_spare(order.level, target)
+    order = victim(())
+    script.replace(order.order_id, order.level, order.quantity + 1)
+    add_spare(order.level)
+    script.delete(script.fresh_id())
+    add_spare()
+    order = victim(())
+    script.delete(order.order_id)
+    add_spare(order.level)
+    add_spare(order.level)
+    order = victim(())
+    script.execute(order.order_id, order.quantity + 1)
+    add_spare(order.level)
+    add_spare(order.level)
+    assert model.counters["DROP_FULL"] == start + 6
+    script.check(levels=None, free=0, status_mask=everything)
+
+    script.check(levels="all", nodes=True, free=0, status_mask=everything)
+    return script, "%.2f and %.2f updates per event in the delete and execute windows" % (delete_rate,
+                                                                                         execute_rate)
+
+
+# Idle cycles after each add of a set-up whose node numbers matter
+SPACING = 8
+
+# Idle cycles after a bank-bound window, so that the book has caught up before the next BOOK_SEL read,
+# whose 32-cycle bound assumes a back end at 4 cycles an operation
+BACKLOG = 64
+
+
+def one_bank():
+    script = Script("one_bank", 1515)
+    script.bases(STANDARD_BASES)
+    model = script.model
+    nodes = NodeTracker(script)
+    ids = PairIds(script)
+    sources = [level_of(0, offset) for offset in range(4)]
+    in_place = [level_of(0, offset) for offset in range(8, 12)]
+    targets = [level_of(symbol, offset) for symbol in (1, 2) for offset in range(24)]
+
+    def odd(*order_ids):
+        return all(nodes.bank(order_id) == 1 for order_id in order_ids)
+
+    # A level's first add takes bank 1 and each later one the bank opposite its tail, so every level
+    # holds odd, even, odd and so on, and every even order sits between two odd ones.
+    for round_index in range(25):
+        for level in sources + in_place:
+            nodes.add(level, 100 + round_index, ids.take())
+            script.idle(SPACING)
+    for level in targets:
+        nodes.add(level, 50, ids.take())
+        script.idle(SPACING)
+    nodes.expect(sources + in_place + targets)
+    script.check()
+
+    # Even X from the sources to a lone odd order, so P, N and T are all in bank 1
+    script.mark_start(FIG_REQUEUE_NEIGHBOURS)
+    for number, target in enumerate(targets):
+        source = sources[number % len(sources)]
+        mover = next(order_id for order_id in model.levels[source] if nodes.bank(order_id) == 0)
+        before, after = nodes.neighbours(mover)
+        assert odd(before, after, model.levels[target][-1])
+        nodes.requeue(mover, target, 60 + number)
+    script.mark_end(FIG_REQUEUE_NEIGHBOURS)
+    assert all(odd(*model.levels[source]) for source in sources)
+    script.idle(BACKLOG)
+    script.check()
+
+    # The sources now hold odd orders only, and each re-queue takes the second order of one to the tail
+    # of another
+    script.mark_start(FIG_REQUEUE_ONE_BANK)
+    for number in range(48):
+        source = sources[number % len(sources)]
+        target = sources[(number + 2) % len(sources)]
+        queue = model.levels[source]
+        assert odd(queue[0], queue[1], queue[2], model.levels[target][-1])
+        nodes.requeue(queue[1], target, 70 + number)
+    script.mark_end(FIG_REQUEUE_ONE_BANK)
+    script.idle(BACKLOG)
+    script.check()
+
+    # Each even order of the other four levels to the tail of its own level, between two odd ones
+    script.mark_start(FIG_REQUEUE_IN_PLACE)
+    for number in range(48):
+        level = in_place[number % len(in_place)]
+        queue = model.levels[level]
+        mover = next(order_id for order_id in queue[:-1] if nodes.bank(order_id) == 0)
+        before, after = nodes.neighbours(mover)
+        assert odd(before, after)
+        nodes.requeue(mover, level, model.orders[mover].quantity + 1)
+    script.mark_end(FIG_REQUEUE_IN_PLACE)
+    script.idle(BACKLOG)
+    script.check()
+
+    # The same with X and T in bank 1 as well. One re-queue a level leaves an odd tail, and the window
+    # then takes each level's second order, odd, to its tail.
+    for level in in_place:
+        nodes.requeue(model.levels[level][1], level, model.orders[model.levels[level][1]].quantity + 1)
+    script.mark_start(FIG_REQUEUE_IN_PLACE_ONE_BANK)
+    for number in range(40):
+        level = in_place[number % len(in_place)]
+        queue = model.levels[level]
+        assert odd(queue[0], queue[1], queue[2], queue[-1])
+        nodes.requeue(queue[1], level, model.orders[queue[1]].quantity + 1)
+    script.mark_end(FIG_REQUEUE_IN_PLACE_ONE_BANK)
+    script.idle(BACKLOG)
+    nodes.expect(sources + in_place)
+    script.check()
+
+    # EVEN-NODE BOOK
+    # A full store, then every order on an even node deleted, leaves bank 1 without a free node, so
+    # every later add takes bank 0. The odd nodes stay with orders on levels that the traffic below
+    # never touches.
+    script.reset(4, STANDARD_BASES[1])
+    script.bases(STANDARD_BASES)
+    model = script.model
+    nodes = NodeTracker(script)
+    ids = PairIds(script)
+    rng = script.random
+    parked = [level_of(symbol, offset) for symbol in (4, 5) for offset in range(32)]
+    book_levels = [level_of(6, offset) for offset in range(0, 32, 2)]
+    for round_index in range(8):
+        for level in parked:
+            nodes.add(level, 10 + round_index, ids.take())
+            script.idle(SPACING)
+    assert model.live() == NODES
+    for order_id in [order_id for order_id in model.orders if nodes.bank(order_id) == 0]:
+        ids.release(order_id)
+        nodes.delete(order_id)
+    assert all(nodes.bank(order_id) == 1 for order_id in model.orders)
+    script.check(levels=None, nodes=True, free=256, status_mask=MASK32)
+
+    for round_index in range(7):
+        for level in book_levels:
+            nodes.add(level, rng.randrange(100, 1000), ids.take())
+    nodes.expect(book_levels)
+    script.check()
+
+    # traffic on the even nodes
+    script.mark_start(FIG_EVEN_BOOK)
+    last = set()
+    for _ in range(200):
+        live = [order_id for level in book_levels for order_id in model.levels[level]
+                if model.orders[order_id].level not in last]
+        open_levels = [level for level in book_levels if level not in last]
+        roll = rng.random()
+        if len(live) < 80 or (roll < 0.35 and len(live) < 140):
+            level = rng.choice(open_levels)
+            script.add(level, rng.randrange(1, 1000), side=(level >> 4) & 1, order_id=ids.take())
+            last = {level}
+            continue
+        order = model.orders[rng.choice(live)]
+        last = {order.level}
+        if roll < 0.60:
+            ids.release(order.order_id)
+            script.delete(order.order_id)
+        elif roll < 0.72:
+            script.execute(order.order_id, rng.randrange(1, order.quantity + 1))
+        elif roll < 0.82 and order.quantity > 1:
+            script.replace(order.order_id, order.level, rng.randrange(1, order.quantity))
+        elif roll < 0.94:
+            target = rng.choice([level for level in open_levels if level != order.level])
+            script.replace(order.order_id, target, rng.randrange(1, 1000), side=(target >> 4) & 1)
+            last.add(target)
+        else:
+            script.replace(order.order_id, order.level, order.quantity + rng.randrange(1, 100))
+    script.mark_end(FIG_EVEN_BOOK)
+    assert model.counters["DROP_FULL"] == 0
+    script.idle(BACKLOG)
+    script.check(levels="all", nodes=True, free=NODES - model.live(), status_mask=MASK32)
+    return script, "re-queues with P, N and T in bank 1, then a book in even nodes"
+
+
 RUNS = {
     "workload": workload,
     "same_level": same_level,
@@ -1402,6 +1808,8 @@ RUNS = {
     "reset": reset,
     "reset_boundary": reset_boundary,
     "mixed_traffic": mixed_traffic,
+    "full_store": full_store,
+    "one_bank": one_bank,
 }
 
 

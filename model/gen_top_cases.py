@@ -570,6 +570,42 @@ def own_latency(own_slots):
     return case
 
 
+def own_rate(own_slots):
+    """Own orders to venue 1 and venue 5 alone, which the bench sends every 4 cycles to each in segment 1."""
+    case = Case("own_rate", own_slots, 20, power_up=True)
+    paced = (case.venues[1], case.venues[5])
+    case.segment()
+    for venue in paced:
+        venue.levels = spread_levels(venue, (0, 3), range(2, 30, 4))
+        build_book(venue, 24)
+    for venue in paced:
+        venue.check_counters()
+
+    # Slots in turn, so no order waits for its slot's last update
+    case.segment()
+    for venue in paced:
+        for index in range(OWN_RATE_ORDERS):
+            slot = index % own_slots
+            state = venue.model.slots[slot]
+            level = venue.levels[(3 * index) % len(venue.levels)]
+            if state is None:
+                venue.own(model.NEW, slot, level, 40 + index)
+            elif index % 3 == 0:
+                venue.own(model.MODIFY, slot, state.level, state.quantity - 1, side=state.side)
+            elif index % 3 == 1:
+                venue.own(model.MODIFY, slot, level, state.quantity + 5)
+            else:
+                venue.own(model.CANCEL, slot, state.level, 0, side=state.side)
+    for venue in paced:
+        venue.check_counters()
+        venue.check_levels(venue.busy_levels(2))
+    case.check_top()
+    return case
+
+
+OWN_RATE_ORDERS = 48
+
+
 def power(own_slots):
     """Switched group off, on, off and on again, then pwr_good lost with work in flight to venue 6."""
     case = Case("power", own_slots, 14, power_up=False)
@@ -1220,6 +1256,7 @@ RUNS = {
     "workload": workload,
     "same_level": same_level,
     "own_latency": own_latency,
+    "own_rate": own_rate,
     "power": power,
     "venue_disable": venue_disable,
     "reset_core": reset_core,

@@ -22,7 +22,7 @@ module obr_part_directed_tb;
   localparam int CYCLE_LIMIT = 100000;
   localparam int WAIT_LIMIT = 2000;
   localparam int EVENT_FIFO = 4;
-  localparam int OWN_FIFO = 2;
+  localparam int OWN_FIFO = 3;
   localparam int UPDATE_CREDITS = 4;
   localparam int NODES = 512;
   localparam int TRIALS = 4;

@@ -38,6 +38,11 @@ module obr_part_tb;
   localparam int FIG_DELETE_REPLACE = 3;
   localparam int FIG_DROP_FULL = 4;
   localparam int FIG_SAME_ORDER = 5;
+  localparam int FIG_REQUEUE_NEIGHBOURS = 6;
+  localparam int FIG_REQUEUE_ONE_BANK = 7;
+  localparam int FIG_REQUEUE_IN_PLACE = 8;
+  localparam int FIG_EVEN_BOOK = 9;
+  localparam int FIG_REQUEUE_IN_PLACE_ONE_BANK = 10;
 
   // REGISTERS
   localparam logic [7:0] A_ID = 8'h00;
@@ -56,9 +61,10 @@ module obr_part_tb;
   localparam int CYCLE_LIMIT = 400000;
   localparam int WAIT_LIMIT = 5000;
   localparam int EVENT_FIFO = 4;
-  localparam int OWN_FIFO = 2;
+  localparam int OWN_FIFO = 3;
   localparam int MERGE_FIFO = 2;
   localparam int SWEEP_CYCLES = 256;
+  localparam int FIRST_CREDIT = SWEEP_CYCLES + 3;   // bench cycles from the release to R+258
   localparam int RESET_GRACE = 3;
   localparam int NODES = 512;
   localparam int REASON_REJECT = 5;
@@ -139,6 +145,8 @@ module obr_part_tb;
 
   int ev_credits;
   int own_credits;
+  int ev_granted;
+  int own_granted;
   bit sent_event;
   bit sent_own;
   int segment_ops;
@@ -253,6 +261,31 @@ module obr_part_tb;
     slot_live[slot] = (word[10:8] != 3'(REASON_CANCEL));
   endtask
 
+  // Sweep credits: events in R+258 to R+261, own orders in R+258 to R+260
+  // A missing credit fails here, and the bench then keeps to the credits it was granted, so that the
+  // rest of the run is still judged.
+  task automatic first_credits();
+    int offset;
+    offset = cycle - release_cycle - FIRST_CREDIT;
+    if (offset < 0 && cycle - release_cycle >= SWEEP_CYCLES && (ev_credit || own_credit)) begin
+      fail($sformatf("credit at R+%0d, before R+%0d", offset + SWEEP_CYCLES + 2, SWEEP_CYCLES + 2));
+    end
+    if (offset >= 0 && offset < EVENT_FIFO) begin
+      if (ev_credit) begin
+        ev_granted++;
+      end else begin
+        fail($sformatf("no ev_credit at R+%0d after the init sweep", offset + SWEEP_CYCLES + 2));
+      end
+    end
+    if (offset >= 0 && offset < OWN_FIFO) begin
+      if (own_credit) begin
+        own_granted++;
+      end else begin
+        fail($sformatf("no own_credit at R+%0d after the init sweep", offset + SWEEP_CYCLES + 2));
+      end
+    end
+  endtask
+
   task automatic observe();
     // Outputs may still show the state before the reset for a few cycles
     if (grace > 0) begin
@@ -280,17 +313,20 @@ module obr_part_tb;
     if (phase == PH_SWEEP && upd_valid) begin
       fail("update during the init sweep");
     end
+    first_credits();
 
     if (ev_credit) begin
       ev_credits++;
-      if (ev_credits > EVENT_FIFO) begin
-        fail($sformatf("%0d event credits held, the FIFO has %0d entries", ev_credits, EVENT_FIFO));
+      if (ev_credits > ev_granted) begin
+        fail($sformatf("%0d event credits held, %0d granted after the sweep, the FIFO has %0d entries", ev_credits,
+                       ev_granted, EVENT_FIFO));
       end
     end
     if (own_credit) begin
       own_credits++;
-      if (own_credits > OWN_FIFO) begin
-        fail($sformatf("%0d own credits held, the FIFO has %0d entries", own_credits, OWN_FIFO));
+      if (own_credits > own_granted) begin
+        fail($sformatf("%0d own credits held, %0d granted after the sweep, the FIFO has %0d entries", own_credits,
+                       own_granted, OWN_FIFO));
       end
     end
     if (cfg_ack) begin
@@ -481,10 +517,10 @@ module obr_part_tb;
   task automatic drain();
     int start;
     start = cycle;
-    while (!(ev_credits == EVENT_FIFO && own_credits == OWN_FIFO)) begin
+    while (!(ev_credits == ev_granted && own_credits == own_granted)) begin
       if (cycle - start > WAIT_LIMIT) begin
-        fail($sformatf("credits not returned: %0d of %0d event, %0d of %0d own", ev_credits, EVENT_FIFO,
-                       own_credits, OWN_FIFO));
+        fail($sformatf("credits not returned: %0d of %0d event, %0d of %0d own", ev_credits, ev_granted,
+                       own_credits, own_granted));
         finish_run();
       end
       tick();
@@ -593,6 +629,8 @@ module obr_part_tb;
 
       ev_credits = 0;
       own_credits = 0;
+      ev_granted = 0;
+      own_granted = 0;
       segment_ops = 0;
       credits_given = longint'(upd_credit);
       updates_seen = 0;
@@ -925,6 +963,11 @@ module obr_part_tb;
       FIG_SAME_LEVEL: $display("FIGURE same_level_interval_cycles %0.2f", interval);
       FIG_SAME_ORDER: $display("FIGURE same_order_interval_cycles %0.2f", interval);
       FIG_DELETE_REPLACE: $display("FIGURE delete_replace_interval_cycles %0.2f", interval);
+      FIG_REQUEUE_NEIGHBOURS: $display("FIGURE requeue_neighbours_one_bank_interval_cycles %0.2f", interval);
+      FIG_REQUEUE_ONE_BANK: $display("FIGURE requeue_one_bank_interval_cycles %0.2f", interval);
+      FIG_REQUEUE_IN_PLACE: $display("FIGURE requeue_in_place_neighbours_one_bank_interval_cycles %0.2f", interval);
+      FIG_REQUEUE_IN_PLACE_ONE_BANK: $display("FIGURE requeue_in_place_one_bank_interval_cycles %0.2f", interval);
+      FIG_EVEN_BOOK: $display("FIGURE even_node_book_interval_cycles %0.2f", interval);
       default: fail($sformatf("unknown figure %0d", figure));
     endcase
 
@@ -955,31 +998,13 @@ module obr_part_tb;
     end
   endtask
 
-  // MAIN
-  initial begin : main
-    string test_name;
+  // CASE FILES
+  task automatic load_case(input string name);
     string path;
-    logic [143:0] record;
-    logic [127:0] payload;
-
-    errors = 0;
-    cycle = 0;
-    paired_cycles = 0;
-    own_slots = 0;
-    position = 0;
-    phase = PH_RESET;
-    grace = RESET_GRACE;
-    mark_open = 1'b0;
-    repeat_left = 0;
     for (int index = 0; index < SCRIPT_DEPTH; index++) begin
       script[index] = '0;
     end
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      $display("BENCH FAIL no +test=NAME given");
-      $finish;
-    end
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {"tests/cases/", name, ".hex"};
     $readmemh(path, script);
     if (script[0][143:136] != K_HEADER || script[0][31:0] != MAGIC || script[0][63:32] < 2
         || script[int'(script[0][63:32]) - 1][143:136] != K_END) begin
@@ -987,72 +1012,112 @@ module obr_part_tb;
       $finish;
     end
     $display("case %s: %0d records", path, script[0][63:32]);
+  endtask
 
-    reset_partition(10, 1'b0, '0, '0, 0);
-    $display("OWN_SLOTS %0d", own_slots);
-    position = 1;
+  // MAIN
+  initial begin : main
+    string test_name;
+    string names [$];
+    int start;
+    logic [143:0] record;
+    logic [127:0] payload;
+    bit case_done;
 
-    forever begin
-      record = script[position];
-      payload = record[127:0];
-      case (record[143:136])
-        K_EVENT: send_event(payload);
-        K_OWN: send_own(payload[63:0], record[128]);
-        K_UPDATE: ;
-        K_CFG_WRITE: begin
-          if (record[128]) begin
-            drain();
-          end
-          cfg_write(payload[39:32], payload[31:0]);
-        end
-        K_CFG_READ: begin
-          if (record[128]) begin
-            settle();
-          end
-          expect_register(payload[39:32], payload[31:0], payload[95:64]);
-        end
-        K_CHECK: checkpoint(record[135:128]);
-        K_IDLE: idle(int'(payload[31:0]));
-        K_HOLD: begin
-          if (record[128]) begin
-            settle();
-          end
-          upd_hold = 1'b1;
-        end
-        K_RELEASE: begin
-          // Updates were waiting, so every credit given must have been used
-          if (record[128] && updates_seen != credits_given) begin
-            fail($sformatf("%0d updates sent on %0d update credits while more were waiting", updates_seen,
-                           credits_given));
-          end
-          upd_hold = 1'b0;
-        end
-        K_GRANT: upd_debt += int'(payload[7:0]);
-        K_RESET: reset_partition(int'(payload[31:0]), 1'b1, payload[63:32], record[135:128], int'(payload[95:64]));
-        K_MARK_START: mark_start(int'(payload[7:0]));
-        K_MARK_END: mark_end(int'(payload[7:0]));
-        // The next payload[63:32] records, events only, run payload[31:0] times
-        K_REPEAT: begin
-          repeat_left = int'(payload[31:0]) - 1;
-          repeat_first = position + 1;
-          repeat_last = position + int'(payload[63:32]);
-        end
-        K_END: begin
-          final_checks();
-          $display("%0d cycles, %0d of them with an event and an own order", cycle, paired_cycles);
-          finish_run();
-        end
-        default: begin
-          fail($sformatf("record %0d: unknown kind 0x%02h", position, record[143:136]));
-          finish_run();
-        end
-      endcase
-      if (repeat_left > 0 && position == repeat_last) begin
-        repeat_left--;
-        position = repeat_first - 1;
-      end
-      position++;
+    errors = 0;
+    cycle = 0;
+    own_slots = 0;
+    phase = PH_RESET;
+    grace = RESET_GRACE;
+    mark_open = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test=NAME given");
+      $finish;
     end
+
+    // Cases named with commas run in turn, each from its own reset
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        names.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+
+    foreach (names[number]) begin
+      load_case(names[number]);
+      paired_cycles = 0;
+      repeat_left = 0;
+      position = 0;
+      reset_partition(10, 1'b0, '0, '0, 0);
+      $display("OWN_SLOTS %0d", own_slots);
+      position = 1;
+      case_done = 1'b0;
+
+      while (!case_done) begin
+        record = script[position];
+        payload = record[127:0];
+        case (record[143:136])
+          K_EVENT: send_event(payload);
+          K_OWN: send_own(payload[63:0], record[128]);
+          K_UPDATE: ;
+          K_CFG_WRITE: begin
+            if (record[128]) begin
+              drain();
+            end
+            cfg_write(payload[39:32], payload[31:0]);
+          end
+          K_CFG_READ: begin
+            if (record[128]) begin
+              settle();
+            end
+            expect_register(payload[39:32], payload[31:0], payload[95:64]);
+          end
+          K_CHECK: checkpoint(record[135:128]);
+          K_IDLE: idle(int'(payload[31:0]));
+          K_HOLD: begin
+            if (record[128]) begin
+              settle();
+            end
+            upd_hold = 1'b1;
+          end
+          K_RELEASE: begin
+            // Updates were waiting, so every credit given must have been used
+            if (record[128] && updates_seen != credits_given) begin
+              fail($sformatf("%0d updates sent on %0d update credits while more were waiting", updates_seen,
+                             credits_given));
+            end
+            upd_hold = 1'b0;
+          end
+          K_GRANT: upd_debt += int'(payload[7:0]);
+          K_RESET: reset_partition(int'(payload[31:0]), 1'b1, payload[63:32], record[135:128],
+                                   int'(payload[95:64]));
+          K_MARK_START: mark_start(int'(payload[7:0]));
+          K_MARK_END: mark_end(int'(payload[7:0]));
+          // The next payload[63:32] records, events only, run payload[31:0] times
+          K_REPEAT: begin
+            repeat_left = int'(payload[31:0]) - 1;
+            repeat_first = position + 1;
+            repeat_last = position + int'(payload[63:32]);
+          end
+          K_END: begin
+            final_checks();
+            $display("%0d cycles, %0d of them with an event and an own order", cycle, paired_cycles);
+            case_done = 1'b1;
+          end
+          default: begin
+            fail($sformatf("record %0d: unknown kind 0x%02h", position, record[143:136]));
+            finish_run();
+          end
+        endcase
+        if (repeat_left > 0 && position == repeat_last) begin
+          repeat_left--;
+          position = repeat_first - 1;
+        end
+        position++;
+      end
+    end
+    finish_run();
   end
 
 endmodule

@@ -43,6 +43,7 @@ module obr_top_tb;
   localparam int OWN_GAP = 16;          // cycles between a feed and an own transfer of one venue
   localparam int STREAM_QUIET = 64;     // idle cycles of a feed stream before an own order for its venues
   localparam int OWN_LATENCY_LIMIT = 16;
+  localparam int OWN_CADENCE = 4;       // cycles between own orders of one venue in the rate run
   localparam int QUIET_CYCLES = 48;
   localparam int STALL_CYCLES = 4000;   // no transfer and no update while a segment is awaited
   localparam int APB_TIMEOUT = 300;     // clk_apb cycles
@@ -209,10 +210,20 @@ module obr_top_tb;
   longint measure_last [8];
 
   bit latency_tracking = 1'b0;
+  bit latency_limited = 1'b1;
   bit latency_armed [8][32];
   longint own_transfer_cycle [8][32];
   int latency_worst [8];
   int latency_samples [8];
+
+  // In the rate run each venue's next own order is due at own_due, whatever the other venues do
+  bit own_paced = 1'b0;
+  longint own_due [8];
+  bit own_rate_measuring = 1'b0;
+  int own_wait_cycles = 0;
+  int own_wait_orders = 0;
+  int own_wait_longest = 0;
+  int own_wait_current = 0;
 
   initial begin
     /* verilator unroll_disable */
@@ -446,7 +457,7 @@ module obr_top_tb;
       if (latency > latency_worst[venue]) begin
         latency_worst[venue] = latency;
       end
-      if (latency > OWN_LATENCY_LIMIT) begin
+      if (latency_limited && latency > OWN_LATENCY_LIMIT) begin
         fail($sformatf("own order latency %0d cycles for %0s", latency, update_text(word, out)));
       end
     end
@@ -498,6 +509,14 @@ module obr_top_tb;
       last_own_transfer[own_venue] = cycle;
       own_transfer_cycle[own_venue][slot] = cycle;
       latency_armed[own_venue][slot] = 1'b1;
+      if (own_wait_current > 0) begin
+        own_wait_orders++;
+        own_wait_longest = own_wait_current > own_wait_longest ? own_wait_current : own_wait_longest;
+      end
+      own_wait_current = 0;
+    end else if (own_valid && own_rate_measuring) begin
+      own_wait_cycles++;
+      own_wait_current++;
     end
   endfunction
 
@@ -553,11 +572,12 @@ module obr_top_tb;
           end
           void'(venue_ops[v].pop_front());
         end else if (kind_of(index) == K_OWN) begin
-          if (!own_may_leave(v)) begin
+          if (own_paced ? cycle < own_due[v] : !own_may_leave(v)) begin
             break;
           end
           own_queue.push_back(index);
           own_waiting[v]++;
+          own_due[v] += OWN_CADENCE;
           void'(venue_ops[v].pop_front());
         end else begin
           break;
@@ -1342,6 +1362,56 @@ module obr_top_tb;
     end
   endtask
 
+  // RUN: OWN-ORDER RATE
+  task automatic run_own_rate();
+    int worst;
+    bit west_measured;
+    bit east_measured;
+    prologue();
+    segment(0);
+
+    // west venues from 8 cycles on, east ones 2 cycles later
+    /* verilator unroll_disable */
+    for (int v = 0; v < 8; v++) begin
+      own_due[v] = cycle + 8 + 2 * (v / 4);
+    end
+    // The 16-cycle limit holds without contention, so the latency at this rate is only reported
+    own_paced = 1'b1;
+    own_rate_measuring = 1'b1;
+    latency_tracking = 1'b1;
+    latency_limited = 1'b0;
+    segment(1);
+    own_paced = 1'b0;
+    own_rate_measuring = 1'b0;
+    latency_tracking = 1'b0;
+    latency_limited = 1'b1;
+
+    worst = 0;
+    west_measured = 1'b0;
+    east_measured = 1'b0;
+    /* verilator unroll_disable */
+    for (int v = 0; v < 8; v++) begin
+      if (latency_samples[v] != 0) begin
+        $display("venue %0d: %0d own orders every %0d cycles, longest %0d cycles to the update", v,
+                 latency_samples[v], OWN_CADENCE, latency_worst[v]);
+      end
+      if (latency_samples[v] >= 40) begin
+        west_measured |= (v < 4);
+        east_measured |= (v >= 4);
+      end
+      worst = latency_worst[v] > worst ? latency_worst[v] : worst;
+    end
+    if (!west_measured || !east_measured) begin
+      fail("fewer than 40 paced own orders to a west venue and to an east venue");
+    end
+    $display("%0d own orders waited for own_ready, the longest %0d cycles", own_wait_orders, own_wait_longest);
+    if (own_wait_cycles != 0) begin
+      fail($sformatf("own_ready was 0 for %0d cycles with a paced own order offered", own_wait_cycles));
+    end
+    $display("FIGURE own_wait_cycles %0d", own_wait_cycles);
+    $display("FIGURE own_rate_latency_cycles %0d", worst);
+  endtask
+
   // RUN: POWER
   task automatic run_power();
     int delays [POWER_TRIALS] = '{-10, 0, 2, 5, 8, 11, 14};  // cycles from the own transfer to the fall
@@ -1875,6 +1945,7 @@ module obr_top_tb;
         "workload": run_workload();
         "same_level": run_same_level();
         "own_latency": run_own_latency();
+        "own_rate": run_own_rate();
         "power": run_power();
         "venue_disable": run_venue_disable();
         "reset_core": run_reset_core();
