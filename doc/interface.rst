@@ -230,8 +230,8 @@ Every input is registered before use, and every output leaves a register.
 Credits
 ~~~~~~~
 
-The event FIFO holds 4 entries and the own FIFO 2. After reset the partition
-runs its init sweep (256 cycles) and then sends 4 ev_credit pulses and 2
+The event FIFO holds 4 entries and the own FIFO 3. After reset the partition
+runs its init sweep (256 cycles) and then sends 4 ev_credit pulses and 3
 own_credit pulses, one a cycle. After that it sends one pulse for each entry
 that it frees. The sender may put one ev_valid and one own_valid per credit
 held. A valid without a credit is an error of the sender, and the partition's

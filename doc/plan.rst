@@ -85,7 +85,7 @@ Structure
 The partition has a hash front end and a book back end joined by a two-entry
 book queue.
 
-- ``obr_ingress``: input registers, the 4-entry event FIFO and 2-entry own FIFO
+- ``obr_ingress``: input registers, the 4-entry event FIFO and 3-entry own FIFO
   with credit return, and an arrival-order queue that says which stream is
   older. It issues the oldest operation and numbers it.
 - ``obr_hash``: the front end. Four-cycle slots for events: hash indices and
@@ -249,11 +249,13 @@ partition. op_ready is 1 while the queue has room.
   replace), both in the same cycle when their ports are free. A replace reads
   the new level before it is known to be a size cut, because X's word decides
   that. An own order reads its level, and a BOOK_SEL read reads its word.
+- Transfer: an operation that removes X pushes X to its free list in the
+  cycle in which it enters the link stage.
 - Link stage: reads P and N (when X leaves its place), T (when an order is
   appended) and the old level, then commits. The commit forms every new word,
   releases the node writes to the bank write queues and the level writes to the
-  L write queue, pushes the record for the own table, pushes a freed node to the
-  free list and advances the sequence counter.
+  L write queue, pushes the record for the own table and advances the sequence
+  counter.
 
 Schedule
 ^^^^^^^^
@@ -423,7 +425,8 @@ The add chooses its node in E2, from the bank that the tail-bank hint names or
 else the other one. It takes the node pushed to that bank in that cycle, if any,
 and otherwise the bank's head. The pop follows at the end of E3 and always
 takes the head, which by then is the chosen node. A push comes from the back
-end's link stage.
+end in the cycle in which a delete or a whole execute enters the link stage,
+ahead of its commit.
 
 ================= ============================ ================================ =========
 in one cycle      head                         successor                        count
@@ -439,7 +442,14 @@ The book writes a freed node with next = the head that ``obr_freelist`` gives
 it in the cycle of the push. In a cycle that also pops, that head is the
 successor, so the freed node is linked in front of the remaining chain. It is
 marked empty when the chain has no node, or its last node is being popped, and
-the book then writes next = the node itself.
+the book then writes next = the node itself. The book keeps that link with the
+operation and writes the freed word at the commit, so until then the SRAM and
+the write queue hold the node's old word. No read sees that old word, because
+only a refill reads a free node, and it reads a chain's head only while the
+successor is not valid. Right after the push the successor is the old head and
+valid, and the next push, which could make the freed node a successor again,
+comes no earlier than the commit, because a transfer waits for the link stage
+to commit.
 
 When the successor is not valid and the count is at least 2, the free list
 sends a one-cycle refill request for the head's next field, one per bank at a
@@ -500,8 +510,8 @@ Operation order and own orders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``obr_ingress`` registers ev_valid, ev_data, own_valid and own_data at the pins
-and writes them into the 4-entry event FIFO and the 2-entry own FIFO in the next
-cycle. A 6-entry queue keeps one bit per waiting operation (1 for an own order),
+and writes them into the 4-entry event FIFO and the 3-entry own FIFO in the next
+cycle. A 7-entry queue keeps one bit per waiting operation (1 for an own order),
 with an event first in a cycle that brings both. Only the oldest operation
 issues. Events and own orders take the next 13-bit operation number as they
 issue:
@@ -541,14 +551,20 @@ it writes word i in cycle R+i for i = 0 to 255: H0[i] = H1[i] = 0,
 L[i] = 0, and N0[i] and N1[i] as free nodes 2i and 2i+1 with next = 2i+2 and
 2i+3 (nodes 510 and 511 point to themselves). init_done and STATUS[0] are 1 from
 cycle R+256, and the free-list registers are loaded at the end of that cycle.
-The 4 event credits leave in cycles R+258 to R+261 and the 2 own credits in
-cycles R+258 and R+259.
+The 4 event credits leave in cycles R+258 to R+261 and the 3 own credits in
+cycles R+258 to R+260.
 
 Budgets
 ~~~~~~~
 
 - Event rate: a slot is four cycles, so the front end takes one event every 4
-  cycles. The back end's link stage needs 3 to 4 cycles for most operations;
+  cycles. At a full store (512 live orders) an add can only take the node that
+  an older delete or whole execute frees. With the delete's E0 in cycle 0, its
+  operation reaches the book queue in cycle 3, X is read in cycle 4 and
+  registered in cycle 5, and the delete enters the link stage and pushes X in
+  cycle 6, which is the next add's E2. The add takes X there and keeps the
+  slot. A push at the commit (cycle 8) held the add for one repeat, 12 cycles
+  for each delete and add. The back end's link stage needs 3 to 4 cycles for most operations;
   node demand is about 2, 3 and 4 accesses a bank for an add, delete and
   re-queue against 4 a bank a slot, which the write queues smooth. An operation
   on a level that the previous one writes waits for that write, which may
@@ -571,7 +587,7 @@ leaves a register in one and enters a register in the next.
 
 - West edge: the 2-entry input buffers of the four feed streams and the own
   stream, which are the port registers, the credit counters of every venue (4
-  event and 2 own credits each), copies of every venue's live and off state,
+  event and 3 own credits each), copies of every venue's live and off state,
   own steering, merge 0 and the upd1 port register.
 - Stage 1 near x = 200 um, with the APB block and the sequencers below the
   north pins, and the taps of venues 0 to 3.
@@ -603,6 +619,14 @@ partition's cfg_ack through the clamp, the tap and the OR of four venues to
 return stage 3 ran about 450 um in one cycle and missed setup by 192 ps at
 the tree stage. The register takes the place of return stage 3 on these
 paths, so the credit round trip and the answer latency stay as they were.
+
+The own-credit round trip of venues 4 to 7 is 9 cycles, from the send at the
+west edge through the three inward stages, the partition's input register, own
+FIFO, issue and credit register, the return register and return stage 2, back
+to the counter. A venue therefore needs 3 own credits to take an own order every
+4 cycles (3 in 9 cycles), and the partition's own FIFO has 3 entries. With 2,
+one venue took at most one order in 4.5 cycles. Venues 0 to 3 have a shorter
+loop.
 Update credits of merge 0 go out through stage 1, and merge 1 drives its own
 taps.
 

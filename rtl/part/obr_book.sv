@@ -122,6 +122,7 @@ module obr_book
     logic [TOTAL_W-1:0] addend;
     logic [NODE_W-1:0] level_head;
     logic [NODE_W-1:0] level_tail;
+    logic [NODE_W-1:0] free_next;  // a removed node's link into its free chain
   } link_t;
 
   typedef enum logic [2:0] {
@@ -504,6 +505,7 @@ module obr_book
     end
     enter.level_head = lookup_level.nonempty ? lookup_level.head : head.node;
     enter.level_tail = head.node;
+    enter.free_next = free_empty[head.node[0]] ? head.node : free_head[head.node[0]];
     if (cut) begin
       enter.level_head = lookup_level.head;
       enter.level_tail = lookup_level.tail;
@@ -884,7 +886,7 @@ module obr_book
     // A freed node keeps only its link into the free chain of its bank.
     if (link.removes) begin
       node_word = '0;
-      node_word.next = free_empty[link.node[0]] ? link.node : free_head[link.node[0]];
+      node_word.next = link.free_next;
     end else if (link.add || link.requeue) begin
       node_word.valid = 1'b1;
       node_word.side = link.side;
@@ -956,8 +958,11 @@ module obr_book
   end
 
   // FREE PUSH
-  assign free_push_valid = commit && link.removes;
-  assign free_push_node = link.node;
+  // A removed node goes back to its free list in the transfer cycle, ahead of
+  // the commit, so an add in the next slot can take it. Its word keeps the
+  // chain link given in that cycle until the commit writes it.
+  assign free_push_valid = transfer && enter.removes;
+  assign free_push_node = head.node;
 
   // COUNTERS AND EXECUTE RESULTS
   always_ff @(posedge clk) begin

@@ -44,13 +44,13 @@ module obr_ingress (
   feed_event_t ev_fifo [4];
   logic [1:0] ev_read;
   logic [1:0] ev_write;
-  own_order_t own_fifo [2];
-  logic own_read;
-  logic own_write;
+  own_order_t own_fifo [3];
+  logic [1:0] own_read;
+  logic [1:0] own_write;
 
-  logic [5:0] order;
+  logic [6:0] order;
   logic [2:0] order_count;
-  logic [5:0] next_order;
+  logic [6:0] next_order;
   logic [2:0] next_count;
   logic head_is_own;
 
@@ -117,10 +117,10 @@ module obr_ingress (
       own_write <= 1'b0;
     end else begin
       if (own_in_valid) begin
-        own_write <= !own_write;
+        own_write <= (own_write == 2'd2) ? 2'd0 : own_write + 2'd1;
       end
       if (own_go) begin
-        own_read <= !own_read;
+        own_read <= (own_read == 2'd2) ? 2'd0 : own_read + 2'd1;
       end
     end
   end
@@ -137,7 +137,7 @@ module obr_ingress (
     next_order = order;
     next_count = order_count;
     if (ev_issue || own_go) begin
-      next_order = {1'b0, order[5:1]};
+      next_order = {1'b0, order[6:1]};
       next_count = next_count - 3'd1;
     end
     if (ev_in_valid) begin
@@ -219,7 +219,7 @@ module obr_ingress (
       own_credit <= (own_owed != 2'd0);
       if (init_done_pulse) begin
         ev_owed <= 3'd4;
-        own_owed <= 2'd2;
+        own_owed <= 2'd3;
       end else begin
         ev_owed <= ev_owed - 3'(ev_owed != 3'd0) + 3'(ev_issue);
         own_owed <= own_owed - 2'(own_owed != 2'd0) + 2'(own_go);
