@@ -218,7 +218,9 @@ Findings of the second reading
        lists alternating between banks. The interval under a run of such
        re-queues is measured and listed.
      - ``obr_part_tb`` delete_replace_heavy (FIGURE
-       delete_replace_interval_cycles)
+       delete_replace_interval_cycles) and one_bank (FIGURE
+       requeue_neighbours_one_bank_interval_cycles and the three figures
+       beside it)
 
 Findings of the review of the changed plan
 ------------------------------------------
@@ -278,7 +280,8 @@ Findings of the review of the changed plan
        in one bank, need 6 to 8 accesses a bank per slot.
      - serious
      - Open, as S6. The interval is measured and listed.
-     - ``obr_part_tb`` delete_replace_heavy
+     - ``obr_part_tb`` delete_replace_heavy and one_bank (FIGURE
+       even_node_book_interval_cycles)
    * - C7
      - The own-order latency count left out the outward stage and merge 1's
        distance to the west pins, 16 to 19 cycles for venues 4 to 7.
@@ -416,10 +419,10 @@ cycle by cycle, and gave one finding.
        specification gives the 16-cycle latency without contention and no
        own-order rate per venue.
      - open
-     - Three own credits, with a 3-entry own FIFO in the partition, would
-       cover the loop. The partition is frozen for this pass, so the rate is
-       listed as open.
-     - not covered by a test yet (listed in signoff/pending)
+     - The partition's own FIFO has 3 entries and grants 3 own credits, so
+       a venue takes 3 orders in the 9-cycle loop.
+     - ``obr_top_tb`` own_rate (FIGURE own_wait_cycles, 0; it fails on any
+       wait)
 
 Review of the closure changes
 -----------------------------
@@ -444,9 +447,11 @@ levels gave these findings.
        511 live orders or fewer. The rate exceptions of the plan name only the
        bank-bound patterns.
      - open
-     - Listed with its figure. The partition is frozen for this pass.
-     - not covered by a committed test (cases written outside the
-       repository, Verification 2)
+     - The book pushes a removed node to its free list when the operation
+       enters the link stage, which is the next add's E2, instead of at the
+       commit two cycles later.
+     - ``obr_part_tb`` full_store (4.00 in both windows, 5.99 before the
+       fix; it fails above 4.0)
    * - F2
      - The UPF named ``u_power_seq/iso_q`` as the isolation signal, while the
        clamps read its east copy ``iso_east_q``, one cycle later, so a

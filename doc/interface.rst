@@ -282,7 +282,10 @@ in neither for a few cycles.
 
 A BOOK_SEL read is taken between two operations, after every earlier operation
 has made all its writes, and before any later one starts. It takes the next
-issue turn, so it is acknowledged within 32 cycles after the init sweep. A
+issue turn, so it is acknowledged within 32 cycles after the init sweep while
+the operations ahead of it keep to 4 cycles each. Behind re-queues that put
+most of their words in one node bank an operation can take up to 8 cycles,
+and the acknowledgement then comes later (up to 52 cycles were measured). A
 request during the sweep waits for its end. For the level table, index bit 8
 is ignored. It shows the book as
 it is between those two operations. A level word is {non-empty [59], total

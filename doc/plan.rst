@@ -412,6 +412,307 @@ writes one tail-bank hint. A re-queue to another level can move two tails, and
 the old level's hint then leaves in a later cycle. The live count rises at the
 commit of an add and falls at the commit of a removal.
 
+Bank load
+^^^^^^^^^
+
+Without a write mask every changed node word costs a read and a write. A
+re-queue to another level changes four words (X, P, N and T), so it needs 8
+node accesses and 4 level accesses (L(new) and L(old), each read and written).
+A slot gives each bank port 4 cycles and the L port 4 cycles. A run of such
+re-queues can therefore reach one event every 4 cycles only if the four words
+split two and two between the banks and the L port is busy in every cycle. When
+all four share a bank, that bank needs 8 cycles a slot. These are findings S6
+and C6 of the design review. Finding F1 (a full node store) has another cause: the
+add waits for the delete's commit before it has a node.
+
+We studied the bank load in a model, ``model/bank_model.py``, and worked six
+changes through it, some of them in more than one size. None reaches 4.00
+cycles per event on every pattern within the area that is left. One of them
+(E) removes F1, and the partition has a variant of it (the push at the
+transfer, under Free lists). The bank-bound patterns stay listed as rate
+exceptions with the figures below.
+
+The model
+"""""""""
+
+The model keeps a book with node indices, the free chain of each bank and the
+256-entry tail-bank table, under the allocation rules of the hash front end and
+the free lists. Each operation is turned into its accesses as in the table of
+accesses per operation: lookup reads, link reads one a bank in the order P, N,
+T, and the words and levels queued at the commit. A cycle model then runs the
+slot (E1 hold, E2 node choice and node wait, E3 pop), the book queue, the
+lookup and link stages, the port priorities, the 4-entry bank write queues, the
+2-entry level queue, the queue search and skip, and the free-list refill with
+its request register. It measures cycles per event as the bench does, over the
+events of a marked window.
+
+The model checks itself on every run and exits with status 1 when a check
+fails:
+
+- after each operation, the lists of the touched levels, walked forward through
+  next and back through prev, equal the order lists and totals of the
+  functional model (``model/obr_model.py``) fed with the same events;
+- at the end, every node is either live or on exactly one free chain of its own
+  bank, and the two chains and the live orders add up to 512;
+- every read sees the writes of every older operation, counted by word in
+  operation order, and every word and level ends with its last write;
+- operations commit in order and no queue exceeds its depth.
+
+A copy with the N.prev update removed from the unlink fails the first check
+("prev links disagree with next links"), and a copy without the lookup hold on
+the link stage's write set fails the third.
+
+``python3 model/bank_model.py`` prints the table of patterns and candidates in
+about 40 seconds. ``--detail`` adds the accesses per port and event,
+``--list PATTERN`` lists the accesses of each operation of a run, ``--cases
+DIR`` writes the baseline runs as cases of ``obr_part_tb``, and ``--bank-queue
+N`` changes the depth of the bank queues.
+
+Calibration
+"""""""""""
+
+We wrote the baseline runs as bench cases (``--cases``, in a scratch folder) and
+ran them on the 1.0 RTL with ``obr_part_tb``. Each case ends by reading back, through BOOK_SEL, the
+links of every live node and the head and tail of every level. All of them
+matched the model, so the model places nodes exactly as the RTL does. Three
+cases also failed the bench's BOOK_SEL latency check, which is noted at the end. The last
+column gives the figures that the README's table of targets quotes.
+
+============================= ======= ============ ===========================
+pattern                       model   RTL bench    figure quoted for the RTL
+============================= ======= ============ ===========================
+requeue_shared_bank           5.42    5.37         5.6 to 7.5
+requeue_shared_bank_with_node 8.97    8.91
+requeue_own_level             5.38    5.31
+even_only_mixed               4.73    4.73         4.6
+full_store_delete_add         6.01    5.99         6.00
+worst_requeue                 7.21    7.18
+mixed_traffic                 4.00    4.00
+warm_requeue                  5.07    5.07
+workload_replay               4.00    4.00         4.00 (the workload run)
+============================= ======= ============ ===========================
+
+The model is within 0.07 cycles of the bench on every stream. The quoted 5.6
+to 7.5 lie between our runs with X outside the shared bank (5.4) and with X in
+it (8.9), as a run that mixes the two placements would. The even-node figure
+moves with the mix of operations. Ours has 30% adds, 30% deletes and whole
+executes, 11% partial executes, 10% size cuts and 20% re-queues.
+
+The calibration also showed one behaviour that the plan does not state. After a
+pop, a bank's successor becomes valid 5 cycles later, but the next slot's E2
+comes 3 cycles after the pop. Back-to-back adds therefore alternate banks
+whatever the tail-bank table says. A burst of adds spread round-robin over an
+even number of levels builds every list in one bank, and over an odd number it
+builds alternating lists. Candidate F below removes this.
+
+Patterns
+""""""""
+
+Each re-queue pattern picks cold orders (none of X, P, N or T touched in the
+last six events, nor the level in the last two), so that a small store of
+recent words cannot help.
+
+============================= ============================================================ ======
+pattern                       events in the measured window                                events
+============================= ============================================================ ======
+requeue_shared_bank           re-queues to another level, P, N and T in one bank and X in  166
+                              the other, while such an order exists (23 levels of 12)
+requeue_shared_bank_with_node the same with X in that bank too, on lists left in N0 by     400
+                              deleting the odd nodes
+requeue_own_level             size increases that re-queue at the tail of the own level,   124
+                              P, N and T in one bank and X in the other
+even_only_mixed               mixed traffic on 138 orders in even nodes, with all 256 odd  600
+                              nodes held on parked levels
+full_store_delete_add         alternating delete and add with 512 live orders              300
+worst_requeue                 the cold re-queue that loads N0 most in the candidate's own  400
+                              layout, on lists thinned by random deletes
+mixed_traffic                 mixed traffic on alternating lists, for reference            600
+warm_requeue                  the second order of a level moved on in a rota of four       400
+                              levels, for reference (every word comes back within 4
+                              operations)
+workload_replay               the events of the bench's workload case                      1,200
+============================= ============================================================ ======
+
+Under A the orders that move land opposite their new tail, so the one-bank run
+of requeue_shared_bank_with_node ends after 26 re-queues instead of 400.
+
+Candidates
+""""""""""
+
+A. An add or re-queue takes its node from the bank opposite its new tail, and a
+   re-queue moves the order to that node and frees the old one. The replace
+   takes a node in E2 as an add does, and the hash write in E3 puts the new
+   node into the hit way.
+B. A node's prev lives in the spare bits of the other bank's word at the same
+   address (node n's prev in bank n[0] xor 1, word n[8:1]). The lookup reads
+   both words. B reads the partner word again in the link stage when it must
+   write it, and BH holds it from the lookup to the commit.
+C. The write queue keeps drained words searchable until their entry is reused
+   (C0), and C2, C4 and C8 add a store of that many recently read or written
+   words, searched after the queue.
+D. C0, and a queued write is dropped when a newer write of the same word is
+   queued behind it.
+E. An add that finds no node ready in either bank takes the node of the
+   youngest delete still in the back end, and that delete does not push it.
+F. The free list requests the refill read in the cycle of the pop, for the node
+   that becomes the head, instead of a cycle later.
+
+The model's cycles per event, with the baseline's RTL figures above:
+
+============================= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+pattern                       base  A     B     BH    C0    C2    C4    C8    D     E     F
+============================= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+requeue_shared_bank           5.42  6.14  6.41  5.22  5.42  5.42  5.42  5.42  5.42  5.42  5.54
+requeue_shared_bank_with_node 8.97  7.81  5.97  5.97  8.97  8.97  8.97  8.97  8.97  8.97  8.97
+requeue_own_level             5.38  6.21  6.39  5.18  5.38  5.38  5.38  5.38  5.38  5.38  5.41
+even_only_mixed               4.73  5.11  4.22  4.22  4.73  4.72  4.73  4.66  4.73  4.72  4.73
+full_store_delete_add         6.01  6.01  6.01  6.01  6.01  6.01  6.01  6.01  6.01  4.00  6.01
+worst_requeue                 7.21  6.32  7.58  7.28  7.21  7.21  7.21  7.21  7.21  7.21  8.03
+mixed_traffic                 4.00  4.00  4.03  4.01  4.00  4.00  4.00  4.00  4.00  4.00  4.00
+warm_requeue                  5.07  5.31  5.44  4.62  5.07  5.07  5.07  5.06  5.07  5.07  4.81
+workload_replay               4.00  4.00  4.00  4.00  4.00  4.00  4.00  4.00  4.00  4.00  4.00
+============================= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Each candidate's worst pattern, with its accesses a bank per 4-cycle slot as
+the model counts them, and its cost. A flop with its mux is taken as 0.29 um2
+and a logic cell as 0.135 um2. About 90 um2 (310 flops) is left in the
+partition, so a change of more than about 250 flops' worth needs area
+recovered elsewhere.
+
+========= ============================= ===== ===== ===== ====== ============== =======
+candidate worst pattern                 N0    N1    L     cycles flops' worth   um2
+========= ============================= ===== ===== ===== ====== ============== =======
+base      requeue_shared_bank_with_node 8.00  0.00  4.00  8.97   0              0
+A         requeue_shared_bank_with_node 8.23  1.77  4.00  7.81   119            34
+B         worst_requeue                 7.17  3.83  4.00  7.58   209            61
+BH        worst_requeue                 6.88  3.12  4.00  7.28   345 (over)     100
+C0        requeue_shared_bank_with_node 8.00  0.00  4.00  8.97   27             8
+C2        requeue_shared_bank_with_node 8.00  0.00  4.00  8.97   388 (over)     112
+C4        requeue_shared_bank_with_node 8.00  0.00  4.00  8.97   749 (over)     217
+C8        requeue_shared_bank_with_node 8.00  0.00  4.00  8.97   1,471 (over)   427
+D         requeue_shared_bank_with_node 8.00  0.00  4.00  8.97   58             17
+E         requeue_shared_bank_with_node 8.00  0.00  4.00  8.97   25             7
+F         requeue_shared_bank_with_node 8.00  0.00  4.00  8.97   11             3
+========= ============================= ===== ===== ===== ====== ============== =======
+
+The costs are estimates from the registers and muxes that each change adds.
+None of them has been synthesized.
+
+What bounds each
+""""""""""""""""
+
+Base. X, P, N and T in one bank put 8 accesses on it a slot, so the run takes
+at least 8 cycles an event. The model gives 8.97 because the next operation's
+lookup read of X waits behind the link reads of the same bank. With X in the
+other bank the ports are balanced (4.05 accesses a slot on the busier one) and
+the run is bound by the link stage instead. Its three reads of one bank go out
+in three cycles, and the 4-entry queue of that bank still holds the previous
+same-bank operation's three words. With 6-entry queues (``--bank-queue 6``) the
+figure falls from 5.42 to 4.97 and the one-bank run sits at its bound (7.97),
+but two more entries a bank cost about 720 flops' worth.
+
+A. A re-queue now reads X, writes X freed and writes its new node, besides P, N
+and T. When all but the new node share a bank, that bank still has 8 accesses a
+slot. A keeps such runs short, because each order that moves lands opposite its
+tail, but it adds a write to every re-queue and to every size cut (the node
+taken in E2 goes back to its chain), so it loses wherever the banks were
+balanced. Back-to-back replaces also meet the refill latency above, which can
+send every second one to the tail's own bank. Its hazards are these.
+
+- The hash write in E3 must put the new node into the hit way, from the
+  registered hit bits as the clears are applied.
+- The mover must watch re-queues of its resident as it watches removals, or a
+  copy written with the old node points at a freed node.
+- A re-queue's freed word and new node can fall in one bank with P, N and T,
+  which is five entries. The freed word (an address and a next field) therefore
+  needs a register of its own a bank.
+- At a full store a replace finds no node and re-queues in place.
+
+B. X's own word and its partner word each take a read and a write, and B reads
+the partner word a second time to write X.prev. Every re-queue thus puts 2 or 3
+accesses on each bank before P, N's partner word and T add 2 each where they
+fall. The one-bank run drops from 8 to 6 accesses a slot (5.97), and the
+even-node book from 4.73 to 4.22. The worst case moves to P and T in one bank
+with N in the other, which gives 8 or 9. An add must now read and write F's
+word (it holds F's partner's prev) and F's partner word as well as T, three
+words instead of one read and two writes, so mixed traffic rises to 4.03. BH
+saves the second read. It is better than B on every re-queue pattern but the
+one-bank run, where both give 5.97, but holding the partner word costs 117 more
+flops and takes it over the area. The hazards are
+these.
+
+- Every held node word grows from 108 to 117 bits: the 8 queue entries, the
+  lookup register and the link stage's copy.
+- The commit must close an entry with the partner's prev field, and a BOOK_SEL
+  node read must read both banks.
+- The lookup waits until both bank ports are free in one cycle.
+
+C. A store saves a read only when the word was read or written recently. Each
+operation touches about eight words, and the queue already keeps the last four
+writes of each bank, so a store of k words reaches back about k/8 operations.
+Our cold patterns touch no word twice within six events, and even the warm rota
+(every word back within four operations) is out of reach of C8 (5.06 against
+5.07). C0 costs little but finds few kept words, because the queues are
+nearly full on these patterns. C2 is already over the area. The store must hold the newest
+version of each word (it is refilled on every drain and searched after the
+queue), and a kept entry that a read in flight will take its data from must not
+be reused before the return.
+
+D. A write can be dropped only when the same word is written twice while the
+first is still queued, which needs a reuse within about one operation. No
+pattern has one. A dropped entry must be one that a newer entry already holds
+in full, so the drop is made at the newer entry's close or push.
+
+E. At a full store the add waits for the delete's commit, 12 cycles a pair.
+Taking the delete's node in E2 removes the wait, and the pair then takes 8
+cycles (4.00). E acts only when no bank can give a node, so it changes nothing
+else (the even-node book, where the odd bank is empty and the even successor is
+sometimes still being refilled, gains 0.01). Its hazards are these.
+
+- It is used only for OP_DELETE, because the front end cannot tell a whole
+  execute from a partial one.
+- The delete's free push of that node is suppressed. Its freed write still
+  reaches the bank queue ahead of the add's write, because the two commit in
+  order.
+- LIVE plus both FREE counts stays one short until the add commits, as for any
+  add in flight.
+
+The partition has a variant of E. The removed node is pushed to its free list
+when the operation enters the link stage, which is the next add's E2, so the
+add takes it as a pushed node and no hand-over logic is needed. It serves
+whole executes too, since the link stage knows the execute is whole. The
+partition bench's full_store case reads 4.00 in its delete-and-add and its
+execute-and-add windows (5.99 on the 1.0 RTL).
+
+F. Requesting the refill with the pop lets a bank give nodes in back-to-back
+slots, so bursts of adds follow the tail-bank table. That changes layouts but
+not the bound, since the worst patterns are built by deletes. It helps the warm
+rota (4.81) and loses on the greedy re-queues (8.03), so we do not propose it
+now.
+
+Decision
+""""""""
+
+- No candidate reaches 4.00 on every pattern within the area. A re-queue to
+  another level has no slack on the L port even with balanced banks, and 8
+  accesses on one bank when X, P, N and T share it. Only fewer accesses would
+  help, and a store of recent words cannot find the cold words of the worst
+  patterns.
+- The variant of E that the partition has brings the full-store delete and
+  add and the full-store execute and add from 6.00 to 4.00 and changes no
+  other figure of the bench.
+- The bank-bound patterns stay listed with their figures and cause: 8.9 cycles
+  with X, P, N and T in one bank, 5.3 to 5.4 with X in the other bank, and 4.7
+  for a book held in even nodes. A, B and C are the three attempts. B is the
+  only one that lowers the one-bank bound (to 6 accesses a slot), and it does
+  so at the cost of the other re-queue patterns, of the add, and of most of the
+  area that is left.
+
+Right after the bank-bound runs, the bench's BOOK_SEL check failed: the write
+was acknowledged 33, 38 and 49 cycles after the request, against the 32 cycles
+of the interface note. That bound holds only while the operations ahead of the
+read keep to 4 cycles each, and the interface note now says so.
+
 Free lists
 ~~~~~~~~~~
 

@@ -57,9 +57,17 @@ to nearer leaves and gave one far sink a buffer of its own
 (``g_feed[0].u_feed_steer.read_pointer_q``, 66 um from its leaf), and the
 scan hold step buffered 2,148 scan inputs in four rounds. Global routing
 ended with no overflow on any layer (916,990 um, 12 min 38 s). Detailed
-routing went through 8,028, 1,717, 1,046, 17, 2, 1, 1 and 0 violations at
-the end of its eight rounds, in 37 minutes at 8 threads (94 minutes in
-release_1, beside another run).
+routing ended its eight rounds at 11,168, 1,839, 1,090, 17, 2, 1, 1 and 0
+violations, in 37 minutes at 8 threads (94 minutes in release_1, beside
+another run). These are the router's count at the end of each round
+(DRT-0199, "Number of violations"), as every record quotes them. This top
+was built from the same inputs as release_1's, whose log gave the counts;
+the router is deterministic at a pinned thread count, and its global route
+(916,990 um) and tree repairs came out the same. The 8,028, 1,717, 1,046
+and so on that this record gave before were the last progress line of each
+round ("Completing 100% with N violations"), which the router prints ahead
+of its end-of-round count. In part_route_4 the two read 12,494 and
+18,351 in the first round.
 
 The ECO stage (one round, 21:17 to 21:53 UTC) read sign-off's extraction
 of the routed top: worst setup +9.1 ps and hold +2.7 ps before repair. It
