@@ -408,6 +408,15 @@ class NodeTracker:
                 self.script.read(A_BOOK_DATA, (before << 9) | after, mask=0x3FFFF, barrier=False)
                 self.script.read(A_BOOK_DATA + 12, (1 << 11) | (level << 2), mask=0xBFC, barrier=False)
 
+    def expect_free(self, bank):
+        """BOOK_SEL reads of a free chain from its head: valid 0, and next, which is the node itself at the end."""
+        chain = self.chains[bank]
+        for position, node in enumerate(chain):
+            after = chain[position + 1] if position + 1 < len(chain) else node
+            self.script.write(A_BOOK_SEL, (1 << 12) | node)
+            self.script.read(A_BOOK_DATA, after, mask=0x1FF, barrier=False)
+            self.script.read(A_BOOK_DATA + 12, 0, mask=0x800, barrier=False)
+
 
 # RUNS
 def workload():
@@ -1640,8 +1649,92 @@ def full_store():
     script.check(levels=None, free=0, status_mask=everything)
 
     script.check(levels="all", nodes=True, free=0, status_mask=everything)
-    return script, "%.2f and %.2f updates per event in the delete and execute windows" % (delete_rate,
-                                                                                         execute_rate)
+
+    # ONE BANK WITH FREE NODES
+    # Bank 1 full and two nodes on the chain of bank 0, so every add takes bank 0. The second add behind
+    # a delete needs the chain's next node ready 4 cycles after the first add took the freed one.
+    script.reset(4, STANDARD_BASES[1])
+    script.bases(STANDARD_BASES)
+    model = script.model
+    nodes = NodeTracker(script)
+    ids = PairIds(script)
+    odd_tails = levels[0::2]
+    even_tails = levels[1::2]
+    window_levels = odd_tails + even_tails
+    parked = [level_of(4, offset) for offset in range(8)]
+
+    # Seven orders on each odd-tail level and eight on each even-tail one, alternating odd and even
+    # nodes from odd, fill bank 1. The parked levels then take the last 32 even nodes.
+    for round_index in range(8):
+        for level in (even_tails if round_index == 7 else window_levels):
+            nodes.add(level, 100 + round_index, ids.take())
+            script.idle(SPACING)
+    for round_index in range(4):
+        for level in parked:
+            nodes.add(level, 10 + round_index, ids.take())
+            script.idle(SPACING)
+    assert model.live() == NODES and not nodes.chains[0] and not nodes.chains[1]
+    assert all(nodes.bank(model.levels[level][-1]) == 1 for level in odd_tails)
+    assert all(nodes.bank(model.levels[level][-1]) == 0 for level in even_tails)
+    slot_levels = (even_tails + odd_tails)[::2]
+    for slot in range(MAX_SLOTS):
+        level = slot_levels[slot]
+        script.own(NEW, slot, level, 100 + slot, side=side(level))
+    for level in parked[:2]:
+        order_id = model.levels[level][-1]
+        ids.release(order_id)
+        nodes.delete(order_id)
+        script.idle(SPACING)
+    assert len(nodes.chains[0]) == 2 and not nodes.chains[1]
+    nodes.expect(window_levels + parked)
+    nodes.expect_free(0)
+    script.check(levels="all", nodes=True, free=2, status_mask=everything)
+
+    def tail_delete(recent):
+        """An even order whose neighbours are odd, at a level's tail where one is free."""
+        choices = []
+        for level in window_levels:
+            if level in recent:
+                continue
+            for order_id in model.levels[level]:
+                before, after = nodes.neighbours(order_id)
+                if nodes.bank(order_id) == 0 and all(other is None or nodes.bank(other) == 1
+                                                     for other in (before, after)):
+                    choices.append((after is not None, order_id))
+        best = min(choices)[0]
+        return rng.choice([order_id for middle, order_id in choices if middle == best])
+
+    def odd_tail_level(recent):
+        open_levels = [level for level in window_levels if level not in recent]
+        odd = [level for level in open_levels if nodes.bank(model.levels[level][-1]) == 1]
+        return rng.choice(odd or open_levels)
+
+    # Delete, add, add, delete in turn between 510 and 511 live orders. Deletes take an even tail and
+    # adds an odd-tail level, so P, N and T stay in bank 1 and the rounds can go on.
+    script.window_events = script.window_updates = 0
+    script.mark_start(FIG_EVENT_INTERVAL)
+    recent = []
+    for _ in range(60):
+        for step in ("delete", "add", "add", "delete"):
+            if step == "delete":
+                order_id = tail_delete(recent)
+                level = model.orders[order_id].level
+                ids.release(order_id)
+                nodes.delete(order_id)
+            else:
+                level = odd_tail_level(recent)
+                nodes.add(level, rng.randrange(1, 2000), ids.take())
+            recent = (recent + [level])[-3:]
+    script.mark_end(FIG_EVENT_INTERVAL)
+    one_bank_rate = script.window_updates / script.window_events
+    assert one_bank_rate <= 0.5
+    assert model.live() == NODES - 2 and len(nodes.chains[0]) == 2 and not nodes.chains[1]
+    assert model.counters["DROP_FULL"] == 0
+    nodes.expect(window_levels)
+    nodes.expect_free(0)
+    script.check(levels="all", nodes=True, free=2, status_mask=everything)
+    return script, "%.2f, %.2f and %.2f updates per event in the delete, execute and one-bank windows" % (
+        delete_rate, execute_rate, one_bank_rate)
 
 
 # Idle cycles after each add of a set-up whose node numbers matter
