@@ -556,3 +556,93 @@ of VDD_SW and the scan flush, and gave one finding.
      - top_route_8 (check_power_grid on every net at the floorplan),
        signoff_top_8 (grid, drc)
 
+
+Review of the rate changes
+--------------------------
+
+The partition changed for findings F1 and E2: a removed node now returns to
+its free list at the transfer into the link stage, the own FIFO has 3
+entries with 3 credits, and the plan gained its Bank load section. A fresh
+reading of the changed plan against the requirements worked delete and add
+sequences at a full store and near it, pushes meeting pops and refill
+answers, the own-credit loop of both halves, the arrival-order queue, the
+bank-load counts and the area figures, and gave six findings. Two more came
+from the bench and the bank model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - H1
+     - With 510 live orders, two free nodes in one bank and none in the
+       other, a delete is followed by two adds. The first add takes the
+       pushed node, its pop leaves the chain's old head without a valid
+       successor, and the second add's E2 comes before the refill answer, so
+       it holds for a slot (8 cycles between two events). With the push at
+       the commit it did not.
+     - minor
+     - The free list keeps the successor that a push displaces and restores
+       it when the pushed head is popped.
+     - ``obr_part_tb`` full_store, its third window (delete, add, add)
+   * - H2
+     - The free-list table had no row for a push and a refill answer in one
+       cycle; taking the answer would drop a node from the chain.
+     - minor
+     - Row added: the push wins and the answer is dropped, as in the RTL.
+     - ``obr_part_tb`` free_reuse and full_store (node checks at rest)
+   * - H3
+     - A removed node is on its chain from the transfer but counted live
+       until the commit, so LIVE plus both FREE counts reads 513 for a few
+       cycles, against the plan's "up to two less".
+     - minor
+     - Plan and interface note give the range. The bench compares the sum
+       only at rest.
+     - ``obr_part_tb`` checkpoints (sum of 512 at rest)
+   * - H4
+     - At a full store with the delete's X, P and N, the add's tail and its
+       node all in one bank, a delete and an add need 9 accesses of that
+       bank in 8 cycles, so the 4.00 of full_store does not hold there.
+     - minor
+     - Open, with S6 and C6. The Bank load section lists it with its bound
+       of 4.5 cycles an event.
+     - not measured (derived in the plan)
+   * - H5
+     - The Bank load tables labelled accesses an event as accesses a slot,
+       and counted reads served by a write queue, so a row could exceed one
+       access a cycle; the operation mix added up to 101%.
+     - minor
+     - Labels and mix corrected.
+     - model/bank_model.py (its table)
+   * - H6
+     - The floorplan section gave 24,600 um2 for 54% of about 12,970 um2,
+       which is 24,000, and the area left for the candidates did not show
+       the third own-FIFO entry.
+     - minor
+     - Corrected. The area left (about 90 um2) is taken from the placement
+       with the 3-entry FIFO (12,983 um2 of a 13,075 um2 ceiling).
+     - part_route_4 (placement), own utilization check
+   * - H7
+     - Behind re-queues with most words in one bank, a BOOK_SEL read was
+       acknowledged 35 to 52 cycles after its request, against the
+       interface note's 32.
+     - minor
+     - Open with S6 and C6. The interface note states the 32 cycles for
+       operations of 4 cycles and the figure measured behind one-bank runs.
+       The bench keeps its 32-cycle check, and one_bank idles 64 cycles
+       before reading back.
+     - ``obr_part_tb`` one_bank (found with its idle removed)
+   * - H8
+     - After a pop a bank's successor is valid 5 cycles later, but the next
+       slot's E2 comes 3 cycles after the pop, so back-to-back adds took
+       alternate banks whatever the tail-bank table said, and a burst of
+       adds over an even number of levels built every list in one bank.
+     - minor
+     - H1's restore removes this after a push. After a plain pop it stays
+       (candidate F of the Bank load section changes layouts but not the
+       bound).
+     - model/bank_model.py (calibration against the 1.0 bench)

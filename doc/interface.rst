@@ -277,8 +277,9 @@ address name        type content
 Counters are 32 bits, count from 0 after reset, and stop at 2^32-1. STATUS
 bits 1 to 3 are set by the event and cleared by writing 1. LIVE counts nodes
 that hold orders and FREE the nodes on the free chains. With no operation in
-flight LIVE plus both FREE counts is 512; during traffic an add's node can be
-in neither for a few cycles.
+flight LIVE plus both FREE counts is 512. During traffic an add's node can be
+in neither for a few cycles, and a removed node can be in both until its
+operation commits, so the sum can read 513.
 
 A BOOK_SEL read is taken between two operations, after every earlier operation
 has made all its writes, and before any later one starts. It takes the next

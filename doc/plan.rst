@@ -495,8 +495,8 @@ workload_replay               4.00    4.00         4.00 (the workload run)
 The model is within 0.07 cycles of the bench on every stream. The quoted 5.6
 to 7.5 lie between our runs with X outside the shared bank (5.4) and with X in
 it (8.9), as a run that mixes the two placements would. The even-node figure
-moves with the mix of operations. Ours has 30% adds, 30% deletes and whole
-executes, 11% partial executes, 10% size cuts and 20% re-queues.
+moves with the mix of operations. Ours has about 30% adds, 30% deletes and
+whole executes, 10% partial executes, 10% size cuts and 20% re-queues.
 
 The calibration also showed one behaviour that the plan does not state. After a
 pop, a bank's successor becomes valid 5 cycles later, but the next slot's E2
@@ -573,8 +573,9 @@ warm_requeue                  5.07  5.31  5.44  4.62  5.07  5.07  5.07  5.06  5.
 workload_replay               4.00  4.00  4.00  4.00  4.00  4.00  4.00  4.00  4.00  4.00  4.00
 ============================= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-Each candidate's worst pattern, with its accesses a bank per 4-cycle slot as
-the model counts them, and its cost. A flop with its mux is taken as 0.29 um2
+Each candidate's worst pattern, with its accesses a port per event as the
+model counts them (reads that the queue serves without the SRAM included, so a
+row can exceed the port's one access a cycle), and its cost. A flop with its mux is taken as 0.29 um2
 and a logic cell as 0.135 um2. About 90 um2 (310 flops) is left in the
 partition, so a change of more than about 250 flops' worth needs area
 recovered elsewhere.
@@ -707,6 +708,11 @@ Decision
   only one that lowers the one-bank bound (to 6 accesses a slot), and it does
   so at the cost of the other re-queue patterns, of the add, and of most of the
   area that is left.
+- The full store has a bank-bound case of its own. With the delete's X, P and
+  N, the add's tail T and its node F = X all in one bank, each delete and add
+  puts 9 accesses on that bank (X, P and N read and written, T read and
+  written, F written) in the 8 cycles of two slots, so such a run is bound at
+  4.5 cycles an event. It is derived here and has no bench window.
 
 Right after the bank-bound runs, the bench's BOOK_SEL check failed: the write
 was acknowledged 33, 38 and 49 cycles after the request, against the 32 cycles
@@ -729,15 +735,25 @@ takes the head, which by then is the chosen node. A push comes from the back
 end in the cycle in which a delete or a whole execute enters the link stage,
 ahead of its commit.
 
-================= ============================ ================================ =========
-in one cycle      head                         successor                        count
-================= ============================ ================================ =========
-pop               the successor                not valid, refilled              -1
-push of f         f                            the old head, valid unless the   +1
+======================= ====================== ================================ =========
+in one cycle            head                   successor                        count
+======================= ====================== ================================ =========
+pop                     the successor          not valid, refilled; after a     -1
+                                               push, the one it displaced
+push of f               f                      the old head, valid unless the   +1
                                                chain was empty
-pop and push of f f                            unchanged                        unchanged
-refill answer     unchanged                    the answer                       unchanged
-================= ============================ ================================ =========
+pop and push of f       f                      unchanged                        unchanged
+refill answer           unchanged              the answer                       unchanged
+push and refill answer  f                      the old head (answer dropped)    +1
+======================= ====================== ================================ =========
+
+A pushed node is usually popped by the next add, often in the slot right
+after the push. The free list therefore keeps the successor that a push
+displaces, with its valid bit (not valid while a refill is out), and a pop of
+the pushed head restores it. The chain is then as it was before the push and
+needs no refill read. Without this, a delete followed by two adds with the
+other bank's chain empty held the second add for a slot, because the refill
+answer for the restored head came after its E2.
 
 The book writes a freed node with next = the head that ``obr_freelist`` gives
 it in the cycle of the push. In a cycle that also pops, that head is the
@@ -760,8 +776,11 @@ The end of the init sweep loads head 0 and successor 2 in bank 0, head 1 and
 successor 3 in bank 1, and 256 free nodes in each.
 
 At rest the free counts of both banks and the live count add up to 512. During
-traffic an add's node leaves its chain at the end of E3 and is counted live
-only in the link stage, so the sum can be up to two less.
+traffic an add's node leaves its chain at the end of E3 and is counted live at
+its commit, and a removed node rejoins its chain at the transfer and leaves the
+live count at its commit. The sum is therefore one more than 512 while a
+removal is between its transfer and its commit, and one less for each add
+between its E3 and its commit.
 
 Own table and updates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1124,7 +1143,10 @@ The first synthesis gave about 67,000 cells at OWN_SLOTS = 16 and 49,228 at
 OWN_SLOTS = 8, the lowest accepted value, so the outline follows the measured
 area instead. At OWN_SLOTS = 8 the placed partition holds 47,401 cells and
 6,972 scan flops, about 6,650 um2 of cells and taps, and the SRAMs. At 54% that
-is about 24,600 um2, so the partition is 220 x 110 um (54.1% placed).
+is a core of about 24,000 um2, so the partition is 220 x 110 um with a 218.9 x
+109.6 um core (54.1% placed). The utilization check allows 53.5 to 54.5%, which
+leaves about 90 um2 of cells (13,075 against 12,983 um2 placed with the 3-entry
+own FIFO).
 
 The 84 um tall SRAMs stand as columns in data-flow order, paired pin edge to pin
 edge around logic channels:

@@ -36,6 +36,9 @@ module obr_freelist (
   logic [8:0] refill_node [2];
   logic [1:0] refill_valid;
   logic [8:0] refill_next [2];
+  logic [8:0] saved_successor [2];
+  logic [1:0] saved_valid;
+  logic [1:0] head_pushed;
   logic [1:0] push;
   logic [1:0] pop;
   logic [8:0] take_node [2];
@@ -77,26 +80,37 @@ module obr_freelist (
         refill_stale[bank] <= 1'b0;
         refill_req[bank] <= 1'b0;
         refill_node[bank] <= '0;
+        head_pushed[bank] <= 1'b0;
       end else if (load) begin
         head[bank] <= 9'(bank);
         successor[bank] <= 9'(bank + 2);
         successor_valid[bank] <= 1'b1;
         count[bank] <= 9'd256;
+        head_pushed[bank] <= 1'b0;
       end else begin
         refill_req[bank] <= 1'b0;
 
         // HEAD AND SUCCESSOR
+        // A pushed node is often popped by the next add. The successor that
+        // the push displaced is kept, so that pop leaves the chain as it was
+        // and needs no refill read.
         if (push[bank] && pop[bank]) begin
           head[bank] <= push_node;
+          head_pushed[bank] <= 1'b0;
         end else if (push[bank]) begin
           head[bank] <= push_node;
           successor[bank] <= head[bank];
           successor_valid[bank] <= (count[bank] != 9'd0);
           count[bank] <= count[bank] + 9'd1;
+          saved_successor[bank] <= successor[bank];
+          saved_valid[bank] <= successor_valid[bank] && !refill_busy[bank];
+          head_pushed[bank] <= 1'b1;
         end else if (pop[bank]) begin
           head[bank] <= successor[bank];
-          successor_valid[bank] <= 1'b0;
+          successor[bank] <= saved_successor[bank];
+          successor_valid[bank] <= head_pushed[bank] && saved_valid[bank];
           count[bank] <= count[bank] - 9'd1;
+          head_pushed[bank] <= 1'b0;
         end else if (refill_valid[bank] && !refill_stale[bank]) begin
           successor[bank] <= refill_next[bank];
           successor_valid[bank] <= 1'b1;
