@@ -465,9 +465,12 @@ levels gave these findings.
        ``isolate_n`` port) drives the 404 clamps, so no net of the netlist
        carries the UPF's name.
      - minor
-     - Open: the UPF is written against the RTL, and the integration note
-       names the netlist's isolation net and its sense.
-     - none
+     - The flow keeps its UPF. The hand-off UPF is written from the final
+       netlist by scripts/handoff/upf.tcl, with the isolation net and its
+       sense (low) as built and the domain elements checked against the
+       layout's supply pins.
+     - ``make handoff``, which loads the hand-off UPF on the hand-off
+       netlist and fails on a name that it does not find
    * - F4
      - The venue enable register and each tap's partition reset register were
        in the top's scan chains, so shifting changed VENUE_EN and toggled the

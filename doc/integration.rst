@@ -349,6 +349,30 @@ signoff_part_4). The top meets it as well, with 20.1 ps at SS, 18.6 ps at TT
 and 22.5 ps at FF (release_2). The input ports' hold is met, and the
 worst hold of the whole top is +10.1 ps at FF (release_2).
 
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The mode SDCs in flow/constraints take their reference from sign-off's
+helper, which the chip does not have. ``make handoff`` therefore writes one
+SDC for each level, mode and corner (``sdc/obr_top_func_slow.sdc`` and so on,
+twelve in all), in which every reference is a number measured on the final
+layout with the SPEF of that corner, counted from the ideal clock edge. The
+rest of each file is the mode SDC as it stands, and each ends with
+``set_propagated_clock [all_clocks]``, as sign-off times it.
+
+The timer derates the reference register's clock path like any other, so
+sign-off counts a ``-max`` delay from that register's late arrival and a
+``-min`` delay from its early one, about 5% either side of the mean. The
+numbers follow the timer: an input delay is the budget plus that arrival,
+and an output delay the budget minus it. A comment in each file gives the
+reference register, both arrivals and the plain mean. On the same layout,
+the numeric SDCs give the port slacks of the mode SDCs.
+
+``make handoff`` loads each of them in a plain sta session on the hand-off
+netlist and SPEF of its corner, the kit's Liberty files and, for the top,
+the partition's view. The session refuses any file that an SDC sources and
+fails on any warning or error, such as a name that matches nothing.
+
 Clocks and resets
 -----------------
 
@@ -514,10 +538,24 @@ open, which leaves 404 clamps.
 
 The inputs of the switched partitions are not isolated. The taps hold their
 valids, configuration requests and update credits at 0 while a venue is not
-live, and their data buses follow the spine. The UPF names
-``u_power_seq/iso_q`` as the isolation signal, while the clamps take its east
-copy ``iso_east_q``, which changes one cycle later, and power-aware tools
-that read the UPF see isolation one cycle early on both edges.
+live, and their data buses follow the spine.
+
+The flow's UPF (flow/obr_top.upf) is written against the RTL and names
+``iso_east_q`` with sense high. The netlist has no net of that name, because
+``iso_east_q`` is a flop with an inverted output only, whose net is named
+after a clamp's ``isolate_n`` port. The hand-off UPF is written from the
+final netlist by scripts/handoff/upf.tcl. It names that net, in the
+netlist's escaped form, with sense low, and keeps the domains, supplies and
+power states of the flow's UPF. The script checks that every connected
+output of u_part_4 to u_part_7 drives one clamp, that every clamp's enable
+leads back through buffers to the QN of ``iso_east_q``, and that each
+partition's supply pins join its domain's rail in the layout.
+
+``make handoff`` then loads the hand-off UPF with OpenROAD's read_upf on the
+hand-off netlist. read_upf records the names without looking them up, so the
+session looks up each domain element as an instance, the isolation signal
+as a net or port and each interface cell as a lib cell in use, and fails on
+any that it does not find.
 
 Test mode and scan
 ------------------

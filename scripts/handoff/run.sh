@@ -32,6 +32,10 @@ for corner in slow typical fast; do
     need "$lib" "a kit Liberty file of the $corner corner"
   done
 done
+[ -n "${HANDOFF_LEFS:-}" ] || fail "no kit LEF files are named (HANDOFF_LEFS)"
+for lef in $HANDOFF_LEFS; do
+  need "$lef" "a kit LEF file"
+done
 for file in flow/constraints/obr_part.sdc flow/constraints/obr_part_shift.sdc flow/constraints/obr_top.sdc \
             flow/constraints/obr_top_shift.sdc flow/obr_top.upf; do
   need "$file" "a constraint or power intent file"
@@ -103,11 +107,57 @@ for level in obr_part obr_top; do
   done
 done
 
-# CONSTRAINTS AND POWER INTENT
-for mode in obr_part obr_part_shift obr_top obr_top_shift; do
-  copy "flow/constraints/$mode.sdc" "sdc/$mode.sdc"
+# CONSTRAINTS
+# The mode SDCs take their port budgets from sign-off's helper, which a chip
+# integrator does not have. Each level, mode and corner gets a copy with the
+# references resolved to numbers on the final layout, and the copy must then
+# load in a plain sta session on the hand-off views alone.
+declare -A level_base=([obr_part]=$part_base [obr_top]=$top_base)
+for level in obr_part obr_top; do
+  for mode in func shift; do
+    source_sdc=flow/constraints/$level.sdc
+    [ "$mode" = shift ] && source_sdc=flow/constraints/${level}_shift.sdc
+    for corner in slow typical fast; do
+      variable=HANDOFF_LIBS_$corner
+      libs=${!variable}
+      [ "$level" = obr_top ] && libs="$libs $out/lib/obr_part_$corner.lib"
+      sdc=sdc/${level}_${mode}_$corner.sdc
+      log=$out/logs/${level}_${mode}_$corner.sdc.log
+      HANDOFF_CORNER=$corner HANDOFF_SDC=$source_sdc HANDOFF_NUMERIC_SDC=$out/$sdc HANDOFF_LIBS="$libs" \
+        HANDOFF_ODB="${level_base[$level]}/6_final.odb" HANDOFF_SPEF="$out/spef/${level}_$corner.spef" \
+        openroad -no_init -no_splash -threads "$threads" -exit scripts/handoff/numeric_sdc.tcl > "$log" 2>&1 \
+        || { grep -E '^(\[ERROR|Error|HANDOFF)' "$log" | head -5; fail "$sdc was not written (log in $log)"; }
+      grep -q "^HANDOFF $out/$sdc: [0-9]* delays resolved" "$log" || fail "the session for $sdc did not finish (log in $log)"
+      record "$sdc" "openroad -threads $threads -exit scripts/handoff/numeric_sdc.tcl, $source_sdc, corner $corner, ${level_base[$level]}/6_final.odb, ${spef[$level,$corner]}"
+
+      log=$out/logs/${level}_${mode}_$corner.sdc_check.log
+      HANDOFF_SDC="$out/$sdc" HANDOFF_LIBS="$libs" HANDOFF_NETLIST="$out/netlist/$level.v" HANDOFF_DESIGN=$level \
+        HANDOFF_SPEF="$out/spef/${level}_$corner.spef" sta -no_init -no_splash -threads "$threads" -exit scripts/handoff/sdc_check.tcl \
+        > "$log" 2>&1 || { grep -E '^(Error|HANDOFF)' "$log" | head -5; fail "$sdc does not load in plain sta (log in $log)"; }
+      grep -q "^HANDOFF $out/$sdc loads" "$log" || fail "the check of $sdc did not finish (log in $log)"
+      echo "HANDOFF $level: $sdc written and loaded in plain sta"
+    done
+  done
 done
-copy flow/obr_top.upf upf/obr_top.upf
+
+# POWER INTENT
+# The flow UPF names RTL objects. The hand-off copy names the netlist's
+# isolation net and sense, and must resolve on the hand-off netlist.
+log=$out/logs/obr_top.upf.log
+HANDOFF_FLOW_UPF=flow/obr_top.upf HANDOFF_UPF=$out/upf/obr_top.upf HANDOFF_TOP_ODB="$top_base/6_final.odb" \
+  HANDOFF_LIBS="$HANDOFF_LIBS_slow $out/lib/obr_part_slow.lib" \
+  openroad -no_init -no_splash -threads "$threads" -exit scripts/handoff/upf.tcl > "$log" 2>&1 \
+  || { grep -E '^(\[ERROR|Error|HANDOFF)' "$log" | head -5; fail "the hand-off UPF was not written (log in $log)"; }
+grep -q "^HANDOFF $out/upf/obr_top.upf: " "$log" || fail "the UPF session did not finish (log in $log)"
+grep '^HANDOFF' "$log"
+record upf/obr_top.upf "openroad -threads $threads -exit scripts/handoff/upf.tcl, flow/obr_top.upf, $top_base/6_final.odb"
+
+log=$out/logs/obr_top.upf_check.log
+HANDOFF_UPF=$out/upf/obr_top.upf HANDOFF_LEFS="$HANDOFF_LEFS $out/lef/obr_part.lef" HANDOFF_NETLIST=$out/netlist/obr_top.v \
+  HANDOFF_DESIGN=obr_top openroad -no_init -no_splash -threads "$threads" -exit scripts/handoff/upf_check.tcl > "$log" 2>&1 \
+  || { grep -E '^(\[ERROR|Error|HANDOFF)' "$log" | head -5; fail "the hand-off UPF does not resolve on the netlist (log in $log)"; }
+grep -q "^HANDOFF $out/upf/obr_top.upf: [0-9]* names resolved" "$log" || fail "the UPF check did not finish (log in $log)"
+grep '^HANDOFF' "$log"
 
 # TOP VIEWS
 # One session for each corner, because with several corners loaded the fast
@@ -152,5 +202,5 @@ changes=$(git status --porcelain --untracked-files=no | wc -l)
   done
 } > "$out/MANIFEST.txt"
 files=$(wc -l < "$commands")
-[ "$files" -eq 22 ] || fail "$files files written, expected 22"
+[ "$files" -eq 30 ] || fail "$files files written, expected 30"
 echo "HANDOFF PASS: $files files in $out, listed in $out/MANIFEST.txt"

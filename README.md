@@ -109,7 +109,8 @@ Open, or not run:
   equivalence (verification_2), 109 likewise.
 - The rates of findings S6, C6, E2 and F1, and the cell limits rows, each in
   `signoff/pending`.
-- The UPF names RTL objects (finding F3).
+- The flow's UPF names RTL objects (finding F3). The hand-off UPF is
+  written from the final netlist and checked against it by `make handoff`.
 - Sign-off's drc ran its deck on a sample of windows (540 of the top's
   2,697 and 49 of the partition's 242); the other windows were not run.
   lvs traces metal and vias to the cells' pins: the kit has no LVS deck, and
@@ -138,7 +139,7 @@ The project needs the machine's `signoff` command, which is its sign-off
 | `make phys`, `make phys-selftest` | utilization, SLVT share, clock latency, IR drop and flat timing, and their self-test |
 | `make scan-sim`, `make fourstate` | the scan shift simulation and the four-state simulation, each with a `-selftest` target |
 | `make netsim`, `make netsim-selftest` | the four-state simulation of the final netlists with the switched rail off and then powered up, and its self-test on a netlist with one clamp bypassed |
-| `make handoff` | the hand-off views under `build/handoff/` with a manifest |
+| `make handoff` | the hand-off views under `build/handoff/` with a manifest: SDCs for each level, mode and corner with numeric port delays, each loaded in plain sta, and a UPF written from the final netlist and resolved on it |
 | `make top-final-image` | the routed top's layout pictures |
 | `make sram_model` | the test of the project's SRAM model |
 | `make mutant-tests` | two directed partition tests, run on the RTL and on copies with the top's mutant survivors 97 and 105, each of which must fail its test |
