@@ -27,3 +27,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 936 "$swapped port hold cells on setup paths made HB1xp67."
 repair_scan_hold [expr { $::env(ECO_HOLD_MARGIN) + 5 }] 2
 repair_port_hold [port_input_pins] [expr { $::env(ECO_HOLD_MARGIN) + 5 }] 2 $::env(ECO_SETUP_MARGIN)
+
+# PARTITION RESET INPUTS
+# Each tap's reset register drives its partition's rst_n over a few microns,
+# and the partition registers that input once at the pin. Flat timing read
+# this hold 5.7 ps under the partition's own figure (+4.4 ps at
+# u_part_2/rst_q, release_2), while the top, timing the pin against the
+# partition's view, saw it met with its 10 ps margin. These eight pins get
+# 10 ps more.
+repair_port_hold [get_pins u_part_*/rst_n] [expr { $::env(ECO_HOLD_MARGIN) + 10 }] 2 $::env(ECO_SETUP_MARGIN)
