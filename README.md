@@ -20,6 +20,18 @@ of estimated figures (`doc/estimates.rst`) and the design review table
 
 ## Status
 
+Release 1.1 is in progress. Its RTL changes the partition for three review
+findings: a removed node returns to its free list when its operation enters
+the link stage, so an add at a full node store keeps its slot (F1); the own
+FIFO has 3 entries and grants 3 own credits, so one venue takes an own order
+every 4 cycles (E2); and a pop of a just-pushed node restores the chain's
+successor (H1). The benches gained full_store, one_bank and the top's
+own_rate; the hand-off gained SDCs with numeric port budgets and a UPF
+written from the final netlist. Both levels are being rebuilt and signed off
+on this RTL (rate_eco_1); until that run's figures are in, the table below
+gives release 1.0's layout figures, and its rate rows are this RTL's bench
+figures.
+
 Release 1.0 is commit 84d8963, tagged v1.0. `make signoff` of that commit,
 run from a clean checkout with an empty build folder on this machine
 (release_2, `runs/release_2.rst`), ended in SIGNOFF PASS at obr_part
@@ -63,9 +75,9 @@ estimates (`doc/estimates.rst`).
 | flat timing | met across the hierarchy | met in func and shift at SS and FF: setup +22.8 ps (partitions) and +44.1 ps (top) at SS; hold +4.4 ps at FF (u_part_2's reset register), +10.1 ps in shift | release_2 |
 | die area | 268,540 um2 (goal) | 926 x 290 um, 268,540 um2, goal met | release_2 |
 | SLVT share | at most 32% of cells | partition 7.89%, top 0.00%, chip 7.36% | release_2 |
-| events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels on the workload; 4.6 cycles with only even nodes live and 5.6 to 7.5 on re-queues whose neighbours and new tail share a node bank (findings S6, C6); 6.00 with a full node store on delete-and-add (finding F1) | signoff bench, verification_2 |
+| events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels on the workload, and 4.00 in full_store's three windows at a full node store (6.00 on 1.0, finding F1); one_bank: 5.49 on re-queues whose neighbours and new tail share a node bank, 8.09 with the node there too, 8.11 on re-queues on their own level with every word in one bank, 4.72 on a book in even nodes only (findings S6, C6; the plan's Bank load section gives their bounds) | 6fcd43c, signoff bench |
 | back-to-back events on one level | one every 8 cycles | 4.00 cycles | signoff bench |
-| own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3); one east venue takes one own order per 4.5 cycles on its 2 credits (finding E2) | obr_top_tb own_latency, release_2 |
+| own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3); own orders to one venue every 4 cycles wait 0 cycles on 3 credits (own_rate; 128 wait cycles on 1.0's 2 credits, finding E2) | 6fcd43c, obr_top_tb own_latency and own_rate |
 | partition cells | estimate 24,000 | 49,070 synthesized, 51,934 placed | release_2 |
 | top cells | estimate 12,000 | 22,041 synthesized, 30,005 placed at the top (partitions not counted) | release_2 |
 | line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | release_2 |
@@ -107,8 +119,14 @@ Open, or not run:
   not run, so sign-off still counts them as survivors. Survivors 14, 19 and
   25 of the top and 25 of the partition rest on written proofs of
   equivalence (verification_2), 109 likewise.
-- The rates of findings S6, C6, E2 and F1, and the cell limits rows, each in
-  `signoff/pending`.
+- The rates of findings S6 and C6 (one_bank, above) and of H4 (a full store
+  with every word in one bank, derived at 4.5 cycles an event), and the cell
+  limits rows, each in `signoff/pending`. Six changes were worked through the
+  bank model (`model/bank_model.py`); none reaches 4.00 on the one-bank
+  patterns within the partition's area.
+- BOOK_SEL is acknowledged within 32 cycles only while the operations ahead
+  of it keep to 4 cycles; behind one-bank re-queues it took up to 52
+  (finding H7).
 - The flow's UPF names RTL objects (finding F3). The hand-off UPF is
   written from the final netlist and checked against it by `make handoff`.
 - Sign-off's drc ran its deck on a sample of windows (540 of the top's
