@@ -78,7 +78,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_traffic",
-      "+test=update_burst"
+      "+test=update_burst",
+      "+test=full_store"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1252,6 +1252,82 @@ def update_burst(own_slots):
     return case
 
 
+def full_store(own_slots):
+    """Venues 2 and 6 at a full node store with every own slot live; segments 1 and 2 are measured."""
+    case = Case("full_store", own_slots, 21, power_up=True)
+    busy = (case.venues[2], case.venues[6])
+
+    # Each hash index gets two IDs whose hash0 and hash1 are both that index. They land one in each table,
+    # so every word keeps a free way for a later ID of its index and no add needs the stash.
+    case.segment()
+    for venue in busy:
+        write_bases(case, venue, {symbol: 20_000 + 1_000 * symbol + venue.number for symbol in range(4)})
+        venue.levels = spread_levels(venue, range(4), range(0, 32, 2))
+        own_levels = venue.levels[::4]
+        pairs = [crafted_ids(venue, 2, index, index) for index in range(256)]
+        for member in range(2):
+            for index, pair in enumerate(pairs):
+                venue.add(venue.levels[(index + 5 * member) % len(venue.levels)], order_id=pair[member])
+            if member == 0:
+                for slot in range(own_slots):
+                    venue.own(model.NEW, slot, own_levels[slot % len(own_levels)], 100 + slot)
+        assert venue.model.live() == model.NODES
+        assert all(len(words) == 1 for table in venue.model.hash.words for words in table)
+    for venue in busy:
+        venue.check_counters()
+        venue.check_levels(venue.busy_levels(2) + venue.short_level(), walk=venue.short_level())
+
+    # Delete and add in turn, the new ID on the deleted one's hash index
+    case.segment()
+    for venue in busy:
+        updates_before = venue.model.counters["UPDATES"]
+        last = set()
+        for _ in range(FULL_STORE_PAIRS):
+            order = venue.rng.choice([order for order in venue.orders() if order.level not in last])
+            index = model.hash0(order.order_id)
+            venue.delete(order)
+            level = venue.rng.choice([level for level in venue.levels if level != order.level])
+            venue.add(level, order_id=crafted_ids(venue, 1, index, index)[0])
+            last = {level}
+        sent = venue.model.counters["UPDATES"] - updates_before
+        assert sent <= FULL_STORE_PAIRS, "venue %d: %d updates in the window" % (venue.number, sent)
+        assert venue.model.live() == model.NODES
+        assert all(len(words) == 1 for table in venue.model.hash.words for words in table)
+
+    # Whole execute and add in turn. Only orders held in H1 words of the lower half are executed, and the
+    # new ID takes the free way of H0 at the same index, whether or not the mover has cleared the executed
+    # ID yet. Its hash1 is in the upper half, so its index pair differs from the execute's, which would
+    # hold it in E2 until the execute is settled.
+    case.segment()
+    for venue in busy:
+        words = venue.model.hash.words
+        updates_before = venue.model.counters["UPDATES"]
+        remaining = venue.rng.sample(range(128), FULL_STORE_PAIRS)
+        last = set()
+        while remaining:
+            index = next((index for index in remaining if venue.model.orders[words[1][index][0]].level not in last),
+                         remaining[0])
+            remaining.remove(index)
+            order = venue.model.orders[words[1][index][0]]
+            venue.execute(order, order.quantity + venue.rng.randint(0, 50))
+            level = venue.rng.choice([level for level in venue.levels if level != order.level])
+            (fresh,) = crafted_ids(venue, 1, index, index + 128)
+            venue.add(level, order_id=fresh)
+            assert fresh in words[0][index]
+            last = {level}
+        sent = venue.model.counters["UPDATES"] - updates_before
+        assert sent <= FULL_STORE_PAIRS, "venue %d: %d updates in the window" % (venue.number, sent)
+        assert venue.model.live() == model.NODES and venue.model.counters["DROP_FULL"] == 0
+    for venue in busy:
+        venue.check_counters()
+        venue.check_levels(venue.busy_levels(3) + venue.short_level(), walk=venue.short_level())
+    case.check_top()
+    return case
+
+
+FULL_STORE_PAIRS = 120
+
+
 RUNS = {
     "workload": workload,
     "same_level": same_level,
@@ -1263,6 +1339,7 @@ RUNS = {
     "reset_apb": reset_apb,
     "reset_traffic": reset_traffic,
     "update_burst": update_burst,
+    "full_store": full_store,
 }
 
 

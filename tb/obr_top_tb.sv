@@ -51,6 +51,8 @@ module obr_top_tb;
   localparam int MEASURE_SKIP = 16;     // events that only fill the buffers
   localparam real EVENT_INTERVAL_LIMIT = 4.05;  // 4-cycle slots, with room for holds on one hash set
   localparam real SAME_LEVEL_INTERVAL_LIMIT = 8.0;
+  localparam real FULL_STORE_INTERVAL_LIMIT = 4.0;  // the case never shares a hash set, so no hold
+  localparam logic [7:0] FULL_STORE_VENUES = 8'h44;
   localparam int REPORT_LIMIT = 30;
   localparam int POWER_TRIALS = 7;
   localparam int RESET_TRIALS = 12;
@@ -1334,6 +1336,53 @@ module obr_top_tb;
     $display("FIGURE same_level_interval_cycles %0.3f", interval(0));
   endtask
 
+  // RUN: FULL STORE
+  function automatic int venue_live_slots(int venue);
+    int count;
+    count = 0;
+    /* verilator unroll_disable */
+    for (int s = 0; s < 32; s++) begin
+      count += int'(slot_live[venue][s]);
+    end
+    return count;
+  endfunction
+
+  task automatic full_store_window(int number, string what, output real worst);
+    begin_segment(number);
+    start_measure();
+    wait_segment();
+    measuring = 1'b0;
+    worst = 0.0;
+    /* verilator unroll_disable */
+    for (int v = 0; v < 8; v++) begin
+      if (FULL_STORE_VENUES[v]) begin
+        $display("venue %0d, %0s at a full store: %0d events, %0.3f cycles per event, %0d of %0d own slots live",
+                 v, what, measure_count[v], interval(v), venue_live_slots(v), own_slots);
+        if (interval(v) < 0.0) begin
+          fail($sformatf("venue %0d accepted too few events to measure", v));
+        end else if (interval(v) > FULL_STORE_INTERVAL_LIMIT) begin
+          fail($sformatf("venue %0d takes %0.3f cycles per event, %0s at a full store, above %0.2f", v, interval(v),
+                         what, FULL_STORE_INTERVAL_LIMIT));
+        end
+        if (venue_live_slots(v) != own_slots) begin
+          fail($sformatf("venue %0d: %0d of %0d own slots live at a full store", v, venue_live_slots(v), own_slots));
+        end
+        worst = interval(v) > worst ? interval(v) : worst;
+      end
+    end
+    end_segment();
+  endtask
+
+  task automatic run_full_store();
+    real deletes;
+    real executes;
+    prologue();
+    segment(0);
+    full_store_window(1, "delete and add", deletes);
+    full_store_window(2, "whole execute and add", executes);
+    $display("FIGURE full_store_interval_cycles %0.3f", deletes > executes ? deletes : executes);
+  endtask
+
   // RUN: OWN LATENCY
   task automatic run_own_latency();
     int worst;
@@ -1952,6 +2001,7 @@ module obr_top_tb;
         "reset_apb": run_reset_apb();
         "reset_traffic": run_reset_traffic();
         "update_burst": run_update_burst();
+        "full_store": run_full_store();
         default: begin
           fail({"unknown test ", test_name});
           finish_bench(1'b0);
