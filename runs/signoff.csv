@@ -1,12 +1,17 @@
 name,figure,value
 obr_part,bench_delete_replace_interval_cycles,4
 obr_part,bench_drop_full_count,0
+obr_part,bench_even_node_book_interval_cycles,4.72
 obr_part,bench_event_interval_cycles,4
 obr_part,bench_live_own_slots,8
+obr_part,bench_requeue_in_place_neighbours_one_bank_interval_cycles,4
+obr_part,bench_requeue_in_place_one_bank_interval_cycles,8.11
+obr_part,bench_requeue_neighbours_one_bank_interval_cycles,5.49
+obr_part,bench_requeue_one_bank_interval_cycles,8.09
 obr_part,bench_same_level_interval_cycles,4
 obr_part,bench_same_order_interval_cycles,7.89
 obr_part,bench_workload_end_ns,7147.9
-obr_part,bench_workload_start_ns,1823.7
+obr_part,bench_workload_start_ns,1821.5
 obr_part,cell_area_um2,7078.17
 obr_part,core_area_um2,23997.6
 obr_part,die_area_um2,24200
@@ -20,8 +25,11 @@ obr_part,synth_cells,49070
 obr_part,timed_endpoints,29222
 obr_part,wire_length_um,358336
 obr_top,bench_event_interval_cycles,4
+obr_top,bench_full_store_interval_cycles,4
 obr_top,bench_own_latency_cycles,15
+obr_top,bench_own_rate_latency_cycles,15
 obr_top,bench_own_slots_live,64
+obr_top,bench_own_wait_cycles,0
 obr_top,bench_same_level_interval_cycles,4
 obr_top,bench_workload_end_ns,10317.7
 obr_top,bench_workload_start_ns,5808.5
