@@ -429,6 +429,36 @@ means the stage did not produce that figure.
      - 0 (top global routing)
      - 0 (drc at both levels)
      - 268,540 (top die)
+   * - part_route_4
+     - 160d2be
+     - obr_part
+     - final database, no ECO; the 1.0 RTL beside it to global routing
+     - +25.3 (after the tree)
+     - 0
+     - +15.0 (after the tree)
+     - --
+     - 0 router violations
+     - 12,983 (placed)
+   * - verification_4
+     - 6fcd43c, dce2135
+     - both
+     - coverage and mutants of the 1.1 RTL and benches
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - rate_eco_1
+     - content of 1969ba9 in a working tree
+     - both
+     - make signoff; obr_part SIGNOFF PASS with less margin than 1.0; top ECO rerun; top sign-off started
+     - +13.1 (partition)
+     - 0
+     - +8.3 (partition)
+     - --
+     - 0 (partition drc)
+     - 7,132 (partition cells)
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -504,6 +534,13 @@ checkout on a new machine, with the partition's sign-off run beside the
 top's flow. It ended in SIGNOFF PASS at both levels with every own check
 passing, and ``signoff run --release`` passed at both; 84d8963 is release
 1.0 (tag v1.0). ``make handoff`` wrote its 22 views from that build.
+
+The ninth pass: release 1.1's RTL. The partition's free list takes a
+removed node back at the transfer and restores the successor after a
+push, and the own FIFO has 3 entries (findings F1, E2, H1);
+part_route_4 placed and routed it first, verification_4 ran coverage and
+mutants on it, and rate_eco_1 rebuilt both levels: the partition signs
+off with less margin than 1.0 in setup, hold, IR and clock transition.
 
 Beside the passes, verification_3 adds two directed partition tests
 (``make mutant-tests``) that kill the top's mutant survivors 97 and 105.

@@ -20,17 +20,21 @@ of estimated figures (`doc/estimates.rst`) and the design review table
 
 ## Status
 
-Release 1.1 is in progress. Its RTL changes the partition for three review
-findings: a removed node returns to its free list when its operation enters
-the link stage, so an add at a full node store keeps its slot (F1); the own
-FIFO has 3 entries and grants 3 own credits, so one venue takes an own order
-every 4 cycles (E2); and a pop of a just-pushed node restores the chain's
-successor (H1). The benches gained full_store, one_bank and the top's
-own_rate; the hand-off gained SDCs with numeric port budgets and a UPF
-written from the final netlist. Both levels are being rebuilt and signed off
-on this RTL (rate_eco_1); until that run's figures are in, the table below
-gives release 1.0's layout figures, and its rate rows are this RTL's bench
-figures.
+Release 1.1 is in progress and not signed off. Its RTL changes the
+partition for three review findings: a removed node returns to its free
+list when its operation enters the link stage, so an add at a full node
+store keeps its slot (F1); the own FIFO has 3 entries and grants 3 own
+credits, so one venue takes an own order every 4 cycles (E2); and a pop of
+a just-pushed node restores the chain's successor (H1). The benches gained
+full_store, one_bank and the top's own_rate and full_store; the hand-off
+gained SDCs with numeric port budgets and a UPF written from the final
+netlist. rate_eco_1 (`runs/rate_eco_1.rst`) rebuilt both levels on this
+RTL: obr_part gives SIGNOFF PASS (28 checks) but with less margin than 1.0
+(setup +13.1 ps at SS, hold +8.3 ps at FF, IR 0.543%, clock transition
+59.9 ps), which stays open with its causes; the top was routed and its ECO
+done, and its sign-off, flat timing and the own checks had not reported on
+this build. Until a release run of 1.1, the table below gives release 1.0's
+layout figures, and its rate, coverage and mutant rows are this RTL's.
 
 Release 1.0 is commit 84d8963, tagged v1.0. `make signoff` of that commit,
 run from a clean checkout with an empty build folder on this machine
@@ -81,7 +85,7 @@ estimates (`doc/estimates.rst`).
 | partition cells | estimate 24,000 | 49,070 synthesized, 51,934 placed | release_2 |
 | top cells | estimate 12,000 | 22,041 synthesized, 30,005 placed at the top (partitions not counted) | release_2 |
 | line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | release_2 |
-| mutants caught | 85% of 30, 70% of 20 | obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 17 of 20; every survivor argued (verification_2); 97 and 105 killed by directed partition tests outside sign-off (verification_3) | release_2 |
+| mutants caught | 85% of 30, 70% of 20 | 1.1 RTL: obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 18 of 20, survivor 105 now caught by the top's full_store; survivors 14, 19, 25, 109 and the partition's 26 argued equivalent (verification_2, files unchanged); 98 needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 6fcd43c, dce2135, verification_4 |
 | scan chains | every chain flushes, rail on and off | the partition's 4 chains (6,964 flops), and the routed top's 36 chains with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition), 0 mismatches |  release_2 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of the release: 32,560 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed |  release_2 |
 
@@ -106,6 +110,8 @@ Closed by release_2 (`make signoff` of 84d8963 from a clean checkout):
 
 Open, or not run:
 
+- The hand-off SDCs and UPF checks ran on development databases only, not
+  on a final routed build.
 - `make signoff` at 84d8963 exits 1 with every step passing (its status
   check read the self-tests' FAIL lines). The fix, c2d507d, was tried on
   the release's status files, and its own-check loop ran again on the
@@ -114,11 +120,21 @@ Open, or not run:
   (`make -n`) of signoff-own writes status lines, since recipe lines that
   name `$(MAKE)` still run.
 
-- The top's mutant survivors 97 and 105 are killed by directed partition
-  tests (`make mutant-tests`, verification_3), which sign-off's bench does
-  not run, so sign-off still counts them as survivors. Survivors 14, 19 and
-  25 of the top and 25 of the partition rest on written proofs of
-  equivalence (verification_2), 109 likewise.
+- Release 1.1: the partition of rate_eco_1 keeps less margin than 1.0
+  (`part_margins` in `signoff/pending`): setup +13.1 ps at SS against
+  +22.8 (the queue-search hit behind a four-buffer tree; an ECO with a
+  25 ps setup margin changed nothing, and the fix we see is to form the hit
+  from a register), hold +8.3 ps at FF against +10.1 (into the L SRAM's
+  write data), IR 0.543% against 0.354% (a row start beside the L SRAM's
+  halo without a strap via) and clock transition 59.9 ps against 56.8. The
+  top's sign-off on rate_eco_1, flat timing with the new rst_n margin,
+  the own checks, `make handoff` on a final build, `--release` at both
+  levels and the tag v1.1 are not done.
+- The top's mutant survivor 98 changes behaviour only after 2^47 adds; it
+  is caught by a directed test with a deposit (`make mutant-tests`), which
+  sign-off's flat mutant netlist cannot run. Survivors 14, 19, 25 and 109
+  of the top and 26 of the partition rest on written proofs of equivalence
+  (verification_2), whose files are unchanged.
 - The rates of findings S6 and C6 (one_bank, above) and of H4 (a full store
   with every word in one bank, derived at 4.5 cycles an event), and the cell
   limits rows, each in `signoff/pending`. Six changes were worked through the
@@ -133,8 +149,11 @@ Open, or not run:
   2,697 and 49 of the partition's 242); the other windows were not run.
   lvs traces metal and vias to the cells' pins: the kit has no LVS deck, and
   no device was extracted.
-- Flat hold is met by 4.4 ps at FF at u_part_2's reset register, against
-  10.1 ps in sign-off's partition-level run; the margin left there is thin.
+- Flat hold is met by 4.4 ps at FF at u_part_2's reset register (release_2),
+  against 10.1 ps in sign-off's partition-level run. The top's ECO now
+  repairs the partitions' rst_n pins to 20 ps against the views, but on
+  rate_eco_1 they were already above that, so it added nothing; why flat
+  timing reads this path 5.7 ps worse has not been read at its path yet.
 - Sign-off's extraction serves SS, TT and FF with one set of RC rules, so the
   three SPEF files of each level in the hand-off are the same file.
 
@@ -160,7 +179,8 @@ The project needs the machine's `signoff` command, which is its sign-off
 | `make handoff` | the hand-off views under `build/handoff/` with a manifest: SDCs for each level, mode and corner with numeric port delays, each loaded in plain sta, and a UPF written from the final netlist and resolved on it |
 | `make top-final-image` | the routed top's layout pictures |
 | `make sram_model` | the test of the project's SRAM model |
-| `make mutant-tests` | two directed partition tests, run on the RTL and on copies with the top's mutant survivors 97 and 105, each of which must fail its test |
+| `make mutant-tests` | two directed partition tests, run on the RTL and on copies with two of the top's mutants (now 98 and 105), each of which must fail its test |
+| `python3 model/bank_model.py` | the node-store bank model: cycles per event of each bank-load pattern under each candidate change |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
 link to a cache folder.
