@@ -89,7 +89,15 @@ and routed them in six rounds (2,750, 105, 75, 3, 3, 0). The new margin at
 the partitions' rst_n pins found no pin under 20 ps against the views, so it
 added no cell there.
 
-The top's sign-off run on this layout was started at 14:38 UTC. Flat
+The top's sign-off run on this layout (``signoff run signoff/obr_top.toml
+-j 10``, started 14:38 UTC) failed one check by the time this record was
+written: electrical, with one pin over the slew limit in func and shift at
+SS, u_part_3/ev_data[37] at 321.5 ps against 320. Lock, size, structure,
+placement, design, crossings, equiv, parasitics, slack (42 items, timed on
+the partition views), corners, rtl, grid, bench, gatesim, clocks,
+constrained, exceptions, sdc, macros, coverage, power, lvs, ir, routing and
+mutants had passed; drc and the checks after it were still running. Both
+slew misses stand in signoff/pending; a second ECO round is the fix. Flat
 timing, the project's own checks, ``make handoff`` and the release bars
 (``--release``) were not run on this build in this session, so the flat
 hold at the partitions' reset registers has no new figure yet.
