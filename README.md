@@ -31,9 +31,10 @@ gained SDCs with numeric port budgets and a UPF written from the final
 netlist. rate_eco_1 (`runs/rate_eco_1.rst`) rebuilt both levels on this
 RTL: obr_part gives SIGNOFF PASS (28 checks) but with less margin than 1.0
 (setup +13.1 ps at SS, hold +8.3 ps at FF, IR 0.543%, clock transition
-59.9 ps), which stays open with its causes; the top was routed and its ECO
-done, and its sign-off, flat timing and the own checks had not reported on
-this build. Until a release run of 1.1, the table below gives release 1.0's
+59.9 ps), which stays open with its causes; the top's sign-off on it failed
+electrical on one pin (u_part_3/ev_data[37], 321.5 ps against 320 ps of
+slew) after one ECO round, with every other check that had reported
+passing, and flat timing and the own checks did not run on this build. Until a release run of 1.1, the table below gives release 1.0's
 layout figures, and its rate, coverage and mutant rows are this RTL's.
 
 Release 1.0 is commit 84d8963, tagged v1.0. `make signoff` of that commit,
@@ -127,7 +128,9 @@ Open, or not run:
   from a register), hold +8.3 ps at FF against +10.1 (into the L SRAM's
   write data), IR 0.543% against 0.354% (a row start beside the L SRAM's
   halo without a strap via) and clock transition 59.9 ps against 56.8. The
-  top's sign-off on rate_eco_1, flat timing with the new rst_n margin,
+  top of rate_eco_1 misses the slew limit at one partition input by 1.5 ps
+  (listed in pending; a second ECO round). Flat timing with the new rst_n
+  margin,
   the own checks, `make handoff` on a final build, `--release` at both
   levels and the tag v1.1 are not done.
 - The top's mutant survivor 98 changes behaviour only after 2^47 adds; it
