@@ -295,7 +295,6 @@ module obr_book
   logic [1:0][2:0] bank_count;
   logic [1:0][3:0] bank_held;
   logic [1:0][3:0][7:0] bank_held_addr;
-  logic [1:0][7:0] bank_search_addr;
   logic [1:0] bank_search_hit;
   logic [1:0][NODE_BITS-1:0] bank_search_data;
   node_t node_word;
@@ -329,7 +328,7 @@ module obr_book
       .count(bank_count[bank]),
       .held(bank_held[bank]),
       .held_addr(bank_held_addr[bank]),
-      .search_addr(bank_search_addr[bank]),
+      .search_issue_addr(node_read_issue_addr[bank]),
       .search_hit(bank_search_hit[bank]),
       .search_data(bank_search_data[bank])
     );
@@ -374,12 +373,10 @@ module obr_book
   // merged with its queue's newest match and registered, or filled into its
   // queue entry, in that cycle.
   node_read_e [1:0] node_read_role;
-  logic [1:0][7:0] node_read_addr;
   level_read_e level_read_role;
   logic [7:0] level_read_addr;
   level_t level_return;
 
-  assign bank_search_addr = node_read_addr;
   assign level_search_addr = level_read_addr;
 
   always_comb begin
@@ -703,7 +700,6 @@ module obr_book
   end
 
   always_ff @(posedge clk) begin
-    node_read_addr <= node_read_issue_addr;
     node_read_slot <= bank_open_slot;
     level_read_addr <= level_read_issue_addr;
   end

@@ -33,7 +33,9 @@ module obr_node_queue #(
   output logic [3:0] held,
   output logic [3:0][7:0] held_addr,
 
-  input  logic [7:0] search_addr,
+  // The address of the read issued in this cycle, searched when its data
+  // returns in the next one.
+  input  logic [7:0] search_issue_addr,
   output logic search_hit,
   output logic [WIDTH-1:0] search_data
 );
@@ -134,24 +136,62 @@ module obr_node_queue #(
   // SEARCH, NEWEST WORD FIRST
   // An open entry holds the word as it stood when it was read, which is the
   // newest one, so it is searched once its word has arrived.
+  // The read's address is compared with every entry's address in the cycle
+  // of issue, against the entries as they will stand in the return cycle,
+  // and the matches are registered: the return cycle starts from registers
+  // (search_match), not from an address compare. An entry opened in the
+  // issue cycle is unfilled in the return cycle, so only a push changes the
+  // address that is compared.
+  logic [3:0] next_valid;
+  logic [3:0] next_filled;
+  logic [3:0][7:0] next_addr;
+  logic [3:0] search_match;
   logic [3:0][1:0] age;
-  logic [3:0] match;
   logic [3:0] select;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
+      next_valid[index] = entry_valid[index];
+      next_filled[index] = entry_filled[index];
+      next_addr[index] = entry_addr[index];
+      if (fill_valid && fill_slot == 2'(index)) begin
+        next_filled[index] = 1'b1;
+      end
+      if (drain && read_ptr == 2'(index)) begin
+        next_valid[index] = 1'b0;
+      end
+      if (push_valid && push_slot == 2'(index)) begin
+        next_valid[index] = 1'b1;
+        next_filled[index] = 1'b1;
+        next_addr[index] = push_addr;
+      end
+      if (open_valid && open_slot == 2'(index)) begin
+        next_valid[index] = 1'b1;
+        next_filled[index] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      search_match[index] <= rst_n && next_valid[index] && next_filled[index]
+                             && next_addr[index] == search_issue_addr;
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
       age[index] = 2'(index) - read_ptr;
-      match[index] = entry_valid[index] && entry_filled[index] && entry_addr[index] == search_addr;
     end
     for (int index = 0; index < 4; index++) begin
-      select[index] = match[index];
+      select[index] = search_match[index];
       for (int other = 0; other < 4; other++) begin
-        if (match[other] && age[other] > age[index]) begin
+        if (search_match[other] && age[other] > age[index]) begin
           select[index] = 1'b0;
         end
       end
     end
-    search_hit = |match;
+    search_hit = |search_match;
     search_data = '0;
     for (int index = 0; index < 4; index++) begin
       search_data = search_data | ({WIDTH{select[index]}} & entry_data[index]);
