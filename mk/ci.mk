@@ -14,6 +14,7 @@ test:
 # FUNCTION
 ci-function:
 	$(MAKE) ci-model sram_model
+	$(MAKE) formal formal-selftest
 	$(MAKE) ci-part-function
 	$(MAKE) ci-top-function
 
