@@ -376,9 +376,9 @@ a bank, so the older closed entries always drain to make room.
 Reads search their queue when the data returns, and the newest matching entry
 that holds a word replaces the SRAM word. The address is compared in the cycle
 of issue, against the entries as they will stand at the return, and the four
-match bits are registered, so the return cycle starts from registers. Only a
-push changes an entry's address between the two cycles that the compare sees,
-because an entry opened in the issue cycle is still unfilled at the return. An open entry holds the word as it
+match bits are registered, so the return cycle starts from registers. An open
+also writes an entry's address, but that entry is still unfilled at the return
+and cannot match, so only a push's new address is compared. An open entry holds the word as it
 stood when it was read, which is the newest one until its commit. Only closed
 entries drain, oldest first.
 

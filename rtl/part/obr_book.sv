@@ -300,6 +300,8 @@ module obr_book
   node_t node_word;
   node_t [1:0] node_return;
 
+  logic [1:0][7:0] node_read_issue_addr;
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_queue
     obr_node_queue #(
       .WIDTH(NODE_BITS)
@@ -590,7 +592,6 @@ module obr_book
   logic [1:0][7:0] refill_addr;
   logic [1:0] refill_grant;
   node_read_e [1:0] node_read_issue;
-  logic [1:0][7:0] node_read_issue_addr;
   logic [1:0] lookup_node_grant;
 
   always_comb begin

@@ -139,9 +139,9 @@ module obr_node_queue #(
   // The read's address is compared with every entry's address in the cycle
   // of issue, against the entries as they will stand in the return cycle,
   // and the matches are registered: the return cycle starts from registers
-  // (search_match), not from an address compare. An entry opened in the
-  // issue cycle is unfilled in the return cycle, so only a push changes the
-  // address that is compared.
+  // (search_match), not from an address compare. An open also writes an
+  // entry's address, but that entry is unfilled at the return and cannot
+  // match, so only a push's new address is compared.
   logic [3:0] next_valid;
   logic [3:0] next_filled;
   logic [3:0][7:0] next_addr;
