@@ -649,3 +649,50 @@ from the bench and the bank model.
        (candidate F of the Bank load section changes layouts but not the
        bound).
      - model/bank_model.py (calibration against the 1.0 bench)
+
+Review of the registered queue search
+-------------------------------------
+
+The partition's worst setup path after the rate changes ran from a node
+queue's entry address through the read-return compare into the link stage's
+word (+13.1 ps at SS, rate_eco_1). The compare now runs in the issue cycle
+against the entries as they will stand at the return, and four match bits
+are registered. A fresh reading of the changed plan paragraph and the two
+changed files worked the cases below, cycle by cycle and in simulation of
+the old and the new book side by side (300,000 random cycles, every output
+equal), and gave two findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - Q1
+     - obr_book connected ``node_read_issue_addr`` to the queues ahead of
+       its declaration. slang without VCS compatibility and Icarus reject
+       the file, so the sign-off RTL reading and the four-state simulation
+       would stop; the flow's synthesis and Verilator accepted it.
+     - major
+     - The declaration moved ahead of the queues. The synthesized netlist is
+       the same as before the move but for source-line attributes.
+     - ``make fourstate``; sign-off's rtl check
+   * - Q2
+     - The plan said that only a push changes an entry's address between
+       issue and return. An open writes the address too.
+     - minor
+     - Reworded: the opened entry is unfilled at the return and cannot
+       match, so only a push's address is compared.
+     - ``make formal`` (the proof keeps open_addr free in a variant run)
+
+The cases that passed were an open and a push in one cycle, a drain of the
+oldest entry in the issue cycle, a fill and a close in the issue cycle, a
+read issued in the commit cycle, an entry reused between issue and return,
+a reset in the issue cycle and in the return cycle only, a read that skips
+the SRAM because its word is queued, and refill reads on both banks. The
+equivalence of the new queue with the old one is proved by ``make formal``
+(k-induction, every output and the entries' state after reset), which fails
+on copies without the push address or the drain term.
