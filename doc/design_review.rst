@@ -686,7 +686,8 @@ equal), and gave two findings.
      - minor
      - Reworded: the opened entry is unfilled at the return and cannot
        match, so only a push's address is compared.
-     - ``make formal`` (the proof keeps open_addr free in a variant run)
+     - ``make formal``, with open_addr tied to the read address as in the
+       book
 
 The cases that passed were an open and a push in one cycle, a drain of the
 oldest entry in the issue cycle, a fill and a close in the issue cycle, a
