@@ -31,7 +31,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.sum \
 	$(TOP_PART_ABSTRACT)/obr_part_slow.lib $(TOP_PART_ABSTRACT)/obr_part_fast.lib
 TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.sum flow/obr_top/scan_stitch.tcl
 TOP_CTS_INPUTS = $(TOP_BUILD)/place.sum flow/obr_top/cts_pre.tcl flow/obr_top/cts_post.tcl flow/obr_top/scan_hold.tcl flow/obr_top/port_registers.tcl \
-	flow/obr_top/clock_sinks.tcl
+	flow/obr_top/clock_sinks.tcl flow/obr_part/row_end_clocks.tcl
 TOP_ROUTE_INPUTS = $(TOP_BUILD)/cts.sum flow/obr_top/grt_pre.tcl flow/obr_top/legalizer.tcl \
 	flow/obr_top/scan_hold.tcl flow/obr_top/port_registers.tcl
 

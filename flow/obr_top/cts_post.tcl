@@ -111,6 +111,14 @@ utl::info FLW 920 "$moved distant sinks moved to nearer leaves."
 source $::env(TOP_HOOKS)/clock_sinks.tcl
 attach_stray_sinks 0
 
+# CLOCK BUFFERS AT ROW ENDS
+# The ECO moved twelve of the tree's buffers onto straps (the rule is in the
+# partition's ECO) and timed their new wires from placement: hold at merge 1
+# read +10.0 ps there and +2.9 ps in sign-off (rate_eco_1). The moves are
+# made here, ahead of repair, so that routing and extraction see them.
+source [file join $::env(TOP_HOOKS) .. obr_part row_end_clocks.tcl]
+move_row_end_clocks clkbuf_* CTS
+
 # TIMING REPAIR
 # Port budgets follow the built tree, so the SDC is read again before repair.
 set ::clock_tree_built 1
