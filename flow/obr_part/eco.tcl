@@ -52,6 +52,9 @@ if { [env_var_exists_and_non_empty ECO_ROW_END_CLOCKS] } {
   set row_end_clocks $::env(ECO_ROW_END_CLOCKS)
 }
 source [file join [file dirname [info script]] row_end_clocks.tcl]
+if { [env_var_exists_and_non_empty ECO_CENTRE_LEAVES] } {
+  centre_leaf_clocks $::env(ECO_CENTRE_LEAVES) ECO
+}
 move_row_end_clocks $row_end_clocks ECO
 
 # REPAIR

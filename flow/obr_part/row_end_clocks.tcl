@@ -46,3 +46,50 @@ proc move_row_end_clocks { pattern stage } {
     }
   }
 }
+
+# A leaf buffer whose registers lie mostly to one side drives its farthest
+# ones over a long wire. One such leaf of the bank queues, 17 um from the
+# centroid of its 20 registers and 46 um from the farthest, read 61.4 ps of
+# clock transition at TT against 60 (part_margin_1). A leaf more than
+# 12 um from the centroid of its sinks moves onto it, unless it clocks an
+# SRAM, whose pin is far from its origin.
+proc centre_leaf_clocks { pattern stage } {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu 12.0]
+  foreach inst [$block getInsts] {
+    if { ![string match $pattern [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set sink [$iterm getInst]
+      if { [[$sink getMaster] isBlock] } {
+        set macro 1
+      }
+      lassign [$sink getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    if { $macro || $sinks == 0 } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set centre_x [expr { $sum_x / $sinks }]
+    set centre_y [expr { $sum_y / $sinks }]
+    if { abs($centre_x - $x) + abs($centre_y - $y) <= $limit } {
+      continue
+    }
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+    puts [format "%s: %s moves %.1f um to the centre of its %d sinks" $stage [$inst getName] \
+      [ord::dbu_to_microns [expr { abs($centre_x - $x) + abs($centre_y - $y) }]] $sinks]
+  }
+}
