@@ -68,7 +68,8 @@ if { [env_var_exists_and_non_empty ECO_PRE_DESIGN_TCL] } {
 global_route -start_incremental
 # With global-route estimates the resizer stops on a net whose route it
 # cannot follow to every pin (RSZ-0074). Such a net is held as it is for
-# this ECO, and repair starts again, ten times at most.
+# this ECO, and repair starts again, forty times at most. A second round on
+# the partition held 10 such nets before it finished (part_margin_1).
 set design_log $::env(LOG_DIR)/5_4_eco_repair_design.log
 set held_nets {}
 for { set attempt 1 } { 1 } { incr attempt } {
@@ -80,7 +81,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
   set log [open $design_log]
   set text [read $log]
   close $log
-  if { $attempt == 10 || ![regexp {RSZ-0074\] .* and net '([^']+)'} $text -> name] } {
+  if { $attempt == 40 || ![regexp {RSZ-0074\] .* and net '([^']+)'} $text -> name] } {
     error "ECO: repair_design stopped: $message"
   }
   set net [$block findNet $name]
