@@ -107,7 +107,11 @@ PART_ECO_PARASITICS ?= $(CURDIR)/build/signoff/part_eco/parasitics
 # The ECO's estimate of a changed net read 1.7 ps more hold than sign-off's
 # extraction at the L SRAM's write data (+10 against +8.3 ps, rate_eco_1), so
 # hold is repaired to 14 ps. Setup is repaired to the flow's own 25 ps.
-PART_ECO_MARGINS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=14 ECO_SLEW_MARGIN=10 ECO_CENTRE_LEAVES=clkbuf_leaf_* ECO_SDC=$(CURDIR)/flow/constraints/obr_part_flow.sdc
+# Clock buffers move in a round whose clock timing the next round reads
+# extracted. The last round moves none (PART_ECO_CLOCKS=ECO_ROW_END_CLOCKS=none):
+# round 2 timed its moved leaves on their old wires (part_margin_1).
+PART_ECO_CLOCKS ?= ECO_CENTRE_LEAVES=clkbuf_leaf_*
+PART_ECO_MARGINS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=14 ECO_SLEW_MARGIN=10 $(PART_ECO_CLOCKS) ECO_SDC=$(CURDIR)/flow/constraints/obr_part_flow.sdc
 
 .PHONY: part-eco
 part-eco:

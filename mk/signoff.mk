@@ -23,11 +23,18 @@ signoff-verdict:
 	@cat $(SIGNOFF_STATUS)/*.txt
 	@! grep -qv '^PASS ' $(SIGNOFF_STATUS)/*.txt
 
+# The partition takes two ECO rounds, each against sign-off's extraction of
+# the layout before it, and only the first moves clock buffers. A single
+# round timed its hold buffers on global routes and its moved clock buffers
+# on their old wires: it ended at +13.4 ps of hold, and sign-off read
+# +3.4 ps (part_margin_1).
 signoff-part-views:
 	@rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j1 part-final
 	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/part_eco
 	$(MAKE) -j1 part-eco PART_ECO_PARASITICS=$(CURDIR)/build/signoff/part_eco/parasitics
+	$(SIGNOFF) run signoff/obr_part.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/part_eco
+	$(MAKE) -j1 part-eco PART_ECO_PARASITICS=$(CURDIR)/build/signoff/part_eco/parasitics PART_ECO_CLOCKS=ECO_ROW_END_CLOCKS=none
 	$(MAKE) -j1 part-abstract PART_ABSTRACT_SOURCE=6_final
 
 signoff-part: signoff-part-views
