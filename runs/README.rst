@@ -459,6 +459,26 @@ means the stage did not produce that figure.
      - --
      - 0 (partition drc)
      - 7,132 (partition cells)
+   * - part_margin_1
+     - 6f05c56 to c5bbc79 (flow commits), development build
+     - obr_part
+     - rebuilt from synthesis with the registered queue search, row-end straps and three ECO rounds; SIGNOFF PASS, 29 checks
+     - +29.2
+     - 0
+     - +14.0
+     - 0
+     - 0 (drc)
+     - 7,250 (cells)
+   * - verification_5
+     - 6f05c56, f6342fc
+     - obr_part
+     - formal equivalence of the registered search; mutant 29
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -544,3 +564,9 @@ off with less margin than 1.0 in setup, hold, IR and clock transition.
 
 Beside the passes, verification_3 adds two directed partition tests
 (``make mutant-tests``) that kill the top's mutant survivors 97 and 105.
+
+The tenth pass: the partition's margins. part_margin_1 registers the queue
+search's match bits in the issue cycle (verification_5 proves it
+equivalent), adds strap pairs at the row ends beside the SRAMs and takes the
+ECO through three rounds: setup, hold and clock transition are back above
+1.0's, static IR stays 0.01 points above.
