@@ -28,14 +28,22 @@ credits, so one venue takes an own order every 4 cycles (E2); and a pop of
 a just-pushed node restores the chain's successor (H1). The benches gained
 full_store, one_bank and the top's own_rate and full_store; the hand-off
 gained SDCs with numeric port budgets and a UPF written from the final
-netlist. rate_eco_1 (`runs/rate_eco_1.rst`) rebuilt both levels on this
-RTL: obr_part gives SIGNOFF PASS (28 checks) but with less margin than 1.0
-(setup +13.1 ps at SS, hold +8.3 ps at FF, IR 0.543%, clock transition
-59.9 ps), which stays open with its causes; the top's sign-off on it failed
-electrical on one pin (u_part_3/ev_data[37], 321.5 ps against 320 ps of
-slew) after one ECO round, with every other check that had reported
-passing, and flat timing and the own checks did not run on this build. Until a release run of 1.1, the table below gives release 1.0's
-layout figures, and its rate, coverage and mutant rows are this RTL's.
+netlist.
+
+rate_eco_1 (`runs/rate_eco_1.rst`) rebuilt both levels on that RTL, and
+the partition kept less margin than 1.0. part_margin_1
+(`runs/part_margin_1.rst`) fixed each loss at its path: the node queues'
+read-return search now starts from match bits registered in the issue
+cycle (6f05c56, proved equal to the old module by `make formal`), rows
+that end at an SRAM's halo get strap pairs of their own, and the ECO runs
+two rounds against sign-off's extraction, the last moving no clock buffer.
+On that development build obr_part gives SIGNOFF PASS (29 checks) with
+setup +29.2 ps at SS, hold +14.0 ps at FF and 52.5 ps of clock
+transition, all above 1.0's figures; its static IR, 0.364%, stays 0.01
+points above 1.0's and is listed in pending. The top is being rebuilt on
+these views. Until a release run of 1.1, the table below gives release
+1.0's layout figures, and its rate, coverage and mutant rows are this
+RTL's.
 
 Release 1.0 is commit 84d8963, tagged v1.0. `make signoff` of that commit,
 run from a clean checkout with an empty build folder on this machine
@@ -121,18 +129,17 @@ Open, or not run:
   (`make -n`) of signoff-own writes status lines, since recipe lines that
   name `$(MAKE)` still run.
 
-- Release 1.1: the partition of rate_eco_1 keeps less margin than 1.0
-  (`part_margins` in `signoff/pending`): setup +13.1 ps at SS against
-  +22.8 (the queue-search hit behind a four-buffer tree; an ECO with a
-  25 ps setup margin changed nothing, and the fix we see is to form the hit
-  from a register), hold +8.3 ps at FF against +10.1 (into the L SRAM's
-  write data), IR 0.543% against 0.354% (a row start beside the L SRAM's
-  halo without a strap via) and clock transition 59.9 ps against 56.8. The
-  top of rate_eco_1 misses the slew limit at one partition input by 1.5 ps
-  (listed in pending; a second ECO round). Flat timing with the new rst_n
-  margin,
-  the own checks, `make handoff` on a final build, `--release` at both
-  levels and the tag v1.1 are not done.
+- Release 1.1: obr_part signs off on part_margin_1 with 1.0's setup, hold
+  and clock transition kept, but its static IR (0.364% at two clock BUFx24
+  side by side) stays above 1.0's 0.354% (`part_margins` in
+  `signoff/pending`). The top's rebuild on these views, its sign-off, flat
+  timing, the own checks, `make handoff` on a final build, `--release` at
+  both levels, a full `make signoff` from a clean checkout (now with two
+  partition ECO rounds, a sequence that has not run end to end) and the tag
+  v1.1 are not done.
+- The partition's mutant survivor 29 (obr_node_queue.sv:157, in the
+  registered search's next-state view) is argued equivalent in the book
+  (verification_5); `make formal` fails on it at the module level.
 - The top's mutant survivor 98 changes behaviour only after 2^47 adds; it
   is caught by a directed test with a deposit (`make mutant-tests`), which
   sign-off's flat mutant netlist cannot run. Survivors 14, 19, 25 and 109
