@@ -61,8 +61,8 @@ has not run. The figures
 below come from release_2 unless a row names another run. What stays open
 is listed under "What is closed and what is open".
 
-RTL freeze is declared at bd8dfdf. Later commits change flows, constraints,
-benches, records and documents only. Figures below are from the commit and
+RTL freeze was declared at bd8dfdf and lifted for release 1.1's changes,
+each of whose RTL commits names its finding. Figures below are from the commit and
 run named, and `signoff/pending` lists every open item with its figure.
 Timing is at SS (0.63 V, 100 C) with 5% OCV, the 10% derate on the
 typical-only SRAM views and 33 ps of setup uncertainty; hold is at FF. Figures
@@ -94,7 +94,7 @@ estimates (`doc/estimates.rst`).
 | partition cells | estimate 24,000 | 49,070 synthesized, 51,934 placed | release_2 |
 | top cells | estimate 12,000 | 22,041 synthesized, 30,005 placed at the top (partitions not counted) | release_2 |
 | line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | release_2 |
-| mutants caught | 85% of 30, 70% of 20 | 1.1 RTL: obr_part 29 of 30 and 20 of 20; obr_top 27 of 30 and 18 of 20, survivor 105 now caught by the top's full_store; survivors 14, 19, 25, 109 and the partition's 26 argued equivalent (verification_2, files unchanged); 98 needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 6fcd43c, dce2135, verification_4 |
+| mutants caught | 85% of 30, 70% of 20 | 1.1 RTL with the registered search (part_margin_1): obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); on 6fcd43c the top: obr_top 27 of 30 and 18 of 20, survivor 105 now caught by the top's full_store; survivors 14, 19, 25 and 109 of the top argued equivalent (verification_2, files unchanged); 98 needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 5056ab1 (partition), dce2135 (top), verification_4, verification_5 |
 | scan chains | every chain flushes, rail on and off | the partition's 4 chains (6,964 flops), and the routed top's 36 chains with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition), 0 mismatches |  release_2 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of the release: 32,560 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed |  release_2 |
 
