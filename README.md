@@ -40,8 +40,12 @@ two rounds against sign-off's extraction, the last moving no clock buffer.
 On that development build obr_part gives SIGNOFF PASS (29 checks) with
 setup +29.2 ps at SS, hold +14.0 ps at FF and 52.5 ps of clock
 transition, all above 1.0's figures; its static IR, 0.364%, stays 0.01
-points above 1.0's and is listed in pending. The top is being rebuilt on
-these views. Until a release run of 1.1, the table below gives release
+points above 1.0's and is listed in pending. The top was rebuilt on the
+first round's views with its tree-stage clock moves (detailed routing
+11,858 to 0 in 8 rounds); its ECO, on the final views, added 183 slew
+buffers at the new 20% margin and 66 hold buffers and rerouted 617 nets,
+and was still routing after two pin-access retries (DRT-1231) when this
+was written, so the top has no 1.1 sign-off figures yet. Until a release run of 1.1, the table below gives release
 1.0's layout figures, and its rate, coverage and mutant rows are this
 RTL's.
 
@@ -98,7 +102,9 @@ estimates (`doc/estimates.rst`).
 | scan chains | every chain flushes, rail on and off | the partition's 4 chains (6,964 flops), and the routed top's 36 chains with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition), 0 mismatches |  release_2 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of the release: 32,560 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed |  release_2 |
 
-CI (`.ci/run`, which calls `make test`) passed on 84d8963 from a clean clone
+CI (`.ci/run`, which calls `make test`, now with `make formal` and its
+self-test) passed on 300380b from a clean clone with an empty HOME in 21
+minutes beside the top's ECO on this machine. It passed on 84d8963 from a clean clone
 with an empty HOME in 33 minutes, and on 02cebff in 16 minutes, run the same
 way on this machine.
 
