@@ -149,7 +149,7 @@ Open, or not run:
 - The top's mutant survivor 98 changes behaviour only after 2^47 adds; it
   is caught by a directed test with a deposit (`make mutant-tests`), which
   sign-off's flat mutant netlist cannot run. Survivors 14, 19, 25 and 109
-  of the top and 26 of the partition rest on written proofs of equivalence
+  of the top and 25 of the partition (26 in the 1.1 draw before the search change) rest on written proofs of equivalence
   (verification_2), whose files are unchanged.
 - The rates of findings S6 and C6 (one_bank, above) and of H4 (a full store
   with every word in one bank, derived at 4.5 cycles an event), and the cell
