@@ -105,3 +105,33 @@ What differs from ``make signoff``: the build's synthesis stamp was renewed
 by hand (above), and the ECO ran three rounds by hand with the settings of
 each commit. ``make signoff`` now runs two rounds, the first with the clock
 moves of round 2 and the second with none; that sequence has not run.
+
+Top on these views
+------------------
+
+The top was rebuilt from synthesis on the first round's views, with the
+tree stage now moving the clock buffers at row ends onto straps (11 moved
+in ``cts_post``, none in the ECO). Detailed routing ended its rounds at
+11,858, 1,783, 1,284, 37, 6, 4, 4 and 0 violations. The ECO then ran on the
+third round's views against sign-off's extraction: it read setup -12.4 ps
+and hold +0.4 ps before repair, inserted 183 slew buffers at the new 20%
+margin (56 at 10% in rate_eco_1), 66 hold buffers and 15 scan hold buffers,
+resized 9 cells and rerouted 617 nets. Its routing stopped twice on pins
+without access (DRT-1231, ``u_stage_2.stage_out[270]/SI`` and
+``u_return_1.stage_out[78]/SE``), and the third attempt ended its 20 rounds
+at 361 violations (152 metal spacing, 116 cut spacing, 57 shorts, mostly on
+M1, M2 and V5, spread over the die). The stage took the result on to the
+finishing stage, so this top layout is not clean. The cause has not been
+read further; the slew buffers tripled against rate_eco_1 are the first
+suspect.
+
+``signoff run signoff/obr_top.toml -j 12 --only
+parasitics,slack,electrical,clocks,corners --out build/signoff/top_check``
+on that layout: slack, corners and clocks pass; electrical fails only
+because nothing fails any more under the two slew rows that rate_eco_1 had
+put in pending, and those rows are removed. Setup is +6.7 ps at SS
+(``u_stage_3.stage_out[27]`` into ``u_part_5/cfg_wdata[27]``) and hold
++8.1 ps at FF (``u_part_0/upd_data[45]`` into ``u_return_1.stage_out[50]``),
+both under 1.0's +22.2 and +10.1 ps; clock transition 51.3 ps, port skew
+30.1 ps. Routing, drc and the other checks were not run on this top, and
+its 361 router violations rule it out as a release layout.
