@@ -41,11 +41,12 @@ On that development build obr_part gives SIGNOFF PASS (29 checks) with
 setup +29.2 ps at SS, hold +14.0 ps at FF and 52.5 ps of clock
 transition, all above 1.0's figures; its static IR, 0.364%, stays 0.01
 points above 1.0's and is listed in pending. The top was rebuilt on the
-first round's views with its tree-stage clock moves (detailed routing
-11,858 to 0 in 8 rounds); its ECO, on the final views, added 183 slew
-buffers at the new 20% margin and 66 hold buffers and rerouted 617 nets,
-and was still routing after two pin-access retries (DRT-1231) when this
-was written, so the top has no 1.1 sign-off figures yet. Until a release run of 1.1, the table below gives release
+first round's views with its tree-stage clock moves; its ECO on the final
+views added 183 slew buffers at the new 20% margin, and its routing ended
+at 361 violations after two pin-access retries (DRT-1231), so that top is
+not a release layout. A partial sign-off run on it (slack, electrical,
+clocks, corners) found no slew pin over the limit, setup +6.7 ps at SS and
+hold +8.1 ps at FF, below 1.0's top margins. Until a release run of 1.1, the table below gives release
 1.0's layout figures, and its rate, coverage and mutant rows are this
 RTL's.
 
@@ -138,11 +139,13 @@ Open, or not run:
 - Release 1.1: obr_part signs off on part_margin_1 with 1.0's setup, hold
   and clock transition kept, but its static IR (0.364% at two clock BUFx24
   side by side) stays above 1.0's 0.354% (`part_margins` in
-  `signoff/pending`). The top's rebuild on these views, its sign-off, flat
-  timing, the own checks, `make handoff` on a final build, `--release` at
-  both levels, a full `make signoff` from a clean checkout (now with two
-  partition ECO rounds, a sequence that has not run end to end) and the tag
-  v1.1 are not done.
+  `signoff/pending`). The top on those views is not closed: its ECO
+  routing left 361 violations, and its setup (+6.7 ps) and hold (+8.1 ps)
+  are below 1.0's. Its full sign-off, flat timing on a clean top, the own
+  checks, `make handoff` on a final build, `--release` at both levels, a
+  full `make signoff` from a clean checkout (now with two partition ECO
+  rounds, a sequence that has not run end to end) and the tag v1.1 are not
+  done.
 - The partition's mutant survivor 29 (obr_node_queue.sv:157, in the
   registered search's next-state view) is argued equivalent in the book
   (verification_5); `make formal` fails on it at the module level.
