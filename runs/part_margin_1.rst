@@ -135,3 +135,19 @@ put in pending, and those rows are removed. Setup is +6.7 ps at SS
 both under 1.0's +22.2 and +10.1 ps; clock transition 51.3 ps, port skew
 30.1 ps. Routing, drc and the other checks were not run on this top, and
 its 361 router violations rule it out as a release layout.
+
+Flat timing (``make flat-timing`` with the partial run's top netlist and
+extraction, and the partition's sign-off netlist and extraction) passes in
+func and shift at SS and FF, on this unclean top:
+
+============= ============================= =============================
+mode, corner  worst in the partitions       worst in the top
+============= ============================= =============================
+func SS setup +29.2 ps (u_own.match[3])     +9.3 ps (feed 0 entry_q[213])
+func FF hold  +14.0 ps (u_hash.stash_way)   +9.4 ps (merge 0 entry_q[63])
+shift FF hold +14.0 ps                      +9.4 ps
+============= ============================= =============================
+
+The partitions' flat hold now equals their own sign-off figure (+14.0 ps).
+1.0's flat worst, +4.4 ps at ``u_part_2``'s reset register, is no longer
+among the worst: the reset register path reads above 14 ps here.
