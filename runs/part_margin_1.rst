@@ -150,4 +150,5 @@ shift FF hold +14.0 ps                      +9.4 ps
 
 The partitions' flat hold now equals their own sign-off figure (+14.0 ps).
 1.0's flat worst, +4.4 ps at ``u_part_2``'s reset register, is no longer
-among the worst: the reset register path reads above 14 ps here.
+the worst: every partition hold path, the reset registers included,
+reads at least +14.0 ps here.
