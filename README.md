@@ -46,7 +46,10 @@ views added 183 slew buffers at the new 20% margin, and its routing ended
 at 361 violations after two pin-access retries (DRT-1231), so that top is
 not a release layout. A partial sign-off run on it (slack, electrical,
 clocks, corners) found no slew pin over the limit, setup +6.7 ps at SS and
-hold +8.1 ps at FF, below 1.0's top margins. Until a release run of 1.1, the table below gives release
+hold +8.1 ps at FF, below 1.0's top margins. Flat timing on that top passes in func and
+shift at SS and FF, with the partitions at +29.2 ps of setup and +14.0 ps
+of hold, equal to the partition alone (1.0's flat +4.4 ps at u_part_2's
+reset register is gone). Until a release run of 1.1, the table below gives release
 1.0's layout figures, and its rate, coverage and mutant rows are this
 RTL's.
 
