@@ -41,7 +41,7 @@ fi
 # error or a time-out fails.
 status=0
 (cd "$out/src" && timeout 1800 sby -f -d "$out/proof" "$proof/node_queue_equiv.sby") > "$out/sby.log" 2>&1 || status=$?
-grep -E '\] summary: |\] DONE ' "$out/sby.log" | sed 's/^SBY [0-9:]* \[[^]]*\] //' || true
+grep -E '\] summary: |\] DONE ' "$out/sby.log" | sed -E 's/^SBY +[0-9:]+ +\[[^]]*\] //' || true
 verdict=$(sed -n 's/.*\] DONE (\([A-Z]*\), rc=.*/\1/p' "$out/sby.log" | tail -1)
 if [ $status -eq 0 ] && [ "$verdict" = PASS ]; then
   echo "FORMAL PASS node_queue: search and queue outputs equal to the reference in every cycle after reset"
