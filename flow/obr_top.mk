@@ -102,11 +102,13 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done
 # the finishing stage runs again on the result. The setup margin is 25 ps:
 # with 10 ps the ECO's own estimate read +11.9 ps on the own-order entries,
 # and sign-off's extraction of its result -2.2 ps (signoff_top_6).
-# Design repair keeps 20% below the slew limits. The ECO's routing moved an
-# untouched 139 um net (u_part_3/ev_data[37]) from 283.6 to 321.5 ps, over
-# the 320 ps limit, where a 10% margin had left it alone (rate_eco_1).
+# Design repair keeps 15% below the slew limits. The ECO's routing moved an
+# untouched 139 um net (u_part_3/ev_data[37]) from 283.6 to 321.5 ps
+# (+13.4%), over the 320 ps limit, where a 10% margin had left it alone
+# (rate_eco_1). A 20% margin took 183 slew buffers against 56 at 10%, and
+# that ECO's routing ended at 361 violations (part_margin_1).
 TOP_ECO_PARASITICS ?= $(CURDIR)/build/signoff/top_eco/parasitics
-TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=20 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc \
+TOP_ECO_SETTINGS = ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=15 ECO_SDC=$(CURDIR)/flow/constraints/obr_top_flow.sdc \
 	ECO_PRE_DESIGN_TCL=$(CURDIR)/flow/obr_top/eco_pre_design.tcl ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/obr_top/eco_pre.tcl ECO_REPAIR_TIMING_ARGS='-skip_pin_swap -skip_gate_cloning' ECO_ESTIMATE=placement \
 	ECO_ROW_END_CLOCKS='clkbuf_*'
 

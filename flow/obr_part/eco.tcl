@@ -158,48 +158,136 @@ set_propagated_clock [all_clocks]
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 set route_log $::env(LOG_DIR)/5_4_eco_route.log
 file delete $route_log
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { tee -file $route_log -append \
-                      [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1] } message] } {
-    break
-  }
-  puts "ECO: detailed routing stopped: $message"
-  if { $attempt == 5 || ![file exists $route_log] } {
-    error "ECO: detailed routing stopped $attempt times: $message"
-  }
-  set log [open $route_log]
-  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does} [read $log]]]
-  close $log
-  if { [llength $pins] == 0 } {
-    error "ECO: detailed routing stopped, and its log names no pin without access: $message"
-  }
-  set margin [ord::microns_to_dbu 1.0]
-  set nets {}
-  foreach match $pins {
-    regexp {Pin (\S+) does} $match -> pin
-    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
-    if { $inst eq "NULL" } {
-      error "ECO: the router names $pin, which is on no cell"
+
+proc eco_route { block drc_report route_log } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    file delete $drc_report
+    if { ![catch { tee -file $route_log -append \
+                        [list detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1] } message] } {
+      break
     }
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if { [$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
-           || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin } {
-        continue
+    puts "ECO: detailed routing stopped: $message"
+    if { $attempt == 5 || ![file exists $route_log] } {
+      error "ECO: detailed routing stopped $attempt times: $message"
+    }
+    set log [open $route_log]
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin \S+ does} [read $log]]]
+    close $log
+    if { [llength $pins] == 0 } {
+      error "ECO: detailed routing stopped, and its log names no pin without access: $message"
+    }
+    set margin [ord::microns_to_dbu 1.0]
+    set nets {}
+    foreach match $pins {
+      regexp {Pin (\S+) does} $match -> pin
+      set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+      if { $inst eq "NULL" } {
+        error "ECO: the router names $pin, which is on no cell"
       }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+             || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin } {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+    foreach net [dict values $nets] {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: [llength $pins] pins without access, [dict size $nets] nets around them lost their wires"
+  }
+}
+
+# The signal and clock nets that the router's report names at its
+# violations: each source is a net, a cell's pin or a cell, with or without
+# the report's kind prefix. A line of the report that is neither a
+# violation's type, its sources, its comment nor its box stops the stage.
+proc eco_violation_nets { block drc_report } {
+  set nets {}
+  set unknown {}
+  set count 0
+  if { ![file exists $drc_report] } {
+    return [list 0 $nets]
+  }
+  set file [open $drc_report]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    set line [string trim $line]
+    if { $line eq "" || [string match "comment*" $line] || [string match "bbox*" $line] } {
+      continue
+    }
+    if { [string match "violation type:*" $line] } {
+      incr count
+      continue
+    }
+    if { ![regexp {^srcs:(.*)$} $line -> sources] } {
+      error "ECO: unread line in $drc_report: $line"
+    }
+    # The names keep the report's escapes (net:a\[3\]), which a Tcl list
+    # would drop, so the sources are split at white space.
+    foreach source [regexp -all -inline {\S+} $sources] {
+      set kind ""
+      regexp {^(net|inst|iterm|bterm|obs|blockage|pin):(.*)$} $source -> kind source
+      set found {}
+      foreach name [lsort -unique [list $source [string map {\\ ""} $source]]] {
+        set net [$block findNet $name]
+        if { $kind in {"" net} && $net ne "NULL" } {
+          lappend found $net
+        } elseif { $kind in {"" iterm pin} && [set iterm [$block findITerm $name]] ne "NULL" } {
+          lappend found [$iterm getNet]
+        } elseif { $kind in {"" inst} && [set inst [$block findInst $name]] ne "NULL" } {
+          foreach iterm [$inst getITerms] {
+            lappend found [$iterm getNet]
+          }
+        }
+      }
+      if { [llength $found] == 0 && $kind ni {obs blockage bterm} } {
+        dict set unknown $source 1
+      }
+      foreach net $found {
+        if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
           dict set nets [$net getName] $net
         }
       }
     }
   }
-  foreach net [dict values $nets] {
-    odb::dbWire_destroy [$net getWire]
+  if { [dict size $unknown] > 0 } {
+    puts "ECO: [dict size $unknown] sources of the violations name no net, pin or cell: [lrange [dict keys $unknown] 0 9]"
   }
-  puts "ECO: [llength $pins] pins without access, [dict size $nets] nets around them lost their wires"
+  return [list $count $nets]
+}
+
+eco_route $block $drc_report $route_log
+
+# CLEAN-UP
+# An ECO's routing can end its rounds with violations left: on the top,
+# 361 (metal and cut spacing and shorts on M1, M2 and V5) after 183 slew
+# buffers and two pin-access retries (part_margin_1). The nets named at the
+# violations then lose their wires and route again, three times at most;
+# what is left after that goes to sign-off, whose routing check reads it.
+for { set round 1 } { $round <= 3 } { incr round } {
+  lassign [eco_violation_nets $block $drc_report] count nets
+  puts "ECO: detailed routing left $count violations on [dict size $nets] signal and clock nets"
+  if { $count == 0 || [dict size $nets] == 0 } {
+    break
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: clean-up round $round, [dict size $nets] nets lost their wires"
+  eco_route $block $drc_report $route_log
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
