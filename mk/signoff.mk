@@ -42,8 +42,15 @@ signoff-part: signoff-part-views
 	  && echo "PASS signoff obr_part" > $(SIGNOFF_STATUS)/part.txt \
 	  || echo "FAIL signoff obr_part" > $(SIGNOFF_STATUS)/part.txt
 
+# The top takes two ECO rounds as well. After one round, sign-off read a
+# hold miss of 1.2 ps at an input port register, whose new hold buffer the
+# ECO had timed on placement estimates, and 351 ps of slew on an untouched
+# 147 um net into u_part_3, whose capacitance the new wires beside it had
+# raised from 30.3 to 39.4 fF (release_3).
 signoff-top-layout: signoff-part-views
 	$(MAKE) -j1 top-final
+	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/top_eco
+	$(MAKE) -j1 top-eco TOP_ECO_PARASITICS=$(CURDIR)/build/signoff/top_eco/parasitics
 	$(SIGNOFF) run signoff/obr_top.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/top_eco
 	$(MAKE) -j1 top-eco TOP_ECO_PARASITICS=$(CURDIR)/build/signoff/top_eco/parasitics
 
