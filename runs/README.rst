@@ -479,6 +479,16 @@ means the stage did not produce that figure.
      - --
      - --
      - --
+   * - release_3
+     - clean checkout of a922806, a second top ECO round by hand (d474524)
+     - both
+     - make signoff; obr_part SIGNOFF PASS (also --release and --record); the top's first sign-off failed one slew pin and one hold path after one ECO round, a second round followed
+     - +25.7 (partition)
+     - 0
+     - +14.0 (partition)
+     - 0 (top global routing)
+     - 0 (partition drc)
+     - 7,249 (partition cells)
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -570,3 +580,8 @@ search's match bits in the issue cycle (verification_5 proves it
 equivalent), adds strap pairs at the row ends beside the SRAMs and takes the
 ECO through three rounds: setup, hold and clock transition are back above
 1.0's, static IR stays 0.01 points above.
+
+The eleventh pass: release_3, ``make signoff`` of a922806 from a clean
+checkout on a new machine. The partition signed off in it with the
+sequence of two ECO rounds, and the top needed a second ECO round, which
+make signoff now runs (d474524).

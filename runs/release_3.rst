@@ -1,0 +1,164 @@
+Release 3: make signoff of a922806 from a clean checkout, and a second top ECO round
+===================================================================================
+
+``make signoff SIGNOFF_CORES=8`` ran on a fresh clone of a922806 with an
+empty build folder, on a new machine (every earlier build was lost with the
+old one), with the locked limits beside the clone so that the lock check
+compared them. It started at 00:32 UTC. No other work ran on the machine
+but CI (``.ci/run`` on a922806, 17.5 minutes, passed) and, after the
+partition's sign-off, the partition's ``--release`` run.
+
+The partition half passed as ``make signoff`` ran it. The top's first
+sign-off run found a hold miss and a slew miss after the top's single ECO
+round, and was stopped. A second top ECO round then ran by hand with the
+same target (``make top-eco`` against sign-off's extraction of the first
+round's result), and d474524 puts that second round into ``make signoff``.
+So this build equals ``make signoff`` of d474524 in its steps, but it was
+not made by one run of that target: the release of 1.1 is not made by it.
+
+Partition half
+--------------
+
+From the empty build folder to the partition's final views took 2 hours
+11 minutes (00:32 to 02:43 UTC): synthesis, floorplan and placement by
+00:44, the tree by 00:47, global routing by 00:56, detailed routing by 01:41
+(45 minutes at 6 threads, 19.7 GB), then two ECO rounds, each against
+sign-off's extraction of the layout before it, and the three views, each
+written in a session of its own.
+
+Detailed routing ended its rounds at 18,320, 2,658, 1,657, 38, 6, 6 and 0
+violations (DRT-0199, the count at the end of each round, as every record
+quotes them), the same counts as part_margin_1, which ran the same
+synthesis and placement inputs at the same thread count.
+
+================================= ===================== =====================
+ECO round                         1 (moves clocks)      2 (no clock moves)
+================================= ===================== =====================
+before repair, setup / hold       +29.1 / -1.0 ps       +18.7 / +1.3 ps
+clock buffers moved               13 (3 centred on      none
+                                  their sinks, 10
+                                  onto straps)
+slew repair                       15 buffers, 8 nets    none
+setup repair                      none                  3 cells resized (Vt)
+hold repair                       3 buffers             79 buffers
+nets without usable global routes none                  10, held
+nets rerouted                     294                   171
+detailed routing rounds           697, 33, 31, 0        348, 26, 13, 0
+after, on its own estimates       +25.1 / +11.3 ps      +25.1 / +11.4 ps
+================================= ===================== =====================
+
+The partition's sign-off run went beside the top's flow (02:43 to about
+03:00 UTC). Its verdict, from the make's log::
+
+  SIGNOFF PASS obr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/obr_part.toml --release -j 4 --out
+build/signoff/obr_part_release`` then ran on the same build (03:20 to
+03:38 UTC)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       27 of 27 items passed, 0 s
+  SIGNOFF PASS obr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==================== ============ ============= ==============================
+figure               1.0          part_margin_1 release_3
+==================== ============ ============= ==============================
+setup, func          +22.8 SS     +29.2 SS      +25.7 ps SS, +228.7 TT,
+                                                +302.8 FF
+hold, func           +10.1 FF     +14.0 FF      +14.0 ps FF, +22.4 TT,
+                                                +30.2 SS
+setup, shift SS      +4.604 ns    +4.617 ns     +4.617 ns
+static IR            0.354% (VSS) 0.364% (VDD)  0.367% VDD (2.57 mV),
+                                                0.321% VSS (2.25 mV)
+clock transition, TT 56.8 ps      52.5 ps       53.3 ps
+port skew            17.4 ps FF   10.7 ps FF    10.9 ps SS, 10.3 TT, 10.0 FF
+power                39.70 mW     39.80 mW      39.80 mW
+cells                49,070       49,708        49,708 synthesized,
+                     synthesized  synthesized   54,383 placed
+cell area            7,078.6 um2  7,250 um2     7,248.9 um2
+routed utilization   56.2%        56.9%         56.9%
+wire length          358,342 um   --            366,318 um
+routing              0            0             0 violations, 0 opens of
+                                                55,048 nets, 0 shorts
+drc                  0, 49        --            0 markers judged on 49 of
+                     windows                    242 windows
+==================== ============ ============= ==============================
+
+The worst setup path runs from H1's read data into ``u_hash.port_wdata``
+(``u_h1.u_macro/rd_out[84]`` to ``port_wdata[194]``); both hash SRAMs hang
+on one leaf. The worst hold path at FF ends at the N1 SRAM's write data
+(``u_book.g_bank_queue[1].u_queue.entry_data[99]`` to
+``u_n1.u_macro/wd_in[99]``). Setup, hold and clock transition keep 1.0's
+margins. Static IR does not: the worst VDD drop, 2.57 mV, lies at the same
+pair of clock buffers as in part_margin_1, ``clkbuf_5_9__f_clk_core`` and
+``clkbuf_leaf_321_clk_core`` side by side at (102.2, 23.2) um, 1.4 um from
+a VDD strap, so the strap rule for row ends does not reach them. The next
+four points are fifth-level clock buffers too. That row stays in pending.
+
+Top half
+--------
+
+The top's flow started when the partition's views were written and reached
+its final database in 78 minutes (02:43 to 04:01 UTC): synthesis by 02:44,
+placement by 02:51, the tree by 02:54, routing by 03:53. The tree stage
+moved 11 clock buffers at row ends onto straps and buffered 3 far sinks;
+scan hold took 1,670, 248, 88 and 31 scan inputs in four rounds. Global
+routing ended with no overflow on any layer (912,628 um). Detailed routing
+ended its rounds at 11,418, 1,634, 1,078, 36, 5 and 0 violations.
+
+ECO round 1 (04:03 to about 04:35 UTC) read sign-off's extraction of the
+routed top: setup -13.9 ps, hold -13.2 ps, setup TNS -18.2 ps. At the 15%
+slew margin it inserted 116 buffers on 120 nets (183 at 20% in
+part_margin_1), buffered 4 scan inputs, resized 6 cells, inserted 38 hold
+buffers on 34 endpoints, moved no clock buffer, and cleared the wires of
+411 nets. Detailed routing went through 4,490, 187, 162, 1 and 0
+violations, so the new clean-up step had nothing to do. On its placement
+estimates the result read setup -38.5 ps and hold -44.9 ps, which, as in
+release_2, overstate the long nets.
+
+The make's top sign-off run (from about 04:40 UTC) then read, before it was
+stopped at 04:50::
+
+  FAIL  electrical   11 of 13 items passed, 128 s
+          fail slew/func/SS: 1 pins over; worst u_part_3/ev_data[47] 0.3514 ns (at most 0.32)
+  FAIL  slack        40 of 42 items passed, 129 s
+          fail hold/func/FF: -0.001201 ns (at least 0), own_valid to u_own_steer.count_q[1]$_SDFF_PN0_/D; 1 of 11009 endpoints miss, by 0.001201 ns in all
+
+and passed lock, size, structure, placement, crossings, equiv, design,
+parasitics, corners, grid, bench and rtl. The slew miss is on
+``net15966``, 147 um from ``place15999`` (BUFx3) to u_part_3's pin. The ECO
+did not touch it: its driver, its two pins and its wire resistance
+(2,751.5 ohm) are the same before and after, but sign-off's extraction gives
+it 39.4 fF after the round against 30.3 fF before, from the new wires
+routed beside it. The hold miss is an input port path through a port hold
+buffer (``port_hold_124526``) whose nets the ECO estimated from placement.
+
+ECO round 2
+-----------
+
+``make top-eco TOP_ECO_PARASITICS=build/signoff/top_eco2_parasitics``
+(04:50 to 05:32 UTC), on a copy of the stopped run's extraction, which its
+parasitics check had passed: the ECO read setup +24.7 ps and hold -1.9 ps
+before repair, inserted 5 buffers on 9 slew misses (the net into u_part_3
+among them) and 2 hold buffers on 3 endpoints, moved no clock buffer, and
+cleared the wires of 27 nets. Detailed routing went through 289, 58, 49 and
+0 violations. On its placement estimates the result read setup -46.6 ps and
+hold -44.9 ps, again the estimates of the long nets.
+
+Top sign-off
+------------
+
+``signoff run signoff/obr_top.toml --release -j 6`` started on the result
+at 05:33 UTC, with a ``--record`` run beside it, and the own checks
+(``make -o signoff-top signoff-own``) from 05:41, once its extraction was
+written. At the time of writing the release run had passed lock, size,
+structure, placement, crossings, design, equiv, parasitics, electrical,
+slack, corners and rtl.
+
+Records
+-------
+
+``signoff run signoff/obr_part.toml --record -j 4`` on the partition
+(05:00 to 05:27 UTC): SIGNOFF PASS, 28 checks; runs/signoff.csv now holds
+its figures (setup 0.025663 ns, hold 0.013992 ns, power 39.7967 mW, cell
+area 7,248.86 um2).

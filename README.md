@@ -37,21 +37,20 @@ read-return search now starts from match bits registered in the issue
 cycle (6f05c56, proved equal to the old module by `make formal`), rows
 that end at an SRAM's halo get strap pairs of their own, and the ECO runs
 two rounds against sign-off's extraction, the last moving no clock buffer.
-On that development build obr_part gives SIGNOFF PASS (29 checks) with
-setup +29.2 ps at SS, hold +14.0 ps at FF and 52.5 ps of clock
-transition, all above 1.0's figures; its static IR, 0.364%, stays 0.01
-points above 1.0's and is listed in pending. The top was rebuilt on the
-first round's views with its tree-stage clock moves; its ECO on the final
-views added 183 slew buffers at the new 20% margin, and its routing ended
-at 361 violations after two pin-access retries (DRT-1231), so that top is
-not a release layout. A partial sign-off run on it (slack, electrical,
-clocks, corners) found no slew pin over the limit, setup +6.7 ps at SS and
-hold +8.1 ps at FF, below 1.0's top margins. Flat timing on that top passes in func and
-shift at SS and FF, with the partitions at +29.2 ps of setup and +14.0 ps
-of hold, equal to the partition alone (1.0's flat +4.4 ps at u_part_2's
-reset register is gone). Until a release run of 1.1, the table below gives release
-1.0's layout figures, and its rate, coverage and mutant rows are this
-RTL's.
+
+release_3 (`runs/release_3.rst`) is `make signoff` of a922806 from a clean
+checkout with an empty build folder. Its partition half gives SIGNOFF PASS
+(29 checks, and 29 with `--release` and the lock) with setup +25.7 ps at SS,
+hold +14.0 ps at FF and 53.3 ps of clock transition, all above 1.0's
+figures; its static IR, 0.367%, stays 0.013 points above 1.0's and is listed
+in pending. The top's routing and its ECO routing ended clean, but after its
+one ECO round sign-off read one pin 31 ps over the slew limit (an untouched
+147 um net whose neighbours' new wires added 9 fF) and a 1.2 ps hold miss at
+an input port register. A second ECO round ran by hand, and d474524 makes
+it part of `make signoff`. The top's sign-off of that result was running
+when this was written (see the record). Until a release run of 1.1, the
+table below gives release 1.0's layout figures, and its rate, coverage and
+mutant rows are this RTL's.
 
 Release 1.0 is commit 84d8963, tagged v1.0. `make signoff` of that commit,
 run from a clean checkout with an empty build folder on this machine
@@ -139,16 +138,14 @@ Open, or not run:
   (`make -n`) of signoff-own writes status lines, since recipe lines that
   name `$(MAKE)` still run.
 
-- Release 1.1: obr_part signs off on part_margin_1 with 1.0's setup, hold
-  and clock transition kept, but its static IR (0.364% at two clock BUFx24
-  side by side) stays above 1.0's 0.354% (`part_margins` in
-  `signoff/pending`). The top on those views is not closed: its ECO
-  routing left 361 violations, and its setup (+6.7 ps) and hold (+8.1 ps)
-  are below 1.0's. Its full sign-off, flat timing on a clean top, the own
-  checks, `make handoff` on a final build, `--release` at both levels, a
-  full `make signoff` from a clean checkout (now with two partition ECO
-  rounds, a sequence that has not run end to end) and the tag v1.1 are not
-  done.
+- Release 1.1: on release_3, obr_part signs off with 1.0's setup, hold and
+  clock transition kept, but its static IR (0.367% at two clock buffers
+  side by side, 1.4 um from a strap) stays above 1.0's 0.354%
+  (`part_margins` in `signoff/pending`). The top needed a second ECO round
+  after `make signoff` of a922806; the verdict on that top, the own checks
+  and `make handoff` on it are in the record. A single `make signoff` of
+  one commit that includes the second round (d474524 or later) from a
+  clean checkout, and the tag v1.1, have not run.
 - The partition's mutant survivor 29 (obr_node_queue.sv:157, in the
   registered search's next-state view) is argued equivalent in the book
   (verification_5); `make formal` fails on it at the module level.
