@@ -151,9 +151,35 @@ Top sign-off
 ``signoff run signoff/obr_top.toml --release -j 6`` started on the result
 at 05:33 UTC, with a ``--record`` run beside it, and the own checks
 (``make -o signoff-top signoff-own``) from 05:41, once its extraction was
-written. At the time of writing the release run had passed lock, size,
-structure, placement, crossings, design, equiv, parasitics, electrical,
-slack, corners and rtl.
+written. Slack and electrical now pass: the second round cleared both
+misses. The clocks check fails::
+
+  FAIL  clocks       11 of 16 items passed, 662 s
+          fail port_skew/func/SS/clk_core: 0.075088 ns (at most 0.05555), u_own_steer.count_q[1]$_SDFF_PN0_/CLK at 0.9965, mean 0.9214; 2 of 1204 port registers over
+          fail slew/func/TT: 74.022 ps (at most 60), u_own_steer.own_ready$_SDFF_PN0_/CLK; 1 of 4704 pins over
+          fail port_skew/func/TT/clk_core: 0.06752 ns (at most 0.05555), u_own_steer.count_q[1]$_SDFF_PN0_/CLK at 0.7557, mean 0.6882; 2 of 1204 port registers over
+          fail port_skew/func/FF/clk_core: 0.060695 ns (at most 0.05555), u_own_steer.count_q[1]$_SDFF_PN0_/CLK at 0.6124, mean 0.5517; 2 of 1204 port registers over
+
+The cause is in the tree stage, not in the ECO: the clock nets of these
+registers are the same before and after the second round. The port tree's
+leaf ``clkbuf_leaf_47_clk_core_ports`` (BUFx24 at 121.3, 141.2 um) clocks
+eight port registers of merge 0 and own steering at x = 96 to 98 um and
+three own-steering registers at x = 170 to 180 um, which the placer pulled
+east towards the partitions. The port tree has no leaf near them, so the
+rule that moves a register over 30 um from its leaf to a nearer one left
+them. The two count registers, over 60 um away, each got a far-sink buffer
+(BUFx4f), which put them 75 ps after the mean of the port registers at SS;
+``own_ready``, 49 um away, stayed on the leaf's long wire at 74 ps of
+clock transition. The same RTL's top in part_margin_1 read 30.1 ps of port
+skew, on a different placement. The fix belongs in the top's tree stage
+(a leaf of the port tree of their own, at the same depth, for port
+registers far from every leaf), and needs the top rebuilt from its tree.
+
+At the time of writing the release run had also passed lock, size,
+structure, placement, crossings, design, equiv, grid, bench, parasitics,
+corners, rtl, coverage, macros, power, constrained, exceptions, sdc,
+gatesim, lvs, routing and ir, and drc was still running. The own checks
+had passed phys-activity-part and phys-activity-top.
 
 Records
 -------

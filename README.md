@@ -47,8 +47,11 @@ in pending. The top's routing and its ECO routing ended clean, but after its
 one ECO round sign-off read one pin 31 ps over the slew limit (an untouched
 147 um net whose neighbours' new wires added 9 fF) and a 1.2 ps hold miss at
 an input port register. A second ECO round ran by hand, and d474524 makes
-it part of `make signoff`. The top's sign-off of that result was running
-when this was written (see the record). Until a release run of 1.1, the
+it part of `make signoff`; after it slack and electrical pass, but the
+clocks check fails: two own-steering port registers that the placer put
+50 to 60 um east of their port-tree leaf read 75 ps from the mean arrival
+(at most 55.6) and one reads 74 ps of clock transition (at most 60), so the
+top is not signed off on release_3. The fix belongs in the top's tree stage. Until a release run of 1.1, the
 table below gives release 1.0's layout figures, and its rate, coverage and
 mutant rows are this RTL's.
 
@@ -142,8 +145,9 @@ Open, or not run:
   clock transition kept, but its static IR (0.367% at two clock buffers
   side by side, 1.4 um from a strap) stays above 1.0's 0.354%
   (`part_margins` in `signoff/pending`). The top needed a second ECO round
-  after `make signoff` of a922806; the verdict on that top, the own checks
-  and `make handoff` on it are in the record. A single `make signoff` of
+  after `make signoff` of a922806, and then failed sign-off's clocks check
+  at three own-steering port registers far from their port-tree leaf
+  (release_3); the tree stage must give such registers a leaf of their own. A single `make signoff` of
   one commit that includes the second round (d474524 or later) from a
   clean checkout, and the tag v1.1, have not run.
 - The partition's mutant survivor 29 (obr_node_queue.sv:157, in the
