@@ -155,3 +155,102 @@ proc buffer_far_sinks { free_wires } {
   }
   utl::info FLW 947 "$added far clock sinks buffered."
 }
+
+# SPLIT LEAVES
+# A leaf's cluster can take in registers that the placer pulled far from
+# the rest, where no leaf of the tree stands: three own-steering port
+# registers 50 to 60 um east of their port-tree leaf read 75 ps after the
+# ports' mean arrival (two behind far-sink buffers) and 74 ps of clock
+# transition (release_3). Registers over the limit from their leaf, with no
+# nearer leaf of the tree, are grouped by distance, and each group gets a
+# copy of the leaf at its centre, driven from the leaf's own input, so that
+# they keep the tree's depth.
+proc split_far_leaves { limit_um } {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set last 0
+  foreach inst [$block getInsts] {
+    if { [regexp {^clkbuf_leaf_(\d+)_(.*)$} [$inst getName] -> number tree] } {
+      dict lappend leaves $tree $inst
+      set last [expr { max($last, $number) }]
+    }
+  }
+  set limit [ord::microns_to_dbu $limit_um]
+  set added 0
+  dict for {tree buffers} $leaves {
+    foreach leaf $buffers {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set far {}
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if { ![$iterm isInputSignal] || ![[$sink getMaster] isSequential] } {
+          continue
+        }
+        lassign [$sink getLocation] x y
+        set own [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
+        if { $own <= $limit } {
+          continue
+        }
+        set nearer 0
+        foreach other $buffers {
+          lassign [$other getLocation] other_x other_y
+          if { abs($x - $other_x) + abs($y - $other_y) < $own } {
+            set nearer 1
+            break
+          }
+        }
+        if { !$nearer } {
+          lappend far $iterm
+        }
+      }
+
+      # Groups of registers within the limit of the group's first
+      while { [llength $far] > 0 } {
+        lassign [[[lindex $far 0] getInst] getLocation] first_x first_y
+        set group {}
+        set rest {}
+        foreach iterm $far {
+          lassign [[$iterm getInst] getLocation] x y
+          if { abs($x - $first_x) + abs($y - $first_y) <= $limit } {
+            lappend group $iterm
+          } else {
+            lappend rest $iterm
+          }
+        }
+        set far $rest
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set centre_x [expr { $sum_x / [llength $group] }]
+        set centre_y [expr { $sum_y / [llength $group] }]
+
+        incr last
+        set name clkbuf_leaf_${last}_$tree
+        set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+        set net [odb::dbNet_create $block clknet_leaf_${last}_$tree]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $centre_x $centre_y
+        $buffer setPlacementStatus PLACED
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr added
+        utl::info FLW 948 [format "%s takes %d registers of %s, %.0f um away, at (%.1f, %.1f)." $name \
+          [llength $group] [$leaf getName] \
+          [ord::dbu_to_microns [expr { abs($centre_x - $leaf_x) + abs($centre_y - $leaf_y) }]] \
+          [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+      }
+    }
+  }
+  if { $added > 0 } {
+    global_connect
+  }
+  utl::info FLW 949 "$added leaves split off for distant registers."
+}

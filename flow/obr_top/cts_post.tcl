@@ -110,6 +110,7 @@ utl::info FLW 920 "$moved distant sinks moved to nearer leaves."
 
 source $::env(TOP_HOOKS)/clock_sinks.tcl
 attach_stray_sinks 0
+split_far_leaves 30
 
 # CLOCK BUFFERS AT ROW ENDS
 # The ECO moved twelve of the tree's buffers onto straps (the rule is in the
