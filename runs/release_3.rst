@@ -171,9 +171,32 @@ them. The two count registers, over 60 um away, each got a far-sink buffer
 (BUFx4f), which put them 75 ps after the mean of the port registers at SS;
 ``own_ready``, 49 um away, stayed on the leaf's long wire at 74 ps of
 clock transition. The same RTL's top in part_margin_1 read 30.1 ps of port
-skew, on a different placement. The fix belongs in the top's tree stage
-(a leaf of the port tree of their own, at the same depth, for port
-registers far from every leaf), and needs the top rebuilt from its tree.
+skew, on a different placement. The fix belongs in the top's tree stage,
+and needs the top rebuilt from its tree.
+
+48067d2 adds it: after the distant-sink move, registers still over 30 um
+from their leaf, with no nearer leaf of the tree, are grouped and each
+group gets a copy of its leaf at the group's centre, driven from the
+leaf's own input, so they keep the tree's depth. On release_3's placement
+the tree stage (``make top-cts`` in a second clone with copies of this
+build's partition and top folders) split 8 leaves, one of them in the port
+tree (``clkbuf_leaf_144_clk_core_ports``, 3 registers, 57 um from leaf 47),
+and buffered no far sink. The port registers' clock arrivals on the stage's
+own estimates (M5 clock wires, placement parasitics, SS), read by a probe
+script over the 1,204 port registers:
+
+======================================= ================ ================
+figure, tree stage, SS                  release_3        with 48067d2
+======================================= ================ ================
+latest port register from the mean      +40.6 ps         +15.0 ps
+                                        (count_q[1])     (own_ready)
+earliest from the mean                  -11.3 ps         -9.9 ps
+own_ready clock transition              44.2 ps          16.4 ps
+far-sink buffers                        3                0
+======================================= ================ ================
+
+Sign-off read the first two figures 34 ps worse on the routed top (+75 ps
+against +40.6), so these stage estimates only rank the change.
 
 At the time of writing the release run had also passed lock, size,
 structure, placement, crossings, design, equiv, grid, bench, parasitics,
