@@ -195,8 +195,9 @@ own_ready clock transition              44.2 ps          16.4 ps
 far-sink buffers                        3                0
 ======================================= ================ ================
 
-Sign-off read the first two figures 34 ps worse on the routed top (+75 ps
-against +40.6), so these stage estimates only rank the change.
+On the routed top sign-off read the latest port register 34.5 ps later
+than this estimate (+75.1 against +40.6 ps), so these stage figures only
+rank the change; the routed top with it has not been signed off.
 
 At the time of writing the release run had also passed lock, size,
 structure, placement, crossings, design, equiv, grid, bench, parasitics,
