@@ -6,9 +6,18 @@ specification's loads, and five of those inputs are estimates: the SRAMs'
 timing views, the partition's timing views as the top sees them, the SRAM
 power, the workload as the peak load, and the partition as one node in the
 top's IR solver. We list here each figure that rests on them and what it
-affects. The partition
-is signed off (signoff_part_4, signoff_part_5). The top is not
-(signoff_top_7), so its figures are open whatever their estimates.
+affects. The figures are those of release_3, the candidate build of
+release 1.1, unless another record is named.
+
+On release_3 the partition gives SIGNOFF PASS (29 checks, and again with
+``--release``). The top does not. Its first sign-off after one ECO round
+found one pin over the slew limit and one hold path below zero. After a
+second ECO round its sign-off failed the clocks check (two port registers
+more than 55.6 ps from the mean, the worst 75.1 ps at SS, and one clock pin
+at 74.0 ps of transition at TT against 60 ps) and the record check. The
+top's figures are therefore open whatever their estimates. Nor is release_3
+the release. Release 1.1 will come from one ``make signoff`` of one commit
+from a clean checkout, which has not run yet.
 
 SRAM timing views
 -----------------
@@ -19,8 +28,8 @@ derate the SRAM cells by 10% each way (0.90 early, 1.10 late) in both modes,
 and the project's own flat timing keeps that 10%. The derate is set on cell
 delays, so it scales the SRAMs' clock-to-data arcs. The setup and hold checks
 at the SRAM inputs are taken from the typical view without a derate. Read
-data arrives 218 ps after the clock in the typical view, which the derate
-makes 240 ps.
+data arrives 218 ps after the clock in the kit's typical view, which the
+derate makes 240 ps.
 
 .. list-table::
    :header-rows: 1
@@ -30,31 +39,35 @@ makes 240 ps.
      - value
      - record
    * - partition setup, func
-     - +22.7 ps (SS), +239.4 ps (TT), +279.6 ps (FF)
-     - signoff_part_4
+     - +25.7 ps (SS), +228.7 ps (TT), +302.8 ps (FF)
+     - release_3
    * - partition hold, func
-     - +3.5 ps (FF), +14.9 ps (TT), +35.3 ps (SS)
-     - signoff_part_4
+     - +14.0 ps (FF), +22.4 ps (TT), +30.2 ps (SS)
+     - release_3
    * - partition setup, shift
-     - +4.60 ns
-     - signoff_part_4
+     - +4.617 ns (SS)
+     - release_3
    * - hash compare path, SRAM data to register
      - starts 240 ps into the 1,078 ps left after uncertainty
      - the plan, Budgets
    * - the partition's Liberty views
      - written from the same database
-     - signoff_part_4
+     - release_3
    * - flat timing of both levels
-     - setup met (+22.7 ps at SS), hold met (+10.1 ps at FF)
-     - phys_7
+     - setup met (+25.7 ps at SS), hold met (+9.8 ps at FF)
+     - release_3
 
 These figures affect the partition's sign-off at SS and FF on every path
 that starts at an SRAM output or ends at an SRAM input, and through the views
 the top's timing. An SS or FF SRAM that moved more than 10% from typical
-would move them by the difference. The records give the partition's worst
-slack but not whether an SRAM path sets it. The first routed partition
-missed hold at four SRAM write-data pins (-8 ps in part_route_1), which are
-among the checks that the derate leaves at their typical values.
+would move them by the difference. In release_3 SRAM paths set the
+partition's worst slack. The worst setup path at SS and TT starts at H1's
+read data (``u_h1.u_macro/rd_out[84]``), and the worst hold path at FF ends
+at N1's write data (``u_n1.u_macro/wd_in[99]``, +14.0 ps). Write-data pins
+are among the checks that the derate leaves at their typical values. The
+first routed partition missed hold at four of them (-8 ps in signoff_part_1,
+on the layout of part_route_1), and that record stands as the earlier case
+of the same check.
 
 Partition timing views
 ----------------------
@@ -73,7 +86,10 @@ max_transition 320 on its inputs, so the top must deliver no slower edge.
 Before that, the views had been taken with the flow's BUFx2 driving cell and
 stated no limit: the top delivered up to 1,115 ps at u_part_5's
 configuration inputs, and flat timing missed by 130.6 ps on a path that the
-top met against the view (phys_5, signoff_part_5).
+top met against the view (phys_5, signoff_part_5). Those records describe
+the views before the change and are kept for that reason. release_3's views
+state the 320 ps limit on all 251 input pins and buses, and sign-off finds
+no pin of its top over the limit at any corner (worst 309.4 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -83,23 +99,26 @@ top met against the view (phys_5, signoff_part_5).
      - value
      - record
    * - top setup, func
-     - +12.4 ps (SS), +172.2 ps (TT), +249.0 ps (FF)
-     - signoff_top_7
+     - +17.7 ps (SS), +169.8 ps (TT), +245.3 ps (FF)
+     - release_3
    * - top hold, func
-     - +8.0 ps (FF), +17.8 ps (TT), +20.5 ps (SS)
-     - signoff_top_7
+     - +4.2 ps (FF), +17.2 ps (TT), +22.0 ps (SS)
+     - release_3
    * - flat setup, func SS
-     - +22.7 ps in the partitions, +30.6 ps in the top
-     - phys_7
+     - +25.7 ps in the partitions, +35.9 ps in the top
+     - release_3
    * - flat hold, FF
-     - +10.1 ps in the partitions, +13.6 ps in the top
-     - phys_7
+     - +14.0 ps in the partitions, +9.8 ps in the top
+     - release_3
 
 The project's clock check also takes each partition's clock insertion from
-the clock-tree arcs of its view (phys_scripts_1). Flat timing, which reads
-both levels' netlists and extractions instead of the views, now agrees with
-the views on the boundary paths: its worst setup is the partition's own
-path, as in the partition's sign-off.
+the clock-tree arcs of its view (phys_scripts_1). Flat timing reads both
+levels' netlists and extractions instead of the views. On release_3 it meets
+setup and hold in func and shift at SS and FF. Its worst setup is the
+partition's own path (``u_hash.port_wdata[194]``, +25.7 ps at SS, as in the
+partition's sign-off), and its worst hold in the top, +9.8 ps at FF, is
+above the +4.2 ps that the top's sign-off reads against the views on a
+partition output (``u_part_0/upd_data[48]`` into ``u_return_1``).
 
 SRAM power
 ----------
@@ -118,25 +137,29 @@ of SRAM power, and the top carries 56 mW in its eight copies.
      - value
      - record
    * - partition power at the workload
-     - 39.70 mW, 7.0 mW of it SRAM
-     - signoff_part_4
+     - 39.80 mW (sign-off), 39.56 mW (own script), each with 7.0 mW of
+       SRAM
+     - release_3
    * - partition static IR at the workload
-     - 0.354% (sign-off), 0.336% and 0.420% at 1.25 times (own script)
-     - signoff_part_4, phys_5
+     - 0.367% VDD and 0.321% VSS (sign-off); VDD 0.367%, and 0.459% at
+       1.25 times (own script)
+     - release_3
    * - top power at the workload
-     - 332.0 mW (sign-off), 329.6 mW (own script)
-     - signoff_top_6, phys_5, open
+     - 333.1 mW (sign-off), 331.2 mW (own script)
+     - release_3, open
    * - top static IR at the workload
-     - VDD_SW 1.90%, VDD 1.99%, VSS 1.89% (sign-off); VDD_SW 1.777%, VDD
-       1.994% (own script)
-     - signoff_top_7, phys_7, open
+     - VDD_SW 1.488%, VDD 1.227%, VSS 1.484% (sign-off); VDD_SW 1.416%,
+       VDD 1.128% (own script)
+     - release_3, open
    * - top IR study with 39.7 mW per partition
      - variants V0 to V3
      - top_ir_2
 
 These figures affect the IR verdict at both levels. The SRAM current is drawn
 at each macro instance, so the estimate moves both the total and the drop
-near the SRAM columns.
+near the SRAM columns. The study of top_ir_2 was not repeated. It solved grid
+variants on the floorplan of that time, and it stands as the reason for the
+grid that release_3 keeps (section Partition as one node in the top's IR).
 
 The workload as peak load
 -------------------------
@@ -157,16 +180,16 @@ can take and keeps every slot live.
      - record
    * - events per venue in the workload
      - one every 4.00 cycles at both levels
-     - signoff_part_4, signoff_top_6
+     - release_3
    * - own slots live
      - 8 in the partition, 64 in the top
-     - signoff_part_4, signoff_top_6
+     - release_3
    * - power window
-     - 1,823.7 to 7,147.9 ns (partition), 5,808.5 to 10,317.7 ns (top)
-     - signoff_part_4, signoff_top_6
+     - 1,821.5 to 7,147.9 ns (partition), 5,818.5 to 10,326.6 ns (top)
+     - release_3
    * - power and IR figures
      - as in the table above
-     - signoff_part_4, signoff_top_5, signoff_top_6, phys_5
+     - release_3
    * - the IR limits at the workload
      - 0.6% (partition), 1.8% (top)
      - the plan, Power
@@ -195,12 +218,12 @@ sets each partition's power on its instance.
      - value
      - record
    * - top static IR at the workload
-     - VDD_SW 1.90%, VDD 1.99%, VSS 1.89% against 1.8%
-     - signoff_top_7, open
+     - VDD_SW 1.488%, VDD 1.227%, VSS 1.484% against 1.8%
+     - release_3, open
    * - top static IR, own script
-     - VDD_SW 1.777% (2.221% at 1.25 times), VDD 1.994% (2.493%)
-     - phys_7, open
-   * - share of the drop in the partitions' M6 pins, present grid
+     - VDD_SW 1.416% (1.770% at 1.25 times), VDD 1.128% (1.410%)
+     - release_3, open
+   * - share of the drop in the partitions' M6 pins, M7 grid of release_3
      - VDD_SW 26% (2.65 mV), VDD 27% (2.33 mV), VSS 15% (1.50 mV) of the
        mean
      - top_ir_4
@@ -214,8 +237,24 @@ sets each partition's power on its instance.
      - 2.59%, 2.63%, 2.08%, against 3.08% for the grid before V1 and V2
      - top_ir_2
 
+The figures of top_ir_2 and top_ir_4 were not measured again on release_3,
+and they stand for these reasons:
+
+- top_ir_4 solved the M7 grid that release_3 keeps (its group G10), with
+  the partitions' loads only, before the M8 tracks were split by half
+  (top_ir_5). The split changes the other shares, so the percentages hold
+  for that grid only.
+- The drop with M7 and everything above it ideal rests only on the
+  partitions' M6 pins, which release_3's LEF keeps (0.288 um straps at a
+  5.4 um pitch), and on 39.7 mW a partition, against 39.8 mW in release_3.
+- The spread load and variants V1 to V3 were solved on the grid of that
+  time, before V1 and V2 were taken. They measure the model and those
+  grids, not release_3's.
+
 This model affects the top's IR verdict and the choice among its grid
 levers. The strap placement of variant V2 suits the single node more than it
-suits the chip (1.20% against 1.31% with the load spread). The present grid
-takes both V1 and V2, and the next change is wider partition M6 pins
-(0.288 to 0.544 um), which top_ir_3 predicts would halve the M6 share.
+suits the chip (1.20% against 1.31% with the load spread). release_3's grid
+takes both V1 and V2, with the strap groups of top_ir_4 and the M8 split of
+top_ir_5. Wider partition M6 pins (0.288 to 0.544 um) have not been tried.
+top_ir_3 predicted that they would halve the M6 share on the grid of that
+time.

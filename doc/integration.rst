@@ -11,8 +11,31 @@ interface note. Here we give what the chip needs around the block.
 Both levels are signed off in release 1.0 (commit 84d8963, tag v1.0): its
 ``make signoff`` from a clean checkout ended in SIGNOFF PASS at obr_part and
 at obr_top, and ``signoff run --release`` passed at both (record
-release_2). The hand-off views of this note come from that build
-(``make handoff``). Every top figure below is named with its record.
+release_2). The hand-off views so far come from that build
+(``make handoff``).
+
+The figures of this note come from release_3, the candidate build of
+release 1.1 (``make signoff`` of commit a922806 from a clean checkout, and a
+second top ECO round run by hand, which d474524 adds to ``make signoff``).
+On it the partition gives SIGNOFF PASS (29 checks, and again with
+``--release``). The top is not signed off. Its first sign-off after one ECO
+round found one pin over the slew limit and one hold path below zero. After
+the second round its sign-off with ``--release`` passed 28 checks and failed
+two:
+
+- clocks, with two clk_core port registers more than 55.6 ps from the mean
+  (the worst, ``u_own_steer.count_q[1]``, 75.1 ps at SS) and one clock pin
+  at 74.0 ps of transition at TT against 60 ps (``u_own_steer.own_ready``)
+- record, because the top's cell area (4,243.5 um2) lies more than 2% from
+  the recorded 4,097.1 um2.
+
+``make handoff`` on release_3 wrote the GDS and the twelve numeric SDCs,
+each loaded in plain sta, and then stopped at the UPF: repair had swapped
+one clamp (``g_venue[7].g_east.g_clamp[101]``) to AND2x2_ASAP7_75t_L, a cell
+that the power intent does not name. The clamps are now dont_touch from the
+floorplan on. release_3 is not the release. Release 1.1 will come from one ``make signoff`` of one commit from
+a clean checkout, which has not run yet. Every measured figure below is
+named with its record.
 
 Pin map
 -------
@@ -27,7 +50,8 @@ u_part_1 (x = 225 to 237 um). The flow spreads each edge's pins evenly over
 its span in the order of the table, alternating between two layers, and
 snaps each pin to the nearest track of its layer. The spans below are those
 of the spread on the 926 x 290 um die, so a pin may lie up to one track
-from them. Every pin is 0.4 um deep.
+from them. Every pin is 0.4 um deep. In the final layout of release_3 every
+pin is on the layer given and within 0.1 um of its span.
 
 .. list-table::
    :header-rows: 1
@@ -188,15 +212,15 @@ The west edge holds 717 pins in 59 um, a step of 82 nm, so neighbours on
 one layer are 165 nm apart. The north edge holds 159 pins in 11 um, a step
 of 69 nm and 138 nm on one layer. The north-row streams (0 and 2) sit at the
 top of the spine and the south-row streams (1 and 3) at its bottom, with the
-own-order and update ports between them. Routing and drc pass at these pins
-(signoff_top_6, signoff_top_7).
+own-order and update ports between them. These counts and steps are those
+of release_3's layout, where routing and drc pass at these pins.
 
 Partition
 ~~~~~~~~~
 
 Every signal pin of ``obr_part`` stands on its south edge on M5, 24 x 84 nm,
 at least 96 nm apart. The first and last 15 um of the edge hold no signal
-pin. The spans below are from the partition's LEF of signoff_part_4, in the
+pin. The spans below are from the partition's LEF of release_3, in the
 partition's own frame (x from its west edge). The north row of the top is
 placed R0 and the south row MX, so every pin edge faces the spine.
 
@@ -211,7 +235,7 @@ placed R0 and the south row MX, so every pin edge faces the spine.
    * - clk_core
      - in
      - 1
-     - x 109.6
+     - x 109.5
    * - ev_valid, ev_data
      - in
      - 1, 128
@@ -219,15 +243,15 @@ placed R0 and the south row MX, so every pin edge faces the spine.
    * - ev_credit
      - out
      - 1
-     - x 150.1
+     - x 149.1
    * - own_valid, own_data
      - in
      - 1, 64
-     - x 151.7 to 158.1
+     - x 151.7 to 157.9
    * - own_credit
      - out
      - 1
-     - x 156.6
+     - x 156.4
    * - upd_valid, upd_data
      - out
      - 1, 64
@@ -235,7 +259,7 @@ placed R0 and the south row MX, so every pin edge faces the spine.
    * - upd_credit
      - in
      - 1
-     - x 175.5
+     - x 173.0
    * - cfg_req, cfg_we, cfg_addr, cfg_wdata
      - in
      - 1, 1, 8, 32
@@ -243,23 +267,23 @@ placed R0 and the south row MX, so every pin edge faces the spine.
    * - cfg_ack, cfg_rdata
      - out
      - 1, 32
-     - x 186.0 to 194.0
+     - x 186.0 to 195.4
    * - rst_n
      - in
      - 1
-     - x 175.2
+     - x 160.9
    * - scan_en, scan_in
      - in
      - 1, 4
-     - x 15.1 to 185.9
+     - x 15.1 to 181.5
    * - scan_out
      - out
      - 4
-     - x 114.5 to 205.0
+     - x 105.3 to 205.0
 
 The supply pins are VDD and VSS straps on M6, 0.288 um wide, across the whole
-width (x 0.54 to 219.46 um), 21 of each net at a 5.4 um pitch. The top joins
-them from its M7 straps.
+width (x 0.54 to 219.46 um), 21 of each net at a 5.4 um pitch (release_3).
+The top joins them from its M7 straps.
 
 Port budgets
 ------------
@@ -273,9 +297,9 @@ set exactly those delays against it, with a BUFx2 as the driver of every
 input and 10 fF on every output. The chip must therefore clock the registers
 that drive and receive these ports at the same time as that mean arrival, not
 at the clk_core pin. The mean arrival at the top's
-clk_core port registers is 0.879 ns after the pin at SS, 0.657 ns at TT and
-0.527 ns at FF, and at its clk_apb port registers 0.179, 0.125 and 0.096 ns
-(release_2).
+clk_core port registers is 0.921 ns after the pin at SS, 0.688 ns at TT and
+0.552 ns at FF, and at its clk_apb port registers 0.172, 0.122 and 0.095 ns
+(release_3).
 
 .. list-table::
    :header-rows: 1
@@ -344,16 +368,19 @@ of its boundary half the period, since every partition port is registered at
 its pin.
 
 Sign-off requires every port register to lie within 5% of the period
-(55.6 ps) of the mean at every corner. The partition meets it (16.5 ps at SS,
-signoff_part_4). The top meets it as well, with 20.1 ps at SS, 18.6 ps at TT
-and 22.5 ps at FF (release_2). The input ports' hold is met, and the
-worst hold of the whole top is +10.1 ps at FF (release_2).
+(55.6 ps) of the mean at every corner. The partition meets it (10.9 ps at SS,
+release_3). The top does not meet it in release_3. Two of its 1,204 clk_core
+port registers lie outside, the worst (``u_own_steer.count_q[1]``) 75.1 ps from
+the mean at SS, 67.5 ps at TT and 60.7 ps at FF. Its clk_apb port registers
+lie within 5 ps of their mean. The input ports' hold is met, and the worst
+hold of the whole top is +4.2 ps at FF, on a partition output
+(``u_part_0/upd_data[48]``) into the return stage (release_3).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The mode SDCs in flow/constraints take their reference from sign-off's
-helper, which the chip does not have. ``make handoff`` therefore writes one
+The mode SDCs in flow/constraints take their reference from a Tcl file of
+the sign-off tool's installation, which the chip does not have. ``make handoff`` therefore writes one
 SDC for each level, mode and corner (``sdc/obr_top_func_slow.sdc`` and so on,
 twelve in all), in which every reference is a number measured on the final
 layout with the SPEF of that corner, counted from the ideal clock edge. The
@@ -385,15 +412,16 @@ Clocks and resets
      - use and measured latency
    * - clk_core
      - 1.111 ns
-     - everything but the APB slave. Top registers 0.884 to 1.010 ns after
-       the pin at SS and 0.512 to 0.611 ns at FF (release_2).
-       Partition registers 0.255 to 0.296 ns after its pin at SS and 0.152
-       to 0.192 ns at FF (phys_5).
+     - everything but the APB slave. Top registers 0.939 to 1.061 ns after
+       the pin at SS and 0.549 to 0.653 ns at FF. Partition registers 0.251
+       to 0.332 ns after its pin at SS and 0.153 to 0.225 ns at FF
+       (release_3). The worst clock transition of the top is 74.0 ps at TT,
+       over the limit of 60 ps, at ``u_own_steer.own_ready`` (release_3).
    * - clk_apb
      - 10 ns
      - APB slave and its side of the crossing, asynchronous to clk_core.
-       6 ps of skew at SS (release_2). The worst clock transition of the top
-       is 34.8 ps at TT, within 60 ps (release_2).
+       Registers 0.180 to 0.190 ns after the pin at SS, so 10 ps of skew
+       (release_3).
    * - shift
      - 10 ns
      - both clocks, with scan_en = 1 and test_mode = 1
@@ -509,7 +537,7 @@ beside its pin, whose other input is the inverted ``iso_east_q``. That
 register resets to 1, so the clamps are closed from reset until the
 sequencer reaches RELEASE. The venue field of upd_data (bits 2:0) is not
 used by the top, so synthesis removed those 12 clamps and the pins are left
-open, which leaves 404 clamps.
+open, which leaves 404 clamps in the final netlist of release_3.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +604,7 @@ the clk_apb chain may shift from one source, since no chain crosses a clock.
      - clock
    * - 4v to 4v+3
      - the four chains of u_part_v
-     - 1,741 each
+     - 1,760, 1,760, 1,760 and 1,758
      - clk_core through the partition's clock gate
    * - 32 to 34
      - the top's clk_core flops, west to east
@@ -587,10 +615,9 @@ the clk_apb chain may shift from one source, since no chain crosses a clock.
      - 81
      - clk_apb
 
-Chain lengths are those of the partition's routed layout (phys_3) and of
-the top's routed layout after its ECO (phys_5). A full
-load takes 1,741 shift cycles, or 17.4 us at 100 MHz. No chain crosses a
-partition, a power domain or a clock.
+Chain lengths are those of the placed netlists of release_3, on which its
+scan shift simulation ran. A full load takes 1,760 shift cycles, or 17.6 us
+at 100 MHz. No chain crosses a partition, a power domain or a clock.
 
 Every flop of the partition is in its chains (its SCAN_EXCLUDE is empty). In
 the top, SCAN_EXCLUDE keeps these out of the chains, so that shift and capture
@@ -609,7 +636,8 @@ never switch a clamp, a clock enable or a reset hold:
 
 The reset synchronizers and the five regional reset copies are cleared
 asynchronously, have no scan twin, and stay plain as well, which makes 112
-plain registers in the top. Shifting therefore changes neither VENUE_EN nor a
+plain registers in the top (4,704 registers, 4,592 of them on the chains,
+in release_3). Shifting therefore changes neither VENUE_EN nor a
 partition's rst_n pin. The taps' live registers are in the chains, and they
 only qualify handshakes.
 
@@ -621,8 +649,11 @@ low, those chains read 0 and no clock edge reaches the switched partitions.
 In capture (scan_en = 0) a partition is clocked only if its venue clock
 enable, and for venues 4 to 7 the group's, was on when test_mode rose.
 
-The scan shift simulation flushed every chain of both routed levels with
-VDD_SW on and with it off (phys_5).
+In release_3 the scan shift simulation flushed every chain of both levels
+with VDD_SW on and with it off, in 14,332 shift cycles each, and with the
+rail off no clock edge reached u_part_4 to u_part_7. It ran on the placed
+netlists, so the chains of the routed netlists were not flushed in
+release_3.
 
 Bumps and power grid
 --------------------
@@ -653,7 +684,8 @@ where it is VDD.
 
 Each bump feeds its net at three or six points on the M9 fingers under its
 pad, as flow/obr_top/bumps.toml lists them. That map is generated by
-flow/obr_top/bumps.py from the die size. The IR figures count the drop from
+flow/obr_top/bumps.py from the die size, and the counts above are those of
+release_3's map. The IR figures count the drop from
 these feed points, so whatever the bumps, the package and the board drop comes
 on top of them.
 
@@ -689,7 +721,8 @@ on top of them.
      -
 
 The V7 and V8 arrays fill every crossing. The partitions' VDD pins of
-u_part_4 to u_part_7 join VDD_SW, the others VDD.
+u_part_4 to u_part_7 join VDD_SW, the others VDD. The widths and pitches in
+the table are those of release_3's final layout.
 
 IR drop
 -------
@@ -712,21 +745,25 @@ Percentages are of 0.7 V.
    * - obr_part
      - 0.75%
      - 0.6%
-     - 0.354% (VSS, 2.48 mV) by sign-off. Own script VDD 0.336%, 0.420% at
+     - 0.367% (VDD, 2.57 mV) by sign-off. Own script VDD 0.367%, 0.459% at
        1.25 times
-     - release_2, met
+     - release_3, met
    * - obr_top
      - 2.25%
      - 1.8%
-     - VDD_SW 1.485%, VDD 1.224%, VSS 1.481% by sign-off. Own script
-       VDD_SW 1.411% (1.763% at 1.25 times), VDD 1.123% (1.404%)
-     - release_2, met
+     - VDD_SW 1.488%, VDD 1.227%, VSS 1.484% by sign-off. Own script
+       VDD_SW 1.416% (1.770% at 1.25 times), VDD 1.128% (1.410%)
+     - release_3, met
 
 The top's figure rests on a model that draws each partition's current at one
 node on its M6 pins (top_ir_2). The present grid puts VSS and each
 partition's own supply beside the partition's centre line, where that node
-lies, and was checked with the kit's DRC deck die-wide on M6 to M9 before a
-routed layout used it (top_ir_4). The worst VDD point is a clock buffer of
-the spine in the boundary channel's rows above the spine (signoff_top_7).
+lies. Its M7 straps were checked with the kit's DRC deck die-wide on M6 to
+M9 before a routed layout used them (top_ir_4), and sign-off's drc passes
+on release_3 (540 of the die's 2,697 windows). In release_3 each rail is
+worst at a partition's node, VDD_SW at u_part_7, VDD at u_part_2 and VSS at
+u_part_5. The worst VDD point of signoff_top_7, a clock buffer in the
+boundary channel's rows above the spine, stood in rows that the floorplan
+no longer has.
 The assumptions behind these figures are listed in the note of estimated
 figures.

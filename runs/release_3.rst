@@ -53,8 +53,8 @@ The partition's sign-off run went beside the top's flow (02:43 to about
   SIGNOFF PASS obr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``signoff run signoff/obr_part.toml --release -j 4 --out
-build/signoff/obr_part_release`` then ran on the same build (03:20 to
-03:38 UTC)::
+build/signoff/obr_part_release`` then ran on the same build (03:03 to
+03:27 UTC)::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  record       27 of 27 items passed, 0 s
@@ -199,11 +199,132 @@ On the routed top sign-off read the latest port register 34.5 ps later
 than this estimate (+75.1 against +40.6 ps), so these stage figures only
 rank the change; the routed top with it has not been signed off.
 
-At the time of writing the release run had also passed lock, size,
-structure, placement, crossings, design, equiv, grid, bench, parasitics,
-corners, rtl, coverage, macros, power, constrained, exceptions, sdc,
-gatesim, lvs, routing and ir, and drc was still running. The own checks
-had passed phys-activity-part and phys-activity-top.
+Its verdict, from its log and report.json::
+
+  PASS  drc          3 of 3 items passed, 4765 s
+  FAIL  record       23 of 24 items passed, 0 s
+          fail cell_area_um2: 4243.5, recorded as 4097.1 (within 81.9)
+  SIGNOFF FAIL obr_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compares with runs/signoff.csv, whose top rows are still
+release_2's: the top's cells grew by 146 um2 (3.6%) with the ECO's 121
+slew, 40 hold and 4 scan-hold buffers. The ``--record`` run beside it
+(``--out build/signoff/obr_top_record``) also failed clocks; it rewrote the
+top's rows in the clone's runs/signoff.csv, and those rows were not taken
+into the repository, since the top is not signed off.
+
+================================ ============================== ==============================
+figure                           release_2 (1.0)                release_3
+================================ ============================== ==============================
+setup, func                      +22.2 SS, +167.6 TT, +242.7 FF +17.7 ps SS (feed3_data[107]
+                                                                into feed steering 3), +169.8
+                                                                TT, +245.3 FF
+hold, func                       +10.1 FF, +22.7 TT, +39.4 SS   +4.2 ps FF (u_part_0/upd_data
+                                                                [48] into u_return_1), +17.2
+                                                                TT, +22.0 SS
+setup, shift SS                  +3.162 ns                      +3.284 ns
+port skew, clk_core              20.1 SS, 18.6 TT, 22.5 FF      75.1 SS, 67.5 TT, 60.7 FF
+                                                                (fail, limit 55.6)
+clock transition, TT             34.8 ps                        74.0 ps (fail, limit 60)
+slew                             worst 313.5 ps SS              worst 309.4 ps SS, 0 over
+static IR                        VDD_SW 1.485%, VDD 1.224%,     VDD_SW 1.488%, VDD 1.227%,
+                                 VSS 1.481%                     VSS 1.484%
+routing                          0 opens of 31,508 nets         0 opens of 33,066 nets, 0
+                                                                shorts, 0 rule violations
+drc                              0 markers judged               0 markers judged
+power                            332.28 mW                      333.07 mW
+cells                            22,041 synth., 30,005 placed   22,041 synth., 31,563 placed
+cell area                        4,097.1 um2                    4,243.5 um2
+mutants                          90% all, 85% control           93.3% all (28 of 30), 90%
+                                                                control (18 of 20); survivors
+                                                                14, 25, 98, 109
+================================ ============================== ==============================
+
+The top's hold margin at FF, +4.2 ps on a path from a partition output,
+is under 1.0's +10.1 ps; flat timing reads the top's worst hold at +9.8 ps
+on another path, so the partition's views are the more pessimistic on that
+path. It has not been read further.
+
+Own checks
+----------
+
+The own checks ran on this build from 05:41 UTC
+(``make -o signoff-top signoff-own``, status folder build/signoff/status),
+on the top after its second ECO round. phys, from its log::
+
+  PASS utilization 54.30% cells, taps and macros over the core (37.97% of the core less macros), within 53.5% to 54.5%
+  PASS slvt partition 5.69% of 54383 cells (4.78% of cell area), at most 32%
+  PASS slvt top 0.00% of 31563 cells (0.00% of cell area), at most 32%
+  PASS slvt chip 5.30% of 466627 cells (4.46% of cell area), at most 32%
+  PASS clock slow clk_core: register latency 0.251 to 0.332 ns, skew 0.082 ns (no budget in the specification)
+  PASS clock slow clk_core: register latency 0.939 to 1.061 ns, skew 0.122 ns (no budget in the specification)
+  PASS ir VDD 0.367% (2.6 mV) at the workload, 0.459% at 1.25 times, within the budget of 0.75%
+  PASS ir VDD 1.128% (7.9 mV) at the workload, 1.410% at 1.25 times, within the budget of 2.25%
+  PASS ir VDD_SW 1.416% (9.9 mV) at the workload, 1.770% at 1.25 times, within the budget of 2.25%
+  PASS flat func slow: WNS 0.0 ps, TNS 0.0 ps, worst hold 37.5 ps, hold TNS 0.0 ps
+  PASS flat func fast: WNS 0.0 ps, TNS 0.0 ps, worst hold 9.8 ps, hold TNS 0.0 ps
+  PASS flat shift slow: WNS 0.0 ps, TNS 0.0 ps, worst hold 37.5 ps, hold TNS 0.0 ps
+  PASS flat shift fast: WNS 0.0 ps, TNS 0.0 ps, worst hold 9.8 ps, hold TNS 0.0 ps
+
+(The first clock line of each corner is the partition, the second the
+top's registers.) Flat timing, worst endpoints (build/phys/flat/func.*.log):
+
+========== ============================================ ===========================================
+corner     partitions                                   top
+========== ============================================ ===========================================
+SS setup   +25.7 ps, u_part_7/u_hash.port_wdata[194]    +35.9 ps, u_apb_core.west_rdata_q[20]
+SS hold    +37.5 ps, u_part_1/u_hash.new_way[23] (SI)   +57.0 ps, u_apb_reset_sync.rst_out_n
+FF hold    +14.0 ps, u_n1.u_macro/wd_in[99] (u_part_1)  +9.8 ps, u_merge_1.g_venue[0].entry_q[35]
+========== ============================================ ===========================================
+
+Flat timing reads the partitions exactly as the partition's own sign-off
+does (+25.7 ps setup, +14.0 ps hold). 1.0's flat hold of +4.4 ps at
+u_part_2's reset register, 5.7 ps under the partition alone, is gone: the
+worst partition endpoint flat is the partition's own worst hold path. The top's flat hold,
++9.8 ps at merge 1, is the top's own path.
+
+The other own checks passed: scan-sim flushed the partition's 4 chains
+(1,760, 1,760, 1,760 and 1,758 flops, 7,038 in all) and the top's 36
+chains (4,592 top flops and 7,038 in each partition) with 0 mismatches,
+with VDD_SW on (PWR_STATUS 00000f2b) and off (00000050). Its netlists are
+those of the placed databases (3_place.odb), where the chains are
+stitched; the routed chains were not simulated. fourstate passed at both
+levels on the RTL. netsim, on the final netlists: 32,856 always-on
+registers, 16 clock gate pins, 205 output bits and 404 clamps known in each
+of 2,215 cycles (1,211 with the clamps on), no buffer between a switched
+output and its clamp, and after power-up all 28,152 registers of u_part_4
+to u_part_7 known after their first clock edges. The four self-tests
+passed. own.txt::
+
+  PASS phys-activity-part
+  PASS phys-activity-top
+  PASS phys
+  PASS scan-sim
+  PASS fourstate
+  PASS netsim
+  PASS phys-selftest
+  PASS scan-sim-selftest
+  PASS fourstate-selftest
+  PASS netsim-selftest
+
+Hand-off
+--------
+
+``make handoff`` on this build (10 minutes) wrote the GDS (249 cells, 8
+partition instances) and the twelve numeric SDCs, each loaded in plain sta,
+then failed::
+
+  HANDOFF FAIL: switched output u_part_7/upd_valid drives 1 loads, not one clamp (AND2x2_ASAP7_75t_R)
+  HANDOFF FAIL: the hand-off UPF was not written (log in build/handoff/logs/obr_top.upf.log)
+
+The clamp on that output, ``g_venue[7].g_east.g_clamp[101].u_clamp.u_and``,
+is an AND2x2_ASAP7_75t_L in the final database (and already after the first
+ECO round): repair swapped it to LVT, and the power intent names the RVT
+cell. The other 403 clamps are RVT. netsim checks the clamps' structure,
+not their cell, so it passed. f05b6cb makes the 404 clamps dont_touch at
+the floorplan (checked on this build's floorplan database: 404 instances
+set), so no repair can swap them; it takes effect on the next build.
+
 
 Records
 -------
