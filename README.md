@@ -43,15 +43,19 @@ checkout with an empty build folder. Its partition half gives SIGNOFF PASS
 (29 checks, and 29 with `--release` and the lock) with setup +25.7 ps at SS,
 hold +14.0 ps at FF and 53.3 ps of clock transition, all above 1.0's
 figures; its static IR, 0.367%, stays 0.013 points above 1.0's and is listed
-in pending. The top's routing and its ECO routing ended clean, but after its
-one ECO round sign-off read one pin 31 ps over the slew limit (an untouched
-147 um net whose neighbours' new wires added 9 fF) and a 1.2 ps hold miss at
-an input port register. A second ECO round ran by hand, and d474524 makes
-it part of `make signoff`; after it slack and electrical pass, but the
-clocks check fails: two own-steering port registers that the placer put
-50 to 60 um east of their port-tree leaf read 75 ps from the mean arrival
-(at most 55.6) and one reads 74 ps of clock transition (at most 60), so the
-top is not signed off on release_3. The fix belongs in the top's tree stage. Until a release run of 1.1, the
+in pending. The top is not signed off. After its one ECO round sign-off read
+one pin 31 ps over the slew limit (an untouched 147 um net whose neighbours'
+new wires added 9 fF) and a 1.2 ps hold miss at an input port register; a
+second ECO round, run by hand and now part of `make signoff` (d474524),
+cleared both, and setup (+17.7 ps) and hold (+4.2 ps) pass. Its clocks
+check fails: three own-steering port registers that the placer put 50 to
+60 um east of their port-tree leaf read up to 75.1 ps from the ports' mean
+arrival (at most 55.6) and 74.0 ps of clock transition (at most 60). The
+top's tree stage now gives such registers a copy of their leaf beside them
+(48067d2). Every own check passed on that build, flat timing among them
+(partitions +25.7 ps setup and +14.0 ps hold, equal to the partition
+alone). `make handoff` stopped at the UPF, because repair had swapped one
+isolation clamp to LVT; the clamps are now dont_touch (f05b6cb). Until a release run of 1.1, the
 table below gives release 1.0's layout figures, and its rate, coverage and
 mutant rows are this RTL's.
 
@@ -131,25 +135,30 @@ Closed by release_2 (`make signoff` of 84d8963 from a clean checkout):
 
 Open, or not run:
 
-- The hand-off SDCs and UPF checks ran on development databases only, not
-  on a final routed build.
+- The hand-off SDCs were written and loaded on a final routed build for the
+  first time in release_3; its UPF step stopped there on the swapped clamp,
+  so the hand-off UPF has been checked on development databases only.
 - `make signoff` at 84d8963 exits 1 with every step passing (its status
   check read the self-tests' FAIL lines). The fix, c2d507d, was tried on
   the release's status files, and its own-check loop ran again on the
   release build with every target passing and the verdict exiting 0; a full
-  `make signoff` of it from a clean checkout has not run. A dry run
+  `make signoff` of it from a clean checkout has not run (release_3's was
+  stopped at the top's failing sign-off, before its verdict). A dry run
   (`make -n`) of signoff-own writes status lines, since recipe lines that
   name `$(MAKE)` still run.
 
 - Release 1.1: on release_3, obr_part signs off with 1.0's setup, hold and
   clock transition kept, but its static IR (0.367% at two clock buffers
   side by side, 1.4 um from a strap) stays above 1.0's 0.354%
-  (`part_margins` in `signoff/pending`). The top needed a second ECO round
-  after `make signoff` of a922806, and then failed sign-off's clocks check
-  at three own-steering port registers far from their port-tree leaf
-  (release_3); the tree stage must give such registers a leaf of their own. A single `make signoff` of
-  one commit that includes the second round (d474524 or later) from a
-  clean checkout, and the tag v1.1, have not run.
+  (`part_margins` in `signoff/pending`). The top fails sign-off's clocks
+  check there, and `make handoff` stops at the UPF. The fixes (48067d2 for
+  the tree stage, f05b6cb for the clamps) have been tried only at the tree
+  stage and on the floorplan database; a top built with them has not been
+  signed off. The top's hold at FF (+4.2 ps, from a partition output
+  through the views) is under 1.0's +10.1 ps and has not been read. A
+  single `make signoff` of one commit from a clean checkout with both fixes,
+  `--release` at both levels, `make handoff` on that build, the top's
+  `--record` and the tag v1.1 have not run.
 - The partition's mutant survivor 29 (obr_node_queue.sv:157, in the
   registered search's next-state view) is argued equivalent in the book
   (verification_5); `make formal` fails on it at the module level.
@@ -172,11 +181,10 @@ Open, or not run:
   2,697 and 49 of the partition's 242); the other windows were not run.
   lvs traces metal and vias to the cells' pins: the kit has no LVS deck, and
   no device was extracted.
-- Flat hold is met by 4.4 ps at FF at u_part_2's reset register (release_2),
-  against 10.1 ps in sign-off's partition-level run. The top's ECO now
-  repairs the partitions' rst_n pins to 20 ps against the views, but on
-  rate_eco_1 they were already above that, so it added nothing; why flat
-  timing reads this path 5.7 ps worse has not been read at its path yet.
+- Flat timing on release_3 reads the partitions exactly as the partition
+  alone (+14.0 ps of hold at FF, 1.0's +4.4 ps at u_part_2's reset register
+  is gone); that top is not signed off, so flat timing on a signed-off 1.1
+  top has not run.
 - Sign-off's extraction serves SS, TT and FF with one set of RC rules, so the
   three SPEF files of each level in the hand-off are the same file.
 
