@@ -197,7 +197,26 @@ far-sink buffers                        3                0
 
 On the routed top sign-off read the latest port register 34.5 ps later
 than this estimate (+75.1 against +40.6 ps), so these stage figures only
-rank the change; the routed top with it has not been signed off.
+rank the change.
+
+The second clone then routed that top (``make top-final
+TOP_ROUTE_CORES=6``, 06:10 to 07:21 UTC; global routing 912,426 um,
+detailed routing 11,329, 1,654, 1,146, 8 and 0 violations), and
+``signoff run signoff/obr_top.toml --only
+parasitics,clocks,slack,electrical -j 8 --out build/signoff/dev_clocks``
+ran on it before any ECO round::
+
+  PASS  clocks       16 of 16 items passed, 223 s
+  port_skew/func/SS/clk_core | 0.034659 ns (at most 0.05555), u_own_steer.own_ready$_SDFF_PN0_/CLK at 0.9522, mean 0.9175; 0 of 1204 port registers over
+  slew/func/TT | 32.127 ps (at most 60), u_merge_0.g_venue[3].entry_q[103]$_SDFFE_PN0P_/CLK; 0 of 4704 pins over
+
+Port skew is 34.7 ps at SS, 37.1 at TT and 36.5 at FF, and clock
+transition 32.1 ps. Slack (setup -33.8 ps at SS, hold -0.8 ps at FF) and
+electrical (14 pins over the slew limit at SS) fail there, as they do on
+every routed top before its ECO rounds (release_3's top read setup
+-13.9 ps, hold -13.2 ps and 121 slew misses at the same point). The ECO
+rounds and a full sign-off of this top were not run, and the clamp fix
+(f05b6cb) is not in it.
 
 Its verdict, from its log and report.json::
 
@@ -325,6 +344,14 @@ not their cell, so it passed. f05b6cb makes the 404 clamps dont_touch at
 the floorplan (checked on this build's floorplan database: 404 instances
 set), so no repair can swap them; it takes effect on the next build.
 
+
+The make's verdict
+------------------
+
+The make was stopped before its verdict step. ``make signoff-verdict`` on a
+copy of this build's status folder, with top.txt written as the top's
+sign-off ended (``FAIL signoff obr_top``), printed the twelve lines and
+exited 2; with that line set to PASS it exited 0.
 
 Records
 -------

@@ -151,10 +151,10 @@ Open, or not run:
   clock transition kept, but its static IR (0.367% at two clock buffers
   side by side, 1.4 um from a strap) stays above 1.0's 0.354%
   (`part_margins` in `signoff/pending`). The top fails sign-off's clocks
-  check there, and `make handoff` stops at the UPF. The fixes (48067d2 for
-  the tree stage, f05b6cb for the clamps) have been tried only at the tree
-  stage and on the floorplan database; a top built with them has not been
-  signed off. The top's hold at FF (+4.2 ps, from a partition output
+  check there, and `make handoff` stops at the UPF. With 48067d2 a top routed on
+  release_3's views passes the clocks check before its ECO (port skew
+  34.7 ps, clock transition 32.1 ps); its ECO rounds and full sign-off were
+  not run, and f05b6cb (the clamps) was tried on a floorplan database only. The top's hold at FF (+4.2 ps, from a partition output
   through the views) is under 1.0's +10.1 ps and has not been read. A
   single `make signoff` of one commit from a clean checkout with both fixes,
   `--release` at both levels, `make handoff` on that build, the top's
