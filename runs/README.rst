@@ -482,7 +482,7 @@ means the stage did not produce that figure.
    * - release_3
      - clean checkout of a922806, a second top ECO round by hand (d474524)
      - both
-     - make signoff; obr_part SIGNOFF PASS (also --release and --record); the top's first sign-off failed one slew pin and one hold path after one ECO round, a second round followed
+     - make signoff; obr_part SIGNOFF PASS (also --release and --record); the top failed slew and hold after one ECO round, and clocks and record after a second; own checks pass; make handoff stops at the UPF
      - +25.7 (partition)
      - 0
      - +14.0 (partition)
@@ -583,5 +583,8 @@ ECO through three rounds: setup, hold and clock transition are back above
 
 The eleventh pass: release_3, ``make signoff`` of a922806 from a clean
 checkout on a new machine. The partition signed off in it with the
-sequence of two ECO rounds, and the top needed a second ECO round, which
-make signoff now runs (d474524).
+sequence of two ECO rounds. The top needed a second ECO round, which make
+signoff now runs (d474524), and then failed the clocks check at three
+port registers far from their port-tree leaf (fixed in the tree stage by
+48067d2, whose routed top passes clocks before its ECO) and the hand-off's
+UPF step at a clamp that repair had swapped to LVT (f05b6cb).
