@@ -4,17 +4,21 @@ Release 3: make signoff of a922806 from a clean checkout, and a second top ECO r
 ``make signoff SIGNOFF_CORES=8`` ran on a fresh clone of a922806 with an
 empty build folder, on a new machine (every earlier build was lost with the
 old one), with the locked limits beside the clone so that the lock check
-compared them. It started at 00:32 UTC. No other work ran on the machine
-but CI (``.ci/run`` on a922806, 17.5 minutes, passed) and, after the
-partition's sign-off, the partition's ``--release`` run.
+compared them. It started at 00:32 UTC. Beside it ran CI (``.ci/run`` on
+a922806, 17.5 minutes, passed), the partition's ``--release`` and
+``--record`` runs, and later the top's ``--record`` run, a second clone's
+top with the tree-stage fix (below) and CI again.
 
 The partition half passed as ``make signoff`` ran it. The top's first
 sign-off run found a hold miss and a slew miss after the top's single ECO
 round, and was stopped. A second top ECO round then ran by hand with the
 same target (``make top-eco`` against sign-off's extraction of the first
 round's result), and d474524 puts that second round into ``make signoff``.
-So this build equals ``make signoff`` of d474524 in its steps, but it was
-not made by one run of that target: the release of 1.1 is not made by it.
+The top's sign-off of that result failed the clocks check, whose cause
+lies in the top's tree stage, and ``make handoff`` stopped at the UPF on a
+clamp that repair had swapped to LVT. Both are fixed for the next build
+(48067d2, f05b6cb). This build is not the release of 1.1: it was not made
+by one run of ``make signoff``, and its top is not signed off.
 
 Partition half
 --------------
