@@ -112,11 +112,12 @@ estimates (`doc/estimates.rst`).
 | scan chains | every chain flushes, rail on and off | the partition's 4 chains (6,964 flops), and the routed top's 36 chains with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition), 0 mismatches |  release_2 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of the release: 32,560 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed |  release_2 |
 
-CI (`.ci/run`, which calls `make test`, now with `make formal` and its
-self-test) passed on 300380b from a clean clone with an empty HOME in 21
-minutes beside the top's ECO on this machine. It passed on 84d8963 from a clean clone
-with an empty HOME in 33 minutes, and on 02cebff in 16 minutes, run the same
-way on this machine.
+CI (`.ci/run`, which calls `make test`, with `make formal` and its
+self-test) passed on f05b6cb and on a922806 from clean clones with an empty
+HOME on this machine, in about 18 minutes each, beside release_3's runs.
+The run before them failed at the formal self-test, which read sby's
+output with a fixed prefix width; c40fb9a fixed that. CI passed on 84d8963
+in 33 minutes and on 02cebff in 16, run the same way.
 
 ## What is closed and what is open
 
