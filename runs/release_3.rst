@@ -266,7 +266,14 @@ mutants                          90% all, 85% control           93.3% all (28 of
 The top's hold margin at FF, +4.2 ps on a path from a partition output,
 is under 1.0's +10.1 ps; flat timing reads the top's worst hold at +9.8 ps
 on another path, so the partition's views are the more pessimistic on that
-path. It has not been read further.
+path. In sign-off's hold report the data leaves u_part_0's pin 204 ps
+after the partition's clock pin (the fast view's arc with its early
+derate), passes four BUFx2 hold buffers and an AND2, and reaches
+``u_return_1.stage_out[53]`` at 626.4 ps, against a required 622.2 ps (the
+register's clock at 625.5 ps less 16.1 ps of reconvergence pessimism, plus
+8 ps of uncertainty and 4.8 ps of hold time). The ECO repaired hold to
+10 ps on its own estimates, which take the changed nets from placement;
+why it ended 5.8 ps lower in sign-off has not been read.
 
 Own checks
 ----------
