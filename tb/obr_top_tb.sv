@@ -56,6 +56,7 @@ module obr_top_tb;
   localparam int REPORT_LIMIT = 30;
   localparam int POWER_TRIALS = 7;
   localparam int RESET_TRIALS = 12;
+  localparam int CROSS_RESET_POINTS = 34;  // rst_core_n points over one APB read
   localparam real WATCHDOG_NS = 200_000.0;
 
   // CLOCKS AND RESETS
@@ -664,6 +665,30 @@ module obr_top_tb;
       end
     end else begin
       apb_reset_age = 0;
+    end
+  end
+
+  // The clk_core domain is in reset from the first edge with rst_core_n low until the third edge
+  // after the release. An access started then must wait for the end of that reset.
+  bit core_in_reset = 1'b0;
+  int core_release_edges = 0;
+  bit pready_barred = 1'b0;
+  string barred_access = "";
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_in_reset = 1'b1;
+      core_release_edges = 0;
+    end else if (core_in_reset) begin
+      core_release_edges++;
+      core_in_reset = core_release_edges < 3;
+    end
+  end
+
+  always @(posedge clk_apb) begin
+    if (pready_barred && core_in_reset && apb_pready) begin
+      fail($sformatf("%0s: apb_pready is 1 while clk_core is in reset, PSLVERR %0d PRDATA 0x%08x", barred_access,
+                     apb_pslverr, apb_prdata));
     end
   end
 
@@ -1846,6 +1871,7 @@ module obr_top_tb;
     wait_segment();
     end_segment();
     withdrawn_access();
+    cross_reset_sweep();
   endtask
 
   // Venue 3 is disabled and enabled again, and a BOOK_SEL write to it waits for the end of its
@@ -1872,6 +1898,83 @@ module obr_top_tb;
                  "venue 3 ID in the first access after rst_apb_n");
     read_checked(select, 32'h1005, 32'h11FF, "BOOK_SEL written by the withdrawn access");
     read_checked(register_address(3, {4'd0, BOOK_DATA}), 32'h7, 32'hFFFF_FFFF, "node 5 after the init sweep");
+  endtask
+
+  // rst_core_n cuts a TOP_ID read at one point of its handshake, and rst_apb_n is pulsed while
+  // clk_core is still in reset. The write that follows at once must wait for the end of the core
+  // reset, even when the read's acknowledge is held through it.
+  task automatic cross_reset_sweep();
+    logic [31:0] data;
+    logic error;
+    bit done;
+    realtime answer_ns;
+    realtime offset_ns;
+    int failed;
+    string failed_points;
+    failed = 0;
+    failed_points = "";
+    read_checked(TOP_ID, TOP_ID_VALUE, 32'hFFFF_FFFF, "TOP_ID before the cross-reset trials");
+    answer_ns = apb_result_ns - apb_access_ns;
+
+    /* verilator unroll_disable */
+    for (int point = 0; point < CROSS_RESET_POINTS; point++) begin
+      /* verilator unroll_disable */
+      for (int length = 1; length <= 3; length++) begin
+        string trial;
+        int errors_before;
+        errors_before = errors;
+        offset_ns = point * answer_ns / CROSS_RESET_POINTS;
+        trial = $sformatf("rst_core_n %0.1f ns into the read, rst_apb_n for %0d cycles", offset_ns, length);
+
+        // read cut by both resets
+        apb_launch(1'b0, TOP_ID, 32'h0);
+        wait (apb_in_access);
+        #(offset_ns);
+        rst_core_n = 1'b0;
+        @(posedge clk_apb);
+        #2.0;
+        rst_apb_n = 1'b0;
+        repeat (length) @(posedge clk_apb);
+        #3.0;
+        rst_apb_n = 1'b1;
+        apb_collect(data, error, done);
+        if (done && (error || data != TOP_ID_VALUE)) begin
+          fail($sformatf("%0s: read of TOP_ID gave PSLVERR %0d data 0x%08x", trial, error, data));
+        end
+
+        // write during the core reset
+        apb_launch(1'b1, VENUE_EN, 32'h1F);
+        barred_access = {trial, ", VENUE_EN write"};
+        pready_barred = 1'b1;
+        core_wait(60);
+        set_core_reset(1'b1);
+        apb_collect(data, error, done);
+        pready_barred = 1'b0;
+        if (!done || error) begin
+          fail($sformatf("%0s: VENUE_EN write made during the core reset gave done %0d PSLVERR %0d", trial, done,
+                         error));
+        end
+        apb_read(VENUE_EN, data, error);
+        if (error || data != 32'h1F) begin
+          fail($sformatf("%0s: VENUE_EN reads 0x%08x (PSLVERR %0d) after the reset, expected 0x0000001f", trial,
+                         data, error));
+        end
+
+        // top usable again
+        read_checked(TOP_ID, TOP_ID_VALUE, 32'hFFFF_FFFF, {trial, ", TOP_ID afterwards"});
+        poll(PWR_STATUS, 32'h0F00, 32'hFF00, {trial, ", always-on venues live"});
+        read_checked(register_address(0, 12'h0), {16'h0, 8'h01, 8'(own_slots)}, 32'hFFFF_FFFF,
+                     {trial, ", venue 0 ID"});
+        if (errors != errors_before) begin
+          failed++;
+          failed_points = {failed_points, $sformatf(" %0.1f ns/%0d", offset_ns, length)};
+        end
+      end
+    end
+    $display("cross-reset trials: read answered after %0.1f ns, %0d of %0d failed%0s", answer_ns, failed,
+             3 * CROSS_RESET_POINTS, failed == 0 ? "" : {", at rst_core_n/rst_apb_n cycles:", failed_points});
+    write_checked(VENUE_EN, 32'h0F);
+    wait_init(8'h0F);
   endtask
 
   // RUN: UPDATE BURST
