@@ -45,7 +45,7 @@
       "+test=same_level",
       "+test=delete_replace_heavy",
       "+test=free_reuse",
-      "+test=hash_full",
+      "+test=hash_full,hash_release",
       "+test=own_burst,own_order_between_events",
       "+test=replace_window",
       "+test=neighbour_hazard",

@@ -932,6 +932,93 @@ def hash_full():
         races, max(peak_before, script.model.hash.peak_stash), script.model.hash.moves)
 
 
+def hash_release():
+    script = Script("hash_release", 2323)
+    pairs = [(0x21, 0x8C), (0x45, 0xD2), (0x67, 0x3A)]
+
+    def crowd(counts):
+        script.reset(4, STANDARD_BASES[1])
+        groups = [hash_group(script, 8, *pair) for pair in pairs]
+        for level, (group, count) in enumerate(zip(groups, counts)):
+            for index, order_id in enumerate(group[:count]):
+                script.add(level_of(1, level), 10 * (level + 1) + index, order_id=order_id)
+        return groups
+
+    # An add may be held in its slot until a hash place is freed, and a book read waits for the
+    # slot, so each checkpoint starts after a long idle.
+    def check_then_execute(order_id):
+        script.idle(200)
+        script.check()
+        script.execute(order_id, 1)
+        script.check(levels=None)
+
+    # Add in the clear step of a move
+    # Sets A, B and C fill their words and the stash. The delete of b2 frees the way that a
+    # resident of B is copied into, and b6 arrives while the clear step still holds the stash entry.
+    # The waits step the mover's turn through the burst, and the variant adds two IDs of C behind b6.
+    for variant in (False, True):
+        for step in range(8):
+            a, b, c = crowd((6, 5, 4))
+            script.idle(40 + 2 * variant + 4 * step)
+            script.replace(c[3], level_of(1, 2), 50)
+            script.delete(b[3])
+            script.add(level_of(1, 5), 23, order_id=b[3])
+            script.add(level_of(1, 6), 25, order_id=b[5])
+            script.add(level_of(1, 7), 34, order_id=c[4])
+            script.add(level_of(1, 8), 35, order_id=c[5])
+            script.delete(b[2])
+            script.add(level_of(1, 3), 60, order_id=b[6])
+            if variant:
+                script.add(level_of(1, 4), 70, order_id=c[6])
+                script.add(level_of(1, 4), 71, order_id=c[7])
+            assert b[6] in script.model.orders and script.model.counters["DROP_FULL"] == 2 + 2 * variant
+            check_then_execute(b[6])
+
+    # Add after a whole execute
+    # x shares A's H0 word and B's H1 word, and a0's execute frees a way of the first.
+    for gap in range(1, 17):
+        a, b, c = crowd((4, 6, 6))
+        (x,) = hash_group(script, 1, pairs[0][0], pairs[1][1])
+        script.idle(40)
+        script.execute(a[0], script.model.orders[a[0]].quantity)
+        script.idle(gap)
+        script.add(level_of(1, 3), 60, order_id=x)
+        assert x in script.model.orders and script.model.counters["DROP_FULL"] == 0
+        check_then_execute(x)
+
+    # Add after a delete that lets a stash entry move
+    for step in range(6):
+        a, b, c = crowd((5, 5, 6))
+        script.idle(40 + 4 * step)
+        script.delete(a[0])
+        script.add(level_of(1, 3), 60, order_id=c[6])
+        assert c[6] in script.model.orders and script.model.counters["DROP_FULL"] == 0
+        check_then_execute(c[6])
+
+    # Crowded sets at full rate
+    script.reset(4, STANDARD_BASES[1])
+    rng = script.random
+    pool = []
+    for index0, index1 in zip(rng.sample(range(256), 4), rng.sample(range(256), 4)):
+        pool += hash_group(script, 8, index0, index1)
+    for _ in range(300):
+        order_id = rng.choice(pool)
+        order = script.model.orders.get(order_id)
+        roll = rng.random()
+        if order is None:
+            script.add(level_of(1, rng.randrange(8)), rng.randrange(1, 100), order_id=order_id)
+        elif roll < 0.4:
+            script.delete(order_id)
+        elif roll < 0.7:
+            script.execute(order_id, order.quantity)
+        else:
+            script.execute(order_id, rng.randrange(1, order.quantity + 1))
+    script.idle(300)
+    script.check()
+    return script, "38 windows, then 300 events on 32 IDs of 4 hash pairs with %d DROP_FULL" % (
+        script.model.counters["DROP_FULL"])
+
+
 def own_burst():
     script = Script("own_burst", 606)
     script.bases(STANDARD_BASES)
@@ -1894,6 +1981,7 @@ RUNS = {
     "delete_replace_heavy": delete_replace_heavy,
     "free_reuse": free_reuse,
     "hash_full": hash_full,
+    "hash_release": hash_release,
     "own_burst": own_burst,
     "own_order_between_events": own_order_between_events,
     "replace_window": replace_window,
