@@ -82,9 +82,11 @@ set_output_delay {*}$apb_edge -max 5000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # ASYNCHRONOUS INPUTS
-# pwr_good ends at its two-stage synchronizer. One clk_core period from the
-# pin keeps a loss of the rail within the four cycles that the sequencer has
-# to isolate the switched group.
+# pwr_good ends at its two-stage synchronizer. With one clk_core period from
+# the pin, the first stage captures a fall within two periods, or three when
+# it resolves to the old level. sync_out, iso_q and iso_east_q take three
+# edges more, so isolate_n falls within five periods of the pin (5.6 ns), or
+# six (6.7 ns), and the clamps follow within the next period.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports pwr_good] \
   -to [get_pins {u_power_seq.u_pwr_good_sync.meta_q*/D}]
 # pwr_good has no clock, so it has no hold relation to clk_core

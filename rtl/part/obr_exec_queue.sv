@@ -9,6 +9,7 @@ module obr_exec_queue (
   input  logic whole,
   input  logic [15:0] compare_key,
   output logic match,
+  output logic unsettled,
   output logic full,
   output logic head_remove,
   output logic [obr_pkg::ID_W-1:0] head_id,
@@ -33,6 +34,7 @@ module obr_exec_queue (
   logic head_done;
   logic pop;
   logic [DEPTH-1:0] hit;
+  logic [DEPTH-1:0] waiting;
 
   assign head_done = (answered != 3'd0);
   assign head_remove = head_done && settled_whole[head];
@@ -46,10 +48,13 @@ module obr_exec_queue (
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
     logic partial;
     assign partial = (settled[entry] && !settled_whole[entry]) || (done && !whole && (answer == 2'(entry)));
-    assign hit[entry] = valid[entry] && !partial && (key[entry] == compare_key);
+    assign waiting[entry] = valid[entry] && !partial;
+    assign hit[entry] = waiting[entry] && (key[entry] == compare_key);
   end
 
+  // Whole or not yet answered: its ID may still take a way or a stash entry
   assign match = |hit;
+  assign unsettled = |waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -76,6 +76,7 @@ module obr_hash (
   logic [1:0] stash_free_entry;
   logic exec_hold;
   logic exec_full_hold;
+  logic place_soon;
   logic op_hold;
   logic tail_hint;
   logic [3:0] next_stash_hit;
@@ -102,6 +103,7 @@ module obr_hash (
   logic [NODE_W-1:0] new_node;
   logic hold;
   logic node_wait;
+  logic place_wait;
   logic active;
   logic insert_like;
   logic [15:0] slot_crc;
@@ -132,10 +134,13 @@ module obr_hash (
   hash_way_t [3:0] stash_way;
   logic [3:0][7:0] stash_index0;
   logic [3:0][7:0] stash_index1;
+  logic [3:0] stash_placeable;
+  logic [1:0] way_freed;
   logic [255:0] tail_bank;
 
   // MOVER AND EXECUTES
   logic exec_match;
+  logic exec_unsettled;
   logic exec_full;
   logic head_remove;
   logic [ID_W-1:0] head_id;
@@ -148,6 +153,8 @@ module obr_hash (
   logic [1:0][127:0] mover_write_data;
   logic [3:0] mover_write_clear;
   logic [3:0] mover_stash_clear;
+  logic mover_move_step;
+  logic [3:0] mover_place_tried;
   logic [3:0] event_stash_clear;
 
   // PORT REGISTERS
@@ -249,6 +256,7 @@ module obr_hash (
       stash_free_entry <= next_stash_free_entry;
       exec_hold <= exec_match;
       exec_full_hold <= exec_full && (slot_event.kind == EV_EXECUTE);
+      place_soon <= exec_unsettled || ((stash_placeable & stash_valid) != 4'd0);
       op_hold <= hash_op_valid && !hash_op_ready;
       tail_hint <= tail_bank[level];
     end
@@ -296,6 +304,7 @@ module obr_hash (
   always_comb begin
     insert_candidate = 1'b0;
     node_wait = 1'b0;
+    place_wait = 1'b0;
     do_remove = 1'b0;
     do_execute = 1'b0;
     do_replace = 1'b0;
@@ -332,9 +341,14 @@ module obr_hash (
         end
       end
     endcase
+    // An add is dropped only when no place is free or about to be. A place is about to be
+    // free while the mover copies or clears, while an execute may still remove its ID, and
+    // while a stash entry has a way freed in one of its words since the mover last tried it.
     // With nodes free but none ready in either bank, or with a delete or execute still in the
-    // book that may free one, the slot is repeated instead of dropping the add.
-    if (insert_candidate && (word_place || stash_has_free) && !node_ok && (nodes_free || (removals != 4'd0))) begin
+    // book that may free one, the slot is repeated as well.
+    if (insert_candidate && !word_place && !stash_has_free && (place_soon || mover_move_step)) begin
+      place_wait = 1'b1;
+    end else if (insert_candidate && (word_place || stash_has_free) && !node_ok && (nodes_free || (removals != 4'd0))) begin
       node_wait = 1'b1;
     end else if (insert_candidate && !((word_place || stash_has_free) && node_ok)) begin
       drop_now = 1'b1;
@@ -447,7 +461,7 @@ module obr_hash (
     if (!rst_n) begin
       repeat_slot <= 1'b0;
     end else if (phase == 2'd2) begin
-      repeat_slot <= slot_busy && (hold || node_wait);
+      repeat_slot <= slot_busy && (hold || node_wait || place_wait);
     end
   end
 
@@ -464,8 +478,8 @@ module obr_hash (
       if (active && drop_now) begin
         drop_reason <= drop_now_reason;
       end
-      hash_full <= active && insert_candidate && !word_place && !stash_has_free;
-      node_full <= active && insert_candidate && !node_ok && !nodes_free && (removals == 4'd0);
+      hash_full <= active && insert_candidate && !word_place && !stash_has_free && !place_wait;
+      node_full <= active && insert_candidate && !node_ok && !nodes_free && (removals == 4'd0) && !place_wait;
       stash_used <= active && do_insert && !word_place;
     end
   end
@@ -498,6 +512,27 @@ module obr_hash (
     end
   end
 
+  // STASH ENTRIES WITH A FREED WAY
+  // A way is freed by a write that clears it: the event's in cycle 3, the mover's in cycle 0.
+  // The mover's next place step on the entry sees that way, so the step ends the mark.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_freed
+    assign way_freed[bank] = port_we[bank] && (port_clear[2*bank] || port_clear[2*bank+1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stash_placeable <= '0;
+    end else begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if ((stash_insert && (stash_free_entry == 2'(entry))) || mover_place_tried[entry]) begin
+          stash_placeable[entry] <= 1'b0;
+        end else if ((way_freed[0] && (stash_index0[entry] == port_addr[0])) || (way_freed[1] && (stash_index1[entry] == port_addr[1]))) begin
+          stash_placeable[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // TAIL BANKS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -518,6 +553,7 @@ module obr_hash (
     .whole(exec_whole),
     .compare_key(index),
     .match(exec_match),
+    .unsettled(exec_unsettled),
     .full(exec_full),
     .head_remove(head_remove),
     .head_id(head_id),
@@ -553,7 +589,9 @@ module obr_hash (
     .write_addr(mover_write_addr),
     .write_data(mover_write_data),
     .write_clear(mover_write_clear),
-    .stash_clear(mover_stash_clear)
+    .stash_clear(mover_stash_clear),
+    .move_step(mover_move_step),
+    .place_tried(mover_place_tried)
   );
 
   // H0 AND H1 PORTS

@@ -31,7 +31,9 @@ module obr_mover (
   output logic [1:0][7:0] write_addr,
   output logic [1:0][127:0] write_data,
   output logic [3:0] write_clear,
-  output logic [3:0] stash_clear
+  output logic [3:0] stash_clear,
+  output logic move_step,
+  output logic [3:0] place_tried
 );
 
   import obr_pkg::*;
@@ -351,6 +353,13 @@ module obr_mover (
 
   assign write_clear = way_clear;
   assign write_addr = addr;
+
+  // Copy and clear end a move that frees a stash entry or a way
+  assign move_step = (op == OP_COPY) || (op == OP_CLEAR);
+
+  for (genvar k = 0; k < 4; k++) begin : g_tried
+    assign place_tried[k] = (phase == 2'd3) && (op == OP_PLACE) && (entry == 2'(k));
+  end
 
   // MOVE STATE
   // A resident is first copied to its other word and only then replaced in its own word, so a

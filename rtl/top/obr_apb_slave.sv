@@ -30,6 +30,8 @@ module obr_apb_slave (
 
   state_e state_q;
   logic   acknowledge_sync;
+  logic [1:0] settle_q;
+  logic   settled;
 
   obr_sync u_ack_sync (
     .clk(clk),
@@ -38,8 +40,20 @@ module obr_apb_slave (
     .sync_out(acknowledge_sync)
   );
 
-  // A new access waits for the acknowledge of the previous one to fall, which
-  // also covers an acknowledge left high across a reset of this side.
+  // The acknowledge synchronizer shows the true level from the second edge
+  // after a reset. Until then an acknowledge that clk_core holds from before
+  // the reset, also while clk_core is itself in reset, would read as low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
+  assign settled = settle_q[1];
+
+  // A new access waits for the acknowledge of the previous one to fall
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
@@ -54,7 +68,7 @@ module obr_apb_slave (
       pready <= 1'b0;
       case (state_q)
         IDLE: begin
-          if (psel && penable && !acknowledge_sync) begin
+          if (psel && penable && settled && !acknowledge_sync) begin
             request <= 1'b1;
             request_write <= pwrite;
             request_addr <= paddr;
