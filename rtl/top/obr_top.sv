@@ -136,9 +136,10 @@ module obr_top (
   // EAST POWER CONTROL
   // The clamps and clock gates of venues 4 to 7 take their enables from copies
   // in the east spine, because the sequencer sits about 600 um away below the
-  // north pins. The copy adds one cycle, so a loss of pwr_good still closes the
-  // clamps within four cycles. Like the sequencer, these registers stay out of
-  // the scan chains.
+  // north pins. The copy adds one cycle: isolate_n falls within five clk_core
+  // periods of a pwr_good fall at the pin, six with a metastable first
+  // synchronizer stage. Like the sequencer, these registers stay out of the
+  // scan chains.
   logic       iso_east_q;
   logic       group_clk_en_east_q;
   logic [7:4] venue_clk_en_east_q;
