@@ -54,10 +54,12 @@ Findings of the first review
      - Full hash candidate sets are not rare: about 5 to 7% of adds at 512
        live orders find both words full.
      - serious
-     - Resident mover in idle hash cycles and a 4-entry stash; what remains
-       is dropped, counted and flagged.
+     - Resident mover in idle hash cycles and a 4-entry stash; an add waits
+       in E2 while a place is about to be freed, and what remains is
+       dropped, counted and flagged.
      - ``obr_part_tb`` hash_full (set filled, stash, drop; 512 live under
-       churn with FIGURE drop_full_count)
+       churn with FIGURE drop_full_count) and hash_release (adds held while
+       a place is about to be freed)
    * - R5
      - One event can change more slots than an update FIFO holds, and a
        stall until they fit never ends.
@@ -326,10 +328,12 @@ Findings of the review of the changed plan
        the interface note states.
      - ``obr_top_tb`` power
    * - C13
-     - The clamps close three to four cycles after pwr_good falls.
+     - The clamps close only after pwr_good has passed its synchronizer and
+       two registers: within 6.7 ns of the fall at the pin, or 7.8 ns with a
+       metastable first stage.
      - minor
-     - The board must drop pwr_good before VDD_SW leaves its range, as the
-       interface note states.
+     - The board must drop pwr_good at least 7.8 ns before VDD_SW leaves its
+       range, as the integration note states.
      - board requirement, no test
    * - C14
      - Die width and channels disagreed (782 against 806 um).
@@ -484,7 +488,9 @@ levels gave these findings.
        With the clamps on the east copy it is four, and a bench written from
        the plan would force the switched outputs unknown one cycle early.
      - minor
-     - Plan corrected to four cycles.
+     - Plan corrected: the clamps follow the east copy, one edge after
+       ``iso_q``, within five clk_core periods of the fall at the pin (six
+       with a metastable first stage).
      - ``obr_top_tb`` power (pwr_good loss); the netlist four-state
        simulation
    * - F6
@@ -634,10 +640,11 @@ from the bench and the bank model.
        acknowledged 35 to 52 cycles after its request, against the
        interface note's 32.
      - minor
-     - Open with S6 and C6. The interface note states the 32 cycles for
-       operations of 4 cycles and the figure measured behind one-bank runs.
-       The bench keeps its 32-cycle check, and one_bank idles 64 cycles
-       before reading back.
+     - Open with S6 and C6. The interface note bounds the acknowledgement
+       by the six operations that can be ahead of the read: 30 cycles for
+       operations of 4 cycles, 66 for operations of up to 10 behind
+       one-bank re-queues. The bench keeps its 32-cycle check, and one_bank
+       idles 64 cycles before reading back.
      - ``obr_part_tb`` one_bank (found with its idle removed)
    * - H8
      - After a pop a bank's successor is valid 5 cycles later, but the next

@@ -520,17 +520,28 @@ pwr_good and the clamps
 
 pwr_good is active high and asynchronous. It passes a two-flop synchronizer
 in clk_core (``u_power_seq.u_pwr_good_sync``), and its path from the pin to
-the first flop is bounded to one clk_core period with no hold check. While
-the synchronized pwr_good is 0 the sequencer goes to OFF from any state,
-under test_mode as well, so a rail that never came up keeps the group off.
-A fall also clears PWR_CTRL[0] and, unless the group was OFF, sets
-PWR_STATUS[7]. Four registers lie between the pin and the clamps' enable
-(two synchronizer stages, ``iso_q`` and its east copy ``iso_east_q``), and
-the reset hold and clock enable reach the partitions at the same edge. The
-clamps therefore close within four clk_core cycles of the fall, and the board
-must drop pwr_good at least that long (4.4 ns) before VDD_SW leaves its
-range. After a loss, we clear PWR_STATUS[7] by writing 0x80, restore the
-rail and pwr_good, and write PWR_CTRL = 0x1 again.
+the first flop is bounded to one clk_core period (1.111 ns) with no hold
+check. While the synchronized pwr_good is 0 the sequencer goes to OFF from
+any state, under test_mode as well, so a rail that never came up keeps the
+group off. A fall also clears PWR_CTRL[0] and, unless the group was OFF,
+sets PWR_STATUS[7].
+
+The clamps are closed within 6.7 ns of a fall at the pin, or 7.8 ns when the
+first flop goes metastable, and the board must drop pwr_good at least that
+long before VDD_SW leaves its range. The bound is made of these terms:
+
+- The fall reaches the first flop within one period, so the flop captures it
+  on an edge at most two periods after the fall, or three when it resolves
+  to the old level.
+- The second flop, ``iso_q`` and its east copy ``iso_east_q`` take one edge
+  each, so isolate_n (the inverted ``iso_east_q``) falls within five periods
+  of the fall (5.6 ns), or six (6.7 ns). The reset hold and clock enable
+  reach the partitions on the same edge.
+- isolate_n drives the tree to the 404 clamps, a clk_core path timed like any
+  other, so the clamps are closed within the next period.
+
+After a loss, we clear PWR_STATUS[7] by writing 0x80, restore the rail and
+pwr_good, and write PWR_CTRL = 0x1 again.
 
 Every output of u_part_4 to u_part_7 passes one AND2x2 cell (``obr_clamp``)
 beside its pin, whose other input is the inverted ``iso_east_q``. That
@@ -590,7 +601,8 @@ Test mode and scan
 
 test_mode is 1 through shift and capture. While it is 1, APB writes to
 VENUE_EN and PWR_CTRL are ignored and the power and venue sequencers keep
-their state, except that a low pwr_good still forces OFF. Shift uses
+their state, except that a low pwr_good still forces OFF, and a loss of
+pwr_good still clears PWR_CTRL[0] and sets the power-lost bit. Shift uses
 scan_en = 1 and both clocks at 10 ns (100 MHz), and the clk_core chains and
 the clk_apb chain may shift from one source, since no chain crosses a clock.
 

@@ -127,15 +127,18 @@ Events
      - dropped, DROP_WINDOW counted
    * - add, ID live
      - dropped, DROP_DUPLICATE counted
-   * - add, no free node or no hash place
-     - dropped, DROP_FULL counted, STATUS bit set
+   * - add, no hash place or no free node
+     - held while a hash place or a node is about to be freed (see
+       Contention), and otherwise dropped: DROP_FULL counted, STATUS bit 1
+       (no hash place), bit 2 (no free node, and no delete or execute still
+       in the book), or both when both hold
    * - add of quantity 0
      - taken like any add
    * - delete, ID live
      - order removed; total -= its quantity
    * - execute e, ID live
      - r = min(e, quantity); quantity -= r; total -= r; the order is removed
-       when its quantity reaches 0
+       when its quantity is 0 after the execute, also when it was 0 before
    * - replace, ID live, new price in window, same level and side, new quantity
        > 0 and not larger
      - a size cut, which keeps the place and the sequence; total -= old - new
@@ -277,22 +280,37 @@ address name        type content
 Counters are 32 bits, count from 0 after reset, and stop at 2^32-1. STATUS
 bits 1 to 3 are set by the event and cleared by writing 1. LIVE counts nodes
 that hold orders and FREE the nodes on the free chains. With no operation in
-flight LIVE plus both FREE counts is 512. During traffic an add's node can be
-in neither for a few cycles, and a removed node can be in both until its
-operation commits, so the sum can read 513.
+flight LIVE plus both FREE counts is 512. An add's node is in neither from its
+pop in the hash front end until its operation commits, and a removed node is
+in both from its return to the free list until its operation commits. Up to
+five adds can be between their pop and their commit (one in the hash output
+register, two in the book queue, one each in the lookup and link stages), and
+at most one removal, in the link stage. During traffic the sum therefore reads
+from 507 to 513.
 
-A BOOK_SEL read is taken between two operations, after every earlier operation
-has made all its writes, and before any later one starts. It takes the next
-issue turn, so it is acknowledged within 32 cycles after the init sweep while
-the operations ahead of it keep to 4 cycles each. Behind re-queues that put
-most of their words in one node bank an operation can take up to 8 cycles,
-and the acknowledgement then comes later (up to 52 cycles were measured). A
-request during the sweep waits for its end. For the level table, index bit 8
-is ignored. It shows the book as
-it is between those two operations. A level word is {non-empty [59], total
-[58:18], tail [17:9], head [8:0]}. A node word is {valid [107], side [106],
-level [105:98], quantity [97:66], sequence [65:18], prev [17:9], next [8:0]}.
-A node's prev at the head of its level, and its next at the tail, hold the
+A BOOK_SEL read is taken between two operations. An event or own order that
+reaches the ports in the cycle of the BOOK_SEL write's cfg_req or later is
+taken after the read, and the read sees every write of the operations taken
+before it. The read takes the next issue turn once the event slot and the
+hash output register are empty, so at most six operations are ahead of it:
+one in the event slot, one in the hash output register, two in the book queue
+and one each in the lookup and link stages. On an idle partition the write is
+acknowledged 6 cycles after cfg_req: 2 cycles to the request register and the
+read request, and 4 from the read's issue to cfg_ack. Each operation ahead
+adds the cycles that it takes in the back end, which is 4 for most operations
+and up to 10 behind re-queues whose X, P, N and T share one node bank (the
+plan's Bank load section). After the init sweep the write is therefore
+acknowledged within 6 + 6 x 10 = 66 cycles, and within 6 + 6 x 4 = 30 while
+the operations ahead keep to 4 cycles each. An event ahead of the read that is
+held in E2 (see Contention), or a commit that waits for the record FIFO while
+updates wait for credits, adds the cycles for which it waits. A request during
+the sweep waits for its end.
+
+For the level table, index bit 8 is ignored. The word shows the book as it is
+between the two operations. A level word is {non-empty [59], total [58:18],
+tail [17:9], head [8:0]}. A node word is {valid [107], side [106], level
+[105:98], quantity [97:66], sequence [65:18], prev [17:9], next [8:0]}. A
+node's prev at the head of its level, and its next at the tail, hold the
 node's own index. A free node has valid 0 and its next gives the following free
 node of its bank.
 
@@ -347,26 +365,45 @@ The files named are under rtl/part/ unless another path is given.
    * - an event and the mover on one hash word
      - the event's write stands. The mover reads in cycle 2, takes the
        event's cycle-3 write in place of the SRAM data, and writes in cycle 0,
-       before the next event's read
-     - obr_mover.sv: ``forward``, ``word``; obr_hash.sv: ``port_out``
+       before the next event's read. An add that finds no hash place while
+       the mover is in its copy or clear step is held, as below
+     - obr_mover.sv: ``forward``, ``word``, ``move_step``; obr_hash.sv:
+       ``port_out``
    * - an event and the mover on the stash in one cycle
      - both apply: the event only fills a free entry and the mover only clears
        valid ones. An event that removes the mover's stash entry or resident
-       ends the move, and no second copy of an ID outlives it
-     - obr_hash.sv: ``next_stash_valid``; obr_mover.sv: ``killed``,
-       ``entry_alive``, ``event_is_resident``
+       ends the move, and no second copy of an ID outlives it. A write that
+       clears a way of a stash entry's candidate word, the event's or the
+       mover's, marks the entry until the mover next tries to place it, and
+       an add that finds no hash place while an entry is marked is held, as
+       below
+     - obr_hash.sv: ``next_stash_valid``, ``stash_placeable``; obr_mover.sv:
+       ``killed``, ``entry_alive``, ``event_is_resident``, ``place_tried``
    * - an event on the hash indices of an unsettled execute
      - held in E2 and repeated until the execute is settled (a partial one by
        its answer, a whole one when the mover has removed its ID). Another ID
-       with the same indices only waits longer
-     - obr_exec_queue.sv: ``hit``, ``match``; obr_hash.sv: ``exec_hold``,
-       ``repeat_slot``
+       with the same indices only waits longer. An add on other indices that
+       finds no hash place is held while any execute is unsettled, as below
+     - obr_exec_queue.sv: ``hit``, ``match``, ``unsettled``; obr_hash.sv:
+       ``exec_hold``, ``repeat_slot``
    * - an execute with four executes unsettled
      - held in E2 until one is settled
      - obr_hash.sv: ``exec_full_hold``
+   * - an add with no hash place while one is about to be freed
+     - held in E2 and repeated while the mover is in its copy or clear step,
+       while an execute is unanswered or is whole and its ID not yet removed
+       by the mover, or while a stash entry has had a way of one of its
+       candidate words cleared since the mover last tried to place it. Each
+       of these ends without new events. The add is dropped only when none
+       of them holds, and only then sets STATUS bit 1. A replace that acts as
+       an add is held alike
+     - obr_hash.sv: ``place_wait``, ``place_soon``, ``stash_placeable``;
+       obr_mover.sv: ``move_step``, ``place_tried``; obr_exec_queue.sv:
+       ``unsettled``
    * - an add with room in the hash while no bank can give a node, but a node
        is free or a delete or execute is still in the book
-     - held in E2 and repeated, never dropped
+     - held in E2 and repeated. It is dropped only when no node is free and
+       no delete or execute is left in the book
      - obr_hash.sv: ``node_wait``, ``removals``
    * - reads and writes on one node bank
      - one access a cycle, in this order: link reads, the free-list refill
@@ -517,7 +554,8 @@ APB
 
 APB follows the AMBA 3 protocol with wait states. Each access is passed into
 clk_core, performed there, and answered. Addresses are byte addresses of 32-bit
-registers; apb_paddr[1:0] is ignored.
+registers; apb_paddr[1:0] is ignored. clk_apb may stop while no access is in
+progress.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +609,8 @@ sequencer waits for pwr_good, then turns the group's clocks on with its reset
 held, holds that for 16 cycles, releases isolation, and releases reset two
 cycles later. Writing 0 turns isolation on, holds reset with the clocks running
 for 16 cycles, and stops the clocks. A fall of the synchronized pwr_good in any
-state turns isolation on, holds reset and stops the clocks within 4 cycles and
-clears PWR_CTRL[0].
+state turns isolation on, holds reset, stops the clocks and clears
+PWR_CTRL[0].
 
 A venue whose VENUE_EN bit is 0 has its reset held with its clock running for
 16 cycles and then its clock stopped. Setting the bit starts its clock with
@@ -581,15 +619,23 @@ also needs the group's clock enable, and the reset is held while the group's
 reset is held.
 
 While the synchronized pwr_good is 0 the group stays OFF. The power-lost bit is
-set when pwr_good falls while the group is not OFF. The board must drop
-pwr_good before VDD_SW leaves its range: the clamps close within 4 cycles of
-the fall. Own orders waiting in a venue's partition, and its loaded slots, are
-lost without an update when the venue stops being live; the strategy engine
+set when pwr_good falls while the group is not OFF. The clamps are closed
+within 6.7 ns of a fall of pwr_good at the pin, or 7.8 ns when the
+synchronizer's first stage goes metastable, and the board must drop pwr_good
+at least that long before VDD_SW leaves its range. The path from the pin to
+the first stage is bounded to one clk_core period (1.111 ns), so that stage
+captures the fall within two periods, or three when it resolves to the old
+level. The second stage, the isolation register and its east copy then take
+one edge each, so the clamps' enable falls within five periods (5.6 ns), or
+six, and the clamps follow within the next period.
+
+Own orders waiting in a venue's partition, and its loaded slots, are lost
+without an update when the venue stops being live; the strategy engine
 learns it from the live bits of PWR_STATUS.
 
 While test_mode is 1, APB writes to VENUE_EN and PWR_CTRL are ignored, and the
 sequencer keeps its state, except that a loss of pwr_good still isolates the
-group.
+group, clears PWR_CTRL[0] and sets the power-lost bit.
 
 Resets
 ~~~~~~
@@ -621,10 +667,13 @@ another path is given.
        the first cycle are taken then. Events for venues 0 to 3 wait for their
        credits and own orders for them are rejected until their first own
        credit. Events for venues 4 to 7 are dropped and their own orders
-       rejected. The first APB access is served normally.
+       rejected. The first APB access is served normally, and in partition
+       space it ends with PSLVERR until the venue is live, which venues 0 to
+       3 are from the 21st clk_core edge after the release.
      - obr_reset_sync.sv: ``rst_out_n``; rtl/lib/obr_reset_copy.sv;
        obr_apb_core.sv: ``acknowledge``, ``state_q``, ``settle_q``;
-       obr_venue_seq.sv: ``hold_q``
+       obr_venue_seq.sv: ``state_q``, ``count_q``, ``hold_q``; obr_tap.sv:
+       ``live``, ``cfg_error``
    * - rst_apb_n
      - The APB slave returns to idle with apb_pready 0 and drops its request.
        An access that clk_core has already started runs to its end there, so
@@ -632,11 +681,12 @@ another path is given.
        started is never performed. Which of the two happens depends on the
        cycle of the reset, and the master gets no answer in either case.
        Books, configuration, power state and clk_core traffic are kept.
-     - The first access waits in clk_core until a withdrawn access has
+     - The first access waits until an acknowledge that clk_core gave before
+       the reset has fallen, and in clk_core until a withdrawn access has
        finished there (a BOOK_SEL write to a venue in its init sweep waits for
-       the end of the sweep), and is then served normally.
-     - obr_apb_slave.sv: ``request``, ``state_q``, ``acknowledge_sync``;
-       obr_apb_core.sv: ``withdrawn_q``, ``request_sync``
+       the end of the sweep). It is then served normally.
+     - obr_apb_slave.sv: ``request``, ``state_q``, ``acknowledge_sync``,
+       ``settle_q``; obr_apb_core.sv: ``withdrawn_q``, ``request_sync``
    * - one venue's VENUE_EN bit cleared
      - The venue's reset is held with its clock running for 16 cycles, and
        then its clock stops. From the edge on which its reset is held, its tap

@@ -150,11 +150,13 @@ event keeps its operation number but never reaches the book queue.
 An insert takes the word with more free ways, H0 on a tie, and way 0 before
 way 1. With both words full it takes the lowest free stash entry. Its node comes
 from the bank opposite the level's tail in the 256-bit tail-bank table, or from
-the other bank when that one cannot pop. The add is dropped (DROP_FULL) when
-neither word nor stash has room (STATUS bit 1), or when both chains are empty
-and no delete or execute is left in the back end (STATUS bit 2). A remove clears
-the ID in every way of both words that holds it and in every stash entry that
-holds it. The H write in cycle 3 is:
+the other bank when that one cannot pop. An insert that finds neither word nor
+stash with room waits in E2 while a place is about to be freed (below). The add
+is dropped (DROP_FULL) when neither word nor stash has room and no place is
+about to be freed (STATUS bit 1), or when both chains are empty and no delete
+or execute is left in the back end (STATUS bit 2), and sets both bits when both
+hold. A remove clears the ID in every way of both words that holds it and in
+every stash entry that holds it. The H write in cycle 3 is:
 
 =============================== ==============================================
 outcome                         write in cycle 3
@@ -182,6 +184,17 @@ E1 with the level of the first pass:
 - An insert has room but neither bank can pop, while a chain holds nodes or a
   delete or execute is still in the back end. An add is thus never dropped
   while a node is free or about to be.
+- An insert finds no free way in either word and no free stash entry, while a
+  place is about to be freed. That is the case when the mover's step in this
+  slot is a copy or a clear (``move_step``), or when in E1 an execute of the
+  queue was unanswered or whole and not yet removed (``unsettled``), or a
+  valid stash entry was marked (``stash_placeable``). A write that clears a way
+  of one of an entry's two candidate words, the event's in cycle 3 or the
+  mover's in cycle 0, marks the entry. Filling the entry, or the mover's place
+  step on it in cycle 3, unmarks it. Each of these conditions ends without new
+  events, so the repeat ends. An add is thus dropped for lack of a hash place
+  only when no place is free or about to be, and STATUS bits 1 and 2 are set
+  only by an add that is dropped.
 
 The window test avoids a 33-bit subtract. With the price and BASE split at bit
 5, the price is in the window when its high bits equal those of BASE and its
@@ -196,7 +209,10 @@ hash indices. The back end answers executes in order with exec_done, and with
 exec_whole when the order is gone. A partial execute is settled by its answer.
 A whole one stays until the mover has removed its ID. E2 holds any event whose
 hash indices equal those of an unsettled execute, which covers every event on
-the same ID (another ID with the same indices only waits longer).
+the same ID (another ID with the same indices only waits longer). An add that
+finds no hash place waits while any execute is unsettled, whatever its indices,
+because an unanswered execute may turn out whole, and the mover's removal of a
+whole one frees a way or a stash entry.
 
 Mover
 ^^^^^
@@ -235,6 +251,12 @@ A removal of the resident after the copy needs no watch, because it clears both
 copies and the clear step then finds the way free. A resident may belong to an
 unsettled execute, because the removal of that ID searches both candidate words
 and the stash, wherever the mover has put it. No second copy outlives a move.
+
+An add that finds no hash place waits in E2 while the mover is in its copy or
+clear step, because a move that gets past its copy frees its stash entry at the
+clear. It also waits while a stash entry is marked, which it is from a write
+that clears a way of one of its candidate words until the mover's next place
+step on it, because that step may then place the entry and free it.
 
 Book back end
 ~~~~~~~~~~~~~
@@ -718,10 +740,12 @@ Decision
   written, F written) in the 8 cycles of two slots, so such a run is bound at
   4.5 cycles an event. It is derived here and has no bench window.
 
-Right after the bank-bound runs, the bench's BOOK_SEL check failed: the write
-was acknowledged 33, 38 and 49 cycles after the request, against the 32 cycles
-of the interface note. That bound holds only while the operations ahead of the
-read keep to 4 cycles each, and the interface note now says so.
+A BOOK_SEL read waits for every operation ahead of it, so the bank-bound runs
+lengthen its acknowledgement too. Over a run of one-bank re-queues an operation
+takes 9 cycles of the back end (8.9 above), and a single operation on the
+even-node book up to 10, from the commit times of a run of the partition
+bench's one_bank case. The interface note bounds the acknowledgement with 10
+cycles for each of the six operations that can be ahead of the read.
 
 Free lists
 ~~~~~~~~~~
@@ -1046,8 +1070,10 @@ fall. The APB data crosses as held data qualified by the synchronized request
 and acknowledge.
 
 - The slave starts an access only while the synchronized acknowledge is low,
-  so an acknowledge left over from before a reset of clk_apb is never taken for
-  a new access.
+  and only from the second clk_apb edge after its reset, when its synchronizer
+  shows the true level. An acknowledge left over from before a reset of
+  clk_apb, which clk_core may hold through its own reset, is thus never taken
+  for a new access.
 - If the request falls before the core side has answered (a clk_apb reset),
   the core side finishes its own work and returns to idle without an
   acknowledge.
@@ -1084,14 +1110,19 @@ ON goes to DRAIN when PWR_CTRL[0] is 0, and DRAIN to OFF after 16 cycles.
 While the synchronized pwr_good is 0, every state goes to OFF in the next
 cycle, so a rail that was never good keeps the group off whatever the other
 registers hold. A fall of the synchronized pwr_good clears PWR_CTRL[0], and
-sets the power-lost bit if the state is not OFF. The isolation, clock enable
-and reset hold registers are loaded with the outputs of the next state, on the
-same edge as the state, on the third edge after pwr_good falls at the pin.
-Their east copies, which drive the clamps, the clock gates' enables and the
-taps' reset registers, follow on the fourth, so the group is isolated, held
-in reset and stopped four cycles after the fall, the clock gate blocking the
-fifth edge. The board must drop pwr_good
-before VDD_SW leaves its range.
+sets the power-lost bit if the state is not OFF. The path from the pwr_good
+pin to the synchronizer's first stage is bounded to one clk_core period, so
+that stage captures a fall on the second edge after the fall at the pin at
+the latest, or the third when it goes metastable and resolves to the old
+level. The synchronized pwr_good follows on the next edge. The isolation,
+clock enable and reset hold registers are loaded with the outputs of the next
+state, on the same edge as the state, one edge later again. Their east
+copies, which drive the clamps, the clock gates' enables and the taps' reset
+registers, follow on the fifth edge after the fall at the latest (5.6 ns), or
+the sixth (6.7 ns) with a metastable first stage, and the clock gates block
+every later edge. The clamps' enable reaches the clamps within the next
+period, so the clamps are closed within 6.7 ns of the fall, or 7.8 ns, and the
+board must drop pwr_good at least that long before VDD_SW leaves its range.
 
 Each venue has an enable sequencer for its VENUE_EN bit. It holds the reset
 with the clock running for 16 cycles after the bit is set, and again for 16
@@ -1105,7 +1136,8 @@ enable and reset hold, and the pwr_good synchronizer. These are all registers
 of ``u_power_seq`` (``iso_q``, ``clk_en_q``, ``rst_hold_q`` and
 ``u_pwr_good_sync`` among them), of ``g_venue_seq[v].u_venue_seq``, and
 ``u_apb_core.venue_enable``. While test_mode is 1 they keep their value,
-except that pwr_good = 0 still forces OFF.
+except that pwr_good = 0 still forces OFF, and a loss of pwr_good still
+isolates the group, clears PWR_CTRL[0] and sets the power-lost bit.
 
 Clamps and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -173,9 +173,10 @@ Open, or not run:
   limits rows, each in `signoff/pending`. Six changes were worked through the
   bank model (`model/bank_model.py`); none reaches 4.00 on the one-bank
   patterns within the partition's area.
-- BOOK_SEL is acknowledged within 32 cycles only while the operations ahead
-  of it keep to 4 cycles; behind one-bank re-queues it took up to 52
-  (finding H7).
+- BOOK_SEL is acknowledged within 30 cycles only while the operations ahead
+  of it keep to 4 cycles. Behind one-bank re-queues an operation takes up to
+  10 cycles, so the bound is 6 + 6 x 10 = 66 cycles for the six operations
+  that can be ahead of the read (finding H7).
 - The flow's UPF names RTL objects (finding F3). The hand-off UPF is
   written from the final netlist and checked against it by `make handoff`.
 - Sign-off's drc ran its deck on a sample of windows (540 of the top's
