@@ -1015,8 +1015,50 @@ def hash_release():
             script.execute(order_id, rng.randrange(1, order.quantity + 1))
     script.idle(300)
     script.check()
-    return script, "38 windows, then 300 events on 32 IDs of 4 hash pairs with %d DROP_FULL" % (
-        script.model.counters["DROP_FULL"])
+    drops_crowded = script.model.counters["DROP_FULL"]
+
+    # Entry removed during a move
+    # The resident (a, c) sits in way 1 of H0[a] and is copied to way 0 of H1[c], beside steer[3].
+    # After the entry's add, the place step fails on way 0 in slot 1, picks the resident in slot 3,
+    # copies it in slot 4 and clears in slot 5. The entry goes in the copy slot and steer[3] in the
+    # clear slot, whose write of H1[c] replaces the clear step's read data. The clear must still
+    # remove the resident's old copy, or the fill below finds one place fewer.
+    def put(index0, index1, quantity):
+        (order_id,) = hash_group(script, 1, index0, index1)
+        script.add(level_of(1, 0), quantity, order_id=order_id)
+        return order_id
+
+    for variant in ("delete", "replace"):
+        script.reset(4, STANDARD_BASES[1])
+        a, b, c, e = rng.sample(range(256), 4)
+        steer = [put(e, c, 60 + index) for index in range(4)]
+        script.delete(steer[1])
+        put(a, b, 10)
+        put(a, c, 70)
+        put(a, b, 11)
+        put(a, b, 12)
+        (entry,) = hash_group(script, 1, a, b)
+        script.idle(40)
+
+        script.add(level_of(1, 2), 90, order_id=entry)
+        assert script.model.hash.moves == 1
+        for _ in range(3):
+            script.delete(script.fresh_id())
+        script.delete(entry)
+        if variant == "delete":
+            script.delete(steer[3])
+        else:
+            script.event(REPLACE, 1, 0, steer[3], script.model.base[1] + 40, 9)
+        script.idle(60)
+
+        # H1[c] full, then (a, b) filled to one past the stash
+        put(e, c, 64)
+        for quantity, order_id in enumerate(hash_group(script, 6, a, b)):
+            script.add(level_of(1, 3), 100 + quantity, order_id=order_id)
+            script.idle(48)
+        assert script.model.counters["DROP_FULL"] == 1
+        script.check()
+    return script, "38 windows, 300 events on 32 IDs of 4 hash pairs with %d DROP_FULL, 2 windows" % drops_crowded
 
 
 def own_burst():
