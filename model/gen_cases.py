@@ -1019,46 +1019,100 @@ def hash_release():
 
     # Entry removed during a move
     # The resident (a, c) sits in way 1 of H0[a] and is copied to way 0 of H1[c], beside steer[3].
-    # After the entry's add, the place step fails on way 0 in slot 1, picks the resident in slot 3,
-    # copies it in slot 4 and clears in slot 5. The entry goes in the copy slot and steer[3] in the
-    # clear slot, whose write of H1[c] replaces the clear step's read data. The clear must still
-    # remove the resident's old copy, or the fill below finds one place fewer.
+    # The entry goes in the copy slot and steer[3] in the clear slot, whose write of H1[c] replaces
+    # the clear step's read data. The clear must still remove the resident's old copy, or the fill
+    # below finds one place fewer. After the entry's add the mover copies in slot 2 if its first
+    # place step picks way 1, and in slot 4 if that step picks way 0 and fails, so both are run.
     def put(index0, index1, quantity):
         (order_id,) = hash_group(script, 1, index0, index1)
         script.add(level_of(1, 0), quantity, order_id=order_id)
         return order_id
 
     for variant in ("delete", "replace"):
-        script.reset(4, STANDARD_BASES[1])
-        a, b, c, e = rng.sample(range(256), 4)
-        steer = [put(e, c, 60 + index) for index in range(4)]
-        script.delete(steer[1])
-        put(a, b, 10)
-        put(a, c, 70)
-        put(a, b, 11)
-        put(a, b, 12)
-        (entry,) = hash_group(script, 1, a, b)
-        script.idle(40)
+        for copy_slot in (2, 4):
+            script.reset(4, STANDARD_BASES[1])
+            a, b, c, e = rng.sample(range(256), 4)
+            steer = [put(e, c, 60 + index) for index in range(4)]
+            script.delete(steer[1])
+            put(a, b, 10)
+            put(a, c, 70)
+            put(a, b, 11)
+            put(a, b, 12)
+            (entry,) = hash_group(script, 1, a, b)
+            script.idle(40)
 
-        script.add(level_of(1, 2), 90, order_id=entry)
-        assert script.model.hash.moves == 1
-        for _ in range(3):
-            script.delete(script.fresh_id())
-        script.delete(entry)
-        if variant == "delete":
-            script.delete(steer[3])
+            script.add(level_of(1, 2), 90, order_id=entry)
+            assert script.model.hash.moves == 1
+            for _ in range(copy_slot - 1):
+                script.delete(script.fresh_id())
+            script.delete(entry)
+            if variant == "delete":
+                script.delete(steer[3])
+            else:
+                script.event(REPLACE, 1, 0, steer[3], script.model.base[1] + 40, 9)
+            script.idle(60)
+
+            # H1[c] full, then (a, b) filled to one past the stash
+            put(e, c, 64)
+            for quantity, order_id in enumerate(hash_group(script, 6, a, b)):
+                script.add(level_of(1, 3), 100 + quantity, order_id=order_id)
+                script.idle(48)
+            assert script.model.counters["DROP_FULL"] == 1
+            script.check()
+
+    # Add after a move out of a full stash
+    # (a, b) is full and only its resident in way `choice` can move. (p, q) holds four IDs that
+    # cannot move and three more in stash entries 0 to 2, and the entry of (a, b) takes entry 3.
+    # The idle before the entry sets the mover's turn when it arrives. x of (p, q) comes when the
+    # mover has tried entry 3 with every resident (16 place steps of up to two slots each) and
+    # has moved it. An earlier x may be dropped, since an add does not wait for a move that has
+    # not begun, while the model's mover places the entry at once.
+    windows = 0
+    for choice in range(4):
+        for step in range(6):
+            script.reset(4, STANDARD_BASES[1])
+            entry_pair, _, _, _ = mover_setup(script, choice)
+            words = script.model.hash.words
+            p = rng.choice([index for index in range(256) if not words[0][index]])
+            q = rng.choice([index for index in range(256) if not words[1][index]])
+            stuck = hash_group(script, 8, p, q)
+            for index, order_id in enumerate(stuck[:7]):
+                script.add(level_of(1, 4), 20 + index, order_id=order_id)
+            (entry,) = hash_group(script, 1, *entry_pair)
+            script.idle(40 + 4 * step)
+
+            script.add(level_of(1, 2), 90, order_id=entry)
+            assert script.model.hash.moves == 1 and len(script.model.hash.stash) == 3
+            script.idle(160)
+            x = stuck[7]
+            script.add(level_of(1, 5), 77, order_id=x)
+            assert x in script.model.orders and script.model.counters["DROP_FULL"] == 0
+            check_then_execute(x)
+            windows += 1
+
+    # Whole executes behind re-queues
+    # A re-queue may take up to 10 cycles in the book, so the answers of later executes come in
+    # any cycle of the hash slot, and the mover's removal must read the executed ID's words in
+    # each case. Executed IDs come back soon after, and one left in its way makes a duplicate.
+    script.reset(4, STANDARD_BASES[1])
+    pool = [script.fresh_id() for _ in range(24)]
+    levels = [level_of(1, offset) for offset in range(3)]
+    for _ in range(500):
+        order_id = rng.choice(pool)
+        order = script.model.orders.get(order_id)
+        roll = rng.random()
+        if order is None:
+            script.add(rng.choice(levels), rng.randrange(1, 50), order_id=order_id)
+        elif roll < 0.35:
+            script.replace(order_id, rng.choice(levels), order.quantity + rng.randrange(1, 5))
+        elif roll < 0.7:
+            script.execute(order_id, order.quantity)
         else:
-            script.event(REPLACE, 1, 0, steer[3], script.model.base[1] + 40, 9)
-        script.idle(60)
-
-        # H1[c] full, then (a, b) filled to one past the stash
-        put(e, c, 64)
-        for quantity, order_id in enumerate(hash_group(script, 6, a, b)):
-            script.add(level_of(1, 3), 100 + quantity, order_id=order_id)
-            script.idle(48)
-        assert script.model.counters["DROP_FULL"] == 1
-        script.check()
-    return script, "38 windows, 300 events on 32 IDs of 4 hash pairs with %d DROP_FULL, 2 windows" % drops_crowded
+            script.delete(order_id)
+    script.idle(100)
+    script.check()
+    return script, "38 windows, 300 events on 32 IDs of 4 hash pairs with %d DROP_FULL, %d windows, 500 events" % (
+        drops_crowded, 4 + windows)
 
 
 def own_burst():
