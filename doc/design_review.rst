@@ -704,3 +704,104 @@ the SRAM because its word is queued, and refill reads on both banks. The
 equivalence of the new queue with the old one is proved by ``make formal``
 (k-induction, every output and the entries' state after reset), which fails
 on copies without the push address or the drain term.
+
+Hash place wait and APB reset crossing
+--------------------------------------
+
+Directed cases on the 1.1 RTL found two faults. An add was dropped as
+DROP_FULL while a hash place was about to be freed: between the mover's
+copy and clear steps, and while a whole execute's ID waited for the mover's
+removal. An APB access begun right after rst_apb_n, while clk_core was still
+in reset, was answered with the acknowledge of an access from before the
+resets. The fixes and the changed plan paragraphs (Hash front end, Executes
+and removals, Mover, APB and configuration bus) were then read afresh
+against the requirements, with cases worked cycle by cycle and simulated on
+copies of the RTL and the bench, which gave three more findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - W1
+     - Sets A, B and C fill their words and the stash; a delete frees the
+       way that a resident of B is copied into, and an add of B in the next
+       slot finds both words full while the clear step still holds the
+       stash entry. The add was dropped (DROP_FULL, STATUS bit 1, a later
+       execute counting DROP_UNKN).
+     - serious
+     - E2 repeats an add with no hash place while the mover copies or
+       clears (``move_step``), and while a stash entry has had a way of its
+       words cleared since the mover last tried it (``stash_placeable``).
+     - ``obr_part_tb`` hash_full,hash_release
+   * - W2
+     - An add whose H0 word holds an order executed whole 1 to 12 cycles
+       earlier was dropped: the ID stays in its way until the mover's
+       removal step.
+     - serious
+     - E2 also repeats such an add while an execute is unanswered or whole
+       and not yet removed (``unsettled``).
+     - ``obr_part_tb`` hash_full,hash_release
+   * - W3
+     - rst_core_n during a TOP_ID read, then rst_apb_n for 1 to 3 clk_apb
+       cycles while clk_core is still in reset, then a write to VENUE_EN:
+       the write ended with PREADY and the read's data during the core
+       reset, and was never made.
+     - minor
+     - The slave starts an access only from the second edge after its
+       reset, when its acknowledge synchronizer shows the true level.
+     - ``obr_top_tb`` reset_apb (102 trials over the read)
+   * - W4
+     - A full set whose one movable resident is in way 2, a second set
+       with three unmovable IDs in the stash, an add of the first set
+       filling the stash, and an add of the second set in the mover's place
+       slot before its successful move: the add was dropped, and the move
+       freed a stash entry two slots later.
+     - major
+     - Open. Waiting until the mover has tried every stash entry with every
+       resident (16 place steps, up to 32 slots) removed the drop in a trial
+       of the RTL, but stalled the venue's events for up to about 128
+       cycles on each add dropped at a full stash, against the rate of one
+       event every 4 cycles, and held BOOK_SEL reads for up to 98 cycles.
+       The plan and the interface note state that a move not yet begun is
+       not waited for.
+     - listed; no bench window (the model's mover places such an entry at
+       once)
+   * - W5
+     - The mover advanced its resident on every failed place step while
+       the entries rotated, so with four entries each entry only ever met
+       one resident, and a movable entry stayed in the stash while adds
+       were dropped.
+     - major
+     - The resident advances once a round of entries, so each entry meets
+       all four residents within four rounds.
+     - ``obr_part_tb`` hash_full,hash_release
+   * - W6
+     - rst_apb_n cleared the access fields on the edge on which it dropped
+       the request. clk_core, leaving its own reset just then, could start
+       the access while its synchronizer still showed the request and read
+       the fields as they changed: a mix of old and cleared bits could make
+       a write to another register.
+     - minor
+     - The reset keeps the fields on the edge that drops the request and
+       clears them on a later edge of the reset.
+     - no test: at the ports of an RTL simulation the old fault reads as a
+       TOP_ID read without effect. The fields now stay for a clk_apb period
+       (10 ns) after the request falls, and clk_core's synchronizer shows
+       the fall within three clk_core periods (3.3 ns).
+
+The cases that passed were a hold across a copy that fails (one slot, then
+the add is dropped in the next place slot), a hold across a copy and clear
+that succeed (two slots, then the add is inserted with exact counts), a mark
+set and cleared in one cycle (the place step wins and sees the event's
+forwarded write), a mark in the cycle of a stash insert, a book read waiting
+behind a held add, a replace that acts as an add, STATUS and DROP_FULL set
+once and only on a drop, the slave at power-up with an unknown acknowledge
+(it waits for the core's reset to end, then serves a write and a read once
+each), an acknowledge held through rst_core_n, back-to-back accesses, and a
+withdrawn partition access followed by a new one. A full book queue and own
+orders behind a held add were worked by reasoning only.

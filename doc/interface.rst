@@ -395,8 +395,10 @@ The files named are under rtl/part/ unless another path is given.
        by the mover, or while a stash entry has had a way of one of its
        candidate words cleared since the mover last tried to place it. Each
        of these ends without new events. The add is dropped only when none
-       of them holds, and only then sets STATUS bit 1. A replace that acts as
-       an add is held alike
+       of them holds, and only then sets STATUS bit 1. A move that the mover
+       has not begun is not waited for, so an add can be dropped shortly
+       before a move frees a stash entry. A replace that acts as an add is
+       held alike
      - obr_hash.sv: ``place_wait``, ``place_soon``, ``stash_placeable``;
        obr_mover.sv: ``move_step``, ``place_tried``; obr_exec_queue.sv:
        ``unsettled``
@@ -675,8 +677,9 @@ another path is given.
        obr_venue_seq.sv: ``state_q``, ``count_q``, ``hold_q``; obr_tap.sv:
        ``live``, ``cfg_error``
    * - rst_apb_n
-     - The APB slave returns to idle with apb_pready 0 and drops its request.
-       An access that clk_core has already started runs to its end there, so
+     - The APB slave returns to idle with apb_pready 0 and drops its request,
+       keeping the access's fields on that edge. An access that clk_core has
+       already started, which it may do on that edge, runs to its end there, so
        a write takes effect, and its answer, if any, is dropped. One not yet
        started is never performed. Which of the two happens depends on the
        cycle of the reset, and the master gets no answer in either case.

@@ -193,8 +193,11 @@ E1 with the level of the first pass:
   mover's in cycle 0, marks the entry. Filling the entry, or the mover's place
   step on it in cycle 3, unmarks it. Each of these conditions ends without new
   events, so the repeat ends. An add is thus dropped for lack of a hash place
-  only when no place is free or about to be, and STATUS bits 1 and 2 are set
-  only by an add that is dropped.
+  only when no place is free or being freed by a step under way, and STATUS
+  bits 1 and 2 are set only by an add that is dropped. A move that the mover
+  has not yet begun is not waited for: an add in the slot of a place step that
+  goes on to a successful move, or before the mover has tried the movable
+  resident, is dropped, although the move frees a stash entry later.
 
 The window test avoids a 33-bit subtract. With the price and BASE split at bit
 5, the price is in the window when its high bits equal those of BASE and its
@@ -241,8 +244,10 @@ clear       r's own word                              s goes into r's old way if
                                                       in the stash
 =========== ========================================= ============================================
 
-Stash entries are tried in turn, and residents in turn over the four ways, so
-one entry that cannot be placed does not block the others. Between copy and
+Stash entries are tried in turn, so one entry that cannot be placed does not
+block the others. The resident advances over the four ways once a round of
+entries (when the entry picked is not after the one picked before), so every
+entry meets every resident within four rounds. Between copy and
 clear the resident sits in both words with the same node, so lookups still find
 it and a remove clears both copies. The mover watches every event removal and
 every removal of its own for the resident's ID until the copy is written, and
@@ -1074,6 +1079,10 @@ and acknowledge.
   shows the true level. An acknowledge left over from before a reset of
   clk_apb, which clk_core may hold through its own reset, is thus never taken
   for a new access.
+- A reset of the slave drops the request but keeps the access's address, data
+  and direction on that edge, and clears them only on a later edge of the
+  reset. clk_core may start the access while its synchronizer still shows the
+  request, and then performs that access, never one of mixed fields.
 - If the request falls before the core side has answered (a clk_apb reset),
   the core side finishes its own work and returns to idle without an
   acknowledge.

@@ -159,11 +159,16 @@ module obr_mover (
       op <= OP_NONE;
       entry_start <= '0;
       entry <= '0;
+      resident_choice <= '0;
     end else if (phase == 2'd1) begin
       op <= next_op;
       if (next_op == OP_PLACE) begin
         entry_start <= pick + 2'd1;
         entry <= pick;
+        // The resident advances once a round of entries, so every entry meets all four
+        if (pick <= entry) begin
+          resident_choice <= resident_choice + 2'd1;
+        end
       end
     end
   end
@@ -367,13 +372,11 @@ module obr_mover (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= MOVE_IDLE;
-      resident_choice <= '0;
       killed <= 1'b0;
       entry_alive <= 1'b0;
     end else begin
       state <= next_state;
       if ((phase == 2'd3) && (op == OP_PLACE) && (next_state == MOVE_COPY)) begin
-        resident_choice <= resident_choice + 2'd1;
         killed <= 1'b0;
         entry_alive <= 1'b1;
       end else begin

@@ -53,14 +53,19 @@ module obr_apb_slave (
 
   assign settled = settle_q[1];
 
-  // A new access waits for the acknowledge of the previous one to fall
+  // A new access waits for the acknowledge of the previous one to fall.
+  // A reset keeps the access fields for the edge on which it drops the request, since clk_core
+  // may still start that access while its synchronizer shows the request; they are cleared from
+  // the next edge of the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       request <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
+      if (!request) begin
+        request_write <= 1'b0;
+        request_addr <= '0;
+        request_wdata <= '0;
+      end
       prdata <= '0;
       pready <= 1'b0;
       pslverr <= 1'b0;
