@@ -489,6 +489,26 @@ means the stage did not produce that figure.
      - 0 (top global routing)
      - 0 (partition drc)
      - 7,249 (partition cells)
+   * - verification_6
+     - 57614eb (and the RTL before each fix)
+     - both
+     - hash_release and the cross-reset sweep seen to fail before their fixes; lock, design, bench, coverage and mutants at both levels; survivor 24 of the top equivalent at the ports
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - release_4
+     - 1c97422 (partition only)
+     - obr_part
+     - the partition rebuilt on the hash place wait; its sign-off fails slew behind two hold buffers of the second ECO round and clock transition at one wide leaf
+     - +26.2
+     - 0
+     - +12.2
+     - 0 (global routing)
+     - 0 (drc)
+     - --
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -588,3 +608,10 @@ signoff now runs (d474524), and then failed the clocks check at three
 port registers far from their port-tree leaf (fixed in the tree stage by
 48067d2, whose routed top passes clocks before its ECO) and the hand-off's
 UPF step at a clamp that repair had swapped to LVT (f05b6cb).
+
+The twelfth pass: release_4, the partition rebuilt from synthesis on the
+hash place wait (1c97422). Setup (+26.2 ps) passed above release_3's and hold (+12.2 ps) below it, and the
+sign-off failed at slew behind two weak hold buffers of the second ECO
+round and at clock transition on one leaf 30 um wide; static IR read
+0.39%. The RTL moved on to 57614eb during the run, so the next run
+rebuilds both levels.

@@ -30,6 +30,28 @@ full_store, one_bank and the top's own_rate and full_store; the hand-off
 gained SDCs with numeric port budgets and a UPF written from the final
 netlist.
 
+Since release_3 the RTL has changed at both levels for six findings of
+directed cases and of a fresh reading of the changed plan (rows W1 to W6
+of the design review). An add that finds no hash place now waits in E2
+while one is about to be freed: between the mover's copy and clear steps,
+while an execute may still remove its ID, and while a stash entry has had
+a way of its words cleared since the mover last tried it (W1, W2); before,
+such an add was dropped as DROP_FULL and its order lost. The mover now
+advances its resident once a round of stash entries, so every entry meets
+every resident (W5). The APB slave starts an access only from the second
+clk_apb edge after its reset, so an acknowledge that clk_core held through
+its own reset is no longer taken as the answer of a new access (W3), and
+it keeps the access fields on the edge on which its reset drops the request
+(W6). The partition bench gained hash_release and the top bench a
+cross-reset sweep in reset_apb; each was seen to fail on the RTL before its
+fix (`runs/verification_6.rst`). W4 stays open (below). Neither level of
+this RTL (57614eb) has been laid out. release_4 (`runs/release_4.rst`)
+rebuilt the partition on 1c97422, which has the place wait and the first
+APB change: setup +26.2 ps at SS and hold +12.2 ps at FF pass, but its
+sign-off fails slew (12 pins, up to 371.5 ps, behind two hold buffers of
+the second ECO round) and clock transition (85.2 ps at one wide leaf), and
+its static IR reads 0.39%. The top was not laid out.
+
 rate_eco_1 (`runs/rate_eco_1.rst`) rebuilt both levels on that RTL, and
 the partition kept less margin than 1.0. part_margin_1
 (`runs/part_margin_1.rst`) fixed each loss at its path: the node queues'
@@ -107,14 +129,15 @@ estimates (`doc/estimates.rst`).
 | own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3); own orders to one venue every 4 cycles wait 0 cycles on 3 credits (own_rate; 128 wait cycles on 1.0's 2 credits, finding E2) | 6fcd43c, obr_top_tb own_latency and own_rate |
 | partition cells | estimate 24,000 | 49,070 synthesized, 51,934 placed | release_2 |
 | top cells | estimate 12,000 | 22,041 synthesized, 30,005 placed at the top (partitions not counted) | release_2 |
-| line and branch coverage | 90% | obr_part 100% and 100%; obr_top 99.94% and 99.46% | release_2 |
-| mutants caught | 85% of 30, 70% of 20 | 1.1 RTL with the registered search (part_margin_1): obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); on 6fcd43c the top: obr_top 27 of 30 and 18 of 20, survivor 105 now caught by the top's full_store; survivors 14, 19, 25 and 109 of the top argued equivalent (verification_2, files unchanged); 98 needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 5056ab1 (partition), dce2135 (top), verification_4, verification_5 |
+| line and branch coverage | 90% | obr_part 100% and 100% (1,396 lines, 589 branches); obr_top 99.944% and 99.48% | 57614eb, verification_6 |
+| mutants caught | 85% of 30, 70% of 20 | obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); obr_top 27 of 30 and 18 of 20, survivors 14, 25 and 109 argued equivalent (verification_2), 24 equivalent at the ports (verification_6), and 98, which needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 57614eb, verification_6 |
 | scan chains | every chain flushes, rail on and off | the partition's 4 chains (6,964 flops), and the routed top's 36 chains with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition), 0 mismatches |  release_2 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of the release: 32,560 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed |  release_2 |
 
 CI (`.ci/run`, which calls `make test`, with `make formal` and its
-self-test) passed on f05b6cb and on a922806 from clean clones with an empty
-HOME on this machine, in about 18 minutes each, beside release_3's runs.
+self-test) passed on 57614eb from a clean clone with an empty HOME on this
+machine, in about 34 minutes beside release_4's partition sign-off, and on
+f05b6cb and a922806 in about 18 minutes each, beside release_3's runs.
 The run before them failed at the formal self-test, which read sby's
 output with a fixed prefix width; c40fb9a fixed that. CI passed on 84d8963
 in 33 minutes and on 02cebff in 16, run the same way.
@@ -136,6 +159,22 @@ Closed by release_2 (`make signoff` of 84d8963 from a clean checkout):
 
 Open, or not run:
 
+- The RTL of 57614eb (the hash place wait, the mover's resident step, the
+  APB slave's reset) has not been laid out at either level, and no level of
+  it is signed off. Both levels are to be rebuilt from synthesis with
+  `make signoff`, then `--release` at both levels, `make handoff`, the top's
+  `--record` and the tag v1.1.
+  release_4's partition, on 1c97422, showed two flow faults to fix first:
+  hold buffers of the second ECO round that drive several flops break the
+  slew limit, and the partition's tree keeps a leaf 30 um wide.
+- Finding W4: an add that finds no hash place is dropped when it comes in
+  the slot of a place step that goes on to a successful move, or before the
+  mover has tried the movable resident, although the move frees a stash
+  entry up to about 30 slots later. Waiting for the mover to try every
+  entry with every resident removed the drop but stalled the venue for up
+  to about 128 cycles on each add dropped at a full stash, and was not
+  taken. The model's mover places such an entry at once, so no bench window
+  covers it; the failing case is in the design review.
 - The hand-off SDCs were written and loaded on a final routed build for the
   first time in release_3; its UPF step stopped there on the swapped clamp,
   so the hand-off UPF has been checked on development databases only.
@@ -165,9 +204,10 @@ Open, or not run:
   (verification_5); `make formal` fails on it at the module level.
 - The top's mutant survivor 98 changes behaviour only after 2^47 adds; it
   is caught by a directed test with a deposit (`make mutant-tests`), which
-  sign-off's flat mutant netlist cannot run. Survivors 14, 19, 25 and 109
-  of the top and 25 of the partition (26 in the 1.1 draw before the search change) rest on written proofs of equivalence
-  (verification_2), whose files are unchanged.
+  sign-off's flat mutant netlist cannot run. On 57614eb, survivors 14, 25
+  and 109 of the top and 25 of the partition rest on the written proofs of
+  verification_2, rechecked against the changed files, and the top's new
+  survivor 24 (the APB slave's field clear in reset) on verification_6.
 - The rates of findings S6 and C6 (one_bank, above) and of H4 (a full store
   with every word in one bank, derived at 4.5 cycles an event), and the cell
   limits rows, each in `signoff/pending`. Six changes were worked through the
