@@ -52,15 +52,12 @@ after, on its own estimates       +25.5 / +10.3 ps      +17.0 / +9.0 ps
 Partition sign-off
 ------------------
 
-The run's checks as they ended (the run's last checks, rtl, levels, goals,
-faults and record, had not reported when this record was written; the
-verdict is a failure in any case)::
+The run's verdict::
 
-  PASS lock design size structure equiv bench coverage crossings grid
-       placement lvs parasitics slack corners macros power exceptions
-       constrained sdc routing gatesim drc ir mutants
-  FAIL electrical clocks
-  N/A  rebuilt frozen antenna
+  SIGNOFF FAIL obr_part (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, rtl, gatesim, drc, lvs, ir, mutants and record
+among them.
 
 ========================= =========================================== ==============
 figure                    release_4 (1c97422)                         release_3
@@ -72,18 +69,20 @@ slew                      12 pins over 320 ps, worst 371.5 ps (SS)    none over
 clock transition          12 of 7,043 clock pins over 60 ps, worst    53.3 ps
                           85.2 ps (TT)
 mutants                   28 of 30 and 20 of 20; survivors 25, 29     --
+shift setup               +4.563 ns SS                                +4.617 ns
+power                     39.96 mW                                    39.80 mW
+cells                     53,132 placed, 7,224.4 um2                  54,383 placed
 ========================= =========================================== ==============
 
-The figures are read from the run's timing and IR reports (setup.rpt and
-hold.rpt of each corner, ir/VDD.log and ir/VSS.log).
+The figures are read from the run's report.json and its IR logs.
 
 The electrical check failed at slew, in func and shift at SS: 12 pins over
-the 320 ps limit, the worst three at 371.5 ps (flops ``_52961_``,
+the 320 ps limit, the worst three at 371.5 ps (the B inputs of ``_52961_``,
 ``_52792_`` and ``_52783_``, all behind ``hold12324``), then ``hold12257``'s
 net at 321.7 to 322.5 ps on eight pins. Both drivers are hold buffers of the
 second ECO round. That round repairs slew before timing, and the hold
-buffers that timing repair then adds are weak cells, one of which drove
-several flops; nothing repaired their slew. Both hold buffers are HB4xp67 cells on
+buffers that timing repair then adds are weak cells, one of which drove three
+gates; nothing repaired their slew. Both hold buffers are HB4xp67 cells on
 one source net (``_00744_``): ``hold12324`` drives net12319 (4 pins) and
 ``hold12257`` net12252 (8 pins).
 
