@@ -89,9 +89,11 @@ one source net (``_00744_``): ``hold12324`` drives net12319 (4 pins) and
 A third ECO round was tried on a copy of the build, with a second slew
 repair after timing repair. Its slew repair found two violations and
 inserted nothing on either pass, and it held 16 nets without usable global
-routes; it was stopped before routing, and the ECO stage is unchanged. Why
-repair_design leaves these two nets, which sign-off's extraction puts 16%
-over the limit, has not been read; the ECO margin for slew is 10%.
+routes; it was stopped before routing, and the ECO stage is unchanged. Its repair
+log counts both nets as repaired with no cell resized and no buffer added.
+The drivers are HB4xp67, a cell of the platform's ``*xp*`` pattern in the
+flow's DONT_USE_CELLS, which the resizer may then decline to resize; this
+has not been checked.
 
 The clocks check failed at one leaf: ``clkbuf_leaf_18_clk_core``, a
 BUFx24 at (80.9, 47.8) um, drives 21 flops of
