@@ -97,6 +97,70 @@ if { [env_var_exists_and_non_empty ECO_PRE_REPAIR_TCL] } {
 # find (GRT-0013 on the top), so repair keeps the buffers it has.
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns 100 -skip_buffer_removal {*}[env_var_or_empty ECO_REPAIR_TIMING_ARGS] -verbose
+
+# HOLD BUFFERS AT THEIR LOADS
+# Hold repair puts its delay cell at the driver, which leaves the weak cell
+# to drive the whole wire: two HB4xp67 of the second round stood 44 and
+# 48 um from their 3 and 7 loads, and sign-off read 371 and 322 ps of slew
+# behind them at SS against the 320 ps limit (release_4). The ECO's
+# estimates had shown no miss, and a second slew repair changed neither.
+# A new delay cell more than 10 um from the centre of its loads moves to
+# that centre, so that the driver, which was sized for the wire, drives it.
+# Its delay then falls with its load, so hold is repaired once more, and a
+# cell of that pass which stands far from several loads is named in the log.
+proc eco_far_hold_buffers { block before } {
+  set limit [ord::microns_to_dbu 10.0]
+  set far {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set centre_x [expr { $sum_x / $loads }]
+    set centre_y [expr { $sum_y / $loads }]
+    set distance [expr { abs($centre_x - $x) + abs($centre_y - $y) }]
+    if { $distance > $limit } {
+      lappend far [list $inst $centre_x $centre_y $loads [ord::dbu_to_microns $distance]]
+    }
+  }
+  return $far
+}
+set far [eco_far_hold_buffers $block $before]
+foreach entry $far {
+  lassign $entry inst x y loads distance
+  puts [format "ECO: %s moves %.1f um to its %d loads" [$inst getName] $distance $loads]
+  $inst setLocation $x $y
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+puts "ECO: [llength $far] hold buffers moved to their loads"
+if { [llength $far] > 0 } {
+  estimate_parasitics -$estimate
+  repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -skip_buffer_removal -verbose
+  foreach entry [eco_far_hold_buffers $block $before] {
+    lassign $entry inst x y loads distance
+    if { $loads > 1 } {
+      puts [format "ECO: warning: hold buffer %s stands %.1f um from its %d loads" [$inst getName] $distance $loads]
+    }
+  }
+}
+foreach entry $far {
+  dict unset before [[lindex $entry 0] getName]
+}
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
