@@ -104,10 +104,14 @@ repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOL
 # 48 um from their 3 and 7 loads, and sign-off read 371 and 322 ps of slew
 # behind them at SS against the 320 ps limit (release_4). The ECO's
 # estimates had shown no miss, and a second slew repair changed neither.
-# A new delay cell more than 10 um from the centre of its loads moves to
-# that centre, so that the driver, which was sized for the wire, drives it.
-# Its delay then falls with its load, so hold is repaired once more, and a
-# cell of that pass which stands far from several loads is named in the log.
+# A new delay cell with several loads, more than 10 um from their centre,
+# moves to that centre, so that the driver, which was sized for the wire,
+# drives it. Its delay then falls with its load, so hold is repaired once
+# more, and a cell of that pass which stands far from several loads is named
+# in the log. A cell with one load stays: moved, two that fed an SRAM's write
+# data 76 um from a gate's output read 372 and 376 ps at their output on the
+# ECO's estimates, where at the driver they had passed sign-off (tried on
+# release_4's second-round input).
 proc eco_far_hold_buffers { block before } {
   set limit [ord::microns_to_dbu 10.0]
   set far {}
@@ -126,7 +130,7 @@ proc eco_far_hold_buffers { block before } {
         incr loads
       }
     }
-    if { $loads == 0 } {
+    if { $loads < 2 } {
       continue
     }
     lassign [$inst getLocation] x y
@@ -153,9 +157,7 @@ if { [llength $far] > 0 } {
     -skip_buffer_removal -verbose
   foreach entry [eco_far_hold_buffers $block $before] {
     lassign $entry inst x y loads distance
-    if { $loads > 1 } {
-      puts [format "ECO: warning: hold buffer %s stands %.1f um from its %d loads" [$inst getName] $distance $loads]
-    }
+    puts [format "ECO: warning: hold buffer %s stands %.1f um from its %d loads" [$inst getName] $distance $loads]
   }
 }
 foreach entry $far {
