@@ -32,8 +32,11 @@ two:
 ``make handoff`` on release_3 wrote the GDS and the twelve numeric SDCs,
 each loaded in plain sta, and then stopped at the UPF: repair had swapped
 one clamp (``g_venue[7].g_east.g_clamp[101]``) to AND2x2_ASAP7_75t_L, a cell
-that the power intent does not name. The clamps are now dont_touch from the
-floorplan on. release_3 is not the release. Release 1.1 will come from one ``make signoff`` of one commit from
+that the power intent then named alone. Held dont_touch instead, the
+clamps stopped the top's placement, whose repair could then buffer no
+isolate_n net (RSZ-3006). The power intent now names the kit's AND2 in
+each drive and threshold voltage, and the hand-off UPF names the cells
+that its netlist's clamps use. release_3 is not the release. Release 1.1 will come from one ``make signoff`` of one commit from
 a clean checkout, which has not run yet. Every measured figure below is
 named with its record.
 
@@ -543,7 +546,7 @@ long before VDD_SW leaves its range. The bound is made of these terms:
 After a loss, we clear PWR_STATUS[7] by writing 0x80, restore the rail and
 pwr_good, and write PWR_CTRL = 0x1 again.
 
-Every output of u_part_4 to u_part_7 passes one AND2x2 cell (``obr_clamp``)
+Every output of u_part_4 to u_part_7 passes one AND2 cell (``obr_clamp``)
 beside its pin, whose other input is the inverted ``iso_east_q``. That
 register resets to 1, so the clamps are closed from reset until the
 sequencer reaches RELEASE. The venue field of upd_data (bits 2:0) is not

@@ -30,7 +30,9 @@ if {[llength [info commands create_supply_net]] > 0} {
 # ISOLATION
 # The clamps are AND gates instantiated in the top's RTL (obr_clamp), whose
 # second input is the inverted east copy of the sequencer's isolation
-# register. That copy follows iso_q one cycle later.
+# register. That copy follows iso_q one cycle later. Repair may give a clamp
+# another drive or threshold voltage of the kit's AND2, so each of those is
+# named; the hand-off UPF names the cells that its netlist uses.
 set_isolation iso_sw \
   -domain PD_SW \
   -applies_to outputs \
@@ -38,4 +40,4 @@ set_isolation iso_sw \
   -isolation_signal iso_east_q \
   -isolation_sense high \
   -location parent
-use_interface_cell iso_sw_clamp -domain PD_SW -strategy iso_sw -lib_cells {AND2x2_ASAP7_75t_R}
+use_interface_cell iso_sw_clamp -domain PD_SW -strategy iso_sw -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_R AND2x4_ASAP7_75t_L AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_R AND2x6_ASAP7_75t_L AND2x6_ASAP7_75t_SL}

@@ -229,19 +229,6 @@ foreach part {u_part_4 u_part_5 u_part_6 u_part_7} {
 }
 utl::info FLW 926 "$held switched partition outputs held unbuffered to their clamps."
 
-# CLAMP CELLS
-# Repair swapped one clamp to LVT in release_3, and the hand-off's power
-# intent, which names the isolation cell, then no longer matched the
-# netlist. The clamps keep the cell that synthesis gave them.
-set clamps 0
-foreach inst [$block getInsts] {
-  if { [string match {*.u_clamp.u_and} [$inst getName]] } {
-    $inst setDoNotTouch 1
-    incr clamps
-  }
-}
-utl::info FLW 934 "$clamps clamps held at their cell."
-
 # CLAMP PLACES
 # Each clamp stands in the spine beside its partition output pin, so that its
 # unbuffered input net is a few microns long, and its output net, which repair

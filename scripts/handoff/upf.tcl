@@ -78,6 +78,7 @@ if {![regexp -line {^use_interface_cell \w+ -domain (\w+) -strategy \w+ -lib_cel
 set clamps 0
 set open 0
 set enables {}
+set clamps_of {}
 dict for {element domain} $domain_of {
   if {$domain ne $switched_domain} {
     continue
@@ -107,6 +108,7 @@ dict for {element domain} $domain_of {
     if {[llength $loads] != 1 || [[$clamp getMaster] getName] ni $clamp_cells} {
       fail "switched output $pin drives [llength $loads] loads, not one clamp ($clamp_cells)"
     }
+    dict incr clamps_of [[$clamp getMaster] getName]
     foreach input [$clamp getITerms] {
       if {[$input getIoType] ne "INPUT" || $input eq [lindex $loads 0]} {
         continue
@@ -191,15 +193,22 @@ if {($rtl_sense eq "high") != ($sense eq "low")} {
 }
 
 # HAND-OFF UPF
-# The flow UPF is copied with its isolation comment, signal and sense
-# replaced. The net keeps the netlist's escaped name, in braces.
+# The flow UPF is copied with its isolation comment, signal, sense and
+# interface cells replaced: the cells are those of the netlist's clamps,
+# each of which the flow UPF names. The net keeps the netlist's escaped
+# name, in braces.
+set used_cells [lsort [dict keys $clamps_of]]
+set counts {}
+foreach cell $used_cells {
+  lappend counts "[dict get $clamps_of $cell] $cell"
+}
 set lines {}
 set edits 0
 set in_comment 0
 foreach line [split $text "\n"] {
   if {$line eq "# ISOLATION"} {
     lappend lines $line \
-      "# The clamps are $clamps [lindex $clamp_cells 0] cells beside the outputs of $switched_domain." \
+      "# The clamps are $clamps cells beside the outputs of $switched_domain ([join $counts {, }])." \
       "# Their enable is the net below, driven by the QN of $register," \
       "# so isolation is on while it is $sense. $open outputs drive nothing and have no clamp."
     set in_comment 1
@@ -216,11 +225,14 @@ foreach line [split $text "\n"] {
   } elseif {[regexp {^(\s*-isolation_sense )\w+( \\)$} $line -> head tail]} {
     set line "$head$sense$tail"
     incr edits
+  } elseif {[regexp {^(use_interface_cell .* -lib_cells )\{[^\}]*\}$} $line -> head]} {
+    set line "$head{$used_cells}"
+    incr edits
   }
   lappend lines $line
 }
-if {$edits != 3} {
-  fail "$flow_upf: the isolation section was not rewritten ($edits of 3 edits)"
+if {$edits != 4} {
+  fail "$flow_upf: the isolation section was not rewritten ($edits of 4 edits)"
 }
 
 set out [open $handoff_upf w]
