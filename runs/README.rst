@@ -509,6 +509,16 @@ means the stage did not produce that figure.
      - 0 (global routing)
      - 0 (drc)
      - --
+   * - release_5
+     - 57614eb's RTL, flow of d33935c
+     - both
+     - make signoff from a clean checkout; obr_part SIGNOFF PASS after --record of its figures; the top's layout did not finish in the run's time
+     - +25.3 (partition)
+     - 0
+     - +13.6 (partition)
+     - 0 (partition global routing)
+     - 0 (partition drc)
+     - 7,226 (partition cells)
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -615,3 +625,14 @@ sign-off failed at slew behind two weak hold buffers of the second ECO
 round and at clock transition on one leaf 30 um wide; static IR read
 0.39%. The RTL moved on to 57614eb during the run, so the next run
 rebuilds both levels.
+
+The thirteenth pass: release_5, ``make signoff`` of the final RTL
+(57614eb) with the flow of d33935c. The tree stage now splits registers
+over 20 um from their leaf onto a copy of it, and the ECO moves a hold
+buffer with several loads to them; the partition passed clocks (59.5 ps)
+and electrical, and signed off once ``--record`` had written its figures
+(wire length was 2.3% under release_3's). A trial top on the partition's
+tree-stage views stopped in placement at the clamps' dont_touch
+(f05b6cb), which d33935c replaces with a power intent that names each
+drive and Vt of the kit's AND2. The top's layout did not finish in the
+run's time.

@@ -12,18 +12,18 @@ obr_part,bench_same_level_interval_cycles,4
 obr_part,bench_same_order_interval_cycles,7.89
 obr_part,bench_workload_end_ns,7147.9
 obr_part,bench_workload_start_ns,1821.5
-obr_part,cell_area_um2,7248.86
+obr_part,cell_area_um2,7226.18
 obr_part,core_area_um2,23997.6
 obr_part,die_area_um2,24200
 obr_part,excepted_endpoints,0
 obr_part,exceptions,2
-obr_part,hold_slack_ns,0.013992
+obr_part,hold_slack_ns,0.013595
 obr_part,period_ns,1.111
-obr_part,power_mw,39.7967
-obr_part,setup_slack_ns,0.025663
-obr_part,synth_cells,49708
-obr_part,timed_endpoints,29518
-obr_part,wire_length_um,366318
+obr_part,power_mw,39.9823
+obr_part,setup_slack_ns,0.025302
+obr_part,synth_cells,49580
+obr_part,timed_endpoints,29538
+obr_part,wire_length_um,357823
 obr_top,bench_event_interval_cycles,4
 obr_top,bench_full_store_interval_cycles,4
 obr_top,bench_own_latency_cycles,15

@@ -44,13 +44,23 @@ its own reset is no longer taken as the answer of a new access (W3), and
 it keeps the access fields on the edge on which its reset drops the request
 (W6). The partition bench gained hash_release and the top bench a
 cross-reset sweep in reset_apb; each was seen to fail on the RTL before its
-fix (`runs/verification_6.rst`). W4 stays open (below). Neither level of
-this RTL (57614eb) has been laid out. release_4 (`runs/release_4.rst`)
-rebuilt the partition on 1c97422, which has the place wait and the first
-APB change: setup +26.2 ps at SS and hold +12.2 ps at FF pass, but its
-sign-off fails slew (12 pins, up to 371.5 ps, behind two hold buffers of
-the second ECO round) and clock transition (85.2 ps at one wide leaf), and
-its static IR reads 0.39%. The top was not laid out.
+fix (`runs/verification_6.rst`). W4 stays open (below). release_5
+(`runs/release_5.rst`) is `make signoff` of this RTL from a clean checkout
+with an empty build folder, with the flow of d33935c. Its partition half
+gives SIGNOFF PASS (28 checks, after `--record` wrote its figures; the
+make's own run had failed only the record, on wire length 2.3% under
+release_3's), with setup +25.3 ps at SS, hold +13.6 ps at FF, 59.5 ps of
+clock transition and no slew miss; its static IR reads 0.399% on VSS
+and 0.383% on VDD (`part_margins` in `signoff/pending`). `signoff run --release` then passed at the partition with the lock (29 checks). The top's layout
+was still running when these figures were written (its detailed routing had ended its first round), so the top
+is not signed off. release_4 (`runs/release_4.rst`), the partition on
+1c97422, had failed slew behind two hold buffers of the second ECO round
+and clock transition at one leaf 30 um wide; fb0de64 (the tree stage splits
+off registers over 20 um from their leaf) and 6e91af5 with 3cd8bff (the ECO
+moves a hold buffer with several loads to them) fix those, and release_5
+passes both checks. f05b6cb's dont_touch on the clamps stopped the top's
+placement (RSZ-3006); d33935c drops it, and the power intent names the
+kit's AND2 in each drive and Vt.
 
 rate_eco_1 (`runs/rate_eco_1.rst`) rebuilt both levels on that RTL, and
 the partition kept less margin than 1.0. part_margin_1
@@ -77,9 +87,10 @@ top's tree stage now gives such registers a copy of their leaf beside them
 (48067d2). Every own check passed on that build, flat timing among them
 (partitions +25.7 ps setup and +14.0 ps hold, equal to the partition
 alone). `make handoff` stopped at the UPF, because repair had swapped one
-isolation clamp to LVT; the clamps are now dont_touch (f05b6cb). Until a release run of 1.1, the
-table below gives release 1.0's layout figures, and its rate, coverage and
-mutant rows are this RTL's.
+isolation clamp to LVT; the clamps are now dont_touch (f05b6cb). The table's partition rows give
+release_5's figures (1.1's RTL); the top's layout rows stay release 1.0's
+until a top of 1.1 is signed off; its rate, coverage and mutant rows are
+this RTL's.
 
 Release 1.0 is commit 84d8963, tagged v1.0. `make signoff` of that commit,
 run from a clean checkout with an empty build folder on this machine
@@ -108,11 +119,11 @@ estimates (`doc/estimates.rst`).
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| obr_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks with the lock | 84d8963, release_2 (also signoff_part_4 to 6, release_1) |
-| obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +22.8 ps (SS), +239.4 (TT), +279.7 (FF); hold +10.1 ps (FF), +20.7 (TT), +35.3 (SS); shift setup +4.60 ns | release_2 |
-| obr_part routing and DRC | no overflow, no DRC | 0 router violations, 0 opens, 0 drc markers judged (49 of 242 windows) | release_2 |
-| obr_part static IR at the workload | 0.6% | 0.354% (2.48 mV); own script 0.420% at 1.25 times peak | release_2 |
-| obr_part outline | 54% utilization | 54.13% placed on a 218.9 x 109.6 um core (220 x 110 um), 56.2% routed | release_2 |
+| obr_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (after `--record`); `--release` 29 checks with the lock | 57614eb's RTL, flow of d33935c, release_5 |
+| obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +25.3 ps (SS), +240.9 (TT), +310.9 (FF); hold +13.6 ps (FF), +22.3 (TT), +35.4 (SS); shift setup +4.59 ns | release_5 |
+| obr_part routing and DRC | no overflow, no DRC | global overflow 0; 0 router violations, 0 opens of 54,175 signal nets, 0 shorts; 0 drc markers judged (49 of 242 windows) | release_5 |
+| obr_part static IR at the workload | 0.6% | 0.399% on VSS (2.79 mV), 0.383% on VDD; own script 0.420% at 1.25 times peak (release_2) | release_5 |
+| obr_part outline | 54% utilization | 56.8% on a 218.9 x 109.6 um core (220 x 110 um), 53,517 placed cells | release_5 |
 | obr_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks with the lock | 84d8963, release_2 |
 | obr_top setup and hold | 1.111 ns at SS, hold at FF | setup +22.2 ps (SS), +167.6 (TT), +242.7 (FF), TNS 0; hold +10.1 ps (FF), +22.7 (TT), +39.4 (SS); shift setup +3.16 ns (sign-off's extraction, after the ECO) | release_2 |
 | obr_top routing and DRC | no overflow, no DRC | global overflow 0; detailed routing converged in 8 rounds, the ECO's in 6; 0 router violations, 0 opens of 31,508 nets, 0 shorts, 0 drc markers judged (540 of 2,697 windows); lvs passes | release_2 |
@@ -127,7 +138,7 @@ estimates (`doc/estimates.rst`).
 | events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels on the workload, and 4.00 in full_store's three windows at a full node store (6.00 on 1.0, finding F1); one_bank: 5.49 on re-queues whose neighbours and new tail share a node bank, 8.09 with the node there too, 8.11 on re-queues on their own level with every word in one bank, 4.72 on a book in even nodes only (findings S6, C6; the plan's Bank load section gives their bounds) | 6fcd43c, signoff bench |
 | back-to-back events on one level | one every 8 cycles | 4.00 cycles | signoff bench |
 | own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3); own orders to one venue every 4 cycles wait 0 cycles on 3 credits (own_rate; 128 wait cycles on 1.0's 2 credits, finding E2) | 6fcd43c, obr_top_tb own_latency and own_rate |
-| partition cells | estimate 24,000 | 49,070 synthesized, 51,934 placed | release_2 |
+| partition cells | estimate 24,000 | 49,580 synthesized, 53,517 placed | release_5 |
 | top cells | estimate 12,000 | 22,041 synthesized, 30,005 placed at the top (partitions not counted) | release_2 |
 | line and branch coverage | 90% | obr_part 100% and 100% (1,396 lines, 589 branches); obr_top 99.944% and 99.48% | 57614eb, verification_6 |
 | mutants caught | 85% of 30, 70% of 20 | obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); obr_top 27 of 30 and 18 of 20, survivors 14, 25 and 109 argued equivalent (verification_2), 24 equivalent at the ports (verification_6), and 98, which needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 57614eb, verification_6 |
@@ -159,14 +170,13 @@ Closed by release_2 (`make signoff` of 84d8963 from a clean checkout):
 
 Open, or not run:
 
-- The RTL of 57614eb (the hash place wait, the mover's resident step, the
-  APB slave's reset) has not been laid out at either level, and no level of
-  it is signed off. Both levels are to be rebuilt from synthesis with
-  `make signoff`, then `--release` at both levels, `make handoff`, the top's
-  `--record` and the tag v1.1.
-  release_4's partition, on 1c97422, showed two flow faults to fix first:
-  hold buffers of the second ECO round that drive several flops break the
-  slew limit, and the partition's tree keeps a leaf 30 um wide.
+- The top of 57614eb is not signed off. release_5 built the partition and
+  signed it off; the top's layout, its two ECO rounds, its sign-off, flat
+  timing, `--release` at both levels, `make handoff`, the top's
+  `--record` and the tag v1.1 have not run on this RTL.
+  The top read setup +3.8 ps and hold -20.2 ps at global routing, on the
+  stock stage's estimates, before the ECO rounds that repair against
+  sign-off's extraction.
 - Finding W4: an add that finds no hash place is dropped when it comes in
   the slot of a place step that goes on to a successful move, or before the
   mover has tried the movable resident, although the move frees a stash
@@ -187,18 +197,14 @@ Open, or not run:
   (`make -n`) of signoff-own writes status lines, since recipe lines that
   name `$(MAKE)` still run.
 
-- Release 1.1: on release_3, obr_part signs off with 1.0's setup, hold and
-  clock transition kept, but its static IR (0.367% at two clock buffers
-  side by side, 1.4 um from a strap) stays above 1.0's 0.354%
-  (`part_margins` in `signoff/pending`). The top fails sign-off's clocks
-  check there, and `make handoff` stops at the UPF. With 48067d2 a top routed on
-  release_3's views passes the clocks check before its ECO (port skew
-  34.7 ps, clock transition 32.1 ps); its ECO rounds and full sign-off were
-  not run, and f05b6cb (the clamps) was tried on a floorplan database only. The top's hold at FF (+4.2 ps, from a partition output
-  through the views) is under 1.0's +10.1 ps and has not been read. A
-  single `make signoff` of one commit from a clean checkout with both fixes,
-  `--release` at both levels, `make handoff` on that build, the top's
-  `--record` and the tag v1.1 have not run.
+- The partition's static IR: 0.399% (VSS) and 0.383% (VDD) on release_5
+  (0.367% on release_3, 0.354% on 1.0), against the 0.6% limit; the worst
+  points are the dummy clock loads beside two fifth-level tree buffers
+  (clkbuf_5_16__f_clk_core, clkbuf_5_24__f_clk_core), inside the logic,
+  where the ECO's strap rule for leaf buffers does not reach
+  (`part_margins` in `signoff/pending`). The top's
+  hold at FF on release_3 (+4.2 ps, from a partition output through the
+  views) was under 1.0's +10.1 ps and has not been read.
 - The partition's mutant survivor 29 (obr_node_queue.sv:157, in the
   registered search's next-state view) is argued equivalent in the book
   (verification_5); `make formal` fails on it at the module level.
