@@ -512,12 +512,12 @@ means the stage did not produce that figure.
    * - release_5
      - 57614eb's RTL, flow of d33935c
      - both
-     - make signoff from a clean checkout; obr_part SIGNOFF PASS after --record of its figures; the top's layout did not finish in the run's time
-     - +25.3 (partition)
+     - make signoff from a clean checkout, the top's steps finished one by one on its build; obr_part SIGNOFF PASS (29 checks, --release with the lock), obr_top SIGNOFF PASS (29 checks, its --record run); --release at the top not run
+     - +25.3 (partition), +23.5 (top)
      - 0
-     - +13.6 (partition)
-     - 0 (partition global routing)
-     - 0 (partition drc)
+     - +13.6 (partition), +8.0 (top)
+     - 0 (global routing, both levels)
+     - 0 (drc, both levels)
      - 7,226 (partition cells)
 
 signoff_part_1 records the sign-off command's layout, logic and timing
@@ -634,5 +634,8 @@ and electrical, and signed off once ``--record`` had written its figures
 (wire length was 2.3% under release_3's). A trial top on the partition's
 tree-stage views stopped in placement at the clamps' dont_touch
 (f05b6cb), which d33935c replaces with a power intent that names each
-drive and Vt of the kit's AND2. The top's layout did not finish in the
-run's time.
+drive and Vt of the kit's AND2. The make run was stopped in the top's
+detailed routing; the top's steps then ran one by one on the same build
+(routing again from its start, two ECO rounds against sign-off's
+extraction), and the top signed off in its ``--record`` run with setup
++23.5 ps, hold +8.0 ps and port skew 48.7 ps; flat timing passed.

@@ -133,11 +133,54 @@ the partition's sign-off runs. Synthesis, floorplan and placement passed
 with the clamps free (d33935c); after the tree stage the top read setup
 +4.2 ps and hold +15.2 ps on its estimates, and at global routing setup
 +3.8 ps (TNS 0) and hold -20.2 ps (26 endpoints, TNS -95.9 ps), on the
-stock stage's estimates with both corners loaded, which its two ECO rounds
-against sign-off's extraction are there to repair. Its detailed routing
-had ended its first round at 11,447 violations when this record was
-written (06:35 UTC); the run was then still going, and the top's ECO
-rounds, its sign-off and the project's own checks had not run.
+stock stage's estimates with both corners loaded. Global routing ended
+with no overflow. The make run was stopped at 06:46 UTC in the top's
+detailed routing, whose stage had not written its stamp.
+
+The top's steps of ``make signoff`` were then run one by one on the same
+build, as the target runs them after the partition's views
+(``signoff-top-layout``, the sign-off run, ``signoff-own``), so that the
+partition's ECO rounds, whose target is phony, did not run again. The
+partition's stamps and views were untouched:
+
+- ``make top-final`` (08:06 to 10:30 UTC): the routing stage ran again
+  from its start, since its stamp was missing. Global routing (23
+  minutes) read the same figures as the stopped run (hold TNS -95.9 ps);
+  detailed routing took 100 minutes at 8 threads (15.7 GB), with rounds
+  ending at 11,447, 1,658, 1,130, 42, 4, 3, 3 and 0 violations.
+- ``signoff run signoff/obr_top.toml -j 8 --only parasitics --out
+  build/signoff/top_eco``, then ``make top-eco`` with that extraction,
+  twice (10:30 to 13:45 UTC).
+- The partition's sign-off run again (``signoff run
+  signoff/obr_part.toml -j 6``, 08:10 to 08:45, beside the top's
+  routing), since the make's run had failed on release_3's record; with
+  the partition's record of this build in ``runs/signoff.csv`` it passed::
+
+    SIGNOFF PASS obr_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+================================= ===================== =====================
+top ECO round                     1                     2
+================================= ===================== =====================
+before repair, setup / hold       -8.9 / -6.6 ps        +14.3 / +4.2 ps
+                                  (TNS -18.2 ps)        (TNS 0)
+clock sinks moved or buffered     none                  none
+slew repair                       81 buffers, 83 nets   3 buffers, 5 nets
+port hold cells made HB1xp67      30                    3
+port and scan hold cells          5 port                1 scan
+setup repair                      20 cells resized      7 cells resized (5
+                                  (19 Vt)               Vt)
+hold repair                       116 buffers           5 buffers
+hold buffers moved to their loads none                  none
+nets rerouted                     498                   37
+detailed routing rounds           3,789, 132, 99, 2,    228, 33, 31, 0
+                                  2, 0
+================================= ===================== =====================
+
+The ECO's own estimates after routing read setup +18.8 ps and hold
+-73.8 ps after each round: they take the changed nets from placement,
+which on the top's long nets is far from the routed result (as in
+release_3); sign-off's extraction of the first round's result read
++14.3 / +4.2 ps, given as the second round's start above.
 
 The trial top of the partition's tree-stage views (a clone of d33935c,
 views written with ``ABSTRACT_STAGE=4_cts``) read setup -22.2 ps after its
@@ -146,15 +189,88 @@ views of the partition's unrouted tree carry another clock latency and
 other output delays than its final layout, so those figures say nothing of
 the release's top; the trial served to find the placement stop.
 
+Top sign-off
+------------
+
+``signoff run signoff/obr_top.toml --record -j 10`` ran on the result
+(13:42 to 15:12 UTC; its drc took 85 minutes of it), in the default output folder, which flat timing and the
+hand-off read. Its verdict::
+
+  SIGNOFF PASS obr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote the top's figures to ``runs/signoff.csv`` (committed from this
+run: cell area 4,173.87 um2, wire length 858,068 um, power 334.63 mW,
+setup +23.5 ps, hold +8.0 ps, 21,936 synthesized cells, 22,386 timed
+endpoints). From its report.json:
+
+========================= ==================================================
+figure                    release_5 top
+========================= ==================================================
+setup, func               +23.5 ps SS (own_valid to u_own_steer.entry_q[23]),
+                          +177.1 TT, +254.7 FF
+hold, func                +8.0 ps FF (own_valid to u_own_steer.count_q[1]),
+                          +18.5 TT, +27.9 SS
+shift setup               +3.29 ns SS (output), +3.59 ns (register)
+clock transition          32.0 ps worst of 4,706 pins (limit 60)
+port skew, clk_core       43.0 ps SS, 48.2 TT, 48.7 FF (limit 55.6), 0 of
+                          1,204 port registers over
+slew                      no pin over 320 ps (worst 312.3 ps at SS)
+static IR                 VDD_SW 1.495%, VDD 1.232%, VSS 1.491% (limit 1.8%)
+power                     334.63 mW (partitions at 39.98 mW each)
+routing                   0 of 32,181 signal nets open, 0 shorts, 0 router
+                          violations; lvs 0 opens of 32,184 nets
+drc                       0 markers judged, 540 of 2,697 windows run
+cells                     30,678 placed at the top, 4,173.9 um2; 21,936
+                          synthesized
+coverage, mutants         lines 99.944%, branches 99.48%; 27 of 30 and 18 of
+                          20 caught, survivors 14, 24, 25, 98, 109
+========================= ==================================================
+
+The make's own sign-off run of the top (without ``--record``) and
+``--release`` at the top did not run in this session's time: the record
+holds release_2's top figures until this run wrote them, so a run without
+``--record`` would have compared against 1.0's layout.
+
+The own checks ran from 13:49 UTC, once that run's extraction was written
+(``make -o signoff-top signoff-own``, status folder build/signoff/status).
+phys, from its log::
+
+  PASS utilization 54.36% cells, taps and macros over the core (38.04% of the core less macros), within 53.5% to 54.5%
+  PASS slvt partition 6.96% of 53517 cells (5.81% of cell area), at most 32%
+  PASS slvt top 0.00% of 30678 cells (0.00% of cell area), at most 32%
+  PASS slvt chip 6.49% of 458814 cells (5.42% of cell area), at most 32%
+  PASS clock slow clk_core: register latency 0.250 to 0.298 ns, skew 0.048 ns (no budget in the specification)
+  PASS clock fast clk_core: register latency 0.149 to 0.194 ns, skew 0.045 ns (no budget in the specification)
+  PASS clock slow clk_core: register latency 0.878 to 0.978 ns, skew 0.100 ns (no budget in the specification)
+  PASS clock slow clk_apb: register latency 0.197 to 0.235 ns, skew 0.039 ns (no budget in the specification)
+  PASS clock fast clk_core: register latency 0.510 to 0.609 ns, skew 0.099 ns (no budget in the specification)
+  PASS clock fast clk_apb: register latency 0.106 to 0.130 ns, skew 0.024 ns (no budget in the specification)
+  PASS ir VDD 0.383% (2.7 mV) at the workload, 0.479% at 1.25 times, within the budget of 0.75%
+  PASS ir VDD 1.133% (7.9 mV) at the workload, 1.416% at 1.25 times, within the budget of 2.25%
+  PASS ir VDD_SW 1.423% (10.0 mV) at the workload, 1.778% at 1.25 times, within the budget of 2.25%
+  PASS flat func slow: WNS 0.0 ps, TNS 0.0 ps, worst hold 38.1 ps, hold TNS 0.0 ps
+  PASS flat func fast: WNS 0.0 ps, TNS 0.0 ps, worst hold 9.8 ps, hold TNS 0.0 ps
+  PASS flat shift slow: WNS 0.0 ps, TNS 0.0 ps, worst hold 38.1 ps, hold TNS 0.0 ps
+  PASS flat shift fast: WNS 0.0 ps, TNS 0.0 ps, worst hold 9.8 ps, hold TNS 0.0 ps
+
+Flat timing (both levels' final netlists with sign-off's extraction of
+each) met in func and shift at SS and FF, worst hold 9.8 ps at FF; the top's
+own sign-off read +8.0 ps of hold at FF. Which endpoints set the flat
+figures was not read. scan-sim and fourstate passed; netsim and
+the self-tests had not ended when this record was committed.
+
+``runs/obr_top_route_die.png`` and ``runs/obr_top_route.png`` are this
+build's routed top (flow/obr_top/image_die.tcl and image_route.tcl, the
+scripts of ``make top-final-image``, run on 6_final.odb).
+
 What is open
 ------------
 
-- The top: its layout, two ECO rounds and sign-off on these views, then
-  the project's own checks, ``--release`` at the top, ``make handoff``
-  (whose UPF step now names the clamps' cells from the netlist), the top's
-  ``--record`` and the tag v1.1. The make target's steps after the
-  partition's views (``signoff-top-layout``, ``signoff-top``,
-  ``signoff-own``) can run on this build without repeating the partition's
-  ECO rounds, whose target is phony.
+- ``--release`` at the top and the tag v1.1: the top's record is now this
+  build's, so a ``--release`` run on it compares the lock and the record.
+- The rest of the own checks and ``make handoff``, which were running when
+  this record was committed (own.txt then read PASS for
+  phys-activity-part, phys-activity-top, phys, scan-sim and fourstate;
+  the hand-off had written its SPEF copies and the GDS).
 - The partition's static IR, 0.399%, above 1.0's 0.354% (``part_margins``).
 - Finding W4, in the design review and the README.

@@ -31,18 +31,18 @@ obr_top,bench_own_rate_latency_cycles,15
 obr_top,bench_own_slots_live,64
 obr_top,bench_own_wait_cycles,0
 obr_top,bench_same_level_interval_cycles,4
-obr_top,bench_workload_end_ns,10317.7
-obr_top,bench_workload_start_ns,5808.5
-obr_top,cell_area_um2,4097.05
+obr_top,bench_workload_end_ns,10339.9
+obr_top,bench_workload_start_ns,5828.5
+obr_top,cell_area_um2,4173.87
 obr_top,core_area_um2,258751
 obr_top,die_area_um2,268540
 obr_top,excepted_endpoints,586
 obr_top,exceptions,26
-obr_top,hold_slack_ns,0.009882
+obr_top,hold_slack_ns,0.007984
 obr_top,max_delays_ns,11.111
 obr_top,period_ns,1.111
-obr_top,power_mw,332.141
-obr_top,setup_slack_ns,0.015161
-obr_top,synth_cells,22041
-obr_top,timed_endpoints,22378
-obr_top,wire_length_um,852776
+obr_top,power_mw,334.627
+obr_top,setup_slack_ns,0.023537
+obr_top,synth_cells,21936
+obr_top,timed_endpoints,22386
+obr_top,wire_length_um,858068

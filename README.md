@@ -10,7 +10,7 @@ and the own-order stream to the partitions over a credited spine, merges the
 updates onto two outputs, holds the APB registers and sequences the switched
 rail VDD_SW of venues 4 to 7.
 
-![obr_top routed after its ECO (release_2, v1.0): eight partitions in two rows around the spine, the keep-out at the domain boundary](runs/obr_top_route_die.png)
+![obr_top routed after its two ECO rounds (release_5, 1.1 RTL): eight partitions in two rows around the spine, the keep-out at the domain boundary](runs/obr_top_route_die.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface note
 (`doc/interface.rst`), the integration note (`doc/integration.rst`), the note
@@ -51,9 +51,15 @@ gives SIGNOFF PASS (28 checks, after `--record` wrote its figures; the
 make's own run had failed only the record, on wire length 2.3% under
 release_3's), with setup +25.3 ps at SS, hold +13.6 ps at FF, 59.5 ps of
 clock transition and no slew miss; its static IR reads 0.399% on VSS
-and 0.383% on VDD (`part_margins` in `signoff/pending`). `signoff run --release` then passed at the partition with the lock (29 checks). The top's layout
-was still running when these figures were written (its detailed routing had ended its first round), so the top
-is not signed off. release_4 (`runs/release_4.rst`), the partition on
+and 0.383% on VDD (`part_margins` in `signoff/pending`). `signoff run --release` then passed at the partition with the lock (29 checks). The top of the
+same build, laid out on the partition's final views with two ECO rounds
+against sign-off's extraction, gives SIGNOFF PASS (29 checks, in the
+`--record` run that wrote its figures), with setup +23.5 ps at SS, hold
++8.0 ps at FF, port skew 48.7 ps (limit 55.6), 32.0 ps of clock
+transition, no slew miss and static IR 1.495% on VDD_SW; flat timing, the
+scan flush and the four-state simulation of the RTL passed on it.
+`--release` at the top, the rest of the own checks, `make handoff` and
+the tag v1.1 have not completed (below). release_4 (`runs/release_4.rst`), the partition on
 1c97422, had failed slew behind two hold buffers of the second ECO round
 and clock transition at one leaf 30 um wide; fb0de64 (the tree stage splits
 off registers over 20 um from their leaf) and 6e91af5 with 3cd8bff (the ECO
@@ -87,10 +93,9 @@ top's tree stage now gives such registers a copy of their leaf beside them
 (48067d2). Every own check passed on that build, flat timing among them
 (partitions +25.7 ps setup and +14.0 ps hold, equal to the partition
 alone). `make handoff` stopped at the UPF, because repair had swapped one
-isolation clamp to LVT; the clamps are now dont_touch (f05b6cb). The table's partition rows give
-release_5's figures (1.1's RTL); the top's layout rows stay release 1.0's
-until a top of 1.1 is signed off; its rate, coverage and mutant rows are
-this RTL's.
+isolation clamp to LVT; the clamps are now dont_touch (f05b6cb). The table's layout rows give
+release_5's figures (1.1's RTL) at both levels; its rate, coverage and
+mutant rows are this RTL's too.
 
 Release 1.0 is commit 84d8963, tagged v1.0. `make signoff` of that commit,
 run from a clean checkout with an empty build folder on this machine
@@ -122,24 +127,24 @@ estimates (`doc/estimates.rst`).
 | obr_part sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (after `--record`); `--release` 29 checks with the lock | 57614eb's RTL, flow of d33935c, release_5 |
 | obr_part setup and hold | 1.111 ns at SS, hold at FF | setup +25.3 ps (SS), +240.9 (TT), +310.9 (FF); hold +13.6 ps (FF), +22.3 (TT), +35.4 (SS); shift setup +4.59 ns | release_5 |
 | obr_part routing and DRC | no overflow, no DRC | global overflow 0; 0 router violations, 0 opens of 54,175 signal nets, 0 shorts; 0 drc markers judged (49 of 242 windows) | release_5 |
-| obr_part static IR at the workload | 0.6% | 0.399% on VSS (2.79 mV), 0.383% on VDD; own script 0.420% at 1.25 times peak (release_2) | release_5 |
+| obr_part static IR at the workload | 0.6% | 0.399% on VSS (2.79 mV), 0.383% on VDD; own script 0.383% on VDD, 0.479% at 1.25 times peak | release_5 |
 | obr_part outline | 54% utilization | 56.8% on a 218.9 x 109.6 um core (220 x 110 um), 53,517 placed cells | release_5 |
-| obr_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks with the lock | 84d8963, release_2 |
-| obr_top setup and hold | 1.111 ns at SS, hold at FF | setup +22.2 ps (SS), +167.6 (TT), +242.7 (FF), TNS 0; hold +10.1 ps (FF), +22.7 (TT), +39.4 (SS); shift setup +3.16 ns (sign-off's extraction, after the ECO) | release_2 |
-| obr_top routing and DRC | no overflow, no DRC | global overflow 0; detailed routing converged in 8 rounds, the ECO's in 6; 0 router violations, 0 opens of 31,508 nets, 0 shorts, 0 drc markers judged (540 of 2,697 windows); lvs passes | release_2 |
-| obr_top port skew | within 5% of the period of the mean | 20.1 ps (SS), 18.6 (TT), 22.5 (FF) against 55.6, 0 of 1,204 port registers over | release_2 |
-| clock transition | 60 ps at TT | 34.8 ps worst of 4,704 clock pins | release_2 |
-| slew | 320 ps | no pin over at any corner (worst 313.5 ps at SS) | release_2 |
-| static IR at the workload, top | 1.8% | VDD_SW 1.485%, VDD 1.224%, VSS 1.481% | release_2 |
-| static IR at 1.25 times peak | 3% per rail, 0.75% of it the partition's | partition 0.420%; top VDD 1.404%, VDD_SW 1.763% against 2.25% (own script) | release_2 |
-| flat timing | met across the hierarchy | met in func and shift at SS and FF: setup +22.8 ps (partitions) and +44.1 ps (top) at SS; hold +4.4 ps at FF (u_part_2's reset register), +10.1 ps in shift | release_2 |
-| die area | 268,540 um2 (goal) | 926 x 290 um, 268,540 um2, goal met | release_2 |
-| SLVT share | at most 32% of cells | partition 7.89%, top 0.00%, chip 7.36% | release_2 |
+| obr_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the `--record` run); `--release` not yet run on 1.1 (1.0: 30 checks with the lock, release_2) | 57614eb's RTL, flow of d33935c, release_5 |
+| obr_top setup and hold | 1.111 ns at SS, hold at FF | setup +23.5 ps (SS), +177.1 (TT), +254.7 (FF), TNS 0; hold +8.0 ps (FF), +18.5 (TT), +27.9 (SS); shift setup +3.29 ns (sign-off's extraction, after two ECO rounds) | release_5 |
+| obr_top routing and DRC | no overflow, no DRC | global overflow 0; detailed routing converged in 8 rounds, the ECOs' in 6 and 4; 0 router violations, 0 opens of 32,181 signal nets, 0 shorts, 0 drc markers judged (540 of 2,697 windows); lvs passes | release_5 |
+| obr_top port skew | within 5% of the period of the mean | 43.0 ps (SS), 48.2 (TT), 48.7 (FF) against 55.6, 0 of 1,204 port registers over | release_5 |
+| clock transition | 60 ps at TT | top 32.0 ps worst of 4,706 clock pins; partition 59.5 ps | release_5 |
+| slew | 320 ps | no pin over at any corner at either level (top worst 312.3 ps at SS) | release_5 |
+| static IR at the workload, top | 1.8% | VDD_SW 1.495%, VDD 1.232%, VSS 1.491% | release_5 |
+| static IR at 1.25 times peak | 3% per rail, 0.75% of it the partition's | partition 0.479%; top VDD 1.416%, VDD_SW 1.778% against 2.25% (own script) | release_5 |
+| flat timing | met across the hierarchy | met in func and shift at SS and FF; worst hold 38.1 ps at SS and 9.8 ps at FF (own script) | release_5 |
+| die area | 268,540 um2 (goal) | 926 x 290 um, 268,540 um2, goal met | release_5 |
+| SLVT share | at most 32% of cells | partition 6.96%, top 0.00%, chip 6.49% | release_5 |
 | events per venue, peak load | one every 4 cycles | 4.00 cycles at both levels on the workload, and 4.00 in full_store's three windows at a full node store (6.00 on 1.0, finding F1); one_bank: 5.49 on re-queues whose neighbours and new tail share a node bank, 8.09 with the node there too, 8.11 on re-queues on their own level with every word in one bank, 4.72 on a book in even nodes only (findings S6, C6; the plan's Bank load section gives their bounds) | 6fcd43c, signoff bench |
 | back-to-back events on one level | one every 8 cycles | 4.00 cycles | signoff bench |
 | own-order latency | at most 16 cycles | 15 cycles (12 for venues 0 to 3); own orders to one venue every 4 cycles wait 0 cycles on 3 credits (own_rate; 128 wait cycles on 1.0's 2 credits, finding E2) | 6fcd43c, obr_top_tb own_latency and own_rate |
 | partition cells | estimate 24,000 | 49,580 synthesized, 53,517 placed | release_5 |
-| top cells | estimate 12,000 | 22,041 synthesized, 30,005 placed at the top (partitions not counted) | release_2 |
+| top cells | estimate 12,000 | 21,936 synthesized, 30,678 placed at the top (partitions not counted) | release_5 |
 | line and branch coverage | 90% | obr_part 100% and 100% (1,396 lines, 589 branches); obr_top 99.944% and 99.48% | 57614eb, verification_6 |
 | mutants caught | 85% of 30, 70% of 20 | obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); obr_top 27 of 30 and 18 of 20, survivors 14, 25 and 109 argued equivalent (verification_2), 24 equivalent at the ports (verification_6), and 98, which needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 57614eb, verification_6 |
 | scan chains | every chain flushes, rail on and off | the partition's 4 chains (6,964 flops), and the routed top's 36 chains with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition), 0 mismatches |  release_2 |
@@ -172,13 +177,15 @@ Closed by release_2 (`make signoff` of 84d8963 from a clean checkout):
 
 Open, or not run:
 
-- The top of 57614eb is not signed off. release_5 built the partition and
-  signed it off; the top's layout, its two ECO rounds, its sign-off, flat
-  timing, `--release` at both levels, `make handoff`, the top's
-  `--record` and the tag v1.1 have not run on this RTL.
-  The top read setup +3.8 ps and hold -20.2 ps at global routing, on the
-  stock stage's estimates, before the ECO rounds that repair against
-  sign-off's extraction.
+- Release 1.1 (57614eb's RTL) is signed off at both levels in release_5
+  (SIGNOFF PASS: obr_part 29 checks and `--release` 29 with the lock;
+  obr_top 29 checks in its `--record` run), but `--release` at the top
+  has not run, so the tag v1.1 is not set. netsim, the four self-tests and
+  `make handoff` on this build had not ended when these figures were
+  committed; phys (with flat timing), both activity runs, scan-sim and
+  fourstate passed. The make's top steps were run one by one on the
+  release build after the make run was stopped in the top's routing
+  (`runs/release_5.rst`).
 - Finding W4: an add that finds no hash place is dropped when it comes in
   the slot of a place step that goes on to a successful move, or before the
   mover has tried the movable resident, although the move frees a stash
