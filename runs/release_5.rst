@@ -256,8 +256,23 @@ phys, from its log::
 Flat timing (both levels' final netlists with sign-off's extraction of
 each) met in func and shift at SS and FF, worst hold 9.8 ps at FF; the top's
 own sign-off read +8.0 ps of hold at FF. Which endpoints set the flat
-figures was not read. scan-sim and fourstate passed; netsim and
-the self-tests had not ended when this record was committed.
+figures was not read. scan-sim and fourstate passed. netsim failed::
+
+  NETSIM obr_top: after reset, 0 of 32878 always-on registers and 28172 of 28172 registers of u_part_4 to u_part_7 unknown
+  NETSIM obr_top: segment 0, 0 updates, done at 584 cycles
+  NETSIM obr_top: segment 1, 8 updates, done at 728 cycles
+  NETSIM obr_top: segment 2, 8 updates, done at 990 cycles
+  NETSIM obr_top: rail off and clamps on for 1179 cycles, 579 with an unknown probe, 266 probes reported
+  NETSIM FAIL obr_top: unknowns in 579 of 1179 cycles with the clamps on
+
+The first unknowns it prints are always-on registers of u_part_0's hash
+unit (``u_hash.hash_op[153]`` to ``[176]`` and ``u_hash.port_wdata``),
+unknown from 68.9 ns, and segment 0 of the traffic case produced no
+update. 1.0's netlists passed the same check (release_2); this is the
+first netsim run on the final netlists of 57614eb's RTL. The cause has
+not been read: whether an unknown comes from a register of the changed
+hash unit that the simulation does not preload, or from the design, is
+open. The self-tests had not ended when this record was committed.
 
 ``runs/obr_top_route_die.png`` and ``runs/obr_top_route.png`` are this
 build's routed top (flow/obr_top/image_die.tcl and image_route.tcl, the
@@ -268,9 +283,10 @@ What is open
 
 - ``--release`` at the top and the tag v1.1: the top's record is now this
   build's, so a ``--release`` run on it compares the lock and the record.
-- The rest of the own checks and ``make handoff``, which were running when
-  this record was committed (own.txt then read PASS for
-  phys-activity-part, phys-activity-top, phys, scan-sim and fourstate;
-  the hand-off had written its SPEF copies and the GDS).
+- netsim fails on this build (above); its cause is open, so the own
+  checks do not all pass and the release is not complete.
+- The four self-tests and ``make handoff``, which were running when this
+  record was committed (the hand-off had written its SPEF copies, the GDS
+  and the numeric SDCs, each loaded in plain sta).
 - The partition's static IR, 0.399%, above 1.0's 0.354% (``part_margins``).
 - Finding W4, in the design review and the README.

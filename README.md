@@ -57,7 +57,10 @@ against sign-off's extraction, gives SIGNOFF PASS (29 checks, in the
 `--record` run that wrote its figures), with setup +23.5 ps at SS, hold
 +8.0 ps at FF, port skew 48.7 ps (limit 55.6), 32.0 ps of clock
 transition, no slew miss and static IR 1.495% on VDD_SW; flat timing, the
-scan flush and the four-state simulation of the RTL passed on it.
+scan flush and the four-state simulation of the RTL passed on it, but
+the four-state simulation of the final netlists (netsim) fails: always-on
+registers of u_part_0's hash unit turn unknown 69 ns after reset and the
+traffic case's first segment gives no update; its cause is open.
 `--release` at the top, the rest of the own checks, `make handoff` and
 the tag v1.1 have not completed (below). release_4 (`runs/release_4.rst`), the partition on
 1c97422, had failed slew behind two hold buffers of the second ECO round
@@ -148,7 +151,7 @@ estimates (`doc/estimates.rst`).
 | line and branch coverage | 90% | obr_part 100% and 100% (1,396 lines, 589 branches); obr_top 99.944% and 99.48% | 57614eb, verification_6 |
 | mutants caught | 85% of 30, 70% of 20 | obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); obr_top 27 of 30 and 18 of 20, survivors 14, 25 and 109 argued equivalent (verification_2), 24 equivalent at the ports (verification_6), and 98, which needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 57614eb, verification_6 |
 | scan chains | every chain flushes, rail on and off | the partition's 4 chains (6,964 flops), and the routed top's 36 chains with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition), 0 mismatches |  release_2 |
-| four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists of the release: 32,560 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed |  release_2 |
+| four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels (release_5); final netlists of release_5 (1.1): FAILS, unknowns in 579 of 1,179 cycles with the clamps on, cause open; final netlists of release_2 (1.0): 32,560 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed |  release_2 |
 
 CI (`.ci/run`, which calls `make test`, with `make formal` and its
 self-test) passed on d33935c from a clean clone with an empty HOME on this
@@ -180,10 +183,13 @@ Open, or not run:
 - Release 1.1 (57614eb's RTL) is signed off at both levels in release_5
   (SIGNOFF PASS: obr_part 29 checks and `--release` 29 with the lock;
   obr_top 29 checks in its `--record` run), but `--release` at the top
-  has not run, so the tag v1.1 is not set. netsim, the four self-tests and
-  `make handoff` on this build had not ended when these figures were
-  committed; phys (with flat timing), both activity runs, scan-sim and
-  fourstate passed. The make's top steps were run one by one on the
+  has not completed, so the tag v1.1 is not set. netsim FAILS on the
+  release build's final netlists (unknowns in 579 of 1,179 cycles with the
+  clamps on, first at u_part_0's u_hash.hash_op and port_wdata registers,
+  69 ns after reset; the first traffic segment gives no update), a listed
+  miss whose cause has not been read. The four self-tests and `make
+  handoff` had not ended when these figures were committed; phys (with
+  flat timing), both activity runs, scan-sim and fourstate passed. The make's top steps were run one by one on the
   release build after the make run was stopped in the top's routing
   (`runs/release_5.rst`).
 - Finding W4: an add that finds no hash place is dropped when it comes in
