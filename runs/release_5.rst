@@ -270,9 +270,11 @@ unit (``u_hash.hash_op[153]`` to ``[176]`` and ``u_hash.port_wdata``),
 unknown from 68.9 ns, and segment 0 of the traffic case produced no
 update. 1.0's netlists passed the same check (release_2); this is the
 first netsim run on the final netlists of 57614eb's RTL. The cause has
-not been read: whether an unknown comes from a register of the changed
-hash unit that the simulation does not preload, or from the design, is
-open. The self-tests had not ended when this record was committed.
+not been read. Every register of the partition is a scan flop (7,043 in
+each) and is preloaded; the 112 always-on registers that the simulation
+does not preload are the top's non-scan flops (synchronizers, reset
+copies), so the unknown enters from one of those, from an SRAM read, or
+from the gates' pessimism; which is open. The self-tests had not ended when this record was committed.
 
 ``runs/obr_top_route_die.png`` and ``runs/obr_top_route.png`` are this
 build's routed top (flow/obr_top/image_die.tcl and image_route.tcl, the
