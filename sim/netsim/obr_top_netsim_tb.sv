@@ -585,6 +585,22 @@ module obr_top_netsim_tb;
     if (dut.u_part_4.clk_core === 1'b1)
       switched_edges++;
 
+  // The clocks of u_part_0 to u_part_3 stop at the end of the preload and
+  // start again once the top has left reset, with the partitions' resets
+  // held. On the first edge each partition still runs on its preloaded state,
+  // so its macros' read words are loaded again after that edge (see
+  // sim/netsim/probes.py, load_aon_part_read_words).
+  task automatic reload_after_first_edge(int part);
+    case (part)
+      0: do @(posedge dut.u_part_0.clk_core); while (dut.u_part_0.clk_core !== 1'b1);
+      1: do @(posedge dut.u_part_1.clk_core); while (dut.u_part_1.clk_core !== 1'b1);
+      2: do @(posedge dut.u_part_2.clk_core); while (dut.u_part_2.clk_core !== 1'b1);
+      default: do @(posedge dut.u_part_3.clk_core); while (dut.u_part_3.clk_core !== 1'b1);
+    endcase
+    #(CORE_PERIOD / 8);
+    load_aon_part_read_words(part);
+  endtask
+
   // SEQUENCE
   string case_path;
   int switched_unknown;
@@ -616,6 +632,12 @@ module obr_top_netsim_tb;
     test_mode = 1'b0;
     release_aon_preload();
     load_aon_read_words();
+    fork
+      reload_after_first_edge(0);
+      reload_after_first_edge(1);
+      reload_after_first_edge(2);
+      reload_after_first_edge(3);
+    join_none
     core_wait(RESET_CYCLES);
     #1.3;
     rst_apb_n = 1'b1;

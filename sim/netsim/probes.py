@@ -259,6 +259,28 @@ def write_include(out, top, part, seed):
                 lines.append("  %s.rd_out = %d'(%s);" % (macro, width, random_word))
         lines.append("endtask\n")
 
+    # The always-on partitions' clocks are off from the end of the preload
+    # until the venue sequencers start them after the top's reset, with the
+    # partitions' resets held, and each partition's reset register still
+    # holds its preloaded value on the first edge. On that edge the partition
+    # runs one cycle on its power-up state, and on the next edge its registers
+    # without reset can still load from that state. The bench therefore gives
+    # a partition's macros random read words again after the first edge of
+    # its clock, as the macro's output holds some value after power-up; from
+    # the second edge on, the model's unknown on an idle edge is free to reach
+    # any register.
+    lines.append("task automatic load_aon_part_read_words(int part);")
+    lines.append("  case (part)")
+    for index in ALWAYS_ON:
+        lines.append("    %d: begin" % index)
+        for name, words, width in memories:
+            random_word = "{%s}" % ", ".join(["$urandom"] * ((width + 31) // 32))
+            macro = "dut.u_part_%d.%s%s" % (index, name, " " if name.startswith("\\") else "")
+            lines.append("      %s.rd_out = %d'(%s);" % (macro, width, random_word))
+        lines.append("    end")
+    lines.append("  endcase")
+    lines.append("endtask\n")
+
     lines.append("task automatic force_switched_outputs();")
     for index in SWITCHED:
         for port, width in outputs:
