@@ -512,7 +512,7 @@ means the stage did not produce that figure.
    * - release_5
      - 57614eb's RTL, flow of d33935c
      - both
-     - make signoff from a clean checkout, the top's steps finished one by one on its build; obr_part SIGNOFF PASS (29 checks, --release with the lock), obr_top SIGNOFF PASS (29 checks, its --record run); --release at the top not run
+     - make signoff from a clean checkout, the top's steps finished one by one on its build; obr_part SIGNOFF PASS (29 checks, --release with the lock), obr_top SIGNOFF PASS (29 checks, its --record run, and 30 with --release and the lock); every own check and self-test passed, netsim with 53274f0's bench; make handoff passed
      - +25.3 (partition), +23.5 (top)
      - 0
      - +13.6 (partition), +8.0 (top)
@@ -639,3 +639,11 @@ detailed routing; the top's steps then ran one by one on the same build
 (routing again from its start, two ECO rounds against sign-off's
 extraction), and the top signed off in its ``--record`` run with setup
 +23.5 ps, hold +8.0 ps and port skew 48.7 ps; flat timing passed.
+netsim failed on its final netlists: the always-on partitions' clocks stop
+at the end of the bench's preload, and on their first edge u_part_0 ran a
+cycle on its preloaded state while its reset register still held a 1, so
+hash_op (no reset) took an idle macro model's unknown read word on the
+next edge. The bench (53274f0) now gives each always-on partition's macros
+random read words again after that first edge; netsim then passed, and
+``--release`` passed at the top with the lock (30 checks). Release 1.1 is
+tagged v1.1.

@@ -1,5 +1,5 @@
-Release 5: make signoff of the final RTL from a clean checkout, partition half
-=============================================================================
+Release 5: make signoff of the final RTL from a clean checkout
+==============================================================
 
 ``make signoff SIGNOFF_CORES=8`` ran on a fresh clone with an empty build
 folder and the locked limits beside it (``signoff lock`` passed). The RTL is
@@ -256,7 +256,8 @@ phys, from its log::
 Flat timing (both levels' final netlists with sign-off's extraction of
 each) met in func and shift at SS and FF, worst hold 9.8 ps at FF; the top's
 own sign-off read +8.0 ps of hold at FF. Which endpoints set the flat
-figures was not read. scan-sim and fourstate passed. netsim failed::
+figures was not read. scan-sim and fourstate passed. netsim failed with
+the bench of d33935c::
 
   NETSIM obr_top: after reset, 0 of 32878 always-on registers and 28172 of 28172 registers of u_part_4 to u_part_7 unknown
   NETSIM obr_top: segment 0, 0 updates, done at 584 cycles
@@ -265,16 +266,81 @@ figures was not read. scan-sim and fourstate passed. netsim failed::
   NETSIM obr_top: rail off and clamps on for 1179 cycles, 579 with an unknown probe, 266 probes reported
   NETSIM FAIL obr_top: unknowns in 579 of 1179 cycles with the clamps on
 
-The first unknowns it prints are always-on registers of u_part_0's hash
-unit (``u_hash.hash_op[153]`` to ``[176]`` and ``u_hash.port_wdata``),
-unknown from 68.9 ns, and segment 0 of the traffic case produced no
-update. 1.0's netlists passed the same check (release_2); this is the
-first netsim run on the final netlists of 57614eb's RTL. The cause has
-not been read. Every register of the partition is a scan flop (7,043 in
-each) and is preloaded; the 112 always-on registers that the simulation
-does not preload are the top's non-scan flops (synchronizers, reset
-copies), so the unknown enters from one of those, from an SRAM read, or
-from the gates' pessimism; which is open. The self-tests had not ended when this record was committed.
+The first unknowns were always-on registers of u_part_0's hash unit
+(``u_hash.hash_op[153]`` to ``[176]`` and ``u_hash.port_wdata``), from
+68.9 ns. Segment 0 of the traffic case expects no update (it holds the
+configuration writes), so its 0 is no miss.
+
+Cause, read in a dump of u_part_0's nets from 0 to 80 ns of the same
+simulation (a copy of the bench with one ``$dumpvars``, not committed):
+
+- The preload ends at 33.4 ns, when the bench drops scan_en and test_mode.
+  The top's clock gates of u_part_0 to u_part_3 then close, since the
+  venue sequencers are in reset, and open again once the top has left
+  reset; u_part_0's clk_core had no edge from 33.4 to 67.3 ns, and its
+  rst_n was low throughout.
+- On the first edge, at 67.3 ns, the partition's reset register
+  (``rst_q``) still held its preloaded 1, so the partition ran one cycle on
+  its preloaded state: slot_busy 1 and phase 2, so ``active`` was 1. The
+  macros were idle on that edge (port_ce 0), and the macro model's output
+  goes unknown on an idle edge.
+- On the second edge, at 68.4 ns, rst_q was 0 and the registers with reset
+  took it, but hash_op, which has no reset, loaded the unknown read word
+  through its enable, from the state of the first edge. Its D pin traces
+  to h0_rdata through the tag compares; no switched output is in the cone.
+- The bench had loaded random read words at the end of the preload, so
+  that an idle macro's output is some value after power-up, but the model
+  had spent them by the partition's first edge.
+
+The unknown thus came from the bench's power-up model, not from a switched
+output or a flop that the bench does not preload. The hash_op value it
+held is one that hash_op_valid (reset) marks as unused, and the tap of
+each venue passes no partition output while its reset is held
+(obr_tap, ``live``). 53274f0 changes the bench: each always-on partition's
+macros get random read words again just after the first edge of that
+partition's clock, so the power-up state holds over the cycle in which the
+reset register still carries it; from the second edge on, the model's
+unknown on an idle edge is free to reach any register. The check itself,
+its probes and its verdict are unchanged.
+
+``make netsim`` with 53274f0's bench on the same netlists (17:13 to 17:23
+UTC, in a clone of 53274f0 whose build folder is this build's)::
+
+  NETSIM obr_top: rail off and clamps on for 1179 cycles, 0 with an unknown probe, 0 probes reported
+  NETSIM obr_top: 0 of 28172 registers of u_part_4 to u_part_7 unknown after their first clock edges at 1393.336 ns
+  NETSIM obr_top: switched group on at 1522.700 ns, after 1211 cycles with the clamps on
+  NETSIM obr_top: 2215 clk_core cycles checked, 1211 with the clamps on; 32878 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps in each
+  NETSIM obr_top: 72 feed and 20 own transfers, 32 updates on upd0 and 12 on upd1, 22 APB accesses
+  NETSIM PASS obr_top
+
+The same bench with the preload drawn from two other seeds
+(``probes.py --seed 2`` and ``--seed 3``, run by hand with run.sh's steps)
+passed too, 0 unknowns in 1,179 clamped cycles each. The self-tests ran
+on the same build: netsim-selftest (the netlist with u_part_5's clamp of
+scan_out[0] bypassed fails, with the unknown at the clamp and at
+scan_out[20]), fourstate-selftest, scan-sim-selftest and phys-selftest
+each failed their bad input, as they must.
+
+``make handoff`` (17:23 to 17:47 UTC, same clone) wrote all 30 hand-off
+views and its manifest (commit 53274f0): ``HANDOFF PASS: 30 files in
+build/handoff``. The UPF was written from the final netlist and resolved on
+it: 404 clamps on 18 enable nets, 8 names resolved.
+
+The top with --release
+----------------------
+
+``signoff run signoff/obr_top.toml --release -j 10 --out
+build/signoff/obr_top_release`` on the same build, at 195661a (the record
+commit: the top's record row is this build's), 16:33 to 17:52 UTC::
+
+  PASS  ir           3 of 3 items passed, 1272 s
+  PASS  drc          3 of 3 items passed, 4712 s
+        note: the deck ran on 540 of the die's 2697 windows; --seed draws others
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS obr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of the ``--record`` run (setup +23.5 ps, hold
++8.0 ps, power 334.63 mW, 21,936 cells, wire 858,068 um).
 
 ``runs/obr_top_route_die.png`` and ``runs/obr_top_route.png`` are this
 build's routed top (flow/obr_top/image_die.tcl and image_route.tcl, the
@@ -283,12 +349,7 @@ scripts of ``make top-final-image``, run on 6_final.odb).
 What is open
 ------------
 
-- ``--release`` at the top and the tag v1.1: the top's record is now this
-  build's, so a ``--release`` run on it compares the lock and the record.
-- netsim fails on this build (above); its cause is open, so the own
-  checks do not all pass and the release is not complete.
-- The four self-tests and ``make handoff``, which were running when this
-  record was committed (the hand-off had written its SPEF copies, the GDS
-  and the numeric SDCs, each loaded in plain sta).
 - The partition's static IR, 0.399%, above 1.0's 0.354% (``part_margins``).
 - Finding W4, in the design review and the README.
+- The rates of findings S6, C6 and H4, and the cell estimates
+  (``signoff/pending``); the top's mutant survivor 98 (directed test only).

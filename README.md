@@ -20,7 +20,9 @@ of estimated figures (`doc/estimates.rst`) and the design review table
 
 ## Status
 
-Release 1.1 is in progress and not signed off. Its RTL changes the
+Release 1.1 is signed off and tagged v1.1 (on the commit that records
+release_5's top `--release` run; its design and flow files are those of
+d33935c, and its netsim bench that of 53274f0). Its RTL changes the
 partition for three review findings: a removed node returns to its free
 list when its operation enters the link stage, so an add at a full node
 store keeps its slot (F1); the own FIFO has 3 entries and grants 3 own
@@ -57,12 +59,17 @@ against sign-off's extraction, gives SIGNOFF PASS (29 checks, in the
 `--record` run that wrote its figures), with setup +23.5 ps at SS, hold
 +8.0 ps at FF, port skew 48.7 ps (limit 55.6), 32.0 ps of clock
 transition, no slew miss and static IR 1.495% on VDD_SW; flat timing, the
-scan flush and the four-state simulation of the RTL passed on it, but
-the four-state simulation of the final netlists (netsim) fails: always-on
-registers of u_part_0's hash unit turn unknown 69 ns after reset and the
-traffic case's first segment gives no update; its cause is open.
-`--release` at the top, the rest of the own checks, `make handoff` and
-the tag v1.1 have not completed (below). release_4 (`runs/release_4.rst`), the partition on
+scan flush and the four-state simulation of the RTL passed on it. The
+four-state simulation of the final netlists (netsim) first failed:
+u_part_0's hash_op register, which has no reset, took an idle SRAM model's
+unknown read word on the second edge of the partition's clock, after one
+cycle in which its reset register still held its preloaded value. The
+bench's power-up model had let the model's unknown in; 53274f0 gives each
+always-on partition's macros random read words again after that first
+edge, and netsim then passed on the same netlists, with every self-test
+failing its bad input. `signoff run --release` passed at the top with the
+lock (30 checks), and `make handoff` wrote all 30 hand-off views
+(`runs/release_5.rst`). release_4 (`runs/release_4.rst`), the partition on
 1c97422, had failed slew behind two hold buffers of the second ECO round
 and clock transition at one leaf 30 um wide; fb0de64 (the tree stage splits
 off registers over 20 um from their leaf) and 6e91af5 with 3cd8bff (the ECO
@@ -132,7 +139,7 @@ estimates (`doc/estimates.rst`).
 | obr_part routing and DRC | no overflow, no DRC | global overflow 0; 0 router violations, 0 opens of 54,175 signal nets, 0 shorts; 0 drc markers judged (49 of 242 windows) | release_5 |
 | obr_part static IR at the workload | 0.6% | 0.399% on VSS (2.79 mV), 0.383% on VDD; own script 0.383% on VDD, 0.479% at 1.25 times peak | release_5 |
 | obr_part outline | 54% utilization | 56.8% on a 218.9 x 109.6 um core (220 x 110 um), 53,517 placed cells | release_5 |
-| obr_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the `--record` run); `--release` not yet run on 1.1 (1.0: 30 checks with the lock, release_2) | 57614eb's RTL, flow of d33935c, release_5 |
+| obr_top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the `--record` run); `--release` 30 checks with the lock | 57614eb's RTL, flow of d33935c, release_5 |
 | obr_top setup and hold | 1.111 ns at SS, hold at FF | setup +23.5 ps (SS), +177.1 (TT), +254.7 (FF), TNS 0; hold +8.0 ps (FF), +18.5 (TT), +27.9 (SS); shift setup +3.29 ns (sign-off's extraction, after two ECO rounds) | release_5 |
 | obr_top routing and DRC | no overflow, no DRC | global overflow 0; detailed routing converged in 8 rounds, the ECOs' in 6 and 4; 0 router violations, 0 opens of 32,181 signal nets, 0 shorts, 0 drc markers judged (540 of 2,697 windows); lvs passes | release_5 |
 | obr_top port skew | within 5% of the period of the mean | 43.0 ps (SS), 48.2 (TT), 48.7 (FF) against 55.6, 0 of 1,204 port registers over | release_5 |
@@ -150,8 +157,8 @@ estimates (`doc/estimates.rst`).
 | top cells | estimate 12,000 | 21,936 synthesized, 30,678 placed at the top (partitions not counted) | release_5 |
 | line and branch coverage | 90% | obr_part 100% and 100% (1,396 lines, 589 branches); obr_top 99.944% and 99.48% | 57614eb, verification_6 |
 | mutants caught | 85% of 30, 70% of 20 | obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); obr_top 27 of 30 and 18 of 20, survivors 14, 25 and 109 argued equivalent (verification_2), 24 equivalent at the ports (verification_6), and 98, which needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 57614eb, verification_6 |
-| scan chains | every chain flushes, rail on and off | the partition's 4 chains (6,964 flops), and the routed top's 36 chains with VDD_SW on and with it off (4,592 top flops and 6,964 in each partition), 0 mismatches |  release_2 |
-| four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels (release_5); final netlists of release_5 (1.1): FAILS, unknowns in 579 of 1,179 cycles with the clamps on, cause open; final netlists of release_2 (1.0): 32,560 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed |  release_2 |
+| scan chains | every chain flushes, rail on and off | the partition's 4 chains (7,043 flops), and the top's 36 chains with VDD_SW on and with it off (4,594 top flops and 7,043 in each partition), 0 mismatches, on the placed netlists (3_place) | release_5 |
+| four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists (53274f0's bench): 32,878 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed. With d33935c's bench the same netlists failed (unknowns in 579 of 1,179 clamped cycles, from the bench's power-up model, `runs/release_5.rst`) | release_5 |
 
 CI (`.ci/run`, which calls `make test`, with `make formal` and its
 self-test) passed on d33935c from a clean clone with an empty HOME on this
@@ -178,20 +185,21 @@ Closed by release_2 (`make signoff` of 84d8963 from a clean checkout):
   both levels with the lock. The target's own exit status was wrong (above). `make handoff` wrote all 22 hand-off views
   from that build.
 
+Closed by release_5 (57614eb's RTL, flow of d33935c, `runs/release_5.rst`):
+
+- Release 1.1, tagged v1.1: SIGNOFF PASS at obr_part (29 checks, and 29
+  with `--release` and the lock) and at obr_top (29 checks in its
+  `--record` run, and 30 with `--release` and the lock). Every own check
+  passed on the build: phys with flat timing, both activity runs, scan-sim,
+  fourstate and netsim (with 53274f0's bench), and the four self-tests each
+  failed their bad input. `make handoff` wrote all 30 views, its UPF
+  resolved on the final netlist (404 clamps on 18 enable nets). The make
+  run was stopped in the top's detailed routing, and the top's steps of
+  `make signoff` were then run one by one on the same build, so the make
+  target's own verdict did not run.
+
 Open, or not run:
 
-- Release 1.1 (57614eb's RTL) is signed off at both levels in release_5
-  (SIGNOFF PASS: obr_part 29 checks and `--release` 29 with the lock;
-  obr_top 29 checks in its `--record` run), but `--release` at the top
-  has not completed, so the tag v1.1 is not set. netsim FAILS on the
-  release build's final netlists (unknowns in 579 of 1,179 cycles with the
-  clamps on, first at u_part_0's u_hash.hash_op and port_wdata registers,
-  69 ns after reset; the first traffic segment gives no update), a listed
-  miss whose cause has not been read. The four self-tests and `make
-  handoff` had not ended when these figures were committed; phys (with
-  flat timing), both activity runs, scan-sim and fourstate passed. The make's top steps were run one by one on the
-  release build after the make run was stopped in the top's routing
-  (`runs/release_5.rst`).
 - Finding W4: an add that finds no hash place is dropped when it comes in
   the slot of a place step that goes on to a successful move, or before the
   mover has tried the movable resident, although the move frees a stash
@@ -200,9 +208,6 @@ Open, or not run:
   to about 128 cycles on each add dropped at a full stash, and was not
   taken. The model's mover places such an entry at once, so no bench window
   covers it; the failing case is in the design review.
-- The hand-off SDCs were written and loaded on a final routed build for the
-  first time in release_3; its UPF step stopped there on the swapped clamp,
-  so the hand-off UPF has been checked on development databases only.
 - `make signoff` at 84d8963 exits 1 with every step passing (its status
   check read the self-tests' FAIL lines). The fix, c2d507d, was tried on
   the release's status files, and its own-check loop ran again on the
@@ -244,10 +249,6 @@ Open, or not run:
   2,697 and 49 of the partition's 242); the other windows were not run.
   lvs traces metal and vias to the cells' pins: the kit has no LVS deck, and
   no device was extracted.
-- Flat timing on release_3 reads the partitions exactly as the partition
-  alone (+14.0 ps of hold at FF, 1.0's +4.4 ps at u_part_2's reset register
-  is gone); that top is not signed off, so flat timing on a signed-off 1.1
-  top has not run.
 - Sign-off's extraction serves SS, TT and FF with one set of RC rules, so the
   three SPEF files of each level in the hand-off are the same file.
 
