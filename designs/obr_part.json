@@ -52,7 +52,7 @@
       "+test=reset,reset_boundary",
       "+test=mixed_traffic",
       "+test=full_store",
-      "+test=one_bank"
+      "+test=one_bank,link_read_wait"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,7 +9,7 @@ CI_OUT := build/ci
 
 test:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) -k -j3 --output-sync=target ci-function ci-flow
+	$(MAKE) -k -j3 --output-sync=target ci-function ci-flow mutant-test-link
 
 # FUNCTION
 ci-function:

@@ -2071,6 +2071,83 @@ def one_bank():
     return script, "re-queues with P, N and T in bank 1, then a book in even nodes"
 
 
+def link_read_wait():
+    """Link reads that wait for room in their bank's queue, and commits that wait for their words.
+
+    Every live order sits in an even node, so each operation's X, P, N and T words use node bank 0.
+    Two or more re-queues in a row leave three words in bank 0's queue when the last of them commits,
+    and its own word fills the fourth entry. The delete or whole execute of a level's tail enters the
+    link stage in that cycle and finds no room for the read of its P, so that read waits for a drain.
+    The commit must wait for P's word: a commit without it leaves P's next on the freed node, which the
+    checkpoint after each trial reads as a tail whose next is not its own index. Each trial starts
+    from an idle book and ends with a checkpoint before its levels are touched again.
+    """
+    script = Script("link_read_wait", 1616)
+    script.bases(STANDARD_BASES)
+    model = script.model
+    nodes = NodeTracker(script)
+    ids = PairIds(script)
+
+    # A full store, then every order on an even node deleted, leaves bank 1 without a free node, so
+    # every later add takes bank 0. The odd nodes keep orders on levels that the trials never touch.
+    parked = [level_of(symbol, offset) for symbol in (4, 5) for offset in range(32)]
+    for round_index in range(8):
+        for level in parked:
+            nodes.add(level, 10 + round_index, ids.take())
+            script.idle(SPACING)
+    assert model.live() == NODES
+    for order_id in [order_id for order_id in model.orders if nodes.bank(order_id) == 0]:
+        ids.release(order_id)
+        nodes.delete(order_id)
+    assert all(nodes.bank(order_id) == 1 for order_id in model.orders)
+    script.check(levels=None, nodes=True, free=256, status_mask=MASK32)
+
+    book = [level_of(6, offset) for offset in range(32)]
+
+    def fill(depth):
+        for level in book:
+            while len(model.levels[level]) < depth:
+                script.add(level, script.random.randrange(100, 1000), side=(level >> 4) & 1, order_id=ids.take())
+                script.idle(2)
+
+    fill(5)
+    script.check()
+
+    # Trials: k re-queues, each of an order inside its level, in place (a size increase) or to the
+    # tail of another level, then the delete or whole execute of the tail of a further level.
+    start = 0
+    trials = 0
+    for count in (2, 3, 4):
+        for target in ("in place", "other level"):
+            for last in ("delete", "execute"):
+                used = [book[(start + step) % len(book)] for step in range(2 * count + 1)]
+                start += 2 * count + 1
+                for number in range(count):
+                    level = used[number]
+                    queue = model.levels[level]
+                    mover = queue[len(queue) // 2]
+                    if target == "in place":
+                        script.replace(mover, level, model.orders[mover].quantity + 1)
+                    else:
+                        other = used[count + 1 + number]
+                        script.replace(mover, other, 50 + number, side=(other >> 4) & 1)
+                queue = model.levels[used[count]]
+                assert len(queue) >= 2
+                tail = queue[-1]
+                if last == "delete":
+                    ids.release(tail)
+                    script.delete(tail)
+                else:
+                    script.execute(tail, model.orders[tail].quantity)
+                script.idle(BACKLOG)
+                script.check()
+                trials += 1
+                fill(5)
+    script.idle(BACKLOG)
+    script.check(levels="all", nodes=True, free=NODES - model.live(), status_mask=MASK32)
+    return script, "%d trials of a tail removal whose P read waits for room in bank 0's queue" % trials
+
+
 RUNS = {
     "workload": workload,
     "same_level": same_level,
@@ -2087,6 +2164,7 @@ RUNS = {
     "mixed_traffic": mixed_traffic,
     "full_store": full_store,
     "one_bank": one_bank,
+    "link_read_wait": link_read_wait,
 }
 
 

@@ -519,6 +519,16 @@ means the stage did not produce that figure.
      - 0 (global routing, both levels)
      - 0 (drc, both levels)
      - 7,226 (partition cells)
+   * - verification_7
+     - the case at the commit that adds it; RTL of 57614eb
+     - obr_part
+     - link_read_wait passes on the RTL and fails on the obr_book.sv:835 mutant in all 12 trials; lock, design, bench, coverage and mutants of the partition pass; make mutant-tests fails at mutant 105 of the 1.0 draw
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 signoff_part_1 records the sign-off command's layout, logic and timing
 checks on the routed partition (10 of 14 passed; slack, clocks, electrical
@@ -647,3 +657,9 @@ next edge. The bench (53274f0) now gives each always-on partition's macros
 random read words again after that first edge; netsim then passed, and
 ``--release`` passed at the top with the lock (30 checks). Release 1.1 is
 tagged v1.1.
+
+After the tag: verification_7, the partition case link_read_wait, in which
+a tail removal's P read finds its bank queue full and the checkpoint walks
+every level before the level is touched again. It catches the mutant at
+obr_book.sv line 835, which had passed every check, and CI runs it on the
+RTL and on a mutant copy (``make mutant-test-link``).

@@ -5,6 +5,11 @@ out=$1
 shift
 tests=("$@")
 
+# The bench: obr_part_directed_tb unless DIRECTED_BENCH names another partition bench in tb/.
+# DIRECTED_OPT adds Verilator options, such as -O0 for a bench whose optimized build takes minutes.
+bench=${DIRECTED_BENCH:-obr_part_directed_tb}
+read -r -a options <<< "${DIRECTED_OPT:-}"
+
 rm -rf "$out"
 mkdir -p "$out/src"
 
@@ -43,7 +48,7 @@ for file in $files; do
 done
 
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-     -Mdir "$out/obj" --top-module obr_part_directed_tb -o bench tb/obr_part_directed_tb.sv \
+     "${options[@]}" -Mdir "$out/obj" --top-module "$bench" -o bench "tb/$bench.sv" \
      sim/fakeram_256x128.v sim/fakeram_256x64.v "${sources[@]}" > "$out/compile.log" 2>&1; then
   echo "DIRECTED FAIL: Verilator could not build the bench (log in $out/compile.log)"
   exit 1

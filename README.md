@@ -123,6 +123,13 @@ has not run. The figures
 below come from release_2 unless a row names another run. What stays open
 is listed under "What is closed and what is open".
 
+After the tag the partition bench gained the case link_read_wait, run in
+the one_bank run: a tail removal whose P read finds its bank queue full,
+twelve times, each followed by a walk of every level. It fails on the
+mutant at obr_book.sv line 835 (the test of P's returned word inverted),
+which no check had caught, and `make mutant-test-link`, run by CI, shows
+that it does (`runs/verification_7.rst`). No RTL changed.
+
 RTL freeze was declared at bd8dfdf and lifted for release 1.1's changes,
 each of whose RTL commits names its finding. Figures below are from the commit and
 run named, and `signoff/pending` lists every open item with its figure.
@@ -156,7 +163,7 @@ estimates (`doc/estimates.rst`).
 | partition cells | estimate 24,000 | 49,580 synthesized, 53,517 placed | release_5 |
 | top cells | estimate 12,000 | 21,936 synthesized, 30,678 placed at the top (partitions not counted) | release_5 |
 | line and branch coverage | 90% | obr_part 100% and 100% (1,396 lines, 589 branches); obr_top 99.944% and 99.48% | 57614eb, verification_6 |
-| mutants caught | 85% of 30, 70% of 20 | obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); obr_top 27 of 30 and 18 of 20, survivors 14, 25 and 109 argued equivalent (verification_2), 24 equivalent at the ports (verification_6), and 98, which needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4) | 57614eb, verification_6 |
+| mutants caught | 85% of 30, 70% of 20 | obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); obr_top 27 of 30 and 18 of 20, survivors 14, 25 and 109 argued equivalent (verification_2), 24 equivalent at the ports (verification_6), and 98, which needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4). Outside the draw, the partition mutant at obr_book.sv:835 is caught by link_read_wait (`make mutant-test-link`, verification_7) | 57614eb, verification_6; the case at this README's commit, verification_7 |
 | scan chains | every chain flushes, rail on and off | the partition's 4 chains (7,043 flops), and the top's 36 chains with VDD_SW on and with it off (4,594 top flops and 7,043 in each partition), 0 mismatches, on the placed netlists (3_place) | release_5 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists (53274f0's bench): 32,878 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed. With d33935c's bench the same netlists failed (unknowns in 579 of 1,179 clamped cycles, from the bench's power-up model, `runs/release_5.rst`) | release_5 |
 
@@ -228,6 +235,15 @@ Open, or not run:
 - The partition's mutant survivor 29 (obr_node_queue.sv:157, in the
   registered search's next-state view) is argued equivalent in the book
   (verification_5); `make formal` fails on it at the module level.
+- `make mutant-tests` fails: the directed refill_timing reads 11 cycles
+  from issue to update on a copy with the top's mutant 105 of
+  the 1.0 draw (obr_freelist.sv:71, bank 0 refills with one free node or none) as on
+  the RTL, so that mutant is not caught there (verification_7). Sign-off's
+  draw on 57614eb does not have it among its survivors
+  (`mutant_tests_105` in `signoff/pending`).
+- link_read_wait has run on the RTL only: sign-off's gatesim, which runs
+  every bench run on the synthesized and final netlists, has not run since
+  it was added (no layout build on this machine).
 - The top's mutant survivor 98 changes behaviour only after 2^47 adds; it
   is caught by a directed test with a deposit (`make mutant-tests`), which
   sign-off's flat mutant netlist cannot run. On 57614eb, survivors 14, 25
@@ -262,7 +278,7 @@ The project needs the machine's `signoff` command, which is its sign-off
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: model and cases, SRAM model test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition flow through placement with its checks, the floorplan check, the reset copy check, and `signoff run --early` at both levels |
+| `make test` | the CI checks: model and cases, SRAM model test, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `make mutant-test-link`, the partition flow through placement with its checks, the floorplan check, the reset copy check, and `signoff run --early` at both levels |
 | `make signoff` | both levels rebuilt to GDS (`part-final`, the partition's final views, `top-final`), the full `signoff run` at each level (the partition's beside the top's flow), and the project's own checks (each target's output in `build/signoff/status/TARGET.log`); `signoff-verdict` then fails unless every status line reads PASS |
 | `make part-place`, `part-cts`, `part-route`, `part-final` | partition stages under `build/obr_part/` |
 | `make part-abstract` | the partition's LEF and one Liberty view a corner, from `PART_ABSTRACT_SOURCE` (default 6_final) |
@@ -274,7 +290,7 @@ The project needs the machine's `signoff` command, which is its sign-off
 | `make handoff` | the hand-off views under `build/handoff/` with a manifest: SDCs for each level, mode and corner with numeric port delays, each loaded in plain sta, and a UPF written from the final netlist and resolved on it |
 | `make top-final-image` | the routed top's layout pictures |
 | `make sram_model` | the test of the project's SRAM model |
-| `make mutant-tests` | two directed partition tests, run on the RTL and on copies with two of the top's mutants (now 98 and 105), each of which must fail its test |
+| `make mutant-tests` | `mutant-tests-directed` (two directed partition tests, run on the RTL and on copies with two of the top's mutants of the 1.0 draw, 97, which later draws number 98, and 105) and `mutant-test-link` (obr_part_tb's link_read_wait on the RTL and on a copy with the obr_book.sv:835 mutant); each test must pass on the RTL and fail on its mutant. It fails at present: 105 is not caught (below) |
 | `python3 model/bank_model.py` | the node-store bank model: cycles per event of each bank-load pattern under each candidate change |
 
 A stage is redone when the content of its inputs changes. `build/` may be a
