@@ -520,7 +520,7 @@ means the stage did not produce that figure.
      - 0 (drc, both levels)
      - 7,226 (partition cells)
    * - verification_7
-     - the case at the commit that adds it; RTL of 57614eb
+     - 63c793c (RTL of 57614eb)
      - obr_part
      - link_read_wait passes on the RTL and fails on the obr_book.sv:835 mutant in all 12 trials; lock, design, bench, coverage and mutants of the partition pass; make mutant-tests fails at mutant 105 of the 1.0 draw
      - --

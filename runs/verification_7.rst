@@ -55,7 +55,7 @@ quantity, side, level and sequence against the model) before its levels
 are touched again; the case ends with a check of every level, every node
 and both free chains.
 
-Runs on the RTL of d76a133 (unchanged since 57614eb):
+Runs at 63c793c (the RTL of 57614eb):
 
 ============================== ============================================================
 run                            result

@@ -163,7 +163,7 @@ estimates (`doc/estimates.rst`).
 | partition cells | estimate 24,000 | 49,580 synthesized, 53,517 placed | release_5 |
 | top cells | estimate 12,000 | 21,936 synthesized, 30,678 placed at the top (partitions not counted) | release_5 |
 | line and branch coverage | 90% | obr_part 100% and 100% (1,396 lines, 589 branches); obr_top 99.944% and 99.48% | 57614eb, verification_6 |
-| mutants caught | 85% of 30, 70% of 20 | obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); obr_top 27 of 30 and 18 of 20, survivors 14, 25 and 109 argued equivalent (verification_2), 24 equivalent at the ports (verification_6), and 98, which needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4). Outside the draw, the partition mutant at obr_book.sv:835 is caught by link_read_wait (`make mutant-test-link`, verification_7) | 57614eb, verification_6; the case at this README's commit, verification_7 |
+| mutants caught | 85% of 30, 70% of 20 | obr_part 28 of 30 and 20 of 20, survivors 25 (equivalent, verification_2) and 29 (equivalent in the book, verification_5); obr_top 27 of 30 and 18 of 20, survivors 14, 25 and 109 argued equivalent (verification_2), 24 equivalent at the ports (verification_6), and 98, which needs 2^47 adds and is caught only by a directed test with a deposit, outside sign-off (verification_3, verification_4). Outside the draw, the partition mutant at obr_book.sv:835 is caught by link_read_wait (`make mutant-test-link`, verification_7) | 57614eb, verification_6; 63c793c, verification_7 |
 | scan chains | every chain flushes, rail on and off | the partition's 4 chains (7,043 flops), and the top's 36 chains with VDD_SW on and with it off (4,594 top flops and 7,043 in each partition), 0 mismatches, on the placed netlists (3_place) | release_5 |
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists (53274f0's bench): 32,878 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed. With d33935c's bench the same netlists failed (unknowns in 579 of 1,179 clamped cycles, from the bench's power-up model, `runs/release_5.rst`) | release_5 |
 
