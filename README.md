@@ -168,7 +168,9 @@ estimates (`doc/estimates.rst`).
 | four-state simulation | no unknown at an always-on register, clock gate enable or output with the rail off | RTL: passes at both levels; final netlists (53274f0's bench): 32,878 always-on registers, 16 clock gate pins, 205 output bits and 404 clamps known in each of 2,215 cycles (1,211 with the clamps on), no buffer between a switched output and its clamp, and traffic on all eight venues matches the model after power-up; the self-test fails on a netlist with one clamp bypassed. With d33935c's bench the same netlists failed (unknowns in 579 of 1,179 clamped cycles, from the bench's power-up model, `runs/release_5.rst`) | release_5 |
 
 CI (`.ci/run`, which calls `make test`, with `make formal` and its
-self-test) passed on 76023f9 (the v1.1 tag) from a clean clone with an
+self-test) passed on 8a5b9ba, with link_read_wait and `make
+mutant-test-link`, from a clean clone with an empty HOME on this machine in
+23 minutes (1,391 s); it passed on 76023f9 (the v1.1 tag) from a clean clone with an
 empty HOME on this machine in 29 minutes, on d33935c in about 40 minutes beside release_5's sign-off runs and top
 flow (0b1f782 changes records only), on 57614eb in about 34 minutes beside
 release_4's partition sign-off, and on
